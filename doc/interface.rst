@@ -56,10 +56,11 @@ is high and ready is low.
 ========
 
 Each clock domain has its own reset. A reset is asserted asynchronously and
-released through a reset synchronizer in its own domain. The other domain sees
-it through a second reset synchronizer. The pixel domain sees sns_rst_n only
-as a synchronous clear, so a sensor-link reset never clears a pixel-domain
-register or a mesh write in the middle of a clock cycle.
+released through a reset synchronizer in its own domain. The sensor domain
+sees pix_rst_n through a second reset synchronizer. The pixel domain sees
+sns_rst_n only as a synchronous clear through a two-flop synchronizer, so a
+sensor-link reset never clears a pixel-domain register or a mesh write in
+the middle of a clock cycle.
 
 The effect of each reset alone is listed below.
 
@@ -71,15 +72,17 @@ pix_rst_n   Every pixel-domain register takes its reset value: the
             state and history, the time base, the band-fill state and every
             slot valid bit. The sensor-link FIFO is emptied, the packet in
             flight is dropped and the parser returns to its start state.
-            The mesh macros keep their contents, but a node written in the
-            cycle of assertion may be lost, so the host reloads the mesh
-            after this reset.
+            The mesh is not cleared, but an access in progress when the
+            reset is asserted can write any node, so the mesh content is
+            not guaranteed after this reset and the host reloads it.
 sns_rst_n   The sensor-link FIFO is emptied, the packet in flight is
             dropped and the parser returns to its start state. The video
             timing, the configuration, the pose state, the band buffers and
             the mesh are unchanged. A mesh packet cut by the reset keeps the
             nodes written before it. No other write of the cut packet takes
-            place.
+            place. A packet whose last beat is accepted at least 8 sns_clk
+            cycles before the assertion acts. One accepted later may or may
+            not act.
 ==========  ===============================================================
 
 Each reset must be held low for at least 200 ns (10 sns_clk cycles) while
@@ -191,8 +194,8 @@ arrive, so a MESH packet that ends early or runs long keeps the nodes
 written up to the error or up to its length.
 
 The parser accepts one beat per pix_clk cycle and never holds the FIFO for
-long, so sns_tready is high whenever the FIFO has room and no reset is
-asserted.
+long, so sns_tready is high whenever the FIFO has room, except during a
+reset and its release (section 2).
 
 4.3 Time stamps
 ---------------
@@ -242,15 +245,11 @@ A copy takes place only when the staged timing is legal, as listed below.
 Otherwise the copy is rejected whole, the active registers keep their
 values and the staged registers keep theirs.
 
-=====================================================================
-Rule
-=====================================================================
-1600 <= H_TOTAL <= 4095 (at least 320 cycles of horizontal blanking)
-16 <= V_ACTIVE <= 1024
-V_ACTIVE + 4 <= V_TOTAL <= 2047 (room for the 13-row preload)
-1280 <= hsync_start < hsync_end <= H_TOTAL
-V_ACTIVE <= vsync_start < vsync_end <= V_TOTAL
-=====================================================================
+- 1600 <= H_TOTAL <= 4095, so horizontal blanking is at least 320 cycles.
+- 16 <= V_ACTIVE <= 1024.
+- V_ACTIVE + 4 <= V_TOTAL <= 2047, which leaves room for the 13-row preload.
+- 1280 <= hsync_start < hsync_end <= H_TOTAL.
+- V_ACTIVE <= vsync_start < vsync_end <= V_TOTAL.
 
 5.3 Commit and frame start
 --------------------------
@@ -287,7 +286,7 @@ fy = y mod 40, the x offset is computed as below, and the y offset alike
 from the y fields. All products are exact, and >>> is an arithmetic shift
 right.
 
-.. code-block:: none
+::
 
    L(k) = Nx(k, j) * (40 - fy) + Nx(k, j + 1) * fy        for k = i, i + 1
    A    = L(i) * (40 - fx) + L(i + 1) * fx
@@ -332,7 +331,7 @@ Point a is the first point in that order whose age is at least L. If there
 is none, the FIX is dropped. If a is the live point, Ic = I. Otherwise b is
 the point just before a, and
 
-.. code-block:: none
+::
 
    span = age(a) - age(b)
    off  = age(a) - L
@@ -344,7 +343,7 @@ seeded = 1. Every later one sets C = C + (e >>> K).
 
 The pose taken for a line (section 3.2) is
 
-.. code-block:: none
+::
 
    P = I + C + ((signed24(d_last) * LEAD) >>> 8)
 
@@ -357,7 +356,7 @@ frame, and R is 0 after reset. For line y the line setup takes
 D = signed24(P - R) on each axis and computes, with all products exact and
 all results as 32-bit two's complement values wrapping modulo 2^32:
 
-.. code-block:: none
+::
 
    s   = (D_roll * 1608) >>> 16
    c   = 65536 - ((s * s) >>> 17)
@@ -392,7 +391,7 @@ The pixel p(c, r) is nibble c mod 16 (bits 4k + 3 to 4k of the beat for
 nibble k) of word c div 16 of row r as it arrived on the frame stream. A tap
 that is not valid reads 0. The layer value, from 0 to 3840, is
 
-.. code-block:: none
+::
 
    val = (p(x0, y0)     * (16 - fu) + p(x0 + 1, y0)     * fu) * (16 - fv)
        + (p(x0, y0 + 1) * (16 - fu) + p(x0 + 1, y0 + 1) * fu) * fv
@@ -445,12 +444,15 @@ preload       in the preload window        rows 0 to 12
 wait window   never                        none
 line fill     in the row's window          row pair r
 done          never                        none
-drain         always                       discarded
+drain         in the fill windows          discarded
 ============  ===========================  =====================================
 
 At every frame start the fill enters wait header and every slot of both
 layers becomes invalid. An error sends the fill to drain, which lasts until
-the next frame start. These cases are errors:
+the next frame start. In drain fs_tready follows the windows of the frame
+(the preload window and the line fill windows) as in normal operation, so a
+reader paced by fs_tready stays in step with the video timing and its next
+header arrives in the next preload window. These cases are errors:
 
 - a header whose first beat has fs_tlast, or whose second beat lacks
   fs_tlast or has fs_tuser;

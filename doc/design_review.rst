@@ -1,0 +1,192 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the plan, with fixes and tests
+.. ============================================================================
+
+=============================
+Kasane-RPU Design Review
+=============================
+
+The plan of record was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Every fault that could be shown with a failing case is listed
+below with its severity, the fix adopted or the reason for none, and the test
+or run that covers it. Findings R11 and R12 come from a second review of the
+plan. A covering run marked planned has not been run yet.
+
+1 Findings
+==========
+
+The findings are listed below. Sections named in the table are those of the
+Kasane-RPU Design Specification unless another document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Taps outside the source row read other slots. At line 500 (slot 20) a
+       tap at u = 1279.25 reads address 440, which is word 0 of row 502. A tap
+       at u = -2.5 reads word 79 of slot s - 2. Slots 22 and 23 read the
+       unwritten address 480, so px_data is unknown at x = 1279 even at
+       identity. Row -5 on line 0 reads row 1003 of the previous frame.
+     - high
+     - A valid bit for each tap from its column, its row, the window and the
+       slot tag. A masked tap reads 0 through a multiplexer, the word index is
+       clamped to 0 to 79, and a bank whose taps are all masked is not enabled
+       (section 4.1).
+     - +test=edges at u = -0.25, 1279.25 and 1280.5, v = -0.5 on line 0 and
+       1023.5 on line 1023, and identity at x = 1279, with no unknown on
+       px_data (planned)
+   * - R2
+     - Slot contents were not tracked. After pix_rst_n alone at line 600,
+       line 0 shows the 24 old rows repeated down the screen. A half-filled
+       slot shows pixels 0 to 799 of row 512 beside pixels 800 to 1279 of
+       row 488.
+     - high
+     - A row tag and a valid bit for each of the 2 x 24 slots, cleared by
+       pix_rst_n. A row's first beat sets the tag and clears the valid bit,
+       and beat 80 with fs_tlast sets it (section 4.1).
+     - +test=pix_reset, then the next frame against the model, and the
+       underrun cases of +test=fill_errors (planned)
+   * - R3
+     - Band-fill framing had no bound and no resynchronization. The tail of a
+       late row is taken as the next row, so every later row lands one slot
+       late or the layers swap. An 81st beat writes word 0 of slot s + 2. A
+       reader running ahead overwrites rows 1008 to 1019, still shown, with
+       rows 0 to 11 of the next frame.
+     - high
+     - Only words 0 to 79 are written, and fs_tlast must come with word 79.
+       A short or long row, or a window closing mid-row, is an error that
+       leaves the slot invalid and drains the fill to the next frame start.
+       Windows open only for rows 0 to 1023, and a header is taken only in
+       the preload window.
+     - +test=fill_errors with a stall past the window, a short row, a long
+       row and an early fs_tuser, each checked for the transparent slot and
+       the recovery at the next frame (planned)
+   * - R4
+     - A reset of one domain left the parser mid-packet. With a MESH header
+       and node 0 consumed, sns_rst_n dropped the rest, and the next IMU
+       packet was written into mesh nodes. Clearing the pixel-side pointer
+       asynchronously while the parser ran could show a stale entry. A mesh
+       write to row j = 30 aliased onto node (3, 0).
+     - high
+     - Each FIFO side and the parser are reset by their own reset combined
+       with the other domain's (section 6.1). After a reset the parser
+       discards up to sns_tlast. A header needs the sync field and a listed
+       type, the length is checked at sns_tlast, a bad packet is dropped
+       whole, configuration acts only at a good last beat, and mesh writes
+       out of range are dropped.
+     - +test=pix_reset and +test=sns_reset in the middle of a MESH packet,
+       +test=reset_min, +test=packets, with the mesh and the configuration
+       compared with the model after each (planned)
+   * - R5
+     - DEPTH entries at 2 ms covered only (DEPTH - 1) x 2 ms. With DEPTH = 8
+       a 15 ms fix arriving 0.5 ms after a push had no entry old enough, and
+       a 16 ms fix never had one. Alignment to the nearest entry was up to
+       1 ms off, and two fixes in flight were corrected twice.
+     - medium
+     - DEPTH + 1 entries with stamps and valid bits, linear interpolation
+       between the bracketing points, a separate correction offset, fixes
+       older than the history dropped, and the first fix seeding the offset
+       with the conformal layer transparent until then (section 12.7).
+     - +test=fusion, with fixes at DEPTH x 2 ms latency at several arrival
+       phases, a fix older than the history, two fixes in flight, and
+       pix_rst_n followed by the first fix (planned)
+   * - R6
+     - Line work was fixed at absolute blanking cycles while the timing is
+       configurable. H_TOTAL = 1560 started the pipeline 28 cycles late, and
+       a restart moved earlier met fill writes on the single-port banks. A
+       timing change split over a frame start ran one frame on mixed values.
+       A mesh load in active video tore the frame.
+     - medium
+     - Only legal timing sets are copied, and any other is rejected whole
+       with the old timing kept. Line work is placed relative to the end of
+       blanking. The staged registers are copied at frame start after a
+       COMMIT. Mesh writes take effect at once, so the host loads the mesh in
+       vertical blanking.
+     - +test=timing with H_TOTAL = 1600 and a longer line, an illegal set, a
+       commit split across a frame start and a mesh load in vertical
+       blanking (planned)
+   * - R7
+     - The SRAM's own input register made the pipeline one stage longer than
+       its table, so the stated spare cycle did not exist.
+     - low
+     - The P2 registers drive the macro pins and the macro's register is P3.
+       px_data follows the accumulators by 10 cycles, and px_de, px_hsync and
+       px_vsync are delayed by the same depth (section 3).
+     - +test=workload and every other run, which compare px_data, px_de,
+       px_hsync and px_vsync with the model in every cycle (planned)
+   * - R8
+     - The pin total was given as 138, while the port table gives 136.
+     - low
+     - 136 signal pins, 103 on the west edge, 11 on the east edge and 22 on
+       the south edge (section 9.5).
+     - Floorplan check in CI, pin sides and counts (scripts/check_floorplan.tcl,
+       planned)
+   * - R9
+     - The SRAM access was quoted at 8 ps of clock slew and a light load. At
+       0.3 ns and 15 fF it is 6.53 ns (7.27 ns aged), and at the 0.45 ns clock
+       limit and 64 fF it is 7.43 ns aged.
+     - low
+     - The access is quoted at the tree's slew. The A_DOUT load is held to
+       about 15 fF with the capture flip-flop within about 50 um, A_CLK is
+       held near 0.3 ns, and useful skew on the macro clocks is kept in
+       reserve (section 12.1).
+     - Placed and routed timing of the A_DOUT paths at the slow corner, aged,
+       recorded in runs/ (planned)
+   * - R10
+     - The block was given the whole 2 % IR-drop limit, while the chip's
+       TopMetal2 grid adds its own drop. 5 mV more would give 2.46 %.
+     - medium, no change
+     - None. The 2 % per rail is the block's own target in the statement of
+       work, measured from its TopMetal1 pins, and the project has one level.
+       The chip grid's budget is stated apart from it in the Kasane-RPU
+       Integration Notes, section 5.
+     - The sign-off's ir check at the slow corner, fed at the crossings with
+       the chip's TopMetal2 straps (not run yet)
+   * - R11
+     - A fill window that closes between rows swaps the layers or shifts the
+       image without an error. In the window for row 500 the reader delivers
+       layer 0 and then stalls. Layer 1's first beat comes after the window
+       has closed, and the next window takes it as layer 0 of row 501. A
+       window with no beats shifts both layers.
+     - high
+     - Every window that closes before both rows have ended with fs_tlast is
+       an error, a window with no beats included. Rows not completed stay
+       invalid and the fill drains to the next frame start (Kasane-RPU
+       Interface Specification, section 8.2).
+     - +test=fill_errors (planned)
+   * - R12
+     - A reset of the sensor domain alone can corrupt configuration registers
+       or mesh nodes in the running pixel domain. Asserted asynchronously
+       through a reset synchronizer, it clears the parser's flip-flops inside
+       the setup window of the mesh macro or of the configuration registers.
+       With the assertion sampled through two flip-flops instead, the cleared
+       write pointer, crossing a synchronizer just as long, can arrive first,
+       so the FIFO looks non-empty and a stale beat is written.
+     - high
+     - sns_rst_n reaches the pixel domain only as a synchronous clear that
+       blocks FIFO reads and parser writes, and the write pointer's
+       synchronizer has one stage more than the clear's, so the clear
+       arrives first (Kasane-RPU Interface Specification, section 2, and
+       section 6.1).
+     - +test=sns_reset with a sweep of the assertion time, +test=reset_min
+       (planned)
+
+2 Parts Found Sound
+===================
+
+The reviews also worked cases through these parts and found no fault: the
+slot and address map with the wrap from slot 23 to slot 0, the mesh map with
+its edge cells, the IMU path within its 16 cycles, the fill of 160 words
+within its window, the FIFO depth against its round trip, angle differences
+modulo 2^24, the SRAM tie-offs, the outline and the keep-out, the layer
+directions of the trunks and straps, hold into the SRAM inputs, and the
+band-macro power.
