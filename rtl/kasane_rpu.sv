@@ -3,7 +3,7 @@
 // ============================================================================
 
 module kasane_rpu #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = rpu_pkg::POSE_HISTORY_DEPTH
 ) (
   input  logic        pix_clk,
   input  logic        sns_clk,
@@ -95,6 +95,7 @@ module kasane_rpu #(
   rpu_packet_parser u_parser (
     .clk           (pix_clk),
     .rst_n         (pix_rst_sync_n),
+    .scan_en       (scan_en),
     .link_clear    (link_clear),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
@@ -132,6 +133,7 @@ module kasane_rpu #(
   rpu_config u_config (
     .clk              (pix_clk),
     .rst_n            (pix_rst_sync_n),
+    .scan_en          (scan_en),
     .cfg_wr_valid     (cfg_wr_valid),
     .cfg_wr_addr      (cfg_wr_addr),
     .cfg_wr_data      (cfg_wr_data),
@@ -170,6 +172,7 @@ module kasane_rpu #(
   ) u_pose_fusion (
     .clk              (pix_clk),
     .rst_n            (pix_rst_sync_n),
+    .scan_en          (scan_en),
     .imu_valid        (imu_valid),
     .imu_delta        (imu_delta),
     .fix_valid        (fix_valid),
@@ -184,6 +187,7 @@ module kasane_rpu #(
   rpu_line_setup u_line_setup (
     .clk          (pix_clk),
     .rst_n        (pix_rst_sync_n),
+    .scan_en      (scan_en),
     .pose_take    (pose_take),
     .setup_y      (setup_y),
     .pose         (pose),

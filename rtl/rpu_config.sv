@@ -5,6 +5,7 @@
 module rpu_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_wr_valid,
   input  logic [7:0]  cfg_wr_addr,
   input  logic [23:0] cfg_wr_data,
@@ -75,12 +76,6 @@ module rpu_config (
       staged_h_total      <= RESET_H_TOTAL;
       staged_v_active     <= RESET_V_ACTIVE;
       staged_v_total      <= RESET_V_TOTAL;
-      staged_hsync_start  <= RESET_HSYNC_START;
-      staged_hsync_end    <= RESET_HSYNC_END;
-      staged_vsync_start  <= RESET_VSYNC_START;
-      staged_vsync_end    <= RESET_VSYNC_END;
-      staged_px_scale     <= RESET_PX_SCALE;
-      staged_lead         <= RESET_LEAD;
       staged_fusion_shift <= RESET_FUSION;
     end else if (cfg_wr_valid) begin
       unique case (cfg_wr_addr)
@@ -88,23 +83,77 @@ module rpu_config (
           staged_enable  <= cfg_wr_data[0];
           staged_mesh_en <= cfg_wr_data[1];
         end
-        ADDR_H_TOTAL:  staged_h_total  <= cfg_wr_data[11:0];
-        ADDR_V_ACTIVE: staged_v_active <= cfg_wr_data[10:0];
-        ADDR_V_TOTAL:  staged_v_total  <= cfg_wr_data[11:0];
-        ADDR_HSYNC: begin
-          staged_hsync_start <= cfg_wr_data[11:0];
-          staged_hsync_end   <= cfg_wr_data[23:12];
-        end
-        ADDR_VSYNC: begin
-          staged_vsync_start <= cfg_wr_data[11:0];
-          staged_vsync_end   <= cfg_wr_data[23:12];
-        end
-        ADDR_PX_SCALE: staged_px_scale     <= cfg_wr_data[15:0];
-        ADDR_LEAD:     staged_lead         <= cfg_wr_data[15:0];
+        ADDR_H_TOTAL:  staged_h_total      <= cfg_wr_data[11:0];
+        ADDR_V_ACTIVE: staged_v_active     <= cfg_wr_data[10:0];
+        ADDR_V_TOTAL:  staged_v_total      <= cfg_wr_data[11:0];
         ADDR_FUSION:   staged_fusion_shift <= cfg_wr_data[3:0];
         default:       ;
       endcase
     end
+  end
+
+  // Gated staged fields
+  logic hsync_clk;
+  logic vsync_clk;
+  logic px_scale_clk;
+  logic lead_clk;
+
+  rpu_clock_gate u_hsync_gate (
+    .clk       (clk),
+    .enable    (cfg_wr_valid && (cfg_wr_addr == ADDR_HSYNC)),
+    .scan_en   (scan_en),
+    .gated_clk (hsync_clk)
+  );
+
+  rpu_clock_gate u_vsync_gate (
+    .clk       (clk),
+    .enable    (cfg_wr_valid && (cfg_wr_addr == ADDR_VSYNC)),
+    .scan_en   (scan_en),
+    .gated_clk (vsync_clk)
+  );
+
+  rpu_clock_gate u_px_scale_gate (
+    .clk       (clk),
+    .enable    (cfg_wr_valid && (cfg_wr_addr == ADDR_PX_SCALE)),
+    .scan_en   (scan_en),
+    .gated_clk (px_scale_clk)
+  );
+
+  rpu_clock_gate u_lead_gate (
+    .clk       (clk),
+    .enable    (cfg_wr_valid && (cfg_wr_addr == ADDR_LEAD)),
+    .scan_en   (scan_en),
+    .gated_clk (lead_clk)
+  );
+
+  always_ff @(posedge hsync_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_hsync_start <= RESET_HSYNC_START;
+      staged_hsync_end   <= RESET_HSYNC_END;
+    end else begin
+      staged_hsync_start <= cfg_wr_data[11:0];
+      staged_hsync_end   <= cfg_wr_data[23:12];
+    end
+  end
+
+  always_ff @(posedge vsync_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_vsync_start <= RESET_VSYNC_START;
+      staged_vsync_end   <= RESET_VSYNC_END;
+    end else begin
+      staged_vsync_start <= cfg_wr_data[11:0];
+      staged_vsync_end   <= cfg_wr_data[23:12];
+    end
+  end
+
+  always_ff @(posedge px_scale_clk or negedge rst_n) begin
+    if (!rst_n) staged_px_scale <= RESET_PX_SCALE;
+    else        staged_px_scale <= cfg_wr_data[15:0];
+  end
+
+  always_ff @(posedge lead_clk or negedge rst_n) begin
+    if (!rst_n) staged_lead <= RESET_LEAD;
+    else        staged_lead <= cfg_wr_data[15:0];
   end
 
   // ==========================================================================
@@ -152,7 +201,16 @@ module rpu_config (
   // Active registers
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic active_clk;
+
+  rpu_clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (copy),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable       <= 1'b0;
       cfg_mesh_en      <= 1'b0;
@@ -166,7 +224,7 @@ module rpu_config (
       cfg_px_scale     <= RESET_PX_SCALE;
       cfg_lead         <= RESET_LEAD;
       cfg_fusion_shift <= RESET_FUSION;
-    end else if (copy) begin
+    end else begin
       cfg_enable       <= staged_enable;
       cfg_mesh_en      <= staged_mesh_en;
       cfg_h_total      <= staged_h_total;

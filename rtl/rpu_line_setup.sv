@@ -5,6 +5,7 @@
 module rpu_line_setup (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pose_take,
   input  logic [10:0] setup_y,
   input  logic [71:0] pose,
@@ -38,7 +39,16 @@ module rpu_line_setup (
   // The render pose of the header applies from the take of line 0 on
   assign reference = (setup_y == 11'd0) ? render_pose : frame_render;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic take_clk;
+
+  rpu_clock_gate u_take_gate (
+    .clk       (clk),
+    .enable    (pose_take),
+    .scan_en   (scan_en),
+    .gated_clk (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_render <= '0;
       delta_yaw    <= '0;
@@ -46,7 +56,7 @@ module rpu_line_setup (
       delta_roll   <= '0;
       line_offset  <= '0;
       ls_visible   <= 1'b0;
-    end else if (pose_take) begin
+    end else begin
       frame_render <= reference;
       delta_yaw    <= pose[23:0]  - reference[23:0];
       delta_pitch  <= pose[47:24] - reference[47:24];
@@ -211,16 +221,10 @@ module rpu_line_setup (
     sum = sum_subtract ? sum_base - sum_operand : sum_base + sum_operand;
   end
 
-  // The outputs are the working registers. They settle within the setup
-  // window after a take and hold until the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step       <= STEP_IDLE;
       wait_count <= '0;
-      sine       <= '0;
-      cosine     <= '0;
-      ls_u0      <= '0;
-      ls_v0      <= '0;
     end else if (pose_take) begin
       step       <= STEP_ROLL;
       wait_count <= '0;
@@ -230,42 +234,76 @@ module rpu_line_setup (
 
       if (product_ready) begin
         unique case (step)
-          STEP_ROLL: begin
-            sine <= product_shift16;
-            step <= STEP_YAW;
-          end
-          STEP_YAW: begin
-            ls_u0 <= sum;
-            step  <= STEP_PITCH;
-          end
-          STEP_PITCH: begin
-            ls_v0 <= sum;
-            step  <= STEP_SQUARE;
-          end
-          STEP_SQUARE: begin
-            cosine <= 20'(32'd65536 - product_shift17);
-            step   <= STEP_SINE_LINE;
-          end
-          STEP_SINE_LINE: begin
-            ls_u0 <= sum;
-            step  <= STEP_COSINE_LINE;
-          end
-          STEP_COSINE_LINE: begin
-            ls_v0 <= sum;
-            step  <= STEP_COSINE_WIDTH;
-          end
-          STEP_COSINE_WIDTH: begin
-            ls_u0 <= sum;
-            step  <= STEP_SINE_WIDTH;
-          end
-          STEP_SINE_WIDTH: begin
-            ls_v0 <= sum;
-            step  <= STEP_IDLE;
-          end
-          default: step <= STEP_IDLE;
+          STEP_ROLL:         step <= STEP_YAW;
+          STEP_YAW:          step <= STEP_PITCH;
+          STEP_PITCH:        step <= STEP_SQUARE;
+          STEP_SQUARE:       step <= STEP_SINE_LINE;
+          STEP_SINE_LINE:    step <= STEP_COSINE_LINE;
+          STEP_COSINE_LINE:  step <= STEP_COSINE_WIDTH;
+          STEP_COSINE_WIDTH: step <= STEP_SINE_WIDTH;
+          default:           step <= STEP_IDLE;
         endcase
       end
     end
+  end
+
+  // Step results
+  logic result_due;
+  logic sine_clk;
+  logic cosine_clk;
+  logic u0_clk;
+  logic v0_clk;
+
+  assign result_due = product_ready && !pose_take;
+
+  rpu_clock_gate u_sine_gate (
+    .clk       (clk),
+    .enable    (result_due && (step == STEP_ROLL)),
+    .scan_en   (scan_en),
+    .gated_clk (sine_clk)
+  );
+
+  rpu_clock_gate u_cosine_gate (
+    .clk       (clk),
+    .enable    (result_due && (step == STEP_SQUARE)),
+    .scan_en   (scan_en),
+    .gated_clk (cosine_clk)
+  );
+
+  rpu_clock_gate u_u0_gate (
+    .clk       (clk),
+    .enable    (result_due && (step inside {STEP_YAW, STEP_SINE_LINE, STEP_COSINE_WIDTH})),
+    .scan_en   (scan_en),
+    .gated_clk (u0_clk)
+  );
+
+  rpu_clock_gate u_v0_gate (
+    .clk       (clk),
+    .enable    (result_due && (step inside {STEP_PITCH, STEP_COSINE_LINE, STEP_SINE_WIDTH})),
+    .scan_en   (scan_en),
+    .gated_clk (v0_clk)
+  );
+
+  always_ff @(posedge sine_clk or negedge rst_n) begin
+    if (!rst_n) sine <= '0;
+    else        sine <= product_shift16;
+  end
+
+  always_ff @(posedge cosine_clk or negedge rst_n) begin
+    if (!rst_n) cosine <= '0;
+    else        cosine <= 20'(32'd65536 - product_shift17);
+  end
+
+  // The outputs are the working registers. They settle within the setup
+  // window after a take and hold until the next one.
+  always_ff @(posedge u0_clk or negedge rst_n) begin
+    if (!rst_n) ls_u0 <= '0;
+    else        ls_u0 <= sum;
+  end
+
+  always_ff @(posedge v0_clk or negedge rst_n) begin
+    if (!rst_n) ls_v0 <= '0;
+    else        ls_v0 <= sum;
   end
 
   assign ls_du = cosine_wide;

@@ -5,6 +5,7 @@
 module rpu_packet_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        link_clear,
 
   input  logic        beat_valid,
@@ -94,13 +95,9 @@ module rpu_packet_parser (
     if (!rst_n) begin
       state       <= DISCARD;
       packet_type <= TYPE_NOP;
-      beats_left  <= '0;
-      beat_index  <= '0;
     end else if (link_clear) begin
       state       <= DISCARD;
       packet_type <= TYPE_NOP;
-      beats_left  <= '0;
-      beat_index  <= '0;
     end else if (take) begin
       unique case (state)
         DISCARD: begin
@@ -109,8 +106,6 @@ module rpu_packet_parser (
 
         HEADER: begin
           packet_type <= head_type;
-          beats_left  <= head_length;
-          beat_index  <= 16'd1;
           if (!head_good) state <= beat_last ? HEADER : DISCARD;
           else if (head_length == 16'd0) state <= beat_last ? HEADER : DISCARD;
           else if (beat_last) state <= HEADER;
@@ -118,14 +113,38 @@ module rpu_packet_parser (
         end
 
         PAYLOAD: begin
-          beats_left <= beats_left - 16'd1;
-          beat_index <= beat_index + 16'd1;
           if (beat_last) state <= HEADER;
           else if (final_beat) state <= DISCARD;
         end
 
         default: state <= DISCARD;
       endcase
+    end
+  end
+
+  // Beat counters
+  logic count_clk;
+
+  rpu_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (link_clear || (take && (state == HEADER || state == PAYLOAD))),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_left <= '0;
+      beat_index <= '0;
+    end else if (link_clear) begin
+      beats_left <= '0;
+      beat_index <= '0;
+    end else if (state == HEADER) begin
+      beats_left <= head_length;
+      beat_index <= 16'd1;
+    end else begin
+      beats_left <= beats_left - 16'd1;
+      beat_index <= beat_index + 16'd1;
     end
   end
 
@@ -137,25 +156,62 @@ module rpu_packet_parser (
 
   assign payload_take = take && (state == PAYLOAD);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic word0_clk;
+  logic word1_clk;
+  logic word2_clk;
+  logic latency_clk;
+
+  rpu_clock_gate u_word0_gate (
+    .clk       (clk),
+    .enable    (payload_take && (beat_index[2:0] == 3'd1)),
+    .scan_en   (scan_en),
+    .gated_clk (word0_clk)
+  );
+
+  rpu_clock_gate u_word1_gate (
+    .clk       (clk),
+    .enable    (payload_take && (beat_index[2:0] == 3'd2)),
+    .scan_en   (scan_en),
+    .gated_clk (word1_clk)
+  );
+
+  rpu_clock_gate u_word2_gate (
+    .clk       (clk),
+    .enable    (payload_take && (beat_index[2:0] == 3'd3)),
+    .scan_en   (scan_en),
+    .gated_clk (word2_clk)
+  );
+
+  rpu_clock_gate u_latency_gate (
+    .clk       (clk),
+    .enable    (payload_take && (beat_index[2:0] == 3'd4)),
+    .scan_en   (scan_en),
+    .gated_clk (latency_clk)
+  );
+
+  always_ff @(posedge word0_clk or negedge rst_n) begin
     if (!rst_n) begin
       word0       <= '0;
-      word1       <= '0;
-      word2       <= '0;
       config_addr <= '0;
-      latency     <= '0;
-    end else if (payload_take) begin
-      unique case (beat_index[2:0])
-        3'd1: begin
-          word0       <= beat_data[23:0];
-          config_addr <= beat_data[31:24];
-        end
-        3'd2:    word1   <= beat_data[23:0];
-        3'd3:    word2   <= beat_data[23:0];
-        3'd4:    latency <= beat_data[15:0];
-        default: ;
-      endcase
+    end else begin
+      word0       <= beat_data[23:0];
+      config_addr <= beat_data[31:24];
     end
+  end
+
+  always_ff @(posedge word1_clk or negedge rst_n) begin
+    if (!rst_n) word1 <= '0;
+    else        word1 <= beat_data[23:0];
+  end
+
+  always_ff @(posedge word2_clk or negedge rst_n) begin
+    if (!rst_n) word2 <= '0;
+    else        word2 <= beat_data[23:0];
+  end
+
+  always_ff @(posedge latency_clk or negedge rst_n) begin
+    if (!rst_n) latency <= '0;
+    else        latency <= beat_data[15:0];
   end
 
   assign imu_delta   = {word2, word1, word0};
@@ -213,7 +269,6 @@ module rpu_packet_parser (
       mesh_wr_valid <= 1'b0;
       mesh_wr_col   <= '0;
       mesh_wr_row   <= '0;
-      mesh_wr_data  <= '0;
       mesh_on       <= 1'b0;
     end else if (link_clear) begin
       mesh_wr_valid <= 1'b0;
@@ -233,9 +288,22 @@ module rpu_packet_parser (
         mesh_on     <= (beat_data[7:0] <= 8'd32) && (beat_data[15:8] <= 8'd26);
       end else if (mesh_beat) begin
         mesh_wr_valid <= mesh_taken ? next_on : mesh_on;
-        mesh_wr_data  <= beat_data;
       end
     end
+  end
+
+  logic mesh_data_clk;
+
+  rpu_clock_gate u_mesh_data_gate (
+    .clk       (clk),
+    .enable    (mesh_beat),
+    .scan_en   (scan_en),
+    .gated_clk (mesh_data_clk)
+  );
+
+  always_ff @(posedge mesh_data_clk or negedge rst_n) begin
+    if (!rst_n) mesh_wr_data <= '0;
+    else        mesh_wr_data <= beat_data;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module rpu_pose_fusion #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        imu_valid,
   input  logic [71:0] imu_delta,
@@ -31,15 +32,23 @@ module rpu_pose_fusion #(
 
   logic [9:0]  prescaler;
   logic [23:0] timebase;
+  logic        timebase_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prescaler <= '0;
-      timebase  <= '0;
-    end else begin
-      prescaler <= prescaler + 10'd1;
-      if (prescaler == 10'd1023) timebase <= timebase + 24'd1;
-    end
+    if (!rst_n) prescaler <= '0;
+    else        prescaler <= prescaler + 10'd1;
+  end
+
+  rpu_clock_gate u_timebase_gate (
+    .clk       (clk),
+    .enable    (prescaler == 10'd1023),
+    .scan_en   (scan_en),
+    .gated_clk (timebase_clk)
+  );
+
+  always_ff @(posedge timebase_clk or negedge rst_n) begin
+    if (!rst_n) timebase <= '0;
+    else        timebase <= timebase + 24'd1;
   end
 
   // ==========================================================================
@@ -64,7 +73,16 @@ module rpu_pose_fusion #(
 
   assign push = imu_valid && (imu_count == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic integral_clk;
+
+  rpu_clock_gate u_integral_gate (
+    .clk       (clk),
+    .enable    (imu_valid),
+    .scan_en   (scan_en),
+    .gated_clk (integral_clk)
+  );
+
+  always_ff @(posedge integral_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int a = 0; a < 3; a++) begin
         integral[a]   <= '0;
@@ -73,7 +91,7 @@ module rpu_pose_fusion #(
       stamp_last <= '0;
       live_valid <= 1'b0;
       imu_count  <= '0;
-    end else if (imu_valid) begin
+    end else begin
       for (int a = 0; a < 3; a++) begin
         integral[a]   <= integral_next[a];
         delta_last[a] <= imu_delta[24*a +: 24];
@@ -84,23 +102,48 @@ module rpu_pose_fusion #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < ENTRIES; k++) begin
-        hist_stamp[k]    <= '0;
-        hist_integral[k] <= '0;
-        hist_valid[k]    <= 1'b0;
-      end
-    end else if (push) begin
-      hist_stamp[0]    <= timebase;
-      hist_integral[0] <= {integral_next[2], integral_next[1], integral_next[0]};
-      hist_valid[0]    <= 1'b1;
-      for (int k = 1; k < ENTRIES; k++) begin
-        hist_stamp[k]    <= hist_stamp[k-1];
-        hist_integral[k] <= hist_integral[k-1];
-        hist_valid[k]    <= hist_valid[k-1];
+  // Entry 0 takes the new point and every older entry its neighbour
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_history
+    logic        entry_clk;
+    logic [23:0] shift_stamp;
+    logic [71:0] shift_integral;
+    logic        shift_valid;
+    logic [23:0] entry_stamp;
+    logic [71:0] entry_integral;
+    logic        entry_valid;
+
+    if (k == 0) begin : g_newest
+      assign shift_stamp    = timebase;
+      assign shift_integral = {integral_next[2], integral_next[1], integral_next[0]};
+      assign shift_valid    = 1'b1;
+    end else begin : g_older
+      assign shift_stamp    = hist_stamp[k-1];
+      assign shift_integral = hist_integral[k-1];
+      assign shift_valid    = hist_valid[k-1];
+    end
+
+    rpu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_stamp    <= '0;
+        entry_integral <= '0;
+        entry_valid    <= 1'b0;
+      end else begin
+        entry_stamp    <= shift_stamp;
+        entry_integral <= shift_integral;
+        entry_valid    <= shift_valid;
       end
     end
+
+    assign hist_stamp[k]    = entry_stamp;
+    assign hist_integral[k] = entry_integral;
+    assign hist_valid[k]    = entry_valid;
   end
 
   // ==========================================================================
@@ -156,13 +199,25 @@ module rpu_pose_fusion #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_pending <= '0;
-      lead_used    <= '0;
     end else if (lead_trigger) begin
       lead_pending <= 3'b111;
-      lead_used    <= cfg_lead;
     end else if (issue_valid && issue_tag != TAG_FIX) begin
       lead_pending[issue_tag] <= 1'b0;
     end
+  end
+
+  logic lead_used_clk;
+
+  rpu_clock_gate u_lead_used_gate (
+    .clk       (clk),
+    .enable    (lead_trigger),
+    .scan_en   (scan_en),
+    .gated_clk (lead_used_clk)
+  );
+
+  always_ff @(posedge lead_used_clk or negedge rst_n) begin
+    if (!rst_n) lead_used <= '0;
+    else        lead_used <= cfg_lead;
   end
 
   logic               stage0_valid;
@@ -195,8 +250,6 @@ module rpu_pose_fusion #(
       stage1_high   <= 1'b0;
       for (int p = 0; p < 2; p++) stage1_part[p] <= '0;
       product_valid <= 1'b0;
-      for (int a = 0; a < 3; a++) lead[a] <= '0;
-      fix_product   <= '0;
     end else begin
       stage0_valid <= issue_valid;
       stage0_tag   <= issue_tag;
@@ -210,12 +263,41 @@ module rpu_pose_fusion #(
       for (int p = 0; p < 2; p++) stage1_part[p] <= stage0_a * $signed({1'b0, stage0_b[8*p +: 8]});
 
       product_valid <= stage1_valid && (stage1_tag == TAG_FIX) && stage1_high;
-      if (stage1_valid) begin
-        if (stage1_tag != TAG_FIX) lead[stage1_tag] <= product_sum[31:8];
-        else if (stage1_high)      fix_product <= fix_product + {product_sum[31:0], 16'd0};
-        else                       fix_product <= {{7{product_sum[40]}}, product_sum};
-      end
     end
+  end
+
+  for (genvar a = 0; a < 3; a++) begin : g_lead
+    logic        lead_clk;
+    logic [23:0] lead_term;
+
+    rpu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage1_valid && (stage1_tag == 2'(a))),
+      .scan_en   (scan_en),
+      .gated_clk (lead_clk)
+    );
+
+    always_ff @(posedge lead_clk or negedge rst_n) begin
+      if (!rst_n) lead_term <= '0;
+      else        lead_term <= product_sum[31:8];
+    end
+
+    assign lead[a] = lead_term;
+  end
+
+  logic fix_product_clk;
+
+  rpu_clock_gate u_fix_product_gate (
+    .clk       (clk),
+    .enable    (stage1_valid && (stage1_tag == TAG_FIX)),
+    .scan_en   (scan_en),
+    .gated_clk (fix_product_clk)
+  );
+
+  always_ff @(posedge fix_product_clk or negedge rst_n) begin
+    if (!rst_n)           fix_product <= '0;
+    else if (stage1_high) fix_product <= fix_product + {product_sum[31:0], 16'd0};
+    else                  fix_product <= {{7{product_sum[40]}}, product_sum};
   end
 
   // ==========================================================================
@@ -232,11 +314,20 @@ module rpu_pose_fusion #(
                   || (stage0_valid && stage0_tag != TAG_FIX)
                   || (stage1_valid && stage1_tag != TAG_FIX);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pose_clk;
+
+  rpu_clock_gate u_pose_gate (
+    .clk       (clk),
+    .enable    (!lead_busy),
+    .scan_en   (scan_en),
+    .gated_clk (pose_clk)
+  );
+
+  always_ff @(posedge pose_clk or negedge rst_n) begin
     if (!rst_n) begin
       pose   <= '0;
       seeded <= 1'b0;
-    end else if (!lead_busy) begin
+    end else begin
       for (int a = 0; a < 3; a++) pose[24*a +: 24] <= integral[a] + correction[a] + lead[a];
       seeded <= seeded_state;
     end
@@ -252,12 +343,21 @@ module rpu_pose_fusion #(
   logic        align_step1;
   logic        align_step2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fix_clk;
+
+  rpu_clock_gate u_fix_gate (
+    .clk       (clk),
+    .enable    (fix_valid),
+    .scan_en   (scan_en),
+    .gated_clk (fix_clk)
+  );
+
+  always_ff @(posedge fix_clk or negedge rst_n) begin
     if (!rst_n) begin
       fix_target  <= '0;
       fix_age_min <= '0;
       fix_stamp   <= '0;
-    end else if (fix_valid) begin
+    end else begin
       fix_target  <= fix_pose;
       fix_age_min <= fix_latency;
       fix_stamp   <= timebase;
@@ -371,25 +471,38 @@ module rpu_pose_fusion #(
   logic [23:0] work_offset;
   logic        work_live;
 
+  logic        wait_load;
+  logic        wait_clk;
+
   assign work_start = wait_valid && !work_busy;
+  assign wait_load  = align_step2 && (old_enough != '0) && (!wait_valid || work_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)          wait_valid <= 1'b0;
+    else if (wait_load)  wait_valid <= 1'b1;
+    else if (work_start) wait_valid <= 1'b0;
+  end
+
+  rpu_clock_gate u_wait_gate (
+    .clk       (clk),
+    .enable    (wait_load),
+    .scan_en   (scan_en),
+    .gated_clk (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_valid      <= 1'b0;
       wait_target_gap <= '0;
       wait_spread     <= '0;
       wait_span       <= '0;
       wait_offset     <= '0;
       wait_live       <= 1'b0;
-    end else if (align_step2 && (old_enough != '0) && (!wait_valid || work_start)) begin
-      wait_valid      <= 1'b1;
+    end else begin
       wait_target_gap <= picked_target_gap;
       wait_spread     <= picked_spread;
       wait_span       <= picked_span;
       wait_offset     <= picked_offset;
       wait_live       <= pick_a[0];
-    end else if (work_start) begin
-      wait_valid <= 1'b0;
     end
   end
 
@@ -471,26 +584,13 @@ module rpu_pose_fusion #(
       work_axis       <= '0;
       divide_count    <= '0;
       multiply_issued <= '0;
-      remainder       <= '0;
-      quotient        <= '0;
       spread_negative <= 1'b0;
-      target_error    <= '0;
-      work_target_gap <= '0;
-      work_spread     <= '0;
-      work_span       <= '0;
-      work_offset     <= '0;
-      work_live       <= 1'b0;
     end else begin
       unique case (work_state)
         WORK_IDLE: begin
           if (work_start) begin
-            work_target_gap <= wait_target_gap;
-            work_spread     <= wait_spread;
-            work_span       <= wait_span;
-            work_offset     <= wait_offset;
-            work_live       <= wait_live;
-            work_axis       <= 2'd0;
-            work_state      <= WORK_AXIS;
+            work_axis  <= 2'd0;
+            work_state <= WORK_AXIS;
           end
         end
 
@@ -504,30 +604,19 @@ module rpu_pose_fusion #(
         WORK_MULTIPLY: begin
           if (fix_grant) multiply_issued <= multiply_issued + 2'd1;
           if (product_valid) begin
-            remainder    <= fix_product[47:24];
-            quotient     <= fix_product[23:0];
             divide_count <= 5'd12;
             work_state   <= WORK_DIVIDE;
           end
         end
 
-        // Restoring division, quotient bits shifted in at the bottom
         WORK_DIVIDE: begin
-          remainder    <= divide_remainder;
-          quotient     <= {quotient[21:0], divide_fits, divide_fits_next};
           divide_count <= divide_count - 5'd1;
           if (divide_count == 5'd1) work_state <= WORK_ERROR;
         end
 
-        WORK_ERROR: begin
-          target_error <= current_gap - (work_live ? 24'd0 : signed_quotient);
-          work_state   <= WORK_UPDATE;
-        end
+        WORK_ERROR: work_state <= WORK_UPDATE;
 
-        // The slot's gap field is free by now and holds the new correction
         WORK_UPDATE: begin
-          work_target_gap[24*work_axis +: 24] <= seeded_state ? current_correction + shifted_error
-                                                              : target_error;
           if (work_axis == 2'd2) begin
             work_state <= WORK_COMMIT;
           end else begin
@@ -543,11 +632,107 @@ module rpu_pose_fusion #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Slot copy
+  logic work_clk;
+
+  rpu_clock_gate u_work_gate (
+    .clk       (clk),
+    .enable    (work_start),
+    .scan_en   (scan_en),
+    .gated_clk (work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_spread <= '0;
+      work_span   <= '0;
+      work_offset <= '0;
+      work_live   <= 1'b0;
+    end else begin
+      work_spread <= wait_spread;
+      work_span   <= wait_span;
+      work_offset <= wait_offset;
+      work_live   <= wait_live;
+    end
+  end
+
+  // The gap field of an axis is free once its error is formed, and then
+  // holds the new correction
+  logic [23:0] work_gap [3];
+
+  for (genvar a = 0; a < 3; a++) begin : g_gap
+    logic        gap_clk;
+    logic [23:0] gap_value;
+
+    rpu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (work_start || (work_state == WORK_UPDATE && work_axis == 2'(a))),
+      .scan_en   (scan_en),
+      .gated_clk (gap_clk)
+    );
+
+    always_ff @(posedge gap_clk or negedge rst_n) begin
+      if (!rst_n)                       gap_value <= '0;
+      else if (work_state == WORK_IDLE) gap_value <= wait_target_gap[24*a +: 24];
+      else                              gap_value <= seeded_state ? current_correction + shifted_error : target_error;
+    end
+
+    assign work_gap[a] = gap_value;
+  end
+
+  assign work_target_gap = {work_gap[2], work_gap[1], work_gap[0]};
+
+  // Restoring division, quotient bits shifted in at the bottom
+  logic divide_clk;
+
+  rpu_clock_gate u_divide_gate (
+    .clk       (clk),
+    .enable    ((work_state == WORK_MULTIPLY && product_valid) || work_state == WORK_DIVIDE),
+    .scan_en   (scan_en),
+    .gated_clk (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+      quotient  <= '0;
+    end else if (work_state == WORK_DIVIDE) begin
+      remainder <= divide_remainder;
+      quotient  <= {quotient[21:0], divide_fits, divide_fits_next};
+    end else begin
+      remainder <= fix_product[47:24];
+      quotient  <= fix_product[23:0];
+    end
+  end
+
+  logic error_clk;
+
+  rpu_clock_gate u_error_gate (
+    .clk       (clk),
+    .enable    (work_state == WORK_ERROR),
+    .scan_en   (scan_en),
+    .gated_clk (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) target_error <= '0;
+    else        target_error <= current_gap - (work_live ? 24'd0 : signed_quotient);
+  end
+
+  logic correction_clk;
+
+  rpu_clock_gate u_correction_gate (
+    .clk       (clk),
+    .enable    (work_state == WORK_COMMIT),
+    .scan_en   (scan_en),
+    .gated_clk (correction_clk)
+  );
+
+  always_ff @(posedge correction_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int a = 0; a < 3; a++) correction[a] <= '0;
       seeded_state <= 1'b0;
-    end else if (work_state == WORK_COMMIT) begin
+    end else begin
       for (int a = 0; a < 3; a++) correction[a] <= work_target_gap[24*a +: 24];
       seeded_state <= 1'b1;
     end
