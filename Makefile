@@ -1,0 +1,195 @@
+# -----------------------------------------------------------------------------
+# Makefile : kasane_rpu build from RTL to placement
+# -----------------------------------------------------------------------------
+
+TOP         := kasane_rpu
+BUILD       ?= build/$(TOP)
+DESIGN_JSON ?= design.json
+OUTLINE     ?= flow/settings/outline.tcl
+PYTHON      ?= python3
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth outline floorplan grid scan place check-floorplan check-floorplan-fault early equiv grade picture clean-layout FORCE
+
+all: place
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+RTL_FILES   = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+GRADE_DIR   := build/$(TOP)/grade
+MAIN_SDC    := constraints/modes/func_aged.sdc
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc constraints/modes/*.sdc))
+KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_VIEWS   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+               $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist, \
+                 $(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lef/$(m).lef)
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_VIEWS   += $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl
+FLOW_COMMON := flow/common.tcl flow/settings/floorplan.tcl flow/settings/place.tcl
+
+# A stage reruns only when the digest of its inputs changes: the stamp is
+# rewritten, and so gets a new date, only when its content differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) || echo missing; echo '$(2)'; } > $@.new
+	@if grep -qx missing $@.new; then rm -f $@.new; echo "stamp: an input of $@ is missing"; exit 1; fi
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FLOW_ENV = FLOW_TOP=$(TOP) FLOW_SDC=$(MAIN_SDC) FLOW_OUTLINE=$(OUTLINE) FLOW_HOOKS=$(PNR_HOOKS)
+
+# =============================================================================
+# Grade
+# =============================================================================
+
+$(GRADE_DIR)/inputs.sha: FORCE
+	$(call stamp,flow/grade.tcl flow/settings/grade.tcl $(KIT_VIEWS))
+
+$(GRADE_DIR)/derate_aged.sdc: $(GRADE_DIR)/inputs.sha
+	tclsh flow/grade.tcl $(GRADE_DIR)
+
+GRADE     = $(GRADE_DIR)/derate_aged.sdc
+grade: $(GRADE)
+
+GRADE_OUT = $(addprefix $(GRADE_DIR)/,derate_aged.sdc derate_fresh.sdc transition.sdc clock_trunk_rule.tcl)
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+$(BUILD)/synth/inputs.sha: $(GRADE) FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(GRADE_OUT),$(SYNTH_VERSION))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	$(call synth_run,$(BUILD)/synth,$(MAIN_SDC),$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|area|clock)' $(BUILD)/synth/synth.log || true
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+$(BUILD)/outline.txt: $(BUILD)/synth/$(TOP).v flow/outline.tcl flow/settings/floorplan.tcl $(OUTLINE)
+	tclsh flow/outline.tcl $(BUILD)/synth/counts.txt $(OUTLINE) $@.new
+	@mv -f $@.new $@
+
+outline: $(BUILD)/outline.txt
+
+# =============================================================================
+# Layout stages
+# =============================================================================
+
+# layout_stage NAME SCRIPT: run one stage in its own session
+define layout_stage
+	@mkdir -p $(BUILD)/$(1)
+	$(FLOW_ENV) FLOW_STAGE_DIR=$(BUILD)/$(1) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v \
+	  $(call pnr_run,$(2),$(BUILD)/$(1)/$(1).log) > /dev/null 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@grep -E '^(flow|floorplan|grid|scan|place|timing):' $(BUILD)/$(1)/$(1).log || true
+endef
+
+$(BUILD)/1_floorplan.sha: $(BUILD)/outline.txt FORCE
+	$(call stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/outline.txt $(OUTLINE) flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) $(GRADE_OUT) $(KIT_VIEWS),$(PNR_VERSION))
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sha
+	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
+
+$(BUILD)/2_grid.sha: $(BUILD)/1_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/1_floorplan.def flow/grid.tcl flow/settings/grid.tcl $(FLOW_COMMON))
+
+$(BUILD)/2_grid.odb: $(BUILD)/2_grid.sha
+	$(call layout_stage,2_grid,flow/grid.tcl)
+
+$(BUILD)/3_scan.sha: $(BUILD)/2_grid.odb FORCE
+	$(call stamp,$(BUILD)/2_grid.def flow/scan_swap.tcl $(FLOW_COMMON))
+
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.sha
+	$(call layout_stage,3_scan,flow/scan_swap.tcl)
+
+$(BUILD)/4_global.sha: $(BUILD)/3_scan.odb FORCE
+	$(call stamp,$(BUILD)/3_scan.def flow/place_global.tcl $(FLOW_COMMON))
+
+$(BUILD)/4_global.odb: $(BUILD)/4_global.sha
+	$(call layout_stage,4_global,flow/place_global.tcl)
+
+$(BUILD)/5_stitch.sha: $(BUILD)/4_global.odb FORCE
+	$(call stamp,$(BUILD)/4_global.def flow/scan_stitch.tcl $(FLOW_COMMON))
+
+$(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.sha
+	$(call layout_stage,5_stitch,flow/scan_stitch.tcl)
+
+$(BUILD)/6_placed.sha: $(BUILD)/5_stitch.odb FORCE
+	$(call stamp,$(BUILD)/5_stitch.def flow/place_detail.tcl $(FLOW_COMMON))
+
+$(BUILD)/6_placed.odb: $(BUILD)/6_placed.sha
+	$(call layout_stage,6_placed,flow/place_detail.tcl)
+
+$(BUILD)/reports.sha: $(BUILD)/6_placed.odb FORCE
+	$(call stamp,$(BUILD)/6_placed.def flow/report.tcl $(FLOW_COMMON) $(SDC_FILES) $(GRADE_OUT))
+
+$(BUILD)/reports/timing.rpt: $(BUILD)/reports.sha
+	$(call layout_stage,reports,flow/report.tcl)
+
+floorplan: $(BUILD)/1_floorplan.odb
+grid: $(BUILD)/2_grid.odb
+scan: $(BUILD)/3_scan.odb
+place: $(BUILD)/reports/timing.rpt
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+CHECK_FLOORPLAN = openroad -no_init -exit -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/6_placed.odb
+	FLOW_TOP=$(TOP) FLOW_DEF=$(BUILD)/6_placed.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings \
+	  $(CHECK_FLOORPLAN) > /dev/null 2>&1 || { grep -E '^check' $(BUILD)/check_floorplan.log; exit 1; }
+	@grep -E '^check' $(BUILD)/check_floorplan.log
+
+# The check must fail on a placed design with one pin moved into the keep-out.
+check-floorplan-fault: $(BUILD)/6_placed.odb
+	@mkdir -p $(BUILD)/fault
+	FLOW_DEF=$(BUILD)/6_placed.def FAULT_DEF=$(BUILD)/fault/pin_in_keepout.def \
+	  openroad -no_init -exit -log $(BUILD)/fault/make_fault.log tests/cases/pin_in_keepout.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/fault/make_fault.log; exit 1; }
+	@if FLOW_TOP=$(TOP) FLOW_DEF=$(BUILD)/fault/pin_in_keepout.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings \
+	  openroad -no_init -exit -log $(BUILD)/fault/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a pin in the keep-out"; exit 1; fi
+	@grep -E '^check.*FAIL' $(BUILD)/fault/check_floorplan.log
+	@echo "check-floorplan-fault: the check failed as it must"
+
+# Equivalence of the placed netlist, scan stitched, with the RTL. The
+# prover refuses paths through links and inputs in its own folder.
+EQ_DIR  = $(realpath $(BUILD))/equiv
+EQ_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+          $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+          $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+equiv: $(BUILD)/6_placed.odb
+	@test -n "$(realpath $(BUILD))" || { echo "equiv: $(BUILD) is missing"; exit 1; }
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call equiv_reference,$(EQ_LIBS),$(EQ_DIR)/in/ref.v,$(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	$(call equiv_netlist,$(BUILD)/6_placed.odb,$(EQ_DIR)/in/net.v,$(EQ_DIR)/netlist.log) > /dev/null 2>&1 \
+	  || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	$(call equiv_run,$(EQ_DIR),$(EQ_LIBS))
+
+early: $(BUILD)/6_placed.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/6_placed.def
+
+picture: $(BUILD)/6_placed.odb
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/6_placed.def FLOW_PICTURE=$(BUILD)/6_placed.png \
+	  openroad -no_init -exit -log $(BUILD)/picture.log flow/picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+	@echo "picture: $(BUILD)/6_placed.png"
+
+clean-layout:
+	rm -rf $(BUILD)/[0-9]_* $(BUILD)/reports $(BUILD)/reports.sha $(BUILD)/outline.txt
