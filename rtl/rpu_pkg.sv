@@ -4,6 +4,6 @@
 
 package rpu_pkg;
 
-  localparam int POSE_HISTORY_DEPTH = 8;
+  localparam int POSE_HISTORY_DEPTH = 4;
 
 endpackage

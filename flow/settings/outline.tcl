@@ -6,7 +6,7 @@
 # netlists stays within the tolerance of the target.
 
 set outline(frozen)            1
-set outline(core_width)        2443.20
-set outline(core_height)       1527.12
-set outline(cell_area)         576531.00
+set outline(core_width)        2395.20
+set outline(core_height)       1496.88
+set outline(cell_area)         497995.00
 set outline(tolerance)         2.0
