@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs/README.rst
+.. Table of layout runs
+.. ============================================================================
+
+==================
+Kasane-RPU Runs
+==================
+
+Every run that decided something is listed below. Timing is func_aged at
+the slow corner (1.08 V, 125 C) with end-of-life derates, 5 % OCV and the
+setup uncertainty. Before the clock tree the clocks are ideal, so the hold
+column is unrepaired and only shows the size of the repair to come.
+Standard-cell area excludes the ten macros (1,360,259 um2).
+
+======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
+Run     Commit    DEPTH  Stage       Instances  WNS (ns)  TNS (ns)  Hold      Over-  DRC           Cell area
+                                                                    (ns)      flow   markers       (um2)
+======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
+P1      17686b9   8      placed      36,742     +0.222    0.000     -0.534    n/a    not routed    680,540
+P2      53bb3a2   4      placed      34,615     +0.507    0.000     -0.548    n/a    not routed    636,640
+======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
+
+The records below give the cause and effect of each decision.
+
+- placement_depth.rst: the pose-history depth set from the placed
+  instance count, the outline derived from it, and the placed timing and
+  SRAM read paths (runs P1 and P2).
