@@ -50,6 +50,7 @@
     "top": "kasane_rpu_tb",
     "files": [
       "model/rpu_model_pkg.sv",
+      "rtl/rpu_pkg.sv",
       "tb/kasane_rpu_tb.sv"
     ],
     "inc": [],
@@ -57,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=edges",
+      "+test=edges +full",
       "+test=fill_errors",
       "+test=pix_reset",
       "+test=sns_reset",
@@ -68,7 +69,8 @@
       "+test=imu_latency",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rpu_model_pkg.sv",
