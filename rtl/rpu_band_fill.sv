@@ -138,8 +138,12 @@ module rpu_band_fill (
 
         if (row_beat) begin
           if (beat == 7'd0) begin
-            slot_valid[slot_index]      <= 1'b0;
-            slot_tag[6*slot_index +: 6] <= row_group;
+            for (int s = 0; s < 48; s++) begin
+              if (s == slot_index) begin
+                slot_valid[s]      <= 1'b0;
+                slot_tag[6*s +: 6] <= row_group;
+              end
+            end
           end
 
           if (beat_error) begin
