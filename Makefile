@@ -193,3 +193,20 @@ picture: $(BUILD)/6_placed.odb
 
 clean-layout:
 	rm -rf $(BUILD)/[0-9]_* $(BUILD)/reports $(BUILD)/reports.sha $(BUILD)/outline.txt
+
+# =============================================================================
+# Landing checks
+# =============================================================================
+
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+function:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS)
+
+ci: function
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-fault
+
+.PHONY: function ci
