@@ -13,7 +13,8 @@ across boundaries and corners, the clock and power plans, and the design's
 own hazards. Every fault that could be shown with a failing case is listed
 below with its severity, the fix adopted or the reason for none, and the test
 or run that covers it. Findings R11 and R12 come from a second review of the
-plan. A covering run marked planned has not been run yet.
+plan. A covering run marked as passing passed at commit 45b565f, and one
+marked not run yet has not been run.
 
 1 Findings
 ==========
@@ -43,7 +44,7 @@ Kasane-RPU Design Specification unless another document is named.
        (section 4.1).
      - +test=edges at u = -0.25, 1279.25 and 1280.5, v = -0.5 on line 0 and
        1023.5 on line 1023, and identity at x = 1279, with no unknown on
-       px_data (planned)
+       px_data (passes)
    * - R2
      - Slot contents were not tracked. After pix_rst_n alone at line 600,
        line 0 shows the 24 old rows repeated down the screen. A half-filled
@@ -54,7 +55,7 @@ Kasane-RPU Design Specification unless another document is named.
        pix_rst_n. A row's first beat sets the tag and clears the valid bit,
        and beat 80 with fs_tlast sets it (section 4.1).
      - +test=pix_reset, then the next frame against the model, and the
-       underrun cases of +test=fill_errors (planned)
+       underrun cases of +test=fill_errors (passes)
    * - R3
      - Band-fill framing had no bound and no resynchronization. The tail of a
        late row is taken as the next row, so every later row lands one slot
@@ -69,7 +70,7 @@ Kasane-RPU Design Specification unless another document is named.
        the preload window.
      - +test=fill_errors with a stall past the window, a short row, a long
        row and an early fs_tuser, each checked for the transparent slot and
-       the recovery at the next frame (planned)
+       the recovery at the next frame (passes)
    * - R4
      - A reset of one domain left the parser mid-packet. With a MESH header
        and node 0 consumed, sns_rst_n dropped the rest, and the next IMU
@@ -85,7 +86,7 @@ Kasane-RPU Design Specification unless another document is named.
        out of range are dropped.
      - +test=pix_reset and +test=sns_reset in the middle of a MESH packet,
        +test=reset_min, +test=packets, with the mesh and the configuration
-       compared with the model after each (planned)
+       compared with the model after each (passes)
    * - R5
      - DEPTH entries at 2 ms covered only (DEPTH - 1) x 2 ms. With DEPTH = 8
        a 15 ms fix arriving 0.5 ms after a push had no entry old enough, and
@@ -98,7 +99,7 @@ Kasane-RPU Design Specification unless another document is named.
        with the conformal layer transparent until then (section 12.7).
      - +test=fusion, with fixes at DEPTH x 2 ms latency at several arrival
        phases, a fix older than the history, two fixes in flight, and
-       pix_rst_n followed by the first fix (planned)
+       pix_rst_n followed by the first fix (passes)
    * - R6
      - Line work was fixed at absolute blanking cycles while the timing is
        configurable. H_TOTAL = 1560 started the pipeline 28 cycles late, and
@@ -113,7 +114,7 @@ Kasane-RPU Design Specification unless another document is named.
        vertical blanking.
      - +test=timing with H_TOTAL = 1600 and a longer line, an illegal set, a
        commit split across a frame start and a mesh load in vertical
-       blanking (planned)
+       blanking (passes)
    * - R7
      - The SRAM's own input register made the pipeline one stage longer than
        its table, so the stated spare cycle did not exist.
@@ -122,14 +123,14 @@ Kasane-RPU Design Specification unless another document is named.
        px_data follows the accumulators by 10 cycles, and px_de, px_hsync and
        px_vsync are delayed by the same depth (section 3).
      - +test=workload and every other run, which compare px_data, px_de,
-       px_hsync and px_vsync with the model in every cycle (planned)
+       px_hsync and px_vsync with the model in every cycle (passes)
    * - R8
      - The pin total was given as 138, while the port table gives 136.
      - low
      - 136 signal pins, 103 on the west edge, 11 on the east edge and 22 on
        the south edge (section 9.5).
      - Floorplan check in CI, pin sides and counts (scripts/check_floorplan.tcl,
-       planned)
+       passes on the placed design)
    * - R9
      - The SRAM access was quoted at 8 ps of clock slew and a light load. At
        0.3 ns and 15 fF it is 6.53 ns (7.27 ns aged), and at the 0.45 ns clock
@@ -140,7 +141,7 @@ Kasane-RPU Design Specification unless another document is named.
        held near 0.3 ns, and useful skew on the macro clocks is kept in
        reserve (section 12.1).
      - Placed and routed timing of the A_DOUT paths at the slow corner, aged,
-       recorded in runs/ (planned)
+       recorded in runs/ (placed run P2: +0.855 ns with ideal clocks)
    * - R10
      - The block was given the whole 2 % IR-drop limit, while the chip's
        TopMetal2 grid adds its own drop. 5 mV more would give 2.46 %.
@@ -162,7 +163,7 @@ Kasane-RPU Design Specification unless another document is named.
        an error, a window with no beats included. Rows not completed stay
        invalid and the fill drains to the next frame start (Kasane-RPU
        Interface Specification, section 8.2).
-     - +test=fill_errors (planned)
+     - +test=fill_errors (passes)
    * - R12
      - A reset of the sensor domain alone can corrupt configuration registers
        or mesh nodes in the running pixel domain. Asserted asynchronously
@@ -178,7 +179,8 @@ Kasane-RPU Design Specification unless another document is named.
        arrives first (Kasane-RPU Interface Specification, section 2, and
        section 6.1).
      - +test=sns_reset with a sweep of the assertion time, +test=reset_min
-       (planned)
+       (both pass). Simulation shows no metastability, so the order of the
+       clear and the pointer rests on the argument of section 6.1.
 
 2 Parts Found Sound
 ===================
