@@ -9,6 +9,7 @@ OUTLINE     ?= flow/settings/outline.tcl
 PYTHON      ?= python3
 
 include tools/tools.mk
+include tools/sim.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth outline floorplan grid scan place check-floorplan check-floorplan-fault early equiv grade picture clean-layout FORCE
@@ -210,3 +211,138 @@ ci: function
 	$(MAKE) check-floorplan check-floorplan-fault
 
 .PHONY: function ci
+
+# =============================================================================
+# Clock tree, routing and GDS
+# =============================================================================
+
+FAST_VIEWS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist, \
+                 $(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+ROUTE_COMMON := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/grade.tcl \
+                $(SDC_FILES) $(GRADE_OUT) $(FAST_VIEWS)
+STAGE_LINES  = @grep -E '^(cts|route|finish):' $(BUILD)/$(1)/$(1).log || true
+
+$(BUILD)/7_cts.sha: $(BUILD)/6_placed.odb FORCE
+	$(call stamp,$(BUILD)/6_placed.def flow/cts.tcl $(ROUTE_COMMON))
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.sha
+	$(call layout_stage,7_cts,flow/cts.tcl)
+	$(call STAGE_LINES,7_cts)
+
+$(BUILD)/8_groute.sha: $(BUILD)/7_cts.odb FORCE
+	$(call stamp,$(BUILD)/7_cts.def flow/route_global.tcl $(ROUTE_COMMON))
+
+$(BUILD)/8_groute.odb: $(BUILD)/8_groute.sha
+	$(call layout_stage,8_groute,flow/route_global.tcl)
+	$(call STAGE_LINES,8_groute)
+
+$(BUILD)/9_routed.sha: $(BUILD)/8_groute.odb FORCE
+	$(call stamp,$(BUILD)/8_groute.def flow/route_detail.tcl $(ROUTE_COMMON))
+
+$(BUILD)/9_routed.odb: $(BUILD)/9_routed.sha
+	$(call layout_stage,9_routed,flow/route_detail.tcl)
+	$(call STAGE_LINES,9_routed)
+
+$(BUILD)/final.sha: $(BUILD)/9_routed.odb FORCE
+	$(call stamp,$(BUILD)/9_routed.def flow/finish.tcl $(ROUTE_COMMON))
+
+$(BUILD)/final.odb: $(BUILD)/final.sha
+	$(call layout_stage,final,flow/finish.tcl)
+	$(call STAGE_LINES,final)
+
+# The merge reads the final DEF with the views that the layout was made
+# with, and takes every cell's layout from the kit.
+GDS_LEFS    = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+              $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+              $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+GDS_LAYOUTS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+              $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(BUILD)/final.def -rd output=$@.new -rd top=$(TOP) \
+	  -rd platform=$(PLATFORM) -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+	  > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@mv -f $@.new $@
+	@grep -E '^gds:' $(BUILD)/gds.log
+
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture_clock.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/final.def FLOW_PICTURE=$@ \
+	  openroad -no_init -exit -log $(BUILD)/picture_final.log flow/picture_clock.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/picture_final.log; exit 1; }
+	@echo "picture: $@"
+
+cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/9_routed.odb
+final: $(BUILD)/final.gds $(BUILD)/final.png
+
+# =============================================================================
+# Clock checks
+# =============================================================================
+
+CLOCK_CHECK   = FLOW_TOP=$(TOP) FLOW_SETTINGS=flow/settings FLOW_GRADE=$(GRADE_DIR)
+CLOCK_CORNERS = slow typical fast
+
+# clock_check_run DEF LOG_DIR: trunk and clock checks on one DEF, every corner
+define clock_check_run
+	@mkdir -p $(2)
+	@status=0; \
+	$(CLOCK_CHECK) FLOW_DEF=$(1) openroad -no_init -exit -log $(2)/check_trunk.log scripts/check_trunk.tcl \
+	  > /dev/null 2>&1 || status=1; \
+	grep -E '^check' $(2)/check_trunk.log; \
+	for corner in $(CLOCK_CORNERS); do \
+	  $(CLOCK_CHECK) FLOW_DEF=$(1) FLOW_CORNER=$$corner openroad -no_init -exit -log $(2)/check_clock_$$corner.log \
+	    scripts/check_clock.tcl > /dev/null 2>&1 || status=1; \
+	  grep -E '^check' $(2)/check_clock_$$corner.log; \
+	done; \
+	exit $$status
+endef
+
+check-clock: $(BUILD)/final.odb
+	$(call clock_check_run,$(BUILD)/final.def,$(BUILD)/checks)
+
+# Each bad input must fail the item named after it: a trunk net without its
+# rule, and a clock buffer too weak for its net.
+CLOCK_FAULTS = trunk_without_rule:rule weak_clock_root:slew
+
+check-clock-fault: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/fault
+	@for fault in $(CLOCK_FAULTS); do \
+	  case=$${fault%%:*}; item=$${fault##*:}; \
+	  FLOW_DEF=$(BUILD)/final.def FAULT_DEF=$(BUILD)/fault/$$case.def \
+	    openroad -no_init -exit -log $(BUILD)/fault/make_$$case.log tests/cases/$$case.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/fault/make_$$case.log; exit 1; }; \
+	  $(MAKE) --no-print-directory clock-check-on CHECK_DEF=$(BUILD)/fault/$$case.def CHECK_LOGS=$(BUILD)/fault/$$case \
+	    > $(BUILD)/fault/$$case.log 2>&1; \
+	  grep -qE "^check $$item +FAIL" $(BUILD)/fault/$$case.log \
+	    || { echo "check-clock-fault: $$case did not fail $$item"; exit 1; }; \
+	  grep -E "^check $$item +FAIL" $(BUILD)/fault/$$case.log | head -2; \
+	done
+	@echo "check-clock-fault: the checks failed as they must"
+
+clock-check-on:
+	$(call clock_check_run,$(CHECK_DEF),$(CHECK_LOGS))
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The floorplan check again, on the routed layout
+check-floorplan-final: $(BUILD)/final.odb
+	FLOW_TOP=$(TOP) FLOW_DEF=$(BUILD)/final.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings \
+	  openroad -no_init -exit -log $(BUILD)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null 2>&1 \
+	  || { grep -E '^check' $(BUILD)/check_floorplan_final.log; exit 1; }
+	@grep -E '^check' $(BUILD)/check_floorplan_final.log
+
+# The project's own checks run after the command, and any failing fails
+# the target.
+signoff: $(BUILD)/final.gds $(BUILD)/final.png
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for check in check-clock check-floorplan-final check-scan check-reset-x; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: cts route final check-clock check-clock-fault clock-check-on check-floorplan-final signoff

@@ -113,10 +113,12 @@ set gap_ux [expr {max($row_end(B), $row_end(C))}]
 odb::dbBlockage_create [block] [dbu [expr {$core_lx + $floorplan(corridor)}]] [dbu [expr {$row_y(C) + $macro_height}]] \
     [dbu $gap_ux] [dbu $row_y(B)]
 
-# North-east keep-out for the chip's aging monitors: no cell, wire or pin
+# North-east keep-out for the chip's aging monitors: no cell, wire or pin.
+# Its edges go down onto the manufacturing grid, because the rails and
+# straps that the grid cuts at them would end off the grid.
 set keepout_side [expr {$floorplan(keepout_share) * $core_height}]
-set keepout_lx   [expr {$core_ux - $keepout_side}]
-set keepout_ly   [expr {$core_uy - $keepout_side}]
+set keepout_lx   [microns [expr {([dbu [expr {$core_ux - $keepout_side}]] / $grid) * $grid}]]
+set keepout_ly   [microns [expr {([dbu [expr {$core_uy - $keepout_side}]] / $grid) * $grid}]]
 odb::dbBlockage_create [block] [dbu $keepout_lx] [dbu $keepout_ly] [dbu $die_ux] [dbu $die_uy]
 foreach layer $floorplan(keepout_layers) {
     odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $layer] \

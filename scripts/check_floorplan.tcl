@@ -87,6 +87,11 @@ set area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Fill cells are not placed logic
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     if {![$inst isPlaced]} {
         incr unplaced
@@ -303,7 +308,8 @@ proc clock_source {iterm} {
     return ""
 }
 
-# Scan pins and scan outputs behind a net, through any tree of buffers
+# Scan pins and scan outputs behind a net, through buffers, delay cells
+# and inverters
 proc follow {net} {
     set found {}
     set pending [list $net]
@@ -318,8 +324,8 @@ proc follow {net} {
             set inst [$pin getInst]
             if {[[$pin getMTerm] getName] eq "SCD"} {
                 lappend found [list flop $inst]
-            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                set out [[$inst findITerm X] getNet]
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
                 if {$out ne "NULL"} {
                     lappend pending $out
                 }
