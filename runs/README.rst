@@ -26,3 +26,11 @@ The records below give the cause and effect of each decision.
 - placement_depth.rst: the pose-history depth set from the placed
   instance count, the outline derived from it, and the placed timing and
   SRAM read paths (runs P1 and P2).
+- routed_signoff.rst: clock trees, routing and the whole sign-off runs on
+  the routed layout (runs C1, G1 and S1 to S5).
+- mutants_yosys.rst: the mutation check's reading of a part-select write,
+  and the tests added for its survivors.
+
+From run C1 on, hold is the sign-off's at the fast corner, aged, and
+overflow is the global router's count of edges short of tracks. Run S5 is
+extracted and timed by the sign-off command.
