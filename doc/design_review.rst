@@ -141,7 +141,8 @@ Kasane-RPU Design Specification unless another document is named.
        held near 0.3 ns, and useful skew on the macro clocks is kept in
        reserve (section 12.1).
      - Placed and routed timing of the A_DOUT paths at the slow corner, aged,
-       recorded in runs/ (placed run P2: +0.855 ns with ideal clocks)
+       recorded in runs/ (placed run P2: +0.855 ns with ideal clocks; sign-off
+       run S5: +0.867 ns from u_bank_l1_r0_w0, the block's worst path)
    * - R10
      - The block was given the whole 2 % IR-drop limit, while the chip's
        TopMetal2 grid adds its own drop. 5 mV more would give 2.46 %.
@@ -151,7 +152,7 @@ Kasane-RPU Design Specification unless another document is named.
        The chip grid's budget is stated apart from it in the Kasane-RPU
        Integration Notes, section 5.
      - The sign-off's ir check at the slow corner, fed at the crossings with
-       the chip's TopMetal2 straps (not run yet)
+       the chip's TopMetal2 straps (run S5: 1.31 mV, 0.12 %)
    * - R11
      - A fill window that closes between rows swaps the layers or shifts the
        image without an error. In the window for row 500 the reader delivers
