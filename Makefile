@@ -346,3 +346,32 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.png
 	exit $$status
 
 .PHONY: cts route final check-clock check-clock-fault clock-check-on check-floorplan-final signoff
+
+# =============================================================================
+# Slew repair on the signed layout
+# =============================================================================
+
+# ECO_FROM and ECO_SPEF name the layout to repair and the sign-off extraction
+# of that layout at the slow corner. A further round takes the previous
+# round's eco.odb, copied aside, and a sign-off extraction of it.
+ECO_FROM ?= $(BUILD)/final.odb
+ECO_SPEF ?= build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef
+
+$(BUILD)/eco.sha: $(BUILD)/final.odb FORCE
+	$(call stamp,$(ECO_FROM) $(ECO_SPEF) flow/eco.tcl $(ROUTE_COMMON))
+
+$(BUILD)/eco.odb: FLOW_ENV += FLOW_ECO_FROM=$(ECO_FROM) FLOW_SPEF=$(ECO_SPEF)
+$(BUILD)/eco.odb: $(BUILD)/eco.sha
+	$(call layout_stage,eco,flow/eco.tcl)
+	@grep -E '^eco:' $(BUILD)/eco/eco.log
+
+$(BUILD)/eco.gds: $(BUILD)/eco.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(BUILD)/eco.def -rd output=$@.new -rd top=$(TOP) \
+	  -rd platform=$(PLATFORM) -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+	  > $(BUILD)/gds_eco.log 2>&1 || { tail -20 $(BUILD)/gds_eco.log; exit 1; }
+	@mv -f $@.new $@
+	@grep -E '^gds:' $(BUILD)/gds_eco.log
+
+eco: $(BUILD)/eco.gds
+
+.PHONY: eco

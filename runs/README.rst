@@ -28,6 +28,7 @@ The records below give the cause and effect of each decision.
   SRAM read paths (runs P1 and P2).
 - routed_signoff.rst: clock trees, routing and the whole sign-off runs on
   the routed layout (runs C1, G1 and S1 to S5).
+- eco_slew.rst: the slew ECO on the routed layout (runs E1 and E2).
 - mutants_yosys.rst: the mutation check's reading of a part-select write,
   and the tests added for its survivors.
 

@@ -57,7 +57,9 @@ at commit 360c0dc (specification, section 14).
 Open:
 
 - electrical: 23 data pins over the 0.8 ns slew limit, on nets that
-  placement splits across macro rows B and C;
+  placement splits across macro rows B and C; the slew ECO (`make eco`,
+  two rounds) clears them and keeps setup, hold and routing clean, but no
+  whole sign-off run has read its layout yet (runs/eco_slew.rst);
 - record: no clean whole run has been recorded in runs/signoff.csv yet;
 - the clock trunks: 3.3 mm of trunk wire on Metal4 and 29 stretches tapered
   to single width, and the pix_clk trunk is the tree builder's rather than
@@ -83,6 +85,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault |
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
 | `make final` | clock trees, routing, fill, final database, GDS and picture |
+| `make eco` | slew ECO on the routed layout, from a sign-off extraction |
 | `make signoff` | everything above, the own clock, trunk, scan and reset checks, and the whole `signoff run` |
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
 
