@@ -244,12 +244,43 @@ $(BUILD)/9_routed.odb: $(BUILD)/9_routed.sha
 	$(call layout_stage,9_routed,flow/route_detail.tcl)
 	$(call STAGE_LINES,9_routed)
 
-$(BUILD)/final.sha: $(BUILD)/9_routed.odb FORCE
+$(BUILD)/10_filled.sha: $(BUILD)/9_routed.odb FORCE
 	$(call stamp,$(BUILD)/9_routed.def flow/finish.tcl $(ROUTE_COMMON))
 
+$(BUILD)/10_filled.odb: $(BUILD)/10_filled.sha
+	$(call layout_stage,10_filled,flow/finish.tcl)
+	$(call STAGE_LINES,10_filled)
+
+# Slew ECO in rounds. Each round extracts the layout in a session of its
+# own and repairs the nets over the aim; the first round that finds none
+# gives the final database. The router may move nets that a round did not
+# touch, which the next round's extraction catches.
+ECO_DIR    = $(BUILD)/eco
+ECO_ROUNDS = 1 2 3 4
+
+$(BUILD)/final.sha: $(BUILD)/10_filled.odb FORCE
+	$(call stamp,$(BUILD)/10_filled.def flow/extract.tcl flow/eco.tcl flow/settings/eco.tcl $(ROUTE_COMMON))
+
 $(BUILD)/final.odb: $(BUILD)/final.sha
-	$(call layout_stage,final,flow/finish.tcl)
-	$(call STAGE_LINES,final)
+	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	@from=$(BUILD)/10_filled.odb; clean=0; \
+	for round in $(ECO_ROUNDS); do \
+	  $(FLOW_ENV) FLOW_STAGE_DIR=$(ECO_DIR) FLOW_ECO_FROM=$$from FLOW_SPEF=$(ECO_DIR)/round$$round.spef \
+	    $(call pnr_run,flow/extract.tcl,$(ECO_DIR)/extract$$round.log) > /dev/null 2>&1 \
+	    || { tail -20 $(ECO_DIR)/extract$$round.log; exit 1; }; \
+	  $(FLOW_ENV) FLOW_STAGE_DIR=$(ECO_DIR) FLOW_ECO_FROM=$$from FLOW_SPEF=$(ECO_DIR)/round$$round.spef \
+	    FLOW_ECO_ROUND=$$round FLOW_ECO_TO=$(ECO_DIR)/round$$round \
+	    $(call pnr_run,flow/eco.tcl,$(ECO_DIR)/eco$$round.log) > /dev/null 2>&1 \
+	    || { tail -30 $(ECO_DIR)/eco$$round.log; exit 1; }; \
+	  grep -E '^eco:' $(ECO_DIR)/eco$$round.log; \
+	  rm -f $(ECO_DIR)/round$$round.spef; \
+	  from=$(ECO_DIR)/round$$round.odb; \
+	  if grep -q '^eco: clean' $(ECO_DIR)/eco$$round.log; then clean=1; break; fi; \
+	done; \
+	if [ $$clean = 0 ]; then echo "eco: nets over the aim after the last round, left to the sign-off"; fi; \
+	cp $(ECO_DIR)/round$$round.def $(BUILD)/final.def; \
+	cp $(ECO_DIR)/round$$round.v $(BUILD)/final.v; \
+	cp $(ECO_DIR)/round$$round.odb $(BUILD)/final.odb
 
 # The merge reads the final DEF with the views that the layout was made
 # with, and takes every cell's layout from the kit.
@@ -276,6 +307,7 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture_clock.tcl
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/9_routed.odb
 final: $(BUILD)/final.gds $(BUILD)/final.png
+eco: $(BUILD)/final.odb
 
 # =============================================================================
 # Clock checks
@@ -345,33 +377,4 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.png
 	done; \
 	exit $$status
 
-.PHONY: cts route final check-clock check-clock-fault clock-check-on check-floorplan-final signoff
-
-# =============================================================================
-# Slew repair on the signed layout
-# =============================================================================
-
-# ECO_FROM and ECO_SPEF name the layout to repair and the sign-off extraction
-# of that layout at the slow corner. A further round takes the previous
-# round's eco.odb, copied aside, and a sign-off extraction of it.
-ECO_FROM ?= $(BUILD)/final.odb
-ECO_SPEF ?= build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef
-
-$(BUILD)/eco.sha: $(BUILD)/final.odb FORCE
-	$(call stamp,$(ECO_FROM) $(ECO_SPEF) flow/eco.tcl $(ROUTE_COMMON))
-
-$(BUILD)/eco.odb: FLOW_ENV += FLOW_ECO_FROM=$(ECO_FROM) FLOW_SPEF=$(ECO_SPEF)
-$(BUILD)/eco.odb: $(BUILD)/eco.sha
-	$(call layout_stage,eco,flow/eco.tcl)
-	@grep -E '^eco:' $(BUILD)/eco/eco.log
-
-$(BUILD)/eco.gds: $(BUILD)/eco.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd design=$(BUILD)/eco.def -rd output=$@.new -rd top=$(TOP) \
-	  -rd platform=$(PLATFORM) -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
-	  > $(BUILD)/gds_eco.log 2>&1 || { tail -20 $(BUILD)/gds_eco.log; exit 1; }
-	@mv -f $@.new $@
-	@grep -E '^gds:' $(BUILD)/gds_eco.log
-
-eco: $(BUILD)/eco.gds
-
-.PHONY: eco
+.PHONY: cts route final eco check-clock check-clock-fault clock-check-on check-floorplan-final signoff

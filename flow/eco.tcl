@@ -1,23 +1,21 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : slew repair on the routed and filled layout
+# eco.tcl : one round of slew repair on the routed layout
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/grade.tcl
+source $flow_dir/settings/eco.tcl
 
 # =============================================================================
-# Views at the slow corner
+# Layout and its extraction
 # =============================================================================
 
-# A further round starts from the previous round's layout
-set eco_from $stage_dir/../final.odb
-if {[info exists ::env(FLOW_ECO_FROM)]} {
-    set eco_from $::env(FLOW_ECO_FROM)
-}
+set round   [flow_env FLOW_ECO_ROUND]
+set eco_to  [flow_env FLOW_ECO_TO]
 read_timing
-read_db $eco_from
+read_db [flow_env FLOW_ECO_FROM]
 
 set ::clock_tree_built 1
 read_constraints $mode_sdc
@@ -26,36 +24,56 @@ set_wire_values
 foreach {layer ohms} $cts(cut_ohms) {
     set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
 }
-
-# Parasitics of the sign-off extraction, slow corner
 read_spef [flow_env FLOW_SPEF]
 
 # =============================================================================
 # Nets over the aim
 # =============================================================================
 
-# The aim lies below the grade's limit because the new routes of the
-# touched nets are not known here. The test controls are freed so that
-# the scan enable tree is judged too.
-set eco_slew 0.72
+# The test controls are freed so that the scan enable tree is judged too.
 unset_case_analysis [get_ports $route(case_ports)]
-set_max_transition $eco_slew [current_design]
-report_check_types -max_slew -violators > $stage_dir/slew_before.rpt
+set_max_transition $eco(aim) [current_design]
+report_check_types -max_slew -violators > $stage_dir/slew_round$round.rpt
 
-set channel [open $stage_dir/slew_before.rpt r]
+set channel [open $stage_dir/slew_round$round.rpt r]
 set lines [split [read $channel] \n]
 close $channel
 set eco_nets {}
+set over_limit 0
+set worst 0.0
+set worst_pin ""
 foreach line $lines {
     if {![string match *VIOLATED* $line]} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $line 0]]]]
+    set pin  [lindex $line 0]
+    set slew [lindex $line 2]
+    if {![string is double -strict $slew]} {
+        error "eco: cannot read the slew of $pin in '$line'"
+    }
+    if {$slew > $grade(max_transition_data)} {
+        incr over_limit
+    }
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $pin
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
     if {$net ni $eco_nets} {
         lappend eco_nets $net
     }
 }
-puts "eco: [llength $eco_nets] nets over $eco_slew ns"
+puts [format "eco: round %d: %d nets over %.2f ns, %d pins over %.2f ns, worst %.3f ns %s" \
+    $round [llength $eco_nets] $eco(aim) $over_limit $grade(max_transition_data) $worst $worst_pin]
+
+proc save_round {} {
+    write_db $::eco_to.odb
+    write_def $::eco_to.def
+    write_verilog $::eco_to.v
+}
+
 if {[llength $eco_nets] == 0} {
-    error "eco: no net over $eco_slew ns, nothing to repair"
+    save_round
+    puts "eco: clean after round $round"
+    exit
 }
 
 # =============================================================================
@@ -73,7 +91,6 @@ global_route -start_incremental
 # A buffer driver is swapped for the strongest buffer. Any other driver
 # (gate, inverter or flop) gets that buffer placed at its output, so the
 # logic and its polarity stay as they are.
-set eco_buffer sg13g2_buf_16
 set eco_insts {}
 set resized 0
 set inserted 0
@@ -89,24 +106,27 @@ foreach net $eco_nets {
         continue
     }
     set master [[$driver getMaster] getName]
-    if {$master eq $eco_buffer} {
-        puts "eco: [$net getName] is driven by $eco_buffer already, left as it is"
+    if {$master eq $eco(buffer)} {
+        puts "eco: [$net getName] is driven by $eco(buffer) already, left as it is"
         continue
     }
     if {[string match sg13g2_buf_* $master]} {
-        replace_cell [$driver getName] $eco_buffer
+        replace_cell [$driver getName] $eco(buffer)
         lappend eco_insts $driver
         incr resized
         continue
     }
     lassign [$driver getLocation] x y
-    set name eco_[$driver getId]
-    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_buffer \
+    set name eco${round}_[$driver getId]
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco(buffer) \
         -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net]
     lappend eco_insts [sta::sta_to_db_inst $buffer]
     incr inserted
 }
-puts "eco: $resized drivers resized, $inserted buffers inserted"
+puts "eco: round $round: $resized drivers resized, $inserted buffers inserted"
+if {[llength $eco_insts] == 0} {
+    error "eco: round $round found nets over the aim but could change none of them"
+}
 
 # =============================================================================
 # Legal places for the edited cells
@@ -147,12 +167,12 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: wires of [llength $touched] nets destroyed"
+puts "eco: round $round: wires of [llength $touched] nets destroyed"
 
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_round$round.rpt
 
 source_hook route_detail_pre
-detailed_route -output_drc $stage_dir/drc.rpt \
+detailed_route -output_drc $stage_dir/drc_round$round.rpt \
     -bottom_routing_layer $floorplan(route_bottom) \
     -top_routing_layer $floorplan(route_top) \
     -or_seed $route(seed) \
@@ -161,7 +181,7 @@ detailed_route -output_drc $stage_dir/drc.rpt \
     -verbose 1
 
 # =============================================================================
-# Fill
+# Fill and checks
 # =============================================================================
 
 filler_placement $route(fill_cells)
@@ -169,20 +189,15 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# =============================================================================
-# Checks
-# =============================================================================
-
-detailed_route -check_only -output_drc $stage_dir/drc_check.rpt
-set channel [open $stage_dir/drc_check.rpt r]
+detailed_route -check_only -output_drc $stage_dir/drc_check_round$round.rpt
+set channel [open $stage_dir/drc_check_round$round.rpt r]
 set markers [regexp -all -line {^violation type:} [read $channel]]
 close $channel
-puts "eco: $markers router violations with the fill"
-set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-puts "eco: $antennas antenna violations"
-
+set antennas [check_antennas -report_file $stage_dir/antenna_round$round.rpt]
+puts "eco: round $round: $markers router violations with the fill, $antennas antenna violations"
 if {$markers > 0} {
-    error "eco: the route leaves $markers violations, see $stage_dir/drc_check.rpt"
+    error "eco: round $round leaves $markers router violations, see $stage_dir/drc_check_round$round.rpt"
 }
 
-save_stage eco
+source_hook eco
+save_round

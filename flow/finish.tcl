@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# finish.tcl : fill cells and the final database
+# finish.tcl : fill cells and the filled database
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -37,5 +37,4 @@ puts "finish: $markers router violations with the fill"
 
 # Written before any extraction, which would drop the router's patches
 source_hook finish
-save_stage final
-write_verilog [file dirname $stage_dir]/final.v
+save_stage 10_filled
