@@ -378,3 +378,88 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.png
 	exit $$status
 
 .PHONY: cts route final eco check-clock check-clock-fault clock-check-on check-floorplan-final signoff
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# Every view is written from the final layout. Extraction runs in OpenROAD
+# with the kit's rules, as sign-off extracts, and each timing model or mode
+# SDC in a session of its own with one corner loaded. The modes and corners
+# are those of flow/settings/views.tcl.
+VIEWS_DIR     := $(BUILD)/views
+VIEWS_RUN     := $(BUILD)/views_run
+VIEWS_THREADS := 4
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES   := func_aged func_fresh shift_aged shift_fresh
+VIEWS_COMMON  := flow/common.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/views.tcl
+VIEWS_ENV      = $(FLOW_ENV) FLOW_STAGE_DIR=$(VIEWS_RUN) FLOW_VIEWS_DIR=$(VIEWS_DIR)
+
+VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEWS_LIBS    := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEWS_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v \
+                 $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBS)
+
+$(VIEWS_FILES): PNR_THREADS := $(VIEWS_THREADS)
+
+$(VIEWS_DIR)/$(TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v &: $(BUILD)/final.odb flow/views.tcl $(VIEWS_COMMON)
+	@mkdir -p $(VIEWS_RUN)
+	$(VIEWS_ENV) $(call pnr_run,flow/views.tcl,$(VIEWS_RUN)/views.log) > /dev/null 2>&1 \
+	  || { tail -20 $(VIEWS_RUN)/views.log; exit 1; }
+	@grep -E '^views:' $(VIEWS_RUN)/views.log
+
+$(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP)_pins.csv &: $(BUILD)/final.odb flow/views_extract.tcl $(VIEWS_COMMON)
+	@mkdir -p $(VIEWS_RUN)
+	$(VIEWS_ENV) openroad -no_init -threads $(VIEWS_THREADS) -exit -log $(VIEWS_RUN)/extract.log flow/views_extract.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(VIEWS_RUN)/extract.log; exit 1; }
+	@grep -E '^views:' $(VIEWS_RUN)/extract.log
+
+# views_timing SDC CORNER LOG: one model or mode SDC, named by the target
+define views_timing
+	@mkdir -p $(VIEWS_RUN)
+	$(VIEWS_ENV) FLOW_SDC=$(1) FLOW_VIEWS_CORNER=$(2) FLOW_VIEWS_OUTPUT=$@ \
+	  $(call pnr_run,flow/views_timing.tcl,$(3)) > /dev/null 2>&1 || { tail -20 $(3); exit 1; }
+	@grep -E '^views:' $(3)
+endef
+
+VIEWS_TIMING_INPUTS = flow/views_timing.tcl $(VIEWS_COMMON) $(SDC_FILES) $(GRADE_OUT)
+
+# Mode SDC as the chip reads it, written after the mode's own files
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.spef constraints/modes/%.sdc $(VIEWS_TIMING_INPUTS)
+	$(call views_timing,constraints/modes/$*.sdc,slow,$(VIEWS_RUN)/sdc_$*.log)
+
+# Timing models from the constraints without port drivers
+define views_model_rule
+$(VIEWS_DIR)/$(TOP)_%_$(1).lib: $(VIEWS_DIR)/$(TOP)_$(1).spef constraints/views/%.sdc \
+                                constraints/views/kasane_rpu_views.sdc $(VIEWS_TIMING_INPUTS)
+	$$(call views_timing,constraints/views/$$*.sdc,$(1),$(VIEWS_RUN)/lib_$$*_$(1).log)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_rule,$(corner))))
+
+CHECK_VIEWS = FLOW_TOP=$(TOP) FLOW_SETTINGS=flow/settings FLOW_OUTLINE=$(OUTLINE) VIEWS_DIR=$(VIEWS_DIR)
+
+views: $(VIEWS_FILES)
+	@ls -l $(VIEWS_FILES) | awk '{ printf "views: %12d  %s\n", $$5, $$NF }'
+	@$(CHECK_VIEWS) VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef tclsh scripts/check_views.tcl
+
+check-views: $(VIEWS_FILES)
+	@$(CHECK_VIEWS) VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef tclsh scripts/check_views.tcl
+
+# The check must fail on the block's LEF with one obstruction added in the
+# keep-out.
+views-fault: $(VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(BUILD)/fault
+	VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef FAULT_LEF=$(BUILD)/fault/obs_in_keepout.lef tclsh tests/cases/obs_in_keepout.tcl
+	@if $(CHECK_VIEWS) VIEWS_LEF=$(BUILD)/fault/obs_in_keepout.lef tclsh scripts/check_views.tcl \
+	  > $(BUILD)/fault/check_views.log 2>&1; then \
+	  echo "views-fault: the check passed an obstruction in the keep-out"; exit 1; fi
+	@grep -E '^check keepout +FAIL' $(BUILD)/fault/check_views.log \
+	  || { echo "views-fault: the check failed, but not on the keep-out"; cat $(BUILD)/fault/check_views.log; exit 1; }
+	@echo "views-fault: the check failed as it must"
+
+.PHONY: views check-views views-fault

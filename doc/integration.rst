@@ -27,7 +27,8 @@ apply.
 ================
 
 The views handed to the chip team are listed below. All are built by the
-project's Makefile from the routed layout.
+project's Makefile (``make views``) from the routed layout, and section 8
+lists their files.
 
 ==========  ==================================================================
 View        Content
@@ -35,8 +36,8 @@ View        Content
 GDS         the layout with the kit's cells and SRAM macros merged
 LEF         outline, signal pins, TopMetal1 supply pins and obstructions on
             Metal1 to TopMetal1, with the keep-out left free
-Liberty     timing model at the slow (slow_1p08V_125C) and fast
-            (fast_1p32V_m40C) corners, each fresh and at end of life
+Liberty     timing model of each mode at the slow, typical and fast
+            corners, fresh and at end of life
 Netlist     routed Verilog netlist, with the SRAMs as instances of the kit
             macros
 SPEF        parasitics extracted from the routed layout, at each corner
@@ -182,3 +183,79 @@ named.
   window and one row pair in each line's fill window, each row 80 beats with
   fs_tlast on the last. After an error the rest of the frame is transparent
   and the fill drains until the next frame start (section 8).
+
+8 Hand-off View Files
+=====================
+
+The views of section 2 are written by ``make views`` from the final layout
+into ``build/kasane_rpu/views/``, and are checked there before the target
+ends. Each file is listed below. MODE is one of func_aged, func_fresh,
+shift_aged and shift_fresh, and CORNER one of slow, typical and fast.
+
+=============================  ================================================
+File                           Content
+=============================  ================================================
+kasane_rpu.gds                 the streamed layout, a copy of the final GDS
+kasane_rpu.lef                 abstract with the outline, the 136 signal pins
+                               with their antenna areas, the VDD and VSS
+                               straps on TopMetal1 as supply pins, and
+                               obstructions on Metal1 to TopMetal1 outside the
+                               keep-out
+kasane_rpu.v                   routed netlist, without fill cells
+kasane_rpu.pg.v                the same netlist with the VDD and VSS
+                               connections of every cell, for LVS at the chip
+kasane_rpu_pins.csv            pin order read from the final DEF: edge, place
+                               along it, name, direction, layer, centre and
+                               size of each pin
+kasane_rpu_CORNER.spef         parasitics of the routed layout
+kasane_rpu_MODE.sdc            constraints of the mode as the timer read them,
+                               with the grade files resolved
+kasane_rpu_MODE_CORNER.lib     timing model of the mode at the corner
+=============================  ================================================
+
+The corners are those of the kit's libraries listed below. The SRAM macros
+have no fast view at -40 C, so the fast corner takes their view at -55 C.
+
+========  ======================  ======================
+Corner    Standard cells          SRAM macros
+========  ======================  ======================
+slow      slow_1p08V_125C         slow_1p08V_125C
+typical   typ_1p20V_25C           typ_1p20V_25C
+fast      fast_1p32V_m40C         fast_1p32V_m55C
+========  ======================  ======================
+
+West and east pins are listed from north to south, and south pins from west
+to east. The keep-out of section 4 is the rectangle from (2105.904,
+1208.844) to (2415.360, 1519.560) um in the block's own coordinates. The
+abstract has no shape there on any layer, because the keep-out's routing
+blockages are removed before it is written.
+
+The parasitics are extracted with OpenRCX from the kit's rules, with the
+cut resistances of the kit's technology LEF, as sign-off extracts them. The
+rules hold a single model, so the three SPEF files contain the same
+extraction under each corner's name.
+
+Each mode SDC is written after the mode's own files have been read at the
+slow corner, with propagated clocks. The port budgets refer to the mean
+clock arrival of the routed block, which the file records as a
+``-reference_pin`` on a register clock pin. The driving cells and loads of
+the ports are those of the block's own sign-off.
+
+Each timing model is written in a session of its own with only its
+corner's libraries and SPEF loaded, from the constraints in
+``constraints/views/``. These read the mode's files without the driving
+cells of the ports, so that the chip's own driver is counted once. The
+model's area is the outline's (3,670,284 um2). The delay arcs of a model
+(clock to output and the clock tree paths) are written without derates, so
+the chip applies its own on-chip variation and aging derates to them as to
+any cell. The setup and hold checks at the inputs already contain the
+block's derates of the mode, so the aged and fresh models of a corner
+differ in their checks only. Early delays stand in the timing groups that
+carry an ``sdf_cond``. Path exceptions with ``-to`` or ``-through`` are not
+carried into a model. Those of this block end at internal synchronizers or
+at idle outputs, so no port arc should change, but the models have not been
+compared with flat timing arc by arc. scan_en and test_mode are held by
+case analysis in every mode and have no arcs.
+
+``make views-fault`` adds one obstruction inside the keep-out to a copy of
+the abstract and shows that the check fails on it.
