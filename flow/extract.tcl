@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/eco.tcl
 
-# The extraction rewrites the wires of the database in memory, so it runs
-# in a session of its own and the layout is never saved from here.
+# Nothing is saved from this session, so the routed database stays as the
+# router wrote it.
 read_db [flow_env FLOW_ECO_FROM]
 
 set rules [flow_env PDK_ROOT]/$eco(rules)
