@@ -32,9 +32,33 @@ E2     0                     0.703 ns        +0.875 ns     +0.022 ns   0
 =====  ====================  ==============  ============  ==========  =========
 
 On the E2 layout electrical, slack, routing, placement, equiv, antenna,
-clocks, lvs and grid passed. DRC, IR, power, the other checks and the
-project's own checks were not run on it, and no whole sign-off run has
-read it, so electrical stays open in the pending list. Because the second
-round needs a sign-off extraction of the first, make cannot chain the two
-rounds yet, and every round needs a sign-off check, since the router can
-move nets that the ECO did not touch.
+clocks, lvs and grid passed. DRC, IR, power and the project's own checks
+were not run on it. Because the second round needed a sign-off extraction
+of the first, make could not chain the two rounds.
+
+Chained rounds (run E3)
+=======================
+
+The ECO is now part of the flow. The fill stage saves 10_filled, and the
+final database comes from rounds of two sessions each: an extraction of
+the current layout with the kit's rules and cut resistances
+(flow/extract.tcl) and a repair round on that extraction (flow/eco.tcl).
+The first round that finds no net over the aim gives final.odb, so make
+final and make signoff include the ECO. From the routed layout of run S5,
+the rounds printed the lines below.
+
+.. code-block:: text
+
+   eco: round 1: 10 nets over 0.72 ns, 22 pins over 0.80 ns, worst 0.950 ns rebuffer3767/A
+   eco: round 1: 4 drivers resized, 6 buffers inserted
+   eco: round 2: 6 nets over 0.72 ns, 13 pins over 0.80 ns, worst 1.170 ns _34839_/A
+   eco: round 2: 4 drivers resized, 2 buffers inserted
+   eco: round 3: 0 nets over 0.72 ns, 0 pins over 0.80 ns, worst 0.000 ns
+   eco: clean after round 3
+
+Round 2 again found nets that the router had moved in round 1 without
+being asked, as in run E1. The flow's extraction is the layout tool's own
+engine on the kit's rules. On the S5 layout it found 22 pins over the limit
+(worst 0.950 ns) where the sign-off's extraction found 23 (worst 0.937 ns),
+which the 0.08 ns between the aim and the limit covers. The whole sign-off
+run S6 read the E3 layout.
