@@ -19,6 +19,12 @@ Run     Commit    DEPTH  Stage       Instances  WNS (ns)  TNS (ns)  Hold      Ov
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 P1      17686b9   8      placed      36,742     +0.222    0.000     -0.534    n/a    not routed    680,540
 P2      53bb3a2   4      placed      34,615     +0.507    0.000     -0.548    n/a    not routed    636,640
+C1      7013c2e   4      tree        36,999     +0.775    0.000     +0.050    n/a    not routed    659,162
+G1      7013c2e   4      global      37,775     +0.671    0.000     +0.072    1      not routed    667,532
+                         route
+S5      7013c2e   4      signed      37,767     +0.867    0.000     +0.022    n/a    0             667,543
+E3      7a0fe9a   4      slew ECO    37,776     +0.859    0.000     +0.022    n/a    0             668,187
+S6      7a0fe9a   4      signed      37,776     +0.859    0.000     +0.022    n/a    0             668,187
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -28,10 +34,13 @@ The records below give the cause and effect of each decision.
   SRAM read paths (runs P1 and P2).
 - routed_signoff.rst: clock trees, routing and the whole sign-off runs on
   the routed layout (runs C1, G1 and S1 to S5).
-- eco_slew.rst: the slew ECO on the routed layout (runs E1 and E2).
+- eco_slew.rst: the slew ECO on the routed layout (runs E1 to E3) and the
+  whole sign-off run S6 on its layout.
 - mutants_yosys.rst: the mutation check's reading of a part-select write,
   and the tests added for its survivors.
 
-From run C1 on, hold is the sign-off's at the fast corner, aged, and
-overflow is the global router's count of edges short of tracks. Run S5 is
-extracted and timed by the sign-off command.
+Runs C1 and G1 are timed by the flow at its own estimates, with hold at
+the fast corner, aged, and overflow as the global router's count of edges
+short of tracks. Runs S5 and S6 are whole sign-off runs, extracted and
+timed by the sign-off command, and the E3 row gives the figures of S6, which
+read its layout. Run S6 is the one recorded in runs/signoff.csv.

@@ -62,3 +62,40 @@ engine on the kit's rules. On the S5 layout it found 22 pins over the limit
 (worst 0.950 ns) where the sign-off's extraction found 23 (worst 0.937 ns),
 which the 0.08 ns between the aim and the limit covers. The whole sign-off
 run S6 read the E3 layout.
+
+Sign-off run S6
+===============
+
+Run S6 read the E3 layout (commit 7a0fe9a) whole, in all four modes at
+every corner, with --record. Every check of the design and the layout
+passed. electrical and record failed only because their pending rows no
+longer had anything under them, and the rows were then removed. The lines
+below are from its report.
+
+.. code-block:: text
+
+   FAIL  electrical   37 of 38 items passed, 147 s
+           fail pending/*: nothing fails under the pending row kasane_rpu:electrical: remove the row
+   PASS  slack        78 of 78 items passed, 160 s
+   PASS  routing      6 of 6 items passed, 383 s
+   PASS  lvs          11 of 11 items passed, 777 s
+   PASS  ir           2 of 2 items passed, 1064 s
+   PASS  drc          3 of 3 items passed, 2164 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row kasane_rpu:record: remove the row
+   SIGNOFF FAIL kasane_rpu (not signed off): 28 passed; failed: electrical, record
+
+The figures that changed from run S5 are listed below.
+
+==============================  ===============  ===============
+Figure                          Run S5           Run S6
+==============================  ===============  ===============
+Data slew pins over 0.8 ns      23               0
+Worst data slew, slow corner    0.937 ns         0.713 ns
+Setup slack, worst              +0.867 ns        +0.859 ns
+Hold slack, worst               +0.022 ns        +0.022 ns
+Placed cells                    37,767           37,776
+Standard-cell area              667,543 um2      668,187 um2
+Static IR drop, VDD             1.31 mV          1.32 mV
+DRC and router violations       0 and 0          0 and 0
+==============================  ===============  ===============
