@@ -25,6 +25,7 @@ G1      7013c2e   4      global      37,775     +0.671    0.000     +0.072    1 
 S5      7013c2e   4      signed      37,767     +0.867    0.000     +0.022    n/a    0             667,543
 E3      7a0fe9a   4      slew ECO    37,776     +0.859    0.000     +0.022    n/a    0             668,187
 S6      7a0fe9a   4      signed      37,776     +0.859    0.000     +0.022    n/a    0             668,187
+S7      e43da5c   4      signed      37,776     +0.859    0.000     +0.022    n/a    0             668,187
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -36,11 +37,13 @@ The records below give the cause and effect of each decision.
   the routed layout (runs C1, G1 and S1 to S5).
 - eco_slew.rst: the slew ECO on the routed layout (runs E1 to E3) and the
   whole sign-off run S6 on its layout.
+- signoff_s7.rst: make signoff from the filled layout, the first SIGNOFF
+  PASS of the command, and the own checks on the same layout (run S7).
 - mutants_yosys.rst: the mutation check's reading of a part-select write,
   and the tests added for its survivors.
 
 Runs C1 and G1 are timed by the flow at its own estimates, with hold at
 the fast corner, aged, and overflow as the global router's count of edges
-short of tracks. Runs S5 and S6 are whole sign-off runs, extracted and
+short of tracks. Runs S5 to S7 are whole sign-off runs, extracted and
 timed by the sign-off command, and the E3 row gives the figures of S6, which
 read its layout. Run S6 is the one recorded in runs/signoff.csv.

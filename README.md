@@ -14,63 +14,62 @@ life.
 ## Targets and results
 
 The table below holds the statement of work's targets against the results
-of the whole sign-off run S5 on the layout of commit 7013c2e, and of the
-project's own checks on that layout. Timing is at the slow corner (1.08 V,
-125 C) with end-of-life derates unless the row says otherwise.
+of run S7 (`make signoff` at commit e43da5c): the whole sign-off run on the
+final layout, slew ECO included, and the project's own checks on that
+layout. Timing is at the slow corner (1.08 V, 125 C) with end-of-life
+derates unless the row says otherwise.
 
 | Target | Required | Result | Met |
 |---|---|---|---|
-| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.867 ns worst slack | yes |
+| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.859 ns worst slack | yes |
 | Hold at the fast corner, fresh and aged | slack >= 0 | +0.026 ns fresh, +0.022 ns aged | yes |
-| Data transition | <= 0.8 ns | 23 pins over, worst 0.937 ns | **no** |
+| Data transition | <= 0.8 ns | 0.713 ns worst, 0 pins over | yes |
 | Clock transition, every clock pin | <= 0.45 ns | 0.235 ns worst (own check) | yes |
-| Clock skew, macro clock pins included | <= 0.6 ns | 0.417 ns (own check; the sign-off's figure is 0.227 ns) | yes |
-| Clock insertion delay | <= 3.0 ns | 1.762 ns (own check) | yes |
-| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net | rule on all 423 trunk nets; 3.3 mm on Metal4 and 29 tapered stretches | **no** |
-| Static IR drop per rail | <= 2 % (21.6 mV) | 1.31 mV (0.12 %) at 37.6 mW | yes |
+| Clock skew, macro clock pins included | <= 0.6 ns | 0.418 ns (own check; the sign-off's figure is 0.223 ns) | yes |
+| Clock insertion delay | <= 3.0 ns | 1.764 ns (own check) | yes |
+| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net | rule on all 423 trunk nets; 3.3 mm on Metal4 and 35 stretches at single width | **no** |
+| Static IR drop per rail | <= 2 % (21.6 mV) | 1.32 mV (0.12 %) at 37.6 mW | yes |
 | Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | yes |
 | Pixel throughput, sustained workload | 100 % | 100 % | yes |
 | Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | yes |
 | IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | yes |
 | Outline | 1.6:1 at 52 % starting utilization | 2395.20 x 1496.88 um core, 51.83 % | yes |
-| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout | yes |
+| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | yes |
 | Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | yes |
 | DRC and LVS | clean | 0 markers, LVS passes | yes |
-| Placed instances | about 31,000 (plan) | 37,767 with DEPTH = 4, the lower bound | above plan |
+| Placed instances | about 31,000 (plan) | 37,776 with DEPTH = 4, the lower bound | above plan |
 | Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | yes |
 | Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | yes |
 
 
 ## Status
 
-The block is **not signed off**: run S5 ended SIGNOFF FAIL with 28 checks
-passed and two failed. Every miss is listed with its figure in
-signoff/pending.
+The block is **not signed off**. The sign-off command gave SIGNOFF PASS in
+run S7, with 30 checks passed and its figures within the record of
+runs/signoff.csv, but the project's own trunk check failed in the same
+`make signoff`, so the design is not signed off. Every open item is listed
+with its figure in signoff/pending.
 
 Closed: the testbench, coverage, mutants and gate-level simulation;
-equivalence and the RTL match; crossings and structure; setup and hold in
-all four modes at every corner; clocks, port budgets and exceptions;
-placement, grid, routing, antennas, power and IR drop; DRC and LVS; the
-floorplan, scan shift and four-state reset checks. RTL freeze is declared
-at commit 360c0dc (specification, section 14).
+equivalence and the RTL match; crossings and structure; setup, hold and
+data slew in all four modes at every corner, the slew ECO included in the
+flow; clocks, port budgets and exceptions; placement, grid, routing,
+antennas, power and IR drop; DRC and LVS; the record of the sign-off
+figures; the floorplan, clock skew, insertion and slew, scan shift and
+four-state reset checks; the hand-off views and their check. RTL freeze is
+declared at commit 360c0dc (specification, section 14).
 
 Open:
 
-- electrical: 23 data pins over the 0.8 ns slew limit, on nets that
-  placement splits across macro rows B and C; the slew ECO (`make eco`,
-  two rounds) clears them and keeps setup, hold and routing clean, but no
-  whole sign-off run has read its layout yet (runs/eco_slew.rst);
-- record: no clean whole run has been recorded in runs/signoff.csv yet;
-- the clock trunks: 3.3 mm of trunk wire on Metal4 and 29 stretches tapered
-  to single width, and the pix_clk trunk is the tree builder's rather than
-  the planned route up the spine and along the channels;
-- the clock slew check's planted bad input ends in an error instead of
-  failing the slew item;
+- the clock trunks: 3.3 mm of trunk wire on Metal4 and 35 stretches at
+  single width on the trunk layers, and the pix_clk trunk is the tree
+  builder's rather than the planned route up the spine and along the
+  channels;
 - the placed instance count is 22 % above the plan's 31,000 at the lowest
   allowed pose-history depth.
 
-The figures of sign-off run S5 and the records behind every decision are
-in [runs/](runs/README.rst).
+The figures of run S7 and the records behind every decision are in
+[runs/](runs/README.rst).
 
 
 ## Use
@@ -84,8 +83,9 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 |---|---|
 | `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault |
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
-| `make final` | clock trees, routing, fill, final database, GDS and picture |
-| `make eco` | slew ECO on the routed layout, from a sign-off extraction |
+| `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
+| `make eco` | the slew ECO rounds alone, from the filled layout |
+| `make views` | hand-off views (GDS, LEF, netlists, SPEF, SDC, Liberty per mode and corner) and their check |
 | `make signoff` | everything above, the own clock, trunk, scan and reset checks, and the whole `signoff run` |
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
 
