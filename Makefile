@@ -343,7 +343,7 @@ check-clock-fault: $(BUILD)/final.odb
 	@for fault in $(CLOCK_FAULTS); do \
 	  case=$${fault%%:*}; item=$${fault##*:}; \
 	  FLOW_DEF=$(BUILD)/final.def FAULT_DEF=$(BUILD)/fault/$$case.def \
-	    openroad -no_init -exit -log $(BUILD)/fault/make_$$case.log tests/cases/$$case.tcl > /dev/null 2>&1 \
+	    openroad -no_init -threads 4 -exit -log $(BUILD)/fault/make_$$case.log tests/cases/$$case.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/fault/make_$$case.log; exit 1; }; \
 	  $(MAKE) --no-print-directory clock-check-on CHECK_DEF=$(BUILD)/fault/$$case.def CHECK_LOGS=$(BUILD)/fault/$$case \
 	    > $(BUILD)/fault/$$case.log 2>&1; \
@@ -398,8 +398,9 @@ VIEWS_ENV      = $(FLOW_ENV) FLOW_STAGE_DIR=$(VIEWS_RUN) FLOW_VIEWS_DIR=$(VIEWS_
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS_LIBS    := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEWS_REPORTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_timing.rpt))
 VIEWS_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v \
-                 $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBS)
+                 $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBS) $(VIEWS_REPORTS)
 
 $(VIEWS_FILES): PNR_THREADS := $(VIEWS_THREADS)
 
@@ -440,6 +441,13 @@ $(VIEWS_DIR)/$(TOP)_%_$(1).lib: $(VIEWS_DIR)/$(TOP)_$(1).spef constraints/views/
 	$$(call views_timing,constraints/views/$$*.sdc,$(1),$(VIEWS_RUN)/lib_$$*_$(1).log)
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_rule,$(corner))))
+
+# Timing reports of each mode and corner, from the mode's own constraints
+define views_report_rule
+$(VIEWS_DIR)/$(TOP)_%_$(1)_timing.rpt: $(VIEWS_DIR)/$(TOP)_$(1).spef constraints/modes/%.sdc $(VIEWS_TIMING_INPUTS)
+	$$(call views_timing,constraints/modes/$$*.sdc,$(1),$(VIEWS_RUN)/rpt_$$*_$(1).log)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_report_rule,$(corner))))
 
 CHECK_VIEWS = FLOW_TOP=$(TOP) FLOW_SETTINGS=flow/settings FLOW_OUTLINE=$(OUTLINE) VIEWS_DIR=$(VIEWS_DIR)
 

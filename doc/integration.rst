@@ -211,6 +211,10 @@ kasane_rpu_CORNER.spef         parasitics of the routed layout
 kasane_rpu_MODE.sdc            constraints of the mode as the timer read them,
                                with the grade files resolved
 kasane_rpu_MODE_CORNER.lib     timing model of the mode at the corner
+kasane_rpu_MODE_CORNER         worst setup and hold slack, total negative
+_timing.rpt                    slack, the five worst paths of each group and
+                               the slew, load and fanout violators, timed
+                               with the mode's own constraints
 =============================  ================================================
 
 The corners are those of the kit's libraries listed below. The SRAM macros
@@ -240,6 +244,12 @@ slow corner, with propagated clocks. The port budgets refer to the mean
 clock arrival of the routed block, which the file records as a
 ``-reference_pin`` on a register clock pin. The driving cells and loads of
 the ports are those of the block's own sign-off.
+
+The timing reports are written by the layout tool's timer on the hand-off
+SPEF, one session a report. Their slacks can differ from the sign-off's by
+a few tens of picoseconds (func_aged at the slow corner: +0.822 ns here,
++0.859 ns in sign-off run S7), and the sign-off's figures are those of
+record.
 
 Each timing model is written in a session of its own with only its
 corner's libraries and SPEF loaded, from the constraints in

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# views_timing.tcl : one timing model or mode SDC, one corner
+# views_timing.tcl : one timing model, report or mode SDC, one corner
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -64,8 +64,18 @@ switch -- [file extension $output] {
         close $channel
         file delete $output.new
     }
+    .rpt {
+        report_worst_slack -max -digits 3 > $output
+        report_worst_slack -min -digits 3 >> $output
+        report_tns -digits 3 >> $output
+        report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 3 >> $output
+        report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 3 >> $output
+        report_check_types -max_slew -max_capacitance -max_fanout -violators >> $output
+    }
     default {
-        error "views: $output is neither .sdc nor .lib"
+        error "views: $output is none of .sdc, .lib and .rpt"
     }
 }
 puts "views: $output"
