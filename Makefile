@@ -335,16 +335,28 @@ check-clock: $(BUILD)/final.odb
 	$(call clock_check_run,$(BUILD)/final.def,$(BUILD)/checks)
 
 # Each bad input must fail the item named after it: a trunk net without its
-# rule, and a clock buffer too weak for its net.
+# rule, and a clock buffer too weak for its net. The weak buffer's session
+# has at times exited non-zero after writing its DEF, its last command,
+# with nothing in its log. Such a DEF is used only if it is whole, and the
+# exit code is printed.
 CLOCK_FAULTS = trunk_without_rule:rule weak_clock_root:slew
 
 check-clock-fault: $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/fault
 	@for fault in $(CLOCK_FAULTS); do \
 	  case=$${fault%%:*}; item=$${fault##*:}; \
+	  rm -f $(BUILD)/fault/$$case.def; \
 	  FLOW_DEF=$(BUILD)/final.def FAULT_DEF=$(BUILD)/fault/$$case.def \
-	    openroad -no_init -threads 4 -exit -log $(BUILD)/fault/make_$$case.log tests/cases/$$case.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(BUILD)/fault/make_$$case.log; exit 1; }; \
+	    openroad -no_init -threads 4 -exit -log $(BUILD)/fault/make_$$case.log tests/cases/$$case.tcl \
+	    > $(BUILD)/fault/make_$$case.out 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ]; then \
+	    if tail -1 $(BUILD)/fault/$$case.def 2>/dev/null | grep -qx 'END DESIGN'; then \
+	      echo "check-clock-fault: $$case exited with $$code after writing its whole DEF"; \
+	    else \
+	      tail -20 $(BUILD)/fault/make_$$case.out; exit 1; \
+	    fi; \
+	  fi; \
 	  $(MAKE) --no-print-directory clock-check-on CHECK_DEF=$(BUILD)/fault/$$case.def CHECK_LOGS=$(BUILD)/fault/$$case \
 	    > $(BUILD)/fault/$$case.log 2>&1; \
 	  grep -qE "^check $$item +FAIL" $(BUILD)/fault/$$case.log \
