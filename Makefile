@@ -221,10 +221,11 @@ FAST_VIEWS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 ROUTE_COMMON := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/grade.tcl \
                 $(SDC_FILES) $(GRADE_OUT) $(FAST_VIEWS)
+HOOK_FILES   = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
 STAGE_LINES  = @grep -E '^(cts|route|finish):' $(BUILD)/$(1)/$(1).log || true
 
 $(BUILD)/7_cts.sha: $(BUILD)/6_placed.odb FORCE
-	$(call stamp,$(BUILD)/6_placed.def flow/cts.tcl $(ROUTE_COMMON))
+	$(call stamp,$(BUILD)/6_placed.def flow/cts.tcl flow/clock_trunk.tcl $(ROUTE_COMMON))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.sha
 	$(call layout_stage,7_cts,flow/cts.tcl)
@@ -238,7 +239,7 @@ $(BUILD)/8_groute.odb: $(BUILD)/8_groute.sha
 	$(call STAGE_LINES,8_groute)
 
 $(BUILD)/9_routed.sha: $(BUILD)/8_groute.odb FORCE
-	$(call stamp,$(BUILD)/8_groute.def flow/route_detail.tcl $(ROUTE_COMMON))
+	$(call stamp,$(BUILD)/8_groute.def flow/route_detail.tcl $(HOOK_FILES) $(ROUTE_COMMON))
 
 $(BUILD)/9_routed.odb: $(BUILD)/9_routed.sha
 	$(call layout_stage,9_routed,flow/route_detail.tcl)
@@ -259,7 +260,7 @@ ECO_DIR    = $(BUILD)/eco
 ECO_ROUNDS = 1 2 3 4
 
 $(BUILD)/final.sha: $(BUILD)/10_filled.odb FORCE
-	$(call stamp,$(BUILD)/10_filled.def flow/extract.tcl flow/eco.tcl flow/settings/eco.tcl $(ROUTE_COMMON))
+	$(call stamp,$(BUILD)/10_filled.def flow/extract.tcl flow/eco.tcl flow/settings/eco.tcl $(HOOK_FILES) $(ROUTE_COMMON))
 
 $(BUILD)/final.odb: $(BUILD)/final.sha
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
@@ -381,9 +382,11 @@ check-floorplan-final: $(BUILD)/final.odb
 
 # The project's own checks run after the command, and any failing fails
 # the target.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final.gds $(BUILD)/final.png
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-clock check-floorplan-final check-scan check-reset-x; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -75,6 +75,10 @@ detailed_placement -max_displacement $place(max_displacement)
 # Tree
 # =============================================================================
 
+# Trunk taps, then the builder's tree below them
+source $flow_dir/clock_trunk.tcl
+detailed_placement -max_displacement $place(max_displacement)
+
 clock_tree_synthesis \
     -sink_clustering_size $cts(cluster_size) \
     -sink_clustering_max_diameter $cts(cluster_diameter) \
@@ -82,6 +86,8 @@ clock_tree_synthesis \
     -max_slew $cts(max_slew) \
     -apply_ndr none
 report_cts -out_file $stage_dir/cts.rpt
+align_leaf_buffers
+detailed_placement -max_displacement $place(max_displacement)
 
 # =============================================================================
 # Trunk rule

@@ -68,6 +68,7 @@ foreach net [[block] getNets] {
     }
 }
 puts "route: [llength $trunk_nets] trunk nets on [join $grade(trunk_layers) { and }]"
+file delete $stage_dir/congestion.rpt
 global_route -congestion_iterations $route(iterations) \
     -congestion_report_file $stage_dir/congestion.rpt -verbose
 
@@ -150,10 +151,16 @@ check_supplies
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "route: $antennas antenna violations left on global routes"
 
-# Overflow, as the congestion report lists it
-set channel [open $stage_dir/congestion.rpt r]
-set overflow [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+# Overflow, as the congestion report lists it. The router writes the
+# report only for a route that ends over capacity, so a stale one from an
+# earlier run is removed before the first route.
+if {[file exists $stage_dir/congestion.rpt]} {
+    set channel [open $stage_dir/congestion.rpt r]
+    set overflow [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+} else {
+    set overflow 0
+}
 puts "route: $overflow gcell edges over capacity"
 
 # Trunk layers in the guides, and the rule back on the trunk

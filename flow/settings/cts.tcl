@@ -16,6 +16,17 @@ set cts(max_skew)           0.30
 set cts(max_slew)           0.25
 
 # =============================================================================
+# Trunk
+# =============================================================================
+
+# Taps stand in the spine at the mouth of each channel. The repeater that
+# feeds the channel 1 tap keeps clear of the mesh macros by the offset, and
+# the sns_clk taps stand the spacing south of those of pix_clk.
+set cts(trunk_buffer)       sg13g2_buf_16
+set cts(spine_offset)       30.0
+set cts(tap_spacing)        20.0
+
+# =============================================================================
 # Ports
 # =============================================================================
 

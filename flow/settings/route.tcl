@@ -36,6 +36,12 @@ set route(seed)             1
 set route(end_iteration)    64
 set route(time_limit)       3600
 
+# Rounds in which trunk nets off their layers or rule are routed again,
+# and the reach around a stray stretch within which other trunk nets are
+# routed again with them
+set route(trunk_rounds)     6
+set route(trunk_margin)     10.0
+
 # =============================================================================
 # Fill
 # =============================================================================
