@@ -239,7 +239,7 @@ $(BUILD)/8_groute.odb: $(BUILD)/8_groute.sha
 	$(call STAGE_LINES,8_groute)
 
 $(BUILD)/9_routed.sha: $(BUILD)/8_groute.odb FORCE
-	$(call stamp,$(BUILD)/8_groute.def flow/route_detail.tcl $(HOOK_FILES) $(ROUTE_COMMON))
+	$(call stamp,$(BUILD)/8_groute.def flow/route_detail.tcl flow/trunk_wire.tcl $(HOOK_FILES) $(ROUTE_COMMON))
 
 $(BUILD)/9_routed.odb: $(BUILD)/9_routed.sha
 	$(call layout_stage,9_routed,flow/route_detail.tcl)
@@ -257,10 +257,10 @@ $(BUILD)/10_filled.odb: $(BUILD)/10_filled.sha
 # gives the final database. The router may move nets that a round did not
 # touch, which the next round's extraction catches.
 ECO_DIR    = $(BUILD)/eco
-ECO_ROUNDS = 1 2 3 4
+ECO_ROUNDS = 1 2 3 4 5 6
 
 $(BUILD)/final.sha: $(BUILD)/10_filled.odb FORCE
-	$(call stamp,$(BUILD)/10_filled.def flow/extract.tcl flow/eco.tcl flow/settings/eco.tcl $(HOOK_FILES) $(ROUTE_COMMON))
+	$(call stamp,$(BUILD)/10_filled.def flow/extract.tcl flow/eco.tcl flow/settings/eco.tcl flow/trunk_wire.tcl $(HOOK_FILES) $(ROUTE_COMMON))
 
 $(BUILD)/final.odb: $(BUILD)/final.sha
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)

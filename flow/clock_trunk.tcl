@@ -107,6 +107,9 @@ set_dont_touch $trunk_taps
 # net runs along a channel on Metal5 and the climb to the registers falls
 # on the leaf net, which keeps the default rule. Without the move the last
 # trunk level held most of the TopMetal1 trunk, at three tracks a wire.
+# The leaf nets grow by the climb, so the weakest leaf cells are upsized;
+# left at size 1 they drove register clock pins at up to 157 ps at the
+# typical corner, over its 150 ps limit.
 proc is_tree_cell {inst} {
     set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
     return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
@@ -114,6 +117,7 @@ proc is_tree_cell {inst} {
 
 proc align_leaf_buffers {} {
     set moved 0
+    set upsized 0
     set total 0.0
     foreach net [[block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -153,7 +157,13 @@ proc align_leaf_buffers {} {
             $load setLocation $x $driver_y
             $load setPlacementStatus PLACED
             incr moved
+            set master [[$load getMaster] getName]
+            if {[dict exists $::cts(leaf_upsize) $master]} {
+                replace_cell [$load getName] [dict get $::cts(leaf_upsize) $master]
+                incr upsized
+            }
         }
     }
-    puts [format "cts: %d leaf buffers moved to the rows of their drivers, %.0f um in all" $moved [microns $total]]
+    puts [format "cts: %d leaf buffers moved to the rows of their drivers, %.0f um in all, %d of them upsized" \
+        $moved [microns $total] $upsized]
 }

@@ -12,7 +12,7 @@ source $flow_dir/settings/eco.tcl
 # Layout and its extraction
 # =============================================================================
 
-set round   [flow_env FLOW_ECO_ROUND]
+set eco_round [flow_env FLOW_ECO_ROUND]
 set eco_to  [flow_env FLOW_ECO_TO]
 read_timing
 read_db [flow_env FLOW_ECO_FROM]
@@ -33,9 +33,9 @@ read_spef [flow_env FLOW_SPEF]
 # The test controls are freed so that the scan enable tree is judged too.
 unset_case_analysis [get_ports $route(case_ports)]
 set_max_transition $eco(aim) [current_design]
-report_check_types -max_slew -violators > $stage_dir/slew_round$round.rpt
+report_check_types -max_slew -violators > $stage_dir/slew_round$eco_round.rpt
 
-set channel [open $stage_dir/slew_round$round.rpt r]
+set channel [open $stage_dir/slew_round$eco_round.rpt r]
 set lines [split [read $channel] \n]
 close $channel
 set eco_nets {}
@@ -62,7 +62,7 @@ foreach line $lines {
     }
 }
 puts [format "eco: round %d: %d nets over %.2f ns, %d pins over %.2f ns, worst %.3f ns %s" \
-    $round [llength $eco_nets] $eco(aim) $over_limit $grade(max_transition_data) $worst $worst_pin]
+    $eco_round [llength $eco_nets] $eco(aim) $over_limit $grade(max_transition_data) $worst $worst_pin]
 
 proc save_round {} {
     write_db $::eco_to.odb
@@ -72,7 +72,7 @@ proc save_round {} {
 
 if {[llength $eco_nets] == 0} {
     save_round
-    puts "eco: clean after round $round"
+    puts "eco: clean after round $eco_round"
     exit
 }
 
@@ -117,15 +117,15 @@ foreach net $eco_nets {
         continue
     }
     lassign [$driver getLocation] x y
-    set name eco${round}_[$driver getId]
+    set name eco${eco_round}_[$driver getId]
     set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco(buffer) \
         -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net]
     lappend eco_insts [sta::sta_to_db_inst $buffer]
     incr inserted
 }
-puts "eco: round $round: $resized drivers resized, $inserted buffers inserted"
+puts "eco: round $eco_round: $resized drivers resized, $inserted buffers inserted"
 if {[llength $eco_insts] == 0} {
-    error "eco: round $round found nets over the aim but could change none of them"
+    error "eco: round $eco_round found nets over the aim but could change none of them"
 }
 
 # =============================================================================
@@ -167,18 +167,25 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: round $round: wires of [llength $touched] nets destroyed"
+puts "eco: round $eco_round: wires of [llength $touched] nets destroyed"
 
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_round$round.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_round$eco_round.rpt
 
 source_hook route_detail_pre
-detailed_route -output_drc $stage_dir/drc_round$round.rpt \
+detailed_route -output_drc $stage_dir/drc_round$eco_round.rpt \
     -bottom_routing_layer $floorplan(route_bottom) \
     -top_routing_layer $floorplan(route_top) \
     -or_seed $route(seed) \
     -droute_end_iter $route(end_iteration) \
     -droute_time_limit $route(time_limit) \
     -verbose 1
+
+# The reroute can push trunk wire off its layers or rule, as in detailed
+# routing, and the same hook routes such nets again.
+source $flow_dir/trunk_wire.tcl
+puts "eco: round $eco_round: [llength [stray_trunk_nets]] trunk nets off the trunk layers or the rule"
+source_hook route_trunk
+puts "eco: round $eco_round: [llength [stray_trunk_nets]] trunk nets off the trunk layers or the rule after repair"
 
 # =============================================================================
 # Fill and checks
@@ -189,14 +196,14 @@ global_connect
 check_placement -verbose
 check_supplies
 
-detailed_route -check_only -output_drc $stage_dir/drc_check_round$round.rpt
-set channel [open $stage_dir/drc_check_round$round.rpt r]
+detailed_route -check_only -output_drc $stage_dir/drc_check_round$eco_round.rpt
+set channel [open $stage_dir/drc_check_round$eco_round.rpt r]
 set markers [regexp -all -line {^violation type:} [read $channel]]
 close $channel
-set antennas [check_antennas -report_file $stage_dir/antenna_round$round.rpt]
-puts "eco: round $round: $markers router violations with the fill, $antennas antenna violations"
+set antennas [check_antennas -report_file $stage_dir/antenna_round$eco_round.rpt]
+puts "eco: round $eco_round: $markers router violations with the fill, $antennas antenna violations"
 if {$markers > 0} {
-    error "eco: round $round leaves $markers router violations, see $stage_dir/drc_check_round$round.rpt"
+    error "eco: round $eco_round leaves $markers router violations, see $stage_dir/drc_check_round$eco_round.rpt"
 }
 
 source_hook eco

@@ -26,6 +26,9 @@ set cts(trunk_buffer)       sg13g2_buf_16
 set cts(spine_offset)       30.0
 set cts(tap_spacing)        20.0
 
+# Leaf cells upsized once they are moved into line with their drivers
+set cts(leaf_upsize)        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
+
 # =============================================================================
 # Ports
 # =============================================================================
