@@ -26,6 +26,9 @@ S5      7013c2e   4      signed      37,767     +0.867    0.000     +0.022    n/
 E3      7a0fe9a   4      slew ECO    37,776     +0.859    0.000     +0.022    n/a    0             668,187
 S6      7a0fe9a   4      signed      37,776     +0.859    0.000     +0.022    n/a    0             668,187
 S7      e43da5c   4      signed      37,776     +0.859    0.000     +0.022    n/a    0             668,187
+T1      29a6432   4      filled      37,252     +0.844    0.000     +0.055    0      0             n/a
+S8      71815c5   4      signed      37,250     +0.851    0.000     +0.055    n/a    0             663,301
+S9      2c91988   4      signed      37,807     +0.749    0.000     +0.061    n/a    0             671,197
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -39,11 +42,14 @@ The records below give the cause and effect of each decision.
   whole sign-off run S6 on its layout.
 - signoff_s7.rst: make signoff from the filled layout, the first SIGNOFF
   PASS of the command, and the own checks on the same layout (run S7).
+- clock_trunk.rst: the clock trunks moved onto their layers and the
+  planned route, and the whole runs on them (runs T1, S8 and S9).
 - mutants_yosys.rst: the mutation check's reading of a part-select write,
   and the tests added for its survivors.
 
 Runs C1 and G1 are timed by the flow at its own estimates, with hold at
 the fast corner, aged, and overflow as the global router's count of edges
-short of tracks. Runs S5 to S7 are whole sign-off runs, extracted and
+short of tracks. Runs S5 to S9 are whole sign-off runs, extracted and
 timed by the sign-off command, and the E3 row gives the figures of S6, which
-read its layout. Run S6 is the one recorded in runs/signoff.csv.
+read its layout. Run T1 gives the sign-off's slack on its layout. Run S9 is
+the one recorded in runs/signoff.csv.

@@ -14,21 +14,23 @@ life.
 ## Targets and results
 
 The table below holds the statement of work's targets against the results
-of run S7 (`make signoff` at commit e43da5c): the whole sign-off run on the
-final layout, slew ECO included, and the project's own checks on that
-layout. Timing is at the slow corner (1.08 V, 125 C) with end-of-life
-derates unless the row says otherwise.
+of run S9 (`make signoff SIGNOFF_FLAGS=--record` at commit 2c91988): the
+whole sign-off run on the final layout, slew ECO included, and the
+project's own checks on that layout. Timing is at the slow corner (1.08 V,
+125 C) with end-of-life derates unless the row says otherwise.
 
 | Target | Required | Result | Met |
 |---|---|---|---|
-| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.859 ns worst slack | yes |
-| Hold at the fast corner, fresh and aged | slack >= 0 | +0.026 ns fresh, +0.022 ns aged | yes |
-| Data transition | <= 0.8 ns | 0.713 ns worst, 0 pins over | yes |
-| Clock transition, every clock pin | <= 0.45 ns | 0.235 ns worst (own check) | yes |
-| Clock skew, macro clock pins included | <= 0.6 ns | 0.418 ns (own check; the sign-off's figure is 0.223 ns) | yes |
-| Clock insertion delay | <= 3.0 ns | 1.764 ns (own check) | yes |
-| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net | rule on all 423 trunk nets; 3.3 mm on Metal4 and 35 stretches at single width | **no** |
-| Static IR drop per rail | <= 2 % (21.6 mV) | 1.32 mV (0.12 %) at 37.6 mW | yes |
+| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.749 ns worst slack | yes |
+| Hold at the fast corner, fresh and aged | slack >= 0 | +0.064 ns fresh, +0.061 ns aged | yes |
+| Data transition | <= 0.8 ns | 0.743 ns worst, 0 pins over | yes |
+| Clock transition, every clock pin | <= 0.45 ns | 0.234 ns worst (own check) | yes |
+| Clock skew, macro clock pins included | <= 0.6 ns | 0.496 ns (own check; the sign-off's figure is 0.315 ns) | yes |
+| Clock insertion delay | <= 3.0 ns | 1.707 ns (own check) | yes |
+| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net | all 438 trunk nets, no stretch over 10 um off the layers or the rule | yes |
+| pix_clk trunk up the spine and west along the channels (plan) | as planned | as planned | yes |
+| sns_clk trunk west along channel 2 (plan) | as planned | up the spine and west along channel 1 | **no** |
+| Static IR drop per rail | <= 2 % (21.6 mV) | 0.68 mV (0.06 %) at 38.0 mW | yes |
 | Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | yes |
 | Pixel throughput, sustained workload | 100 % | 100 % | yes |
 | Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | yes |
@@ -37,38 +39,40 @@ derates unless the row says otherwise.
 | North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | yes |
 | Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | yes |
 | DRC and LVS | clean | 0 markers, LVS passes | yes |
-| Placed instances | about 31,000 (plan) | 37,776 with DEPTH = 4, the lower bound | above plan |
+| Placed instances | about 31,000 (plan) | 37,807 with DEPTH = 4, the lower bound | above plan |
 | Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | yes |
 | Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | yes |
 
 
 ## Status
 
-The block is **not signed off**. The sign-off command gave SIGNOFF PASS in
-run S7, with 30 checks passed and its figures within the record of
-runs/signoff.csv, but the project's own trunk check failed in the same
-`make signoff`, so the design is not signed off. Every open item is listed
-with its figure in signoff/pending.
+The sign-off command gave SIGNOFF PASS in run S9, with 29 checks passed,
+and the project's own scripts passed on the same layout, so `make signoff`
+ended without a failure. The block is still **not signed off** against the
+plan, because the sns_clk trunk does not follow its planned route. That
+item is listed in signoff/pending with its cause.
 
 Closed: the testbench, coverage, mutants and gate-level simulation;
 equivalence and the RTL match; crossings and structure; setup, hold and
 data slew in all four modes at every corner, the slew ECO included in the
 flow; clocks, port budgets and exceptions; placement, grid, routing,
 antennas, power and IR drop; DRC and LVS; the record of the sign-off
-figures; the floorplan, clock skew, insertion and slew, scan shift and
-four-state reset checks; the hand-off views and their check. RTL freeze is
+figures; the clock trunks on Metal5 and TopMetal1 at double width and the
+pix_clk trunk on its planned route; the floorplan, clock skew, insertion
+and slew, scan shift and four-state reset checks, each also seen to fail
+on a planted bad input; the hand-off views and their check. RTL freeze is
 declared at commit 360c0dc (specification, section 14).
 
 Open:
 
-- the clock trunks: 3.3 mm of trunk wire on Metal4 and 35 stretches at
-  single width on the trunk layers, and the pix_clk trunk is the tree
-  builder's rather than the planned route up the spine and along the
-  channels;
+- the sns_clk trunk: placement puts the sensor-link input stage at the east
+  end of channel 1, so the trunk climbs the spine and runs west along
+  channel 1 instead of channel 2; two placements with a region for the
+  input stage failed (runs/clock_trunk.rst);
 - the placed instance count is 22 % above the plan's 31,000 at the lowest
   allowed pose-history depth.
 
-The figures of run S7 and the records behind every decision are in
+The figures of run S9 and the records behind every decision are in
 [runs/](runs/README.rst).
 
 
