@@ -29,6 +29,7 @@ S7      e43da5c   4      signed      37,776     +0.859    0.000     +0.022    n/
 T1      29a6432   4      filled      37,252     +0.844    0.000     +0.055    0      0             n/a
 S8      71815c5   4      signed      37,250     +0.851    0.000     +0.055    n/a    0             663,301
 S9      2c91988   4      signed      37,807     +0.749    0.000     +0.061    n/a    0             671,197
+S10     a13f959   4      signed      37,807     +0.749    0.000     +0.061    n/a    0             671,197
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -49,7 +50,7 @@ The records below give the cause and effect of each decision.
 
 Runs C1 and G1 are timed by the flow at its own estimates, with hold at
 the fast corner, aged, and overflow as the global router's count of edges
-short of tracks. Runs S5 to S9 are whole sign-off runs, extracted and
+short of tracks. Runs S5 to S10 are whole sign-off runs, extracted and
 timed by the sign-off command, and the E3 row gives the figures of S6, which
 read its layout. Run T1 gives the sign-off's slack on its layout. Run S9 is
 the one recorded in runs/signoff.csv.

@@ -147,6 +147,16 @@ and four-state reset checks all passed, so make signoff ended with exit 0.
    check slew         PASS  func_aged slow pix_clk: worst 0.234 ns over 9247 pins against 0.45 ns
 
 The record item was not applicable because the run wrote runs/signoff.csv.
+Run S10, a plain make signoff at commit a13f959, rebuilt nothing, read the
+same layout and compared its figures with that record.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kasane_rpu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own scripts passed again in the same run, and make signoff ended with
+exit 0.
 The Metal4, Metal3 and Metal2 trunk wire left is the way into the buffer
 pins, under 10 um a stretch.
 

@@ -48,7 +48,9 @@ project's own checks on that layout. Timing is at the slow corner (1.08 V,
 
 The sign-off command gave SIGNOFF PASS in run S9, with 29 checks passed,
 and the project's own scripts passed on the same layout, so `make signoff`
-ended without a failure. The block is still **not signed off** against the
+ended without a failure. Run S10, a plain `make signoff` at commit a13f959,
+read the same layout and gave SIGNOFF PASS with 30 checks, its figures
+within the record of S9, and the own scripts passed again. The block is still **not signed off** against the
 plan, because the sns_clk trunk does not follow its planned route. That
 item is listed in signoff/pending with its cause.
 
