@@ -92,8 +92,9 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
 | `make views` | hand-off views (GDS, LEF, netlists, SPEF, SDC, Liberty per mode and corner) and their check |
-| `make signoff` | everything above, the own clock, trunk, scan and reset checks, and the whole `signoff run` |
+| `make signoff` | everything up to `make final`, the whole `signoff run`, then the own clock, trunk, floorplan, scan and reset checks |
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
+| `make check-floorplan-fault check-clock-fault check-scan-fault check-reset-x-fault views-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
