@@ -12,7 +12,8 @@ Run Record: Mutation Check Baseline and Survivors
 
 The mutation check reads the RTL through Yosys and first runs every bench
 run with no mutant on. At commit 53bb3a2 the workload run failed there,
-while the same bench passed on the RTL in Verilator and Poppy.
+while the same bench passed on the RTL in Verilator and in the project's
+simulator.
 
 .. code-block:: text
 
