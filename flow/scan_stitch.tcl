@@ -113,6 +113,7 @@ proc free_port_net {net} {
 
 set buffer_master [[ord::get_db] findMaster $scan(out_buffer)]
 set report {}
+set order {}
 foreach {clock chains} $scan(chains) {
     set flops {}
     dict for {inst flop_clock} $domain_of {
@@ -168,6 +169,7 @@ foreach {clock chains} $scan(chains) {
         [$buffer findITerm X] connect $out_net
         lappend report [format "scan: chain %d on %s, %d flops, head %s, tail %s" \
             $chain $clock [llength $members] [[lindex $members 0] getName] [$tail getName]]
+        dict set order $chain [list $clock $members]
     }
 }
 global_connect
@@ -177,3 +179,36 @@ puts [join $report \n]
 source_hook scan_stitch
 save_stage 5_stitch
 write_verilog [file dirname $stage_dir]/5_stitch.v
+
+# =============================================================================
+# Chain order
+# =============================================================================
+
+# A scan DEF as test tools read it. The partition of a chain is its clock,
+# and the flop names are those of the layout's components.
+set order_file [file dirname $stage_dir]/5_stitch_scan.def
+set out [open $order_file w]
+puts $out "# Scan chain order, written by flow/scan_stitch.tcl"
+puts $out "VERSION 5.8 ;"
+puts $out "DIVIDERCHAR \"/\" ;"
+puts $out "BUSBITCHARS \"\[\]\" ;"
+puts $out "DESIGN $top ;"
+puts $out ""
+puts $out "SCANCHAINS [dict size $order] ;"
+foreach chain [lsort -integer [dict keys $order]] {
+    lassign [dict get $order $chain] clock members
+    puts $out "- chain_$chain"
+    puts $out "  + PARTITION $clock"
+    puts $out "  + COMMONSCANPINS ( IN SCD ) ( OUT Q )"
+    puts $out "  + START PIN scan_in\[$chain\]"
+    puts $out "  + ORDERED"
+    foreach inst $members {
+        puts $out "      [$inst getName]"
+    }
+    puts $out "  + STOP PIN scan_out\[$chain\] ;"
+}
+puts $out "END SCANCHAINS"
+puts $out ""
+puts $out "END DESIGN"
+close $out
+puts "scan: chain order of [dict size $order] chains in $order_file"

@@ -15,7 +15,9 @@ module scan_shift_tb;
   localparam int  REPORT_LIMIT = 4;
 
   int chain_length [CHAINS];
+  int chain_offset [CHAINS];
   int longest;
+  int total;
   int shift_cycles;
 
   // ==========================================================================
@@ -80,29 +82,54 @@ module scan_shift_tb;
   endfunction
 
   // ==========================================================================
+  // Chain order
+  // ==========================================================================
+
+  // The Q of every flop of the chain order file, chain by chain in shift
+  // order, read by hierarchical reference into the netlist.
+  scan_order_probe order_probe ();
+
+  int flop_samples [];
+  bit flop_wrong   [];
+
+  // ==========================================================================
   // Shift and compare
   // ==========================================================================
 
   int compared   [CHAINS];
   int mismatches [CHAINS];
+  int flops_compared   [CHAINS];
+  int flops_mismatched [CHAINS];
+  int samples          [CHAINS];
   int failures;
 
   initial begin
     // Chain lengths
     longest = 0;
+    total   = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), chain_length[chain]))
         $fatal(1, "scan: no length for chain %0d (+chain_length_%0d=N)", chain, chain);
       if (chain_length[chain] < 1)
         $fatal(1, "scan: chain %0d has length %0d", chain, chain_length[chain]);
       if (chain_length[chain] > longest) longest = chain_length[chain];
+      chain_offset[chain] = total;
+      total += chain_length[chain];
       prbs[chain] = 31'h0ACE_0001 ^ (31'(chain + 1) << 20) ^ 31'(chain * 'h1357);
     end
+    if (total != order_probe.FLOPS)
+      $fatal(1, "scan: the chain lengths add up to %0d flops, the order probe holds %0d", total, order_probe.FLOPS);
+    flop_samples = new[total];
+    flop_wrong   = new[total];
     shift_cycles = longest + EXTRA_BITS;
     $display("scan: %0d shift cycles at %0.1f ns, longest chain %0d", shift_cycles, SHIFT_PERIOD, longest);
 
     // After the rising edge numbered k, the flop at position p holds bit
     // k - p, so the tail of a chain of length L drives bit k - L + 1.
+    // Every flop is compared in each cycle from the one that fills it, at
+    // least EXTRA_BITS cycles. Any 31 bits in a row of the sequence occur
+    // once in it, so a flop at another position of its chain is seen even
+    // where it holds the expected bit in a single cycle.
     for (int cycle = 0; cycle <= shift_cycles; cycle++) begin
       @(negedge pix_clk);
       if (cycle > 0) begin
@@ -115,6 +142,25 @@ module scan_shift_tb;
             if (mismatches[chain] <= REPORT_LIMIT)
               $display("scan: chain %0d cycle %0d: scan_out %b, expected %b (bit %0d)",
                        chain, cycle - 1, scan_out[chain], driven[chain][source], source);
+          end
+        end
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          for (int position = 0; position < chain_length[chain]; position++) begin
+            automatic int   index = chain_offset[chain] + position;
+            automatic int   bit_number = cycle - 1 - position;
+            automatic logic held;
+            if (bit_number < 0) break;
+            held = order_probe.q[index];
+            flop_samples[index]++;
+            samples[chain]++;
+            if (held !== driven[chain][bit_number] && !flop_wrong[index]) begin
+              flop_wrong[index] = 1'b1;
+              flops_mismatched[chain]++;
+              if (flops_mismatched[chain] <= REPORT_LIMIT)
+                $display("scan: chain %0d position %0d (%s): Q %b at cycle %0d, expected %b (bit %0d)",
+                         chain, position, order_probe.name[index], held, cycle - 1,
+                         driven[chain][bit_number], bit_number);
+            end
           end
         end
       end
@@ -135,8 +181,16 @@ module scan_shift_tb;
                chain, chain_length[chain], compared[chain], mismatches[chain],
                (compared[chain] != 0 && mismatches[chain] == 0) ? "PASS" : "FAIL");
     end
-    if (failures != 0) $error("scan: FAIL, %0d of %0d chains", failures, CHAINS);
-    else $display("scan: PASS, %0d chains", CHAINS);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < chain_length[chain]; position++)
+        if (flop_samples[chain_offset[chain] + position] > 0) flops_compared[chain]++;
+      if (flops_compared[chain] != chain_length[chain] || flops_mismatched[chain] != 0) failures++;
+      $display("scan: chain %0d order, %0d of %0d flops compared in %0d samples, %0d mismatched: %s",
+               chain, flops_compared[chain], chain_length[chain], samples[chain], flops_mismatched[chain],
+               (flops_compared[chain] == chain_length[chain] && flops_mismatched[chain] == 0) ? "PASS" : "FAIL");
+    end
+    if (failures != 0) $error("scan: FAIL, %0d failed checks over %0d chains", failures, CHAINS);
+    else $display("scan: PASS, %0d chains, shift and order of %0d flops", CHAINS, total);
     $finish;
   end
 
