@@ -18,8 +18,9 @@ SIM_MACROS   := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_
 # The routed netlist once it exists, else the placed one
 SIM_NETLIST  ?= $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(BUILD)/6_placed.v)
 STITCH_LOG   ?= $(BUILD)/5_stitch/5_stitch.log
+SCAN_ORDER   ?= $(BUILD)/5_stitch_scan.def
 
-.PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault
+.PHONY: check-scan check-scan-fault check-scan-order-fault check-reset-x check-reset-x-fault
 
 # sim_check NAME TOP LOG FILES [ARGS]: one testbench run, which passes only
 # on a zero exit and the bench's own PASS line
@@ -52,20 +53,35 @@ endef
 
 SCAN_BENCH := tb/scan_shift_tb.sv
 
-# scan_lengths NETLIST DIR: chain lengths from the stitch log, checked against the netlist
-scan_lengths = mkdir -p $(2) && $(PYTHON) scripts/scan_chains.py --log $(STITCH_LOG) --netlist $(1) --out $(2)/chains.args
+# scan_inputs NETLIST DIR: chain lengths and the order probe from the chain
+# order file, checked against the stitch log and the netlist
+scan_inputs = test -f $(SCAN_ORDER) || { echo "scan: the chain order file $(SCAN_ORDER) is missing"; exit 1; }; \
+              mkdir -p $(2) && $(PYTHON) scripts/scan_chains.py --log $(STITCH_LOG) --order $(SCAN_ORDER) \
+              --netlist $(1) --out $(2)/chains.args --probe $(2)/scan_order_probe.sv
+
+# scan_files NETLIST DIR: what the testbench compiles
+scan_files = $(SIM_CELLS) $(SIM_MACROS) $(1) $(2)/scan_order_probe.sv $(SCAN_BENCH)
 
 check-scan:
-	@$(call scan_lengths,$(SIM_NETLIST),$(SIM_DIR)/scan)
-	$(call sim_check,scan,scan_shift_tb,$(SIM_DIR)/scan/scan.log,$(SIM_CELLS) $(SIM_MACROS) $(SIM_NETLIST) $(SCAN_BENCH),-f $(SIM_DIR)/scan/chains.args)
+	@$(call scan_inputs,$(SIM_NETLIST),$(SIM_DIR)/scan)
+	$(call sim_check,scan,scan_shift_tb,$(SIM_DIR)/scan/scan.log,$(call scan_files,$(SIM_NETLIST),$(SIM_DIR)/scan),-f $(SIM_DIR)/scan/chains.args)
 
 # Two scan connections swapped between chains 2 and 5
 check-scan-fault:
 	@mkdir -p $(SIM_DIR)/scan_fault
 	@$(PYTHON) tests/cases/scan_swap.py $(SIM_NETLIST) $(SIM_DIR)/scan_fault/swapped.v
-	@$(call scan_lengths,$(SIM_DIR)/scan_fault/swapped.v,$(SIM_DIR)/scan_fault) > /dev/null
-	$(call sim_expect_fail,scan,scan_shift_tb,$(SIM_DIR)/scan_fault/scan.log,$(SIM_CELLS) $(SIM_MACROS) $(SIM_DIR)/scan_fault/swapped.v $(SCAN_BENCH),-f $(SIM_DIR)/scan_fault/chains.args,scan: FAIL)
+	@$(call scan_inputs,$(SIM_DIR)/scan_fault/swapped.v,$(SIM_DIR)/scan_fault) > /dev/null
+	$(call sim_expect_fail,scan,scan_shift_tb,$(SIM_DIR)/scan_fault/scan.log,$(call scan_files,$(SIM_DIR)/scan_fault/swapped.v,$(SIM_DIR)/scan_fault),-f $(SIM_DIR)/scan_fault/chains.args,scan: FAIL)
 	@echo "check-scan-fault: the check failed as it must"
+
+# Two flops of chain 3 trade places in its shift path. Length and ends are
+# kept, so only the compare against the chain order file can see it.
+check-scan-order-fault:
+	@mkdir -p $(SIM_DIR)/scan_order_fault
+	@$(PYTHON) tests/cases/scan_order_swap.py $(SIM_NETLIST) $(SIM_DIR)/scan_order_fault/swapped.v
+	@$(call scan_inputs,$(SIM_DIR)/scan_order_fault/swapped.v,$(SIM_DIR)/scan_order_fault) > /dev/null
+	$(call sim_expect_fail,scan,scan_shift_tb,$(SIM_DIR)/scan_order_fault/scan.log,$(call scan_files,$(SIM_DIR)/scan_order_fault/swapped.v,$(SIM_DIR)/scan_order_fault),-f $(SIM_DIR)/scan_order_fault/chains.args,^scan: chain 3 position [0-9]+ .*expected)
+	@echo "check-scan-order-fault: the check failed as it must"
 
 # =============================================================================
 # Unknown outputs after reset
