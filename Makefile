@@ -115,7 +115,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/3_scan.sha
 	$(call layout_stage,3_scan,flow/scan_swap.tcl)
 
 $(BUILD)/4_global.sha: $(BUILD)/3_scan.odb FORCE
-	$(call stamp,$(BUILD)/3_scan.def flow/place_global.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/3_scan.def flow/place_global.tcl flow/enable_tree.tcl $(FLOW_COMMON))
 
 $(BUILD)/4_global.odb: $(BUILD)/4_global.sha
 	$(call layout_stage,4_global,flow/place_global.tcl)

@@ -141,6 +141,42 @@ proc find_macro {pattern} {
     return [lindex $found 0]
 }
 
+# Macro rows from south to north as {yMin yMax} in DBU, and the east edge
+# of the macros, beyond which the spine holds logic only
+proc macro_rows {} {
+    set rows {}
+    set east 0
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict set rows [$box yMin] [$box yMax]
+        set east [expr {max($east, [$box xMax])}]
+    }
+    set sorted {}
+    foreach y [lsort -integer [dict keys $rows]] {
+        lappend sorted [list $y [dict get $rows $y]]
+    }
+    return [list $sorted $east]
+}
+
+# The rows that stand back to back, with the channels south and north of
+# them, each as {yMin yMax} in DBU
+proc back_to_back_rows {} {
+    lassign [macro_rows] rows east
+    for {set index 1} {$index < [llength $rows] - 2} {incr index} {
+        set south [lindex $rows $index]
+        set north [lindex $rows [expr {$index + 1}]]
+        if {[lindex $north 0] - [lindex $south 1] <= [dbu $::floorplan(back_to_back)]} {
+            set below [lindex $rows [expr {$index - 1}]]
+            set above [lindex $rows [expr {$index + 2}]]
+            return [dict create south $south north $north east $east \
+                south_channel [list [lindex $below 1] [lindex $south 0]] \
+                north_channel [list [lindex $north 1] [lindex $above 0]]]
+        }
+    }
+    error "flow: no macro rows with channels on both sides stand back to back"
+}
+
 # Keep-out box in DBU: a square of the core's north-east corner, out to the die edge
 proc keepout_box {} {
     set core [[block] getCoreArea]

@@ -81,7 +81,8 @@ puts "place: $moved capture flops set at their macro pins, $skipped macro output
 source_hook place_global_pre
 global_placement -timing_driven -density $place(density)
 
-
+# Test control trees, planned ahead of the repair that buffers their taps
+source $flow_dir/enable_tree.tcl
 estimate_parasitics -placement
 repair_design
 

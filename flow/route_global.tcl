@@ -47,6 +47,69 @@ unset_dont_use sg13g2_dlygate*
 # Global routes
 # =============================================================================
 
+# A net from one channel to the other crosses the back-to-back rows, where
+# no buffer can stand, and the repair neither sizes nor cuts it once
+# routed. Such nets came out of extraction at up to 1.02 ns where the
+# global-route estimates gave them under 0.60 ns, so each gets a strong
+# buffer at its driver ahead of the first global route, unless its driver
+# is a strong buffer or inverter or a macro.
+proc strengthen_drivers {names} {
+    set done {}
+    foreach name $names {
+        set net [[block] findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] x y
+        set buffer strong_[$driver getId]
+        insert_buffer -net [get_nets $name] -buffer_cell $::route(strong_buffer) \
+            -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+        lappend done $name
+    }
+    return $done
+}
+
+set rows [back_to_back_rows]
+set spine_x [dict get $rows east]
+set south_y [lindex [dict get $rows south] 0]
+set north_y [lindex [dict get $rows north] 1]
+set crossing {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+    set below 0
+    set above 0
+    set strong 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            if {[$iterm isOutputSignal]} {
+                set strong 1
+            }
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= $spine_x} continue
+        if {$y < $south_y} {
+            set below 1
+        } elseif {$y > $north_y} {
+            set above 1
+        }
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] - - size]} {
+            set strong [expr {$size >= $route(strong_size)}]
+        }
+    }
+    if {$below && $above && !$strong} {
+        lappend crossing [$net getName]
+    }
+}
+set strengthened [strengthen_drivers $crossing]
+detailed_placement -max_displacement $place(max_displacement)
+puts "route: [llength $strengthened] nets across the back-to-back rows got a strong driver"
+
 # Trunk nets, which reach no register or macro clock pin, keep to the
 # trunk layers; every other net takes the signal range.
 set_routing_layers -signal $floorplan(route_bottom)-$floorplan(route_top) \
@@ -100,11 +163,9 @@ for {set round 1} {$round <= $route(repair_rounds)} {incr round} {
         [worst_slack -min -scene fresh_fast] [worst_slack -min -scene shift_fast]]
 }
 
-# A net from one channel to the other crosses rows B and C, where no buffer
-# can stand, and the repair neither sizes nor cuts it once routed. Each such
-# net whose slew comes near its limit gets a strong buffer at its driver,
-# and only these nets are routed again. The detailed routes of these nets
-# came out up to a fifth slower than their global routes.
+# Any net whose slew comes near its limit on these routes gets a strong
+# buffer at its driver, and all nets are then routed again in full, so
+# that the touched nets do not take the leftover tracks alone.
 # The test controls are held off only for this report, so that the scan
 # enable tree, whose slew the timer leaves out under case analysis, is
 # judged too.
@@ -116,29 +177,19 @@ set_propagated_clock [all_clocks]
 set channel [open $stage_dir/slew.rpt r]
 set lines [split [read $channel] \n]
 close $channel
-set strengthened {}
-global_route -start_incremental
+set weak {}
 foreach line $lines {
     if {![string match *VIOLATED* $line]} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $line 0]]]]
-    if {[dict exists $strengthened [$net getName]]} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} continue
-    lassign [$driver getLocation] x y
-    set name strong_[$driver getId]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $route(strong_buffer) \
-        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-    dict set strengthened [$net getName] $name
+    lappend weak [[sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $line 0]]]] getName]
 }
+global_route -start_incremental
+set strengthened [strengthen_drivers [lsort -unique $weak]]
 detailed_placement -max_displacement $place(max_displacement)
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+global_route -end_incremental
+global_route -congestion_iterations $route(iterations) \
+    -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
-puts "route: [dict size $strengthened] nets across the macro rows got a strong driver"
+puts "route: [llength $strengthened] nets near the slew limit got a strong driver"
 
 # =============================================================================
 # Antennas

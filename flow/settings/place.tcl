@@ -25,6 +25,13 @@ set scan(swap)                 {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2
 # matched without the escapes that the netlist gives brackets
 set scan(first_stages)         {*_reset_sync.stage1_n* *_sync.stage\[0\]*}
 
+# Test control trees: a root at the port and a tap at each channel mouth
+# in the spine, east of the clock trunk taps
+set scan(enable_ports)        {scan_en test_mode}
+set scan(enable_root)         sg13g2_buf_16
+set scan(enable_tap)          sg13g2_buf_16
+set scan(enable_tap_offset)   60.0
+
 # Band height of the serpentine that orders each chain, and the buffer at
 # each scan output
 set scan(band)                40.0

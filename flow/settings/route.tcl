@@ -23,6 +23,7 @@ set route(slew_margin)      40
 set route(cap_margin)       40
 set route(hold_margin)      0.05
 set route(strong_buffer)    sg13g2_buf_8
+set route(strong_size)      8
 set route(strong_slew)      0.60
 set route(case_ports)       {scan_en test_mode}
 set route(antenna_cell)     sg13g2_antennanp
