@@ -50,6 +50,17 @@ for {set round 1} {$round <= $::route(trunk_rounds)} {incr round} {
         }
     }
     puts "route: round $round routes [llength $names] trunk nets again: [lrange $names 0 4]"
+
+    # Every other trunk net is named too, after these, so that it gives way
+    # last: the router otherwise pushed routed trunk wire aside to make room
+    # for the nets of the round, and each round left new strays.
+    set first $names
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $::grade(trunk_rule) && [$net getName] ni $names} {
+            lappend first [$net getName]
+        }
+    }
     detailed_route -output_drc $::stage_dir/drc_trunk.rpt \
         -bottom_routing_layer $::floorplan(route_bottom) \
         -top_routing_layer $::floorplan(route_top) \
@@ -58,5 +69,5 @@ for {set round 1} {$round <= $::route(trunk_rounds)} {incr round} {
         -droute_time_limit $::route(time_limit) \
         -verbose 0 \
         -no_timing \
-        -first_nets $names
+        -first_nets $first
 }
