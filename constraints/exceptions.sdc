@@ -35,13 +35,21 @@ set_max_delay $crossing_bound -ignore_clock_latency \
 set_false_path -hold -from [get_cells $link.sns_up*] -to [get_cells "$link.u_clear_sync.stage\[0\]*"]
 
 # =============================================================================
-# Asynchronous resets
+# Asynchronous resets, functional modes
 # =============================================================================
 
-# Resets assert asynchronously and are released through reset
-# synchronizers, so they get a delay bound and no budget or hold check.
-set_max_delay $crossing_bound -from [get_ports {pix_rst_n sns_rst_n}]
-set_false_path -hold -from [get_ports {pix_rst_n sns_rst_n}]
+# The shift modes hold both resets high by case analysis.
+if {$kasane_mode eq "func"} {
+    set reset_ports [get_ports {pix_rst_n sns_rst_n}]
+    set reset_synchronizers [get_cells *reset_sync.stage*]
+
+    # Resets assert asynchronously and are released through reset
+    # synchronizers, so they get a delay bound and no budget or hold check.
+    # The bound ends at the synchronizers' own flip-flops, the only reset
+    # pins that the ports reach while test_mode is low.
+    set_max_delay $crossing_bound -from $reset_ports -to $reset_synchronizers
+    set_false_path -hold -from $reset_ports -to $reset_synchronizers
+}
 
 # =============================================================================
 # Ports outside their own mode

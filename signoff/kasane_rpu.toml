@@ -51,19 +51,13 @@ scheme = "qualified"
 from   = ["u_sensor_link.u_fifo.g_entry*"]
 reason = "a word is read only once the synchronized write pointer shows it written"
 
-# Resets in the functional modes
+# Resets in the functional modes. The shift modes hold them high by case
+# analysis, so they cross nothing there.
 [[crossing]]
 scheme = "reset"
 from   = ["pix_rst_n", "sns_rst_n"]
 modes  = ["func_aged", "func_fresh"]
 reason = "asynchronous assertion, release through a reset synchronizer in each domain"
-
-# Resets in the shift modes
-[[crossing]]
-scheme = "other"
-from   = ["pix_rst_n", "sns_rst_n"]
-modes  = ["shift_aged", "shift_fresh"]
-reason = "test_mode passes the reset ports straight through the reset synchronizers"
 
 # Feed points of the IR check: every crossing of a TopMetal1 strap with a
 # chip TopMetal2 strap of the same net. The chip straps run east to west,
