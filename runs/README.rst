@@ -30,6 +30,9 @@ T1      29a6432   4      filled      37,252     +0.844    0.000     +0.055    0 
 S8      71815c5   4      signed      37,250     +0.851    0.000     +0.055    n/a    0             663,301
 S9      2c91988   4      signed      37,807     +0.749    0.000     +0.061    n/a    0             671,197
 S10     a13f959   4      signed      37,807     +0.749    0.000     +0.061    n/a    0             671,197
+X1      none      4      timing      n/a        +0.697    0.000     +0.044    n/a    not run       n/a
+X2      8e644cd   4      timing      n/a        +0.697    0.000     +0.044    n/a    not run       n/a
+X3      8e644cd   4      timing      37,240     +0.699    0.000     +0.037    n/a    not run       667,396
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -47,10 +50,16 @@ The records below give the cause and effect of each decision.
   planned route, and the whole runs on them (runs T1, S8 and S9).
 - mutants_yosys.rst: the mutation check's reading of a part-select write,
   and the tests added for its survivors.
+- timing_exceptions.rst: the endpoints that each timing exception covers,
+  the resets held high in shift, and the timing of the constraints on the
+  main build's layout and on a layout made with them (runs X1 to X3).
 
 Runs C1 and G1 are timed by the flow at its own estimates, with hold at
 the fast corner, aged, and overflow as the global router's count of edges
 short of tracks. Runs S5 to S10 are whole sign-off runs, extracted and
 timed by the sign-off command, and the E3 row gives the figures of S6, which
 read its layout. Run T1 gives the sign-off's slack on its layout. Run S9 is
-the one recorded in runs/signoff.csv.
+the one recorded in runs/signoff.csv, but for the timing figures, which run
+X3 recorded. Runs X1 to X3 are the sign-off's timing and crossing checks
+alone. X1 and X2 timed the layout of the main build at commit d9c83bb, X1
+with uncommitted constraints that failed the sdc check.
