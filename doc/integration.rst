@@ -122,9 +122,9 @@ pix_clk           116.16 MHz in functional use, 25 MHz in scan shift
 sns_clk           50 MHz in functional use, asynchronous to pix_clk, 25 MHz in
                   scan shift
 pix_rst_n         asynchronous, active low, held low for at least 200 ns while
-                  both clocks run
+                  both clocks run, held high through scan shift
 sns_rst_n         asynchronous, active low, held low for at least 200 ns while
-                  both clocks run
+                  both clocks run, held high through scan shift
 scan_en           0 in functional use, static within a mode
 test_mode         0 in functional use, static within a mode
 ================  ==============================================================
@@ -265,7 +265,9 @@ carry an ``sdf_cond``. Path exceptions with ``-to`` or ``-through`` are not
 carried into a model. Those of this block end at internal synchronizers or
 at idle outputs, so no port arc should change, but the models have not been
 compared with flat timing arc by arc. scan_en and test_mode are held by
-case analysis in every mode and have no arcs.
+case analysis in every mode and have no arcs. The shift modes hold
+pix_rst_n and sns_rst_n high as well, so the shift models have no arcs at
+the resets.
 
 ``make views-fault`` adds one obstruction inside the keep-out to a copy of
 the abstract and shows that the check fails on it.

@@ -507,4 +507,5 @@ header against active video         a header is taken only in the preload
 In functional mode scan_en and test_mode are 0. With scan_en at 1 the scan
 flip-flops shift from scan_in to scan_out, one chain per bit, and every SRAM
 is disabled. With test_mode at 1 the reset synchronizers pass pix_rst_n and
-sns_rst_n straight through.
+sns_rst_n straight through. Both resets must be held high for the whole
+shift, because a low reset clears the chains that it reaches.
