@@ -47,9 +47,9 @@ shift for those ports.
 
 Commit 8e644cd keeps the functional-port bounds in shift and changes the
 resets instead. Both resets must stay high during shift, or the test_mode
-bypass clears every chain, so the shift modes hold them high by case
-analysis, as the scan shift testbench does. The reset bound applies in the
-functional modes only and ends at the synchronizers' flip-flops. The
+bypass clears the chains that they reach, so the shift modes hold them high
+by case analysis, as the scan shift testbench does. The reset bound applies
+in the functional modes only and ends at the synchronizers' flip-flops. The
 crossing list loses its shift-mode reset entry. Run X2 is sign-off's timing
 and crossing checks with these constraints on the main build's layout, and
 run X3 the same checks on a layout made with them. For X3 make final ran
@@ -114,7 +114,10 @@ of X3 is 7 ps lower than the main build's, from its own clock tree and
 repair. In runs X2 and X3 the
 checks corners, parasitics, slack, clocks, electrical, sdc, constrained,
 exceptions and crossings passed. X3 was run with --record and renewed the
-timing figures in runs/signoff.csv.
+timing figures in runs/signoff.csv. On the X3 layout make views and its
+check passed, and the shift timing models have no arcs at the resets. The
+early sign-off run that CI makes on the placed layout passed too, with
+4,800 excepted endpoints at ideal clocks.
 
 4 Not Checked
 =============
