@@ -31,8 +31,8 @@ S8      71815c5   4      signed      37,250     +0.851    0.000     +0.055    n/
 S9      2c91988   4      signed      37,807     +0.749    0.000     +0.061    n/a    0             671,197
 S10     a13f959   4      signed      37,807     +0.749    0.000     +0.061    n/a    0             671,197
 X1      none      4      timing      n/a        +0.697    0.000     +0.044    n/a    not run       n/a
-X2      8e644cd   4      timing      n/a        +0.697    0.000     +0.044    n/a    not run       n/a
-X3      8e644cd   4      timing      37,240     +0.699    0.000     +0.037    n/a    not run       667,396
+X2      fd9b66d   4      timing      n/a        +0.697    0.000     +0.044    n/a    not run       n/a
+X3      fd9b66d   4      timing      37,240     +0.699    0.000     +0.037    n/a    not run       667,396
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.

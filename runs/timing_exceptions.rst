@@ -45,7 +45,7 @@ shift for those ports.
         gives input_ns (the SDC has [0, 3.9] ns against the mean clock arrival at slow_1p08V_125C);
         pix_rst_n, sns_rst_n, sns_tdata[0] and 33 more: no [[timing.port]] gives input_ns ...
 
-Commit 8e644cd keeps the functional-port bounds in shift and changes the
+Commit fd9b66d keeps the functional-port bounds in shift and changes the
 resets instead. Both resets must stay high during shift, or the test_mode
 bypass clears the chains that they reach, so the shift modes hold them high
 by case analysis, as the scan shift testbench does. The reset bound applies
