@@ -93,8 +93,10 @@ timing is enabled.
 
 After either reset the parser discards every beat up to and including the
 next beat with sns_tlast, because it cannot tell whether the host was in the
-middle of a packet. The host therefore sends one NOP packet (section 4.1)
-after a reset, ahead of the first packet that matters.
+middle of a packet. The first packet after a reset is therefore lost, and
+the host sends one NOP packet (section 4.1) after a reset of either domain,
+ahead of the first packet that matters. The shortest NOP is the single beat
+0xA500_0000 with sns_tlast set, which ends the discard by itself.
 
 3 Video Timing and Pixel Output
 ===============================
@@ -144,6 +146,11 @@ preload window                     from frame start to H = h_total - 21 of
                                    line v_total - 1
 accumulators start for line y      H = h_total - 10 of line y - 1
 =================================  ============================================
+
+Every event follows v_active and v_total of the active registers, and none
+is fixed at line 1023. A frame with v_active below 1024 has the same events
+relative to its own frame start, and its rows at and after v_active are
+neither taken from the frame stream nor shown (sections 7.3 and 8.1).
 
 4 Sensor Link
 =============
