@@ -12,9 +12,12 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Every fault that could be shown with a failing case is listed
 below with its severity, the fix adopted or the reason for none, and the test
-or run that covers it. Findings R11 and R12 come from a second review of the
-plan. A covering run marked as passing passed at commit 45b565f, and one
-marked not run yet has not been run.
+or run that covers it. Findings R11 to R15 come from a second review of the
+plan. R13 to R15 are its cases of the previous frame's rows after a stream
+error, the first packet after a reset and a V_ACTIVE below 1024. A
+testbench run marked as passing passed in the sign-off of run F4 on the
+RTL, and on the synthesized and final netlists from four start states.
+Where no run covers a case, the row says so.
 
 1 Findings
 ==========
@@ -42,9 +45,10 @@ Kasane-RPU Design Specification unless another document is named.
        slot tag. A masked tap reads 0 through a multiplexer, the word index is
        clamped to 0 to 79, and a bank whose taps are all masked is not enabled
        (section 4.1).
-     - +test=edges at u = -0.25, 1279.25 and 1280.5, v = -0.5 on line 0 and
-       1023.5 on line 1023, and identity at x = 1279, with no unknown on
-       px_data (passes)
+     - +test=edges +full at u = -0.25, 1279.25 and 1280.5, v = -0.5 on line
+       0 and 1023.5 on line 1023, and identity at x = 1279, with no unknown
+       on px_data (passes), and the project's four-state reset check (passes,
+       run F4)
    * - R2
      - Slot contents were not tracked. After pix_rst_n alone at line 600,
        line 0 shows the 24 old rows repeated down the screen. A half-filled
@@ -129,8 +133,9 @@ Kasane-RPU Design Specification unless another document is named.
      - low
      - 136 signal pins, 103 on the west edge, 11 on the east edge and 22 on
        the south edge (section 9.5).
-     - Floorplan check in CI, pin sides and counts (scripts/check_floorplan.tcl,
-       passes on the placed design)
+     - Floorplan check, pin sides and counts, in CI on the placed design and
+       in make signoff on the final layout (passes in run F4 with 103, 11
+       and 22 pins)
    * - R9
      - The SRAM access was quoted at 8 ps of clock slew and a light load. At
        0.3 ns and 15 fF it is 6.53 ns (7.27 ns aged), and at the 0.45 ns clock
@@ -141,8 +146,10 @@ Kasane-RPU Design Specification unless another document is named.
        held near 0.3 ns, and useful skew on the macro clocks is kept in
        reserve (section 12.1).
      - Placed and routed timing of the A_DOUT paths at the slow corner, aged,
-       recorded in runs/ (placed run P2: +0.855 ns with ideal clocks; sign-off
-       run S5: +0.867 ns from u_bank_l1_r0_w0, the block's worst path)
+       recorded in runs/. Placed run P2 gave +0.855 ns with ideal clocks.
+       The sign-off of run F4 gave +0.697 ns from A_DOUT[45] of
+       u_bank_l0_r1_w1, the worst setup path of func_aged at the slow
+       corner, with at most 7.3 fF on an A_DOUT pin
    * - R10
      - The block was given the whole 2 % IR-drop limit, while the chip's
        TopMetal2 grid adds its own drop. 5 mV more would give 2.46 %.
@@ -150,9 +157,10 @@ Kasane-RPU Design Specification unless another document is named.
      - None. The 2 % per rail is the block's own target in the statement of
        work, measured from its TopMetal1 pins, and the project has one level.
        The chip grid's budget is stated apart from it in the Kasane-RPU
-       Integration Notes, section 5.
+       Integration Notes, section 3.2.
      - The sign-off's ir check at the slow corner, fed at the crossings with
-       the chip's TopMetal2 straps (run S5: 1.31 mV, 0.12 %)
+       the chip's TopMetal2 straps (run F4: VDD 0.833 mV, 0.077 %, and VSS
+       0.705 mV, 0.065 %)
    * - R11
      - A fill window that closes between rows swaps the layers or shifts the
        image without an error. In the window for row 500 the reader delivers
@@ -182,6 +190,66 @@ Kasane-RPU Design Specification unless another document is named.
      - +test=sns_reset with a sweep of the assertion time, +test=reset_min
        (both pass). Simulation shows no metastability, so the order of the
        clear and the pointer rests on the argument of section 6.1.
+   * - R13
+     - After a stream error the previous frame's rows show again. The plan
+       cleared a slot's tag and valid bit only at pix_rst_n and at a row's
+       first beat, and an error drains the fill to the next frame start. If
+       the header of frame N + 1 is cut, the slots still hold rows 1000 to
+       1023 of frame N, valid and tagged, so lines 988 to 1023 of frame
+       N + 1 show frame N's rows at frame N + 1's pose instead of being
+       transparent.
+     - high
+     - Every valid bit of both layers is cleared at every frame start, at
+       the end of line V_ACTIVE - 1, as well as by pix_rst_n. A slot is
+       valid only for a row completed with fs_tlast in the current frame
+       (section 4.1, and Kasane-RPU Interface Specification, section 8.2).
+     - +test=fill_errors, with a header cut by fs_tlast on its first beat,
+       a short row 5 in the next frame, and rows 29 and 42 cut in a 44-line
+       frame, where the rows reuse the slots of earlier rows of the same
+       frame, each frame compared with the model (passes)
+   * - R14
+     - The first packet after a reset is lost. After either reset the parser
+       discards beats up to the next sns_tlast (R4), because it cannot tell
+       a new packet from the tail of a cut one. A host that starts cleanly
+       loses its first packet without an error. After pix_rst_n the first
+       CONFIG write of a bring-up (for example H_TOTAL = 1800) is dropped,
+       and the COMMIT that follows copies a legal set with the reset value
+       1600.
+     - medium
+     - The discard stays. The parser starts in its discard state after its
+       reset or the sensor clear and leaves it only at a beat with
+       sns_tlast. The host sends one NOP packet after a reset of either
+       domain before the first packet that matters, and the single beat
+       0xA500_0000 with sns_tlast ends the discard (Kasane-RPU Interface
+       Specification, section 2, and Kasane-RPU Integration Notes, section
+       6.3).
+     - +test=sns_reset, +test=pix_reset, +test=reset_min and +test=random
+       offer a three-beat IMU packet during the reset and in the first cycle
+       after it, check that it is discarded, and then send a NOP before the
+       next packet (passes)
+   * - R15
+     - A V_ACTIVE below 1024 stops the band fill. The plan opened fill
+       windows for rows 0 to 1023 and took the next header only after line
+       1023. With V_ACTIVE = 480 and V_TOTAL = 500, a legal timing, line
+       1023 never comes, so no header is taken after the first frame and
+       every later frame is transparent, and the fill waits for rows 480 to
+       1023, which the reader never sends.
+     - high
+     - Every frame event follows V_ACTIVE and V_TOTAL. Frame start is H = 0
+       of line V_ACTIVE, the preload window runs from frame start to
+       H = H_TOTAL - 21 of line V_TOTAL - 1, the fill window of line V
+       carries row V + 13 for V = 0 to V_ACTIVE - 14, and the fill takes
+       rows up to V_ACTIVE - 1 only. A tap row at or after V_ACTIVE is never
+       written in the frame, so its slot is invalid or holds another row's
+       tag and the tap reads 0. V_ACTIVE is legal from 16 to 1024, with
+       V_TOTAL at least V_ACTIVE + 4 for the preload (Kasane-RPU Interface
+       Specification, sections 3.2, 5.2 and 7.3).
+     - Every sign-off run but +test=edges +full runs at V_ACTIVE = 16 to 44,
+       and +test=timing changes V_ACTIVE between 16 and 20 and rejects 15
+       (passes). Taps at v = V_ACTIVE - 0.5 on the last line are checked in
+       the sign-off only at V_ACTIVE = 1024. The 48-line form of
+       +test=edges checks them below 1024, but it is not one of the
+       sign-off's runs and was not run for the final design.
 
 2 Parts Found Sound
 ===================
@@ -193,3 +261,46 @@ within its window, the FIFO depth against its round trip, angle differences
 modulo 2^24, the SRAM tie-offs, the outline and the keep-out, the layer
 directions of the trunks and straps, hold into the SRAM inputs, and the
 band-macro power.
+
+3 Changes After the First Full Pass
+===================================
+
+The changes below were made to the plan after the first full pass of the
+flow. They change no unit, pipeline, memory, clock or partition, so they
+were not reviewed again. Each is listed with its reason and the runs behind
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Change
+     - Reason
+     - Runs
+   * - The sns_clk trunk follows the placed sensor-link input stage. It
+       climbs the spine to channel 1 and turns west to the input stage at
+       the east end of that channel, instead of running west along channel
+       2. The trunk rules
+       stay: Metal5 and TopMetal1 at double width from the root to the last
+       buffer level, no transition violation, skew and insertion delay
+       within their limits (Kasane-RPU Design Specification, section 10).
+     - The statement of work does not ask for the route along channel 2,
+       the sensor-link budgets (10 ns of 20 ns) do not need the input stage
+       at the west edge, and the two placements that held it there cost
+       placed timing or routing.
+     - N1 and N2 of the clock trunk record, S9 and F4 (the trunk check
+       passes on both layouts)
+   * - The size is stated against the statement of work's estimate of
+       31,000 instances: 27,816 synthesized cells, 34,615 placed before the
+       clock tree and 37,807 in the final layout of run S9, all at DEPTH 4.
+       The final layout of run F4 holds 37,283.
+     - DEPTH is at its lowest allowed value, and nothing is padded or cut.
+       Placement adds the per-pin SRAM tie cells and its buffers
+       (Kasane-RPU Design Specification, section 12.7).
+     - P1, P2, S9, F4
+   * - The outline frozen at RTL freeze (die 2415.36 x 1519.56 um,
+       3,670,284 um2) is a goal of the sign-off limits, a die area of at
+       most 3,670,300 um2.
+     - The statement of work fixes the outline at RTL freeze.
+     - The goals check of the sign-off of run F4 passed at 3,670,284 um2
+       (Kasane-RPU Design Specification, section 14).
