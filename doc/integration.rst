@@ -7,113 +7,395 @@
 Kasane-RPU Integration Notes
 ===============================
 
-Kasane-RPU (kasane_rpu) is a hard block for the helmet-mounted display
-generator chip. It is hardened once and placed twice, one copy per eye. The
-two copies are identical, and every hand-off view serves both. Its ports and
-registers are specified in the Kasane-RPU Interface Specification, and its
-floorplan, clocking and power grid in the Kasane-RPU Design Specification.
+Kasane-RPU (kasane_rpu) is a hard block of the helmet-mounted display
+generator chip. It is hardened once and placed twice, one copy per eye, and
+the two copies share every hand-off view. Its ports and registers are
+specified in the Kasane-RPU Interface Specification, and its floorplan,
+clocking and power grid in the Kasane-RPU Design Specification.
 
-1 Placement
-===========
+The figures in these notes come from run F4 of the run table. Its layout
+was rebuilt by make signoff at commit d9c83bb, with the same global route
+and ECO log lines as F4, and read by the whole sign-off run and by the
+project's own checks. Each table names its run, so that a later release
+run can replace it row by row.
 
-Each copy is placed in R0, or mirrored about its vertical axis (MY). A
-mirrored copy has its frame-stream and sensor-link pins on the east side and
-its keep-out in the north-west corner, and the chip's ring oscillators of
-that copy move with the keep-out. The outline is fixed at RTL freeze. Until
-then the planned figures of the Kasane-RPU Design Specification, section 9.1,
-apply.
+1 Block Outline
+===============
 
-2 Hand-off Views
-================
+The main physical figures are listed below. Coordinates are those of the
+block's own die box, from its south-west corner, in the R0 orientation.
 
-The views handed to the chip team are listed below. All are built by the
-project's Makefile (``make views``) from the routed layout, and section 8
-lists their files.
+======================  ==========================================  =====
+Figure                  Value                                       Run
+======================  ==========================================  =====
+Die                     2415.36 x 1519.56 um, 3,670,284 um2         F4
+Core                    2395.20 x 1496.88 um, from (10.08, 11.34)   F4
+Keep-out                (2105.90, 1208.84) to (2415.36, 1519.56)    F4
+Signal pins             136: 103 west, 11 east, 22 south, 0 north   F4
+Supply pins             VDD and VSS, 32 TopMetal1 straps each       F4
+Layers used             Metal1 to TopMetal1, nothing on TopMetal2   F4
+Placed instances        37,283 (the sign-off's count)               F4
+======================  ==========================================  =====
 
-==========  ==================================================================
-View        Content
-==========  ==================================================================
-GDS         the layout with the kit's cells and SRAM macros merged
-LEF         outline, signal pins, TopMetal1 supply pins and obstructions on
-            Metal1 to TopMetal1, with the keep-out left free
-Liberty     timing model of each mode at the slow, typical and fast
-            corners, fresh and at end of life
-Netlist     routed Verilog netlist, with the SRAMs as instances of the kit
-            macros
-SPEF        parasitics extracted from the routed layout, at each corner
-SDC         clocks, port budgets and case analysis of each mode
-==========  ==================================================================
+2 Placement on the Chip
+=======================
 
-The Liberty views are written from constraints without the driving cells of
-the ports, so that the chip's own drivers are counted once. They carry the
-block's clock insertion delay at each port.
+2.1 Orientations
+----------------
 
-3 Pins
-======
+Each copy may be placed in one of the four orientations listed below.
+These keep the block's TopMetal1 straps vertical, so that they cross the
+chip's horizontal TopMetal2 straps (section 3.1), and they keep every pin
+on a layer of its edge's direction. A rotation by 90 or 270 degrees turns
+the straps horizontal, beside the chip's straps instead of across them, so
+the block would have no feed point and is not allowed.
 
-The block has 136 signal pins on three edges, and none on the north edge or
-in the keep-out. Their sides and groups are listed below. The regions are
-given in the Kasane-RPU Design Specification, section 9.5.
+===========  ===========  ==========================  ============  ============  ==============
+Orientation  Keep-out     Keep-out in the placed      Frame stream  Pixel         Clocks, resets
+(DEF)        corner       die box (um)                and sensor    output        and scan
+                                                      link
+===========  ===========  ==========================  ============  ============  ==============
+R0 (N)       north-east   (2105.90, 1208.84) to       west edge     east edge     south edge
+                          (2415.36, 1519.56)
+MY (FN)      north-west   (0, 1208.84) to             east edge     west edge     south edge
+                          (309.46, 1519.56)
+MX (FS)      south-east   (2105.90, 0) to             west edge     east edge     north edge
+                          (2415.36, 310.72)
+R180 (S)     south-west   (0, 0) to                   east edge     west edge     north edge
+                          (309.46, 310.72)
+===========  ===========  ==========================  ============  ============  ==============
 
-======  =========  ===============  ==============================================
-Edge    Layer      Groups           Pins
-======  =========  ===============  ==============================================
-West    Metal3     north to south   frame stream (fs_tdata[63:0], fs_tvalid,
-                                    fs_tlast, fs_tuser, fs_tready), then sensor
-                                    link (sns_tdata[31:0], sns_tvalid,
-                                    sns_tlast, sns_tready)
-East    Metal3     one group        px_data[7:0], px_de, px_hsync, px_vsync
-South   Metal2     one group        pix_clk, sns_clk, pix_rst_n, sns_rst_n,
-                                    scan_en, test_mode, scan_in[7:0],
-                                    scan_out[7:0]
-======  =========  ===============  ==============================================
+A mirror reverses the pin order along the edges that it flips. In MY the
+south pins run from east to west in the order of section 4.2, and in MX the
+west and east pins run from south to north. Every pin stays at least 20 um
+from the keep-out in each orientation.
 
-Within each region the pin placer sets the order of the pins, and the
-block's LEF records it. The LEF of the hand-off is therefore the reference
-for the pin order and positions. The west edge is meant to face the
-frame-memory reader and the sensor-link host, and the east edge the display
-serializer.
+2.2 Keep-out
+------------
 
-4 Keep-out
-==========
+The keep-out is a square of side one fifth of the core height (299.38 um
+in the core, 309.46 x 310.72 um out to the die edges), reserved for the
+chip's aging-monitor ring oscillators. The block places no cell there,
+routes no wire there on Metal1 to TopMetal1, has no supply strap there,
+and its LEF holds no shape there. The block's TopMetal1 straps stop at the
+south edge of the square (in R0), so the ring oscillators take their supply
+from the chip's TopMetal2 grid and are reached over the two die edges that
+the square touches.
 
-The north-east corner of the block, a square of side one fifth of the block
-height, is kept out for the chip's aging-monitor ring oscillators. The block
-places no cell there, routes no wire there on Metal1 to TopMetal1 and has no
-supply strap there, and its LEF has no obstruction there. The chip places
-its ring oscillators inside the square and reaches them over the block's
-north and east edges, which the square touches. They take their supply from
-the chip's TopMetal2 grid, because the block's straps stop at the square's
-south edge.
-
-5 Power Connection
+3 Power Connection
 ==================
 
-The block's supply pins are its vertical TopMetal1 straps of VDD and VSS,
-laid out in the Kasane-RPU Design Specification, section 11. VDDARRAY of the
-SRAMs is joined to VDD inside the block. The block has no wire on TopMetal2,
-so the whole of that layer over the block belongs to the chip.
+3.1 Chip grid assumed by the IR figure
+--------------------------------------
 
-The chip connects the block through horizontal TopMetal2 straps, with a via
-array at every crossing with a block strap of the same net. The block's IR
-check is fed at those crossings for straps of each net at a 200 um pitch,
-VDD and VSS alternating every 100 um. The chip's grid must be at least that
-dense over the block. The vertical offset of the chip's straps is free,
-because moving the feed points along a block strap changes the block's drop
-by far less than its margin.
+The block's supply pins are its vertical TopMetal1 straps (Kasane-RPU
+Design Specification, section 11). VDDARRAY of the SRAMs is joined to VDD
+inside the block. The block has no wire on TopMetal2, and the chip connects
+it through horizontal TopMetal2 straps with a via array at every crossing
+with a block strap of the same net. The sign-off's IR check feeds each net
+at these crossings as ideal sources. The feed points are written by
+scripts/power_sources.tcl into the [power] table of the sign-off
+configuration, from the figures listed below.
 
-The block's limit of 2 % per rail (21.6 mV) is counted from its TopMetal1
-pins and belongs to the block alone. The chip's TopMetal2 grid and its pads
-have a budget of their own, which is not part of the block's 2 %. The block
-assumes at most 1 % (10.8 mV) per rail from the chip's supply pads to the
-block's pins, so the cells see at most 3 % in all. The block's power
-estimate is given in the Kasane-RPU Design Specification, section 12.6.
+==================================  ============================================
+Item                                Value
+==================================  ============================================
+Chip TopMetal2 straps               horizontal, each net at a 200 um pitch,
+                                    VDD and VSS alternating every 100 um
+First VDD strap                     50 um above the south core edge
+                                    (y = 61.34 um in the die box)
+First VSS strap                     150 um above the south core edge
+                                    (y = 161.34 um)
+Block TopMetal1 straps              2.2 um wide, each net at a 75.6 um pitch,
+                                    VDD at x = 61.48 + k x 75.6 um and VSS at
+                                    x = 23.68 + k x 75.6 um, k = 0 to 31
+Feed points                         248 on VDD and 220 on VSS (the straps
+                                    below the keep-out are shorter)
+Resistance of the chip's straps     not modelled
+==================================  ============================================
 
-6 Clocks and Resets
-===================
+The chip's grid must be at least as dense over the block and must feed
+every crossing listed above. Only this set of feed points has been
+analysed. Another offset of the chip's straps, or a mirrored copy on the
+same chip grid, moves the feed points along the block's straps, and that
+drop has not been computed.
+
+3.2 Drop budget
+---------------
+
+The block's limit of 2 % per rail (21.6 mV at 1.08 V) is counted from its
+TopMetal1 pins and belongs to the block alone. The chip's TopMetal2 grid and
+its pads have a budget of their own. The block assumes at most 1 %
+(10.8 mV) per rail from the chip's supply pads to its pins, so the cells see
+at most 3 % in all. The budgets and the measured drops are listed below.
+
+==========================  ====================  ==========================  =====
+Level                       Budget per rail       Measured at the slow        Run
+                                                  corner
+==========================  ====================  ==========================  =====
+Block, TopMetal1 pins to    2 % (21.6 mV)         VDD 0.833 mV (0.077 %),     F4
+the cells                                         VSS 0.705 mV (0.065 %)
+Chip, supply pads to the    1 % (10.8 mV),        not measured by the block
+block's TopMetal1 pins      assumed by the block
+==========================  ====================  ==========================  =====
+
+The worst drop of both nets is at pix_clk leaf buffers at the east end of
+channel 2, near (1757, 560) um for VDD and (1722, 563) um for VSS. If the
+chip holds the whole path from its pads to the cells to 2 %, the block's
+drop leaves 1.92 % (20.8 mV) per rail for the chip's grid and pads.
+
+3.3 Power
+---------
+
+The IR check draws the power of the sign-off's power check, which is
+listed below. The activity comes from the testbench run +test=workload,
+timed without cell delays, so glitch power is left out. That run shows three
+frames of a short video timing (H_TOTAL = 1600, V_ACTIVE = 32,
+V_TOTAL = 36), in which active video is 71.1 % of the cycles, against
+74.5 % in the 1280 x 1024 frame. The band-macro reads scale with that
+share, so the full frame draws somewhat more.
+
+============================  ============  =====
+Figure                        Value         Run
+============================  ============  =====
+Total power                   37.82 mW      F4
+Internal power                33.64 mW      F4
+Switching power               4.11 mW       F4
+Leakage power                 0.061 mW      F4
+SRAM macros                   20.61 mW      F4
+Clock network                 4.79 mW       F4
+Registers                     11.05 mW      F4
+Combinational cells           1.37 mW       F4
+Workload length and energy    1.490 ms,     F4
+                              56.4 uJ
+============================  ============  =====
+
+At 1.08 V the total is 35.0 mA per rail.
+
+4 Pins and Port Budgets
+=======================
+
+4.1 Sides and layers
+--------------------
+
+The block has 136 signal pins on three edges, and none on the north edge or
+in the keep-out. Their sides, layers and spans in R0 are listed below, as
+read from the final DEF of run F4. Each pin is 0.72 um deep and 0.20 um
+wide, at a pitch of 0.84 um on the west and east edges and 0.96 um on the
+south edge.
+
+=====  ========  =====  =================================  ==========================
+Edge   Layer     Pins   Ports                              Span (um, die box)
+=====  ========  =====  =================================  ==========================
+West   Metal3    68     fs_tdata[63:0], fs_tvalid,         y = 562.38 to 995.82
+                        fs_tlast, fs_tuser, fs_tready
+West   Metal3    35     sns_tdata[31:0], sns_tvalid,       y = 512.82 to 541.38
+                        sns_tlast, sns_tready
+East   Metal3    11     px_data[7:0], px_de, px_hsync,     y = 592.62 to 1034.46
+                        px_vsync
+South  Metal2    22     pix_clk, sns_clk, pix_rst_n,       x = 1699.68 to 2385.12
+                        sns_rst_n, scan_en, test_mode,
+                        scan_in[7:0], scan_out[7:0]
+=====  ========  =====  =================================  ==========================
+
+The west edge faces the frame-memory reader and the sensor-link host, and
+the east edge the display serializer.
+
+4.2 Pin order
+-------------
+
+The pin placer set the order within each region. The order of run F4 is
+listed below, with the centre of each pin in um in the die box (y on the
+west and east edges, x on the south edge). The hand-off file
+kasane_rpu_pins.csv (section 7) is written from the same DEF and is the
+reference if the layout changes.
+
+West edge, north to south::
+
+   fs_tdata[63]     995.82   fs_tdata[28]     994.98   fs_tdata[59]     994.14   fs_tdata[62]     993.30
+   fs_tdata[29]     992.46   fs_tdata[30]     991.62   fs_tdata[60]     990.78   fs_tdata[61]     984.06
+   fs_tdata[57]     983.22   fs_tdata[24]     982.38   fs_tdata[56]     981.54   fs_tdata[31]     979.02
+   fs_tdata[25]     973.14   fs_tdata[27]     972.30   fs_tdata[58]     971.46   fs_tdata[26]     970.62
+   fs_tvalid        605.22   fs_tuser         604.38   fs_tready        603.54   fs_tlast         602.70
+   fs_tdata[9]      601.86   fs_tdata[8]      601.02   fs_tdata[7]      600.18   fs_tdata[6]      599.34
+   fs_tdata[5]      598.50   fs_tdata[55]     597.66   fs_tdata[54]     596.82   fs_tdata[53]     595.98
+   fs_tdata[52]     595.14   fs_tdata[51]     594.30   fs_tdata[50]     593.46   fs_tdata[4]      592.62
+   fs_tdata[49]     591.78   fs_tdata[48]     590.94   fs_tdata[47]     590.10   fs_tdata[46]     589.26
+   fs_tdata[45]     588.42   fs_tdata[44]     587.58   fs_tdata[43]     586.74   fs_tdata[42]     585.90
+   fs_tdata[41]     585.06   fs_tdata[40]     584.22   fs_tdata[3]      583.38   fs_tdata[39]     582.54
+   fs_tdata[38]     581.70   fs_tdata[37]     580.86   fs_tdata[36]     580.02   fs_tdata[35]     579.18
+   fs_tdata[34]     578.34   fs_tdata[33]     577.50   fs_tdata[32]     576.66   fs_tdata[2]      575.82
+   fs_tdata[23]     574.98   fs_tdata[22]     574.14   fs_tdata[21]     573.30   fs_tdata[20]     572.46
+   fs_tdata[1]      571.62   fs_tdata[19]     570.78   fs_tdata[18]     569.94   fs_tdata[17]     569.10
+   fs_tdata[16]     568.26   fs_tdata[15]     567.42   fs_tdata[14]     566.58   fs_tdata[13]     565.74
+   fs_tdata[12]     564.90   fs_tdata[11]     564.06   fs_tdata[10]     563.22   fs_tdata[0]      562.38
+   sns_tdata[0]     541.38   sns_tdata[10]    540.54   sns_tdata[11]    539.70   sns_tdata[12]    538.86
+   sns_tdata[13]    538.02   sns_tdata[14]    537.18   sns_tdata[15]    536.34   sns_tdata[16]    535.50
+   sns_tdata[17]    534.66   sns_tdata[18]    533.82   sns_tdata[19]    532.98   sns_tdata[1]     532.14
+   sns_tdata[20]    531.30   sns_tdata[21]    530.46   sns_tdata[22]    529.62   sns_tdata[23]    528.78
+   sns_tdata[24]    527.94   sns_tdata[25]    527.10   sns_tdata[26]    526.26   sns_tdata[27]    525.42
+   sns_tdata[28]    524.58   sns_tdata[29]    523.74   sns_tdata[2]     522.90   sns_tdata[30]    522.06
+   sns_tdata[31]    521.22   sns_tdata[3]     520.38   sns_tdata[4]     519.54   sns_tdata[5]     518.70
+   sns_tdata[6]     517.86   sns_tdata[7]     517.02   sns_tdata[8]     516.18   sns_tdata[9]     515.34
+   sns_tlast        514.50   sns_tready       513.66   sns_tvalid       512.82
+
+East edge, north to south::
+
+   px_vsync        1034.46   px_hsync        1025.22   px_data[0]       603.54   px_data[1]       602.70
+   px_de            601.02   px_data[4]       599.34   px_data[5]       596.82   px_data[6]       595.98
+   px_data[3]       595.14   px_data[7]       594.30   px_data[2]       592.62
+
+South edge, west to east::
+
+   sns_clk         1699.68   scan_en         1700.64   pix_rst_n       1701.60   test_mode       1702.56
+   sns_rst_n       1703.52   pix_clk         1704.48   scan_in[1]      1705.44   scan_out[0]     1706.40
+   scan_out[1]     1707.36   scan_out[2]     1708.32   scan_out[3]     1709.28   scan_out[4]     1710.24
+   scan_out[5]     1711.20   scan_out[6]     1712.16   scan_in[0]      1713.12   scan_out[7]     1714.08
+   scan_in[2]      2380.32   scan_in[3]      2381.28   scan_in[4]      2382.24   scan_in[5]      2383.20
+   scan_in[6]      2384.16   scan_in[7]      2385.12
+
+4.3 Port budgets at end of life
+-------------------------------
+
+The port budgets are listed below. They count from the mean clock arrival
+at the block's port registers (section 4.4). In the block's constraints
+each port is driven by sg13g2_buf_4 and loaded with 20 fF. The chip must
+meet the other side of each budget with its own derates.
+
+==============  ====================  =========  ===========  ============
+Interface       Ports                 Clock      Input delay  Output delay
+==============  ====================  =========  ===========  ============
+Frame stream    fs_t*                 pix_clk    3.9 ns       3.9 ns
+Sensor link     sns_t*                sns_clk    10 ns        10 ns
+Pixel output    px_*                  pix_clk                 3.4 ns
+Scan            scan_in, scan_out     shift      10 ns        10 ns
+==============  ====================  =========  ===========  ============
+
+The block meets every budget in all four modes at the slow, typical and
+fast corners. The figures at the ports are listed below, with the aged
+modes at end of life.
+
+=================================  ===========================  =============================  =====
+Figure                             Value                        Where                          Run
+=================================  ===========================  =============================  =====
+Worst input setup slack            +1.317 ns                    fs_tvalid, func_aged, slow     F4
+Worst input hold slack             +0.206 ns                    fs_tdata[24], func_aged, fast  F4
+Worst output setup slack           +2.367 ns                    fs_tready, func_aged, slow     F4
+Worst output hold slack            +0.195 ns                    px_data[6], func_aged, fast    F4
+Worst scan input hold slack        +0.117 ns                    scan_in[3], shift_aged, fast   F4
+Worst scan output hold slack       +0.152 ns                    scan_out[2], shift_aged, fast  F4
+Worst setup slack of any path      +0.697 ns (A_DOUT[45] of     func_aged, slow                F4
+                                   u_bank_l0_r1_w1 to its
+                                   capture flip-flop)
+Port register skew, pix_clk        0.137 ns (at most 0.5)       func_aged, slow                F4
+Port register skew, sns_clk        0.044 ns (at most 0.6)       func_aged, slow                F4
+=================================  ===========================  =============================  =====
+
+4.4 Clock insertion delay
+-------------------------
+
+The chip balances its own tree against the block's insertion delay, which
+is listed below for each clock, corner and grade. The mean arrival at the
+port registers is the sign-off's figure and the reference of the port
+budgets. The latest insertion and the skew over every sink, SRAM clock pins
+included, come from the project's own clock check (make check-clock). The
+two use different extractions, so their figures are not combined. The
+shift modes use the same tree and give the same figures as the functional
+modes of their grade.
+
+=======  ========  =====  ===============  ==============  ==============  =====
+Clock    Corner    Grade  Mean arrival at  Latest          Skew over all   Run
+                          port registers   insertion       sinks
+=======  ========  =====  ===============  ==============  ==============  =====
+pix_clk  slow      aged   1.521 ns         1.775 ns        0.389 ns        F4
+pix_clk  slow      fresh  1.500 ns         1.728 ns        0.379 ns        F4
+pix_clk  typical   aged   0.968 ns         1.173 ns        0.251 ns        F4
+pix_clk  typical   fresh  0.955 ns         1.144 ns        0.245 ns        F4
+pix_clk  fast      aged   0.655 ns         0.826 ns        0.173 ns        F4
+pix_clk  fast      fresh  0.647 ns         0.807 ns        0.169 ns        F4
+sns_clk  slow      aged   1.118 ns         1.265 ns        0.136 ns        F4
+sns_clk  slow      fresh  1.102 ns         1.230 ns        0.132 ns        F4
+sns_clk  typical   aged   0.721 ns         0.812 ns        0.075 ns        F4
+sns_clk  typical   fresh  0.712 ns         0.790 ns        0.072 ns        F4
+sns_clk  fast      aged   0.496 ns         0.572 ns        0.058 ns        F4
+sns_clk  fast      fresh  0.490 ns         0.559 ns        0.057 ns        F4
+=======  ========  =====  ===============  ==============  ==============  =====
+
+The mean arrival is taken over 538 port registers on pix_clk and 273 on
+sns_clk, and the latest insertion and the skew over 5531 and 286 sinks.
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
+aged grade applies the end-of-life derates of the Kasane-RPU Design
+Specification, section 7, and the fresh grade 5 % OCV alone. The limits of
+the block's tree are 0.6 ns of skew and 3.0 ns of insertion delay. The worst
+clock transition is 0.274 ns on pix_clk and 0.142 ns on sns_clk at the slow
+corner, against 0.45 ns (run F4). The timing models of section 7 carry the
+insertion delay at each clock port.
+
+5 Test
+======
+
+5.1 Scan chains
+---------------
+
+The design uses full scan with the kit's scan flip-flops with asynchronous
+reset, stitched by location after the first global placement. Chain k runs
+from scan_in[k] to scan_out[k]. The chains of the final layout are listed
+below, from the scan chain order that the stitch stage wrote.
+
+=====  ==========  ===========  ========  ========  =====
+Chain  Scan input  Scan output  Domain    Length    Run
+=====  ==========  ===========  ========  ========  =====
+0      scan_in[0]  scan_out[0]  sns_clk   286       F4
+1      scan_in[1]  scan_out[1]  pix_clk   788       F4
+2      scan_in[2]  scan_out[2]  pix_clk   789       F4
+3      scan_in[3]  scan_out[3]  pix_clk   789       F4
+4      scan_in[4]  scan_out[4]  pix_clk   788       F4
+5      scan_in[5]  scan_out[5]  pix_clk   789       F4
+6      scan_in[6]  scan_out[6]  pix_clk   789       F4
+7      scan_in[7]  scan_out[7]  pix_clk   789       F4
+=====  ==========  ===========  ========  ========  =====
+
+The chains hold 5807 scan flip-flops, every register of the design. No
+chain mixes the clock domains, and no chain ends on a synchronizer's first
+stage. The project's scan check (make check-scan) shifted data through all
+eight chains of the final netlist at 40 ns, 1045 shift cycles for the
+longest chain, and compared the place of every flip-flop with the chain
+order, with no mismatch (run F4).
+
+5.2 Test controls
+-----------------
+
+The test controls are listed below. Both are static within a mode and are
+held by case analysis in the block's constraints, so they have no timing
+arcs.
+
+==========  ==========  ================================================
+Port        In shift    Effect at 1
+==========  ==========  ================================================
+scan_en     1           the scan flip-flops shift from scan_in to
+                        scan_out, every clock gate is opened through its
+                        SCE input, and every SRAM is disabled (A_MEN held
+                        low)
+test_mode   1           every reset synchronizer passes pix_rst_n or
+                        sns_rst_n straight through, so the reset ports
+                        reach every reset pin directly
+==========  ==========  ================================================
+
+Shift runs at 25 MHz (40 ns) on both clock ports, with 10 ns input and
+output delays on scan_in and scan_out. The reset ports must stay high
+during shift, because with test_mode at 1 they reach every register's
+asynchronous reset at once. In functional use scan_en and test_mode must be
+0, because the bypass removes the synchronized release of both resets.
+
+6 Resets and Start-Up
+=====================
+
+6.1 Clocks and resets at the ports
+----------------------------------
 
 The block uses the rising edge of each clock only. The clocks and resets
-that the chip must deliver at the ports are listed below.
+that the chip must deliver are listed below.
 
 ================  ==============================================================
 Port              Requirement
@@ -125,149 +407,189 @@ pix_rst_n         asynchronous, active low, held low for at least 200 ns while
                   both clocks run, held high through scan shift
 sns_rst_n         asynchronous, active low, held low for at least 200 ns while
                   both clocks run, held high through scan shift
-scan_en           0 in functional use, static within a mode
-test_mode         0 in functional use, static within a mode
 ================  ==============================================================
 
-The reset lengths are those of the Kasane-RPU Interface Specification,
-section 2. A reset can be asserted and released at any time relative to
-either clock, because each domain synchronizes the release itself. The
-jitter of each clock must stay within the setup uncertainty of the Kasane-RPU
-Design Specification, section 5.
+A reset can be asserted and released at any time relative to either clock,
+because each domain synchronizes the release itself. The jitter of each
+clock must stay within the setup uncertainty of the Kasane-RPU Design
+Specification, section 5 (0.26 ns on pix_clk and 0.6 ns on sns_clk).
 
-The port budgets are listed below. They count from the mean clock arrival at
-the block's registers. Each port is driven by sg13g2_buf_4 and loaded with
-20 fF in the block's constraints.
+6.2 Effect of each reset
+------------------------
 
-==============  ====================  =========  ===========  ============
-Interface       Ports                 Clock      Input delay  Output delay
-==============  ====================  =========  ===========  ============
-Frame stream    fs_t*                 pix_clk    3.9 ns       3.9 ns
-Sensor link     sns_t*                sns_clk    10 ns        10 ns
-Pixel output    px_*                  pix_clk                 3.4 ns
-Scan            scan_in, scan_out     shift      10 ns        10 ns
-==============  ====================  =========  ===========  ============
+Each domain has its own reset. The effect of each reset alone is given in
+the Kasane-RPU Interface Specification, section 2, and is summarized below.
 
-Each scan chain runs from scan_in[k] to scan_out[k]. The chains and their
-clocks are listed in the Kasane-RPU Design Specification, section 8.
+==========  ===================================================================
+Reset       Effect seen by the chip
+==========  ===================================================================
+pix_rst_n   Every pixel-domain register takes its reset value, and the video
+            timing is disabled until a COMMIT with enable set. The
+            sensor-link FIFO is emptied and the packet in flight is dropped.
+            fs_tready is low from the assertion until the video timing runs.
+            The mesh content is not guaranteed afterwards.
+sns_rst_n   The sensor-link FIFO is emptied and the packet in flight is
+            dropped. The video timing, the configuration, the pose, the band
+            buffers and the mesh are kept.
+Either      sns_tready is low while either reset is asserted and rises no
+            later than 8 sns_clk cycles after the later release.
+==========  ===================================================================
 
-7 Host Duties
-=============
+6.3 Sensor-link start-up
+------------------------
 
-The sensor-link host and the frame-memory reader must keep the rules below.
-The Kasane-RPU Interface Specification states them in full, in the sections
-named.
+After a reset of either domain the parser discards every beat up to and
+including the next beat with sns_tlast, because it cannot tell whether the
+host was cut off in the middle of a packet. The first packet after a reset
+is therefore lost. The host must send one NOP packet after every reset of
+either domain, before the first packet that matters. The shortest NOP is the
+single beat 0xA500_0000 with sns_tlast set. After pix_rst_n the host then
+reloads the mesh and the configuration and sends a COMMIT with enable set.
 
-- After either reset the host sends one NOP packet before the first packet
-  that matters, because the parser discards beats up to the next sns_tlast
-  (section 2).
-- After pix_rst_n the host reloads the mesh and the configuration and
-  enables the video timing with a COMMIT, because the configuration takes
-  its reset values with the video timing disabled, and a mesh node written
-  at the assertion may be lost (section 2).
+6.4 Host duties
+---------------
+
+The sensor-link host and the frame-memory reader must also keep the rules
+below, which the Kasane-RPU Interface Specification states in full in the
+sections named.
+
 - The host loads the mesh in vertical blanking. A load whose last beat is
   accepted before line v_total - 2 applies to the whole next frame, and a
   full load of 891 nodes takes about 18 us on the link (section 6).
-- The staged registers are copied at the first frame start after a COMMIT,
-  all together. A COMMIT accepted at least 64 pix_clk cycles before a frame
-  start takes effect at that frame start, and writes between the COMMIT and
-  that frame start join the copy. An illegal timing set is rejected whole
-  and the old timing kept. While the video timing is disabled the copy
-  takes place at once, and the first frame start follows within 96 pix_clk
-  cycles (sections 5.2 and 5.3).
+- The staged registers are copied together at the first frame start after
+  a COMMIT. A COMMIT accepted at least 64 pix_clk cycles before a frame
+  start takes effect there, and an illegal timing set is rejected whole
+  with the old timing kept (sections 5.2 and 5.3).
 - An IMU packet counts for a line when its last beat is accepted by the
   pix_clk edge at which H becomes 1280 in the line before, and a FIX packet
   when its last beat is accepted at least 160 pix_clk cycles before the pose
   take (section 9).
 - The frame-memory reader sends the header and rows 0 to 12 in the preload
   window and one row pair in each line's fill window, each row 80 beats with
-  fs_tlast on the last. After an error the rest of the frame is transparent
-  and the fill drains until the next frame start (section 8).
+  fs_tlast on the last, for rows 0 to V_ACTIVE - 1. After an error the rest
+  of the frame is transparent and the fill drains until the next frame
+  start (section 8).
 
-8 Hand-off View Files
-=====================
+7 Hand-off Views
+================
 
-The views of section 2 are written by ``make views`` from the final layout
-into ``build/kasane_rpu/views/``, and are checked there before the target
-ends. Each file is listed below. MODE is one of func_aged, func_fresh,
-shift_aged and shift_fresh, and CORNER one of slow, typical and fast.
+The views are written from the final layout into build/kasane_rpu/views/ by
+``make handoff`` and checked there. The files are listed below. MODE is one
+of func_aged, func_fresh, shift_aged and shift_fresh, and CORNER one of
+slow, typical and fast.
 
 =============================  ================================================
 File                           Content
 =============================  ================================================
-kasane_rpu.gds                 the streamed layout, a copy of the final GDS
-kasane_rpu.lef                 abstract with the outline, the 136 signal pins
-                               with their antenna areas, the VDD and VSS
-                               straps on TopMetal1 as supply pins, and
-                               obstructions on Metal1 to TopMetal1 outside the
-                               keep-out
+kasane_rpu.gds                 layout with the kit's cells and SRAM macros
+                               merged
+kasane_rpu.lef                 abstract: outline, signal pins, TopMetal1
+                               supply pins, obstructions outside the keep-out
 kasane_rpu.v                   routed netlist, without fill cells
-kasane_rpu.pg.v                the same netlist with the VDD and VSS
-                               connections of every cell, for LVS at the chip
-kasane_rpu_pins.csv            pin order read from the final DEF: edge, place
-                               along it, name, direction, layer, centre and
-                               size of each pin
+kasane_rpu.pg.v                the same netlist with supply connections
+kasane_rpu_pins.csv            pin order from the final DEF
 kasane_rpu_CORNER.spef         parasitics of the routed layout
-kasane_rpu_MODE.sdc            constraints of the mode as the timer read them,
-                               with the grade files resolved
-kasane_rpu_MODE_CORNER.lib     timing model of the mode at the corner
-kasane_rpu_MODE_CORNER         worst setup and hold slack, total negative
-_timing.rpt                    slack, the five worst paths of each group and
-                               the slew, load and fanout violators, timed
-                               with the mode's own constraints
+kasane_rpu_MODE.sdc            constraints of the mode
+kasane_rpu_MODE_CORNER.lib     timing model, without the ports' driving cells
+kasane_rpu_MODE_CORNER         timing report of the mode at the corner
+_timing.rpt
 =============================  ================================================
 
-The corners are those of the kit's libraries listed below. The SRAM macros
-have no fast view at -40 C, so the fast corner takes their view at -55 C.
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C for the
+cells, and the SRAMs' fast view is the one at -55 C. scan_en and test_mode
+are held by case analysis in every mode, and the shift modes hold
+pix_rst_n and sns_rst_n high as well, so the models have no arcs at these
+ports in those modes. The extraction rules
+of the kit hold one model, so the three SPEF files contain the same
+extraction. The timing models have not been compared with flat timing arc
+by arc, and the sign-off's figures are those of record.
 
-========  ======================  ======================
-Corner    Standard cells          SRAM macros
-========  ======================  ======================
-slow      slow_1p08V_125C         slow_1p08V_125C
-typical   typ_1p20V_25C           typ_1p20V_25C
-fast      fast_1p32V_m40C         fast_1p32V_m55C
-========  ======================  ======================
+8 Not Checked
+=============
 
-West and east pins are listed from north to south, and south pins from west
-to east. The keep-out of section 4 is the rectangle from (2105.904,
-1208.844) to (2415.360, 1519.560) um in the block's own coordinates. The
-abstract has no shape there on any layer, because the keep-out's routing
-blockages are removed before it is written.
+8.1 Items outside the sign-off
+------------------------------
 
-The parasitics are extracted with OpenRCX from the kit's rules, with the
-cut resistances of the kit's technology LEF, as sign-off extracts them. The
-rules hold a single model, so the three SPEF files contain the same
-extraction under each corner's name.
+The items below were not checked, or were checked only in part, in the
+sign-off of run F4.
 
-Each mode SDC is written after the mode's own files have been read at the
-slow corner, with propagated clocks. The port budgets refer to the mean
-clock arrival of the routed block, which the file records as a
-``-reference_pin`` on a register clock pin. The driving cells and loads of
-the ports are those of the block's own sign-off.
+- Electromigration is not a sign-off item. Section 8.2 gives an analysis
+  of the supply nets only. Signal and clock nets were not analysed, and
+  neither were peak or RMS currents.
+- Static IR drop was computed for one set of feed points (section 3.1),
+  from ideal sources. Dynamic drop, the chip's TopMetal2 grid and pads, and
+  other strap offsets or orientations were not analysed.
+- The power figure leaves out glitch power and comes from a 32-line frame
+  (section 3.3).
+- The SRAM macros are black boxes in DRC and LVS, and their timing and
+  power come from the kit's Liberty models, an abstract view, so figures
+  that rest on them are estimates.
+- DRC did not check metal density. The router's own checker skips some
+  LEF58_ENCLOSURE rules of the LEF, and nets with a non-default rule were
+  held to the LEF's spacing rather than to the rule's (notes of the
+  sign-off's drc and routing checks, run F4).
+- The extraction rules of the kit are nominal only, and the sign-off takes
+  maximum and minimum RC as its capacitance times 1.12 and 0.88.
+- Equivalence was proved with scan_en at 0 only, and 99 of 20,048 compare
+  points of the RTL comparison rest on 20,000 random cycles rather than on
+  a proof (run F4).
+- The crossing check is structural. Gray coding, pulse widths and the
+  stability of the FIFO words rest on the testbench, and the shift modes
+  were not searched (run F4).
+- The sign-off of run F4 failed its record check alone. The record holds
+  the figures of run S9, and the count of excepted endpoints, which it
+  holds exactly, rose from 28,044 to 28,048 with the layout of F4.
+- No test patterns were generated, and no capture cycle with test_mode at 1
+  is timed. The scan check shifts data through the chains only.
+- The timing models have not been compared arc by arc with flat timing
+  (section 7).
 
-The timing reports are written by the layout tool's timer on the hand-off
-SPEF, one session a report. Their slacks can differ from the sign-off's by
-a few tens of picoseconds (func_aged at the slow corner: +0.822 ns here,
-+0.859 ns in sign-off run S7), and the sign-off's figures are those of
-record.
+8.2 Supply current density
+--------------------------
 
-Each timing model is written in a session of its own with only its
-corner's libraries and SPEF loaded, from the constraints in
-``constraints/views/``. These read the mode's files without the driving
-cells of the ports, so that the chip's own driver is counted once. The
-model's area is the outline's (3,670,284 um2). The delay arcs of a model
-(clock to output and the clock tree paths) are written without derates, so
-the chip applies its own on-chip variation and aging derates to them as to
-any cell. The setup and hold checks at the inputs already contain the
-block's derates of the mode, so the aged and fresh models of a corner
-differ in their checks only. Early delays stand in the timing groups that
-carry an ``sdf_cond``. Path exceptions with ``-to`` or ``-through`` are not
-carried into a model. Those of this block end at internal synchronizers or
-at idle outputs, so no port arc should change, but the models have not been
-compared with flat timing arc by arc. scan_en and test_mode are held by
-case analysis in every mode and have no arcs. The shift modes hold
-pix_rst_n and sns_rst_n high as well, so the shift models have no arcs at
-the resets.
+The peak DC current density of each layer of VDD and VSS is listed below
+against the DCCURRENTDENSITY AVERAGE that the kit's technology LEF states
+for the layer, read in mA per um of width for a metal and in mA per cut for
+a via. The currents are those of the sign-off's static IR solution of run
+F4, one resistor a row, at the power of section 3.3. The widths come from
+the final DEF of run F4 and, for the SRAM supply pins, from the macros' LEF.
+Segments inside standard-cell pins have no width in the DEF, so they are
+taken at the layer's minimum width (0.16 um on Metal1), which overstates
+their density, and they have a row of their own. A via's current is shared
+evenly over its cuts.
 
-``make views-fault`` adds one obstruction inside the keep-out to a copy of
-the abstract and shows that the check fails on it.
+==========  ===============  ======  =====  ========  =====  ========  =====
+Layer       Shapes           Unit    Kit    VDD peak  Use %  VSS peak  Use %
+                                     limit
+==========  ===============  ======  =====  ========  =====  ========  =====
+Metal1      rails            mA/um   1.0    0.083     8.3    0.085     8.5
+Metal1      cell pins,       mA/um   1.0    0.165     16.5   0.144     14.4
+            minimum width
+Via1        5-cut arrays     mA/cut  0.4    0.0078    1.9    0.0072    1.8
+Via2        5-cut arrays     mA/cut  0.4    0.0078    1.9    0.0072    1.8
+Via3        5-cut arrays     mA/cut  0.4    0.0078    1.9    0.0072    1.8
+Metal4      SRAM pins        mA/um   2.0    0.032     1.6    0.013     0.7
+Via4        5-cut arrays     mA/cut  0.4    0.0078    1.9    0.0072    1.8
+Metal5      straps           mA/um   2.0    0.044     2.2    0.014     0.7
+TopVia1     2-cut arrays     mA/cut  1.4    0.035     2.5    0.025     1.8
+TopMetal1   straps           mA/um   15     0.079     0.5    0.078     0.5
+==========  ===============  ======  =====  ========  =====  ========  =====
+
+The kit states a limit for every layer that carries supply current, and
+none for Cont, which the grid does not use. The LEF format defines the
+DCCURRENTDENSITY of a cut layer per um2 of cut area. Read that way, the
+limit of a 0.19 um cut of Via1 to Via4 is 0.0144 mA and that of a 0.42 um
+cut of TopVia1 0.247 mA, and the peaks use 53.7 % (VDD) and 50.0 % (VSS)
+of the first and 14.2 % and 10.3 % of the second. The peak via current of
+both nets lies in the stacks from the TopMetal1 straps down to the Metal1
+rails at the east end of channel 2, where the worst drop is too. The LEF
+states neither the temperature nor the lifetime that its limits assume,
+and the currents are averages over the workload of section 3.3, so the
+table is an analysis and not a sign-off item for the 20-year life.
+
+The table is printed by scripts/em_density.py (make em-density) from the IR
+output of the last whole sign-off run and the final DEF, and it must be
+printed again with the figures of a later run. make em-density-fault shows
+that the script fails, and prints no figure, on a current file without its
+Current column, on one with a current that is not a number, on a missing
+current file and on a DEF without its SPECIALNETS section.
