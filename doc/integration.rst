@@ -543,6 +543,8 @@ sign-off of run F4.
   is timed. The scan check shifts data through the chains only.
 - The timing models have not been compared arc by arc with flat timing
   (section 7).
+- The hand-off views of section 7 were not built from the layout of run F4
+  for these notes, and their check has not run on it.
 
 8.2 Supply current density
 --------------------------
