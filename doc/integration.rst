@@ -582,9 +582,10 @@ none for Cont, which the grid does not use. The LEF format defines the
 DCCURRENTDENSITY of a cut layer per um2 of cut area. Read that way, the
 limit of a 0.19 um cut of Via1 to Via4 is 0.0144 mA and that of a 0.42 um
 cut of TopVia1 0.247 mA, and the peaks use 53.7 % (VDD) and 50.0 % (VSS)
-of the first and 14.2 % and 10.3 % of the second. The peak via current of
-both nets lies in the stacks from the TopMetal1 straps down to the Metal1
-rails at the east end of channel 2, where the worst drop is too. The LEF
+of the first and 14.2 % and 10.3 % of the second. The peaks of Via1 to
+Via4 lie in the stacks from the TopMetal1 straps down to the Metal1 rails
+near the east end of channel 2, where the worst drop is too, and those of
+TopVia1 over the macro rows, where the Metal5 straps meet TopMetal1. The LEF
 states neither the temperature nor the lifetime that its limits assume,
 and the currents are averages over the workload of section 3.3, so the
 table is an analysis and not a sign-off item for the 20-year life.
