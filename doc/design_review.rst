@@ -145,10 +145,10 @@ Kasane-RPU Design Specification unless another document is named.
        about 15 fF with the capture flip-flop within about 50 um, A_CLK is
        held near 0.3 ns, and useful skew on the macro clocks is kept in
        reserve (section 12.1).
-     - Placed and routed timing of the A_DOUT paths at the slow corner, aged,
-       recorded in the run records. Placed run P2 gave +0.855 ns with ideal clocks.
-       The sign-off of run F4 gave +0.697 ns from A_DOUT[45] of
-       u_bank_l0_r1_w1, the worst setup path of func_aged at the slow
+     - Placed and routed timing of the A_DOUT paths at the slow corner,
+       aged, recorded in the run records. Placed run P2 gave +0.855 ns with
+       ideal clocks. The sign-off of run F4 gave +0.697 ns from A_DOUT[45]
+       of u_bank_l0_r1_w1, the worst setup path of func_aged at the slow
        corner, with at most 7.3 fF on an A_DOUT pin
    * - R10
      - The block was given the whole 2 % IR-drop limit, while the chip's
