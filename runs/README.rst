@@ -30,6 +30,7 @@ T1      29a6432   4      filled      37,252     +0.844    0.000     +0.055    0 
 S8      71815c5   4      signed      37,250     +0.851    0.000     +0.055    n/a    0             663,301
 S9      2c91988   4      signed      37,807     +0.749    0.000     +0.061    n/a    0             671,197
 S10     a13f959   4      signed      37,807     +0.749    0.000     +0.061    n/a    0             671,197
+F4      9f35cac   4      signed      37,283     +0.697    0.000     +0.044    0      0             668,038
 X1      none      4      timing      n/a        +0.697    0.000     +0.044    n/a    not run       n/a
 X2      fd9b66d   4      timing      n/a        +0.697    0.000     +0.044    n/a    not run       n/a
 X3      fd9b66d   4      timing      37,240     +0.699    0.000     +0.037    n/a    not run       667,396
@@ -42,8 +43,9 @@ The records below give the cause and effect of each decision.
   SRAM read paths (runs P1 and P2).
 - routed_signoff.rst: clock trees, routing and the whole sign-off runs on
   the routed layout (runs C1, G1 and S1 to S5).
-- eco_slew.rst: the slew ECO on the routed layout (runs E1 to E3) and the
-  whole sign-off run S6 on its layout.
+- eco_slew.rst: the slew ECO on the routed layout (runs E1 to E3), the
+  whole sign-off run S6 on its layout, and the fixes at the cause of the
+  slew misses (runs F1 to F4).
 - signoff_s7.rst: make signoff from the filled layout, the first SIGNOFF
   PASS of the command, and the own checks on the same layout (run S7).
 - clock_trunk.rst: the clock trunks moved onto their layers and the
@@ -60,6 +62,11 @@ short of tracks. Runs S5 to S10 are whole sign-off runs, extracted and
 timed by the sign-off command, and the E3 row gives the figures of S6, which
 read its layout. Run T1 gives the sign-off's slack on its layout. Run S9 is
 the one recorded in runs/signoff.csv, but for the timing figures, which run
-X3 recorded. Runs X1 to X3 are the sign-off's timing and crossing checks
-alone. X1 and X2 timed the layout of the main build at commit d9c83bb, X1
-with uncommitted constraints that failed the sdc check.
+X3 recorded. The F4 row gives the whole sign-off run of make signoff at
+commit d9c83bb, which rebuilt the layout of F4 with the same global route
+and ECO log lines. That run passed every check but the record, which then
+held the 28,044 excepted endpoints of S9 against the 28,048 of the new
+layout, and the own checks passed on it. Runs X1 to X3 are the sign-off's
+timing and crossing checks alone. X1 and X2 timed the layout of the main
+build at commit d9c83bb, X1 with uncommitted constraints that failed the
+sdc check.
