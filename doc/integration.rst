@@ -501,8 +501,8 @@ are held by case analysis in every mode, and the shift modes hold
 pix_rst_n and sns_rst_n high as well, so the models have no arcs at these
 ports in those modes. The extraction rules
 of the kit hold one model, so the three SPEF files contain the same
-extraction. The timing models have not been compared with flat timing arc
-by arc, and the sign-off's figures are those of record.
+extraction. Where a view and the sign-off differ, the sign-off's figures
+are those of record.
 
 8 Not Checked
 =============
@@ -540,7 +540,8 @@ sign-off of run F4.
   the figures of run S9, and the count of excepted endpoints, which it
   holds exactly, rose from 28,044 to 28,048 with the layout of F4.
 - No test patterns were generated, and no capture cycle with test_mode at 1
-  is timed. The scan check shifts data through the chains only.
+  is timed. The scan check shifts data through the chains and checks their
+  order only.
 - The timing models have not been compared arc by arc with flat timing
   (section 7).
 - The hand-off views of section 7 were not built from the layout of run F4
