@@ -496,10 +496,9 @@ _timing.rpt
 =============================  ================================================
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C for the
-cells, and the SRAMs' fast view is the one at -55 C. scan_en and test_mode
-are held by case analysis in every mode, and the shift modes hold
-pix_rst_n and sns_rst_n high as well, so the models have no arcs at these
-ports in those modes. The extraction rules
+cells, and the SRAMs' fast view is the one at -55 C. Case analysis holds
+scan_en and test_mode in every mode, and pix_rst_n and sns_rst_n high in
+the shift modes, so no model has an arc at a port that its mode holds. The extraction rules
 of the kit hold one model, so the three SPEF files contain the same
 extraction. Where a view and the sign-off differ, the sign-off's figures
 are those of record.
