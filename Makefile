@@ -96,44 +96,49 @@ define layout_stage
 	@grep -E '^(flow|floorplan|grid|scan|place|timing):' $(BUILD)/$(1)/$(1).log || true
 endef
 
+# Every stage reads the constraints, the grade, the kit's views and its
+# hooks, so each stamp holds them with the stage's own script and input.
+HOOK_FILES   = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
+STAGE_COMMON = $(FLOW_COMMON) $(SDC_FILES) $(GRADE_OUT) $(KIT_VIEWS) $(HOOK_FILES)
+
 $(BUILD)/1_floorplan.sha: $(BUILD)/outline.txt FORCE
-	$(call stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/outline.txt $(OUTLINE) flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) $(GRADE_OUT) $(KIT_VIEWS),$(PNR_VERSION))
+	$(call stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/outline.txt $(OUTLINE) flow/floorplan.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sha
 	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
 
 $(BUILD)/2_grid.sha: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/1_floorplan.def flow/grid.tcl flow/settings/grid.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/1_floorplan.def flow/grid.tcl flow/settings/grid.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/2_grid.odb: $(BUILD)/2_grid.sha
 	$(call layout_stage,2_grid,flow/grid.tcl)
 
 $(BUILD)/3_scan.sha: $(BUILD)/2_grid.odb FORCE
-	$(call stamp,$(BUILD)/2_grid.def flow/scan_swap.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/2_grid.def flow/scan_swap.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/3_scan.odb: $(BUILD)/3_scan.sha
 	$(call layout_stage,3_scan,flow/scan_swap.tcl)
 
 $(BUILD)/4_global.sha: $(BUILD)/3_scan.odb FORCE
-	$(call stamp,$(BUILD)/3_scan.def flow/place_global.tcl flow/enable_tree.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/3_scan.def flow/place_global.tcl flow/enable_tree.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/4_global.odb: $(BUILD)/4_global.sha
 	$(call layout_stage,4_global,flow/place_global.tcl)
 
 $(BUILD)/5_stitch.sha: $(BUILD)/4_global.odb FORCE
-	$(call stamp,$(BUILD)/4_global.def flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/4_global.def flow/scan_stitch.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.sha
 	$(call layout_stage,5_stitch,flow/scan_stitch.tcl)
 
 $(BUILD)/6_placed.sha: $(BUILD)/5_stitch.odb FORCE
-	$(call stamp,$(BUILD)/5_stitch.def flow/place_detail.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/5_stitch.def flow/place_detail.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/6_placed.odb: $(BUILD)/6_placed.sha
 	$(call layout_stage,6_placed,flow/place_detail.tcl)
 
 $(BUILD)/reports.sha: $(BUILD)/6_placed.odb FORCE
-	$(call stamp,$(BUILD)/6_placed.def flow/report.tcl $(FLOW_COMMON) $(SDC_FILES) $(GRADE_OUT))
+	$(call stamp,$(BUILD)/6_placed.def flow/report.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/reports/timing.rpt: $(BUILD)/reports.sha
 	$(call layout_stage,reports,flow/report.tcl)
@@ -219,34 +224,32 @@ ci: function
 FAST_VIEWS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist, \
                  $(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-ROUTE_COMMON := $(FLOW_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/grade.tcl \
-                $(SDC_FILES) $(GRADE_OUT) $(FAST_VIEWS)
-HOOK_FILES   = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
+ROUTE_COMMON  = $(STAGE_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/grade.tcl $(FAST_VIEWS)
 STAGE_LINES  = @grep -E '^(cts|route|finish):' $(BUILD)/$(1)/$(1).log || true
 
 $(BUILD)/7_cts.sha: $(BUILD)/6_placed.odb FORCE
-	$(call stamp,$(BUILD)/6_placed.def flow/cts.tcl flow/clock_trunk.tcl $(ROUTE_COMMON))
+	$(call stamp,$(BUILD)/6_placed.def flow/cts.tcl flow/clock_trunk.tcl $(ROUTE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.sha
 	$(call layout_stage,7_cts,flow/cts.tcl)
 	$(call STAGE_LINES,7_cts)
 
 $(BUILD)/8_groute.sha: $(BUILD)/7_cts.odb FORCE
-	$(call stamp,$(BUILD)/7_cts.def flow/route_global.tcl $(ROUTE_COMMON))
+	$(call stamp,$(BUILD)/7_cts.def flow/route_global.tcl $(ROUTE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/8_groute.odb: $(BUILD)/8_groute.sha
 	$(call layout_stage,8_groute,flow/route_global.tcl)
 	$(call STAGE_LINES,8_groute)
 
 $(BUILD)/9_routed.sha: $(BUILD)/8_groute.odb FORCE
-	$(call stamp,$(BUILD)/8_groute.def flow/route_detail.tcl flow/trunk_wire.tcl $(HOOK_FILES) $(ROUTE_COMMON))
+	$(call stamp,$(BUILD)/8_groute.def flow/route_detail.tcl flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/9_routed.odb: $(BUILD)/9_routed.sha
 	$(call layout_stage,9_routed,flow/route_detail.tcl)
 	$(call STAGE_LINES,9_routed)
 
 $(BUILD)/10_filled.sha: $(BUILD)/9_routed.odb FORCE
-	$(call stamp,$(BUILD)/9_routed.def flow/finish.tcl $(ROUTE_COMMON))
+	$(call stamp,$(BUILD)/9_routed.def flow/finish.tcl $(ROUTE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/10_filled.odb: $(BUILD)/10_filled.sha
 	$(call layout_stage,10_filled,flow/finish.tcl)
@@ -260,7 +263,7 @@ ECO_DIR    = $(BUILD)/eco
 ECO_ROUNDS = 1 2 3 4 5 6
 
 $(BUILD)/final.sha: $(BUILD)/10_filled.odb FORCE
-	$(call stamp,$(BUILD)/10_filled.def flow/extract.tcl flow/eco.tcl flow/settings/eco.tcl flow/trunk_wire.tcl $(HOOK_FILES) $(ROUTE_COMMON))
+	$(call stamp,$(BUILD)/10_filled.def flow/extract.tcl flow/eco.tcl flow/settings/eco.tcl flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/final.odb: $(BUILD)/final.sha
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
