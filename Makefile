@@ -426,17 +426,18 @@ $(VIEWS_DIR)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v &: $(BUILD)/final.odb flow/views.tcl $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(VIEWS_DIR)/$(TOP)_pins.csv &: $(BUILD)/final.odb flow/views.tcl $(VIEWS_COMMON)
 	@mkdir -p $(VIEWS_RUN)
 	$(VIEWS_ENV) $(call pnr_run,flow/views.tcl,$(VIEWS_RUN)/views.log) > /dev/null 2>&1 \
 	  || { tail -20 $(VIEWS_RUN)/views.log; exit 1; }
 	@grep -E '^views:' $(VIEWS_RUN)/views.log
 
-$(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP)_pins.csv &: $(BUILD)/final.odb flow/views_extract.tcl $(VIEWS_COMMON)
+# One extraction a corner, each in a session of its own
+$(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/final.odb flow/views_extract.tcl $(VIEWS_COMMON)
 	@mkdir -p $(VIEWS_RUN)
-	$(VIEWS_ENV) openroad -no_init -threads $(VIEWS_THREADS) -exit -log $(VIEWS_RUN)/extract.log flow/views_extract.tcl \
-	  > /dev/null 2>&1 || { tail -20 $(VIEWS_RUN)/extract.log; exit 1; }
-	@grep -E '^views:' $(VIEWS_RUN)/extract.log
+	$(VIEWS_ENV) FLOW_VIEWS_CORNER=$* openroad -no_init -threads $(VIEWS_THREADS) -exit -log $(VIEWS_RUN)/extract_$*.log \
+	  flow/views_extract.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_RUN)/extract_$*.log; exit 1; }
+	@grep -E '^views:' $(VIEWS_RUN)/extract_$*.log
 
 # views_timing SDC CORNER LOG: one model or mode SDC, named by the target
 define views_timing

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# views.tcl : abstract and netlists of the final layout
+# views.tcl : abstract, netlists and pin order of the final layout
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -35,6 +35,59 @@ dict for {name master} $used {
 puts "views: left out of the netlists: [lsort $physical]"
 write_verilog -remove_cells $physical $views_dir/$top.v
 write_verilog -include_pwr_gnd -remove_cells $physical $views_dir/$top.pg.v
+
+# =============================================================================
+# Pin order
+# =============================================================================
+
+set die [[block] getDieArea]
+set rows {}
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {[$shape xMin] <= [$die xMin]} {
+                set edge west
+                set key [expr {-[$shape yMin]}]
+            } elseif {[$shape xMax] >= [$die xMax]} {
+                set edge east
+                set key [expr {-[$shape yMin]}]
+            } elseif {[$shape yMin] <= [$die yMin]} {
+                set edge south
+                set key [$shape xMin]
+            } else {
+                set edge north
+                set key [$shape xMin]
+            }
+            lappend rows [list $edge $key [$bterm getName] [string tolower [$bterm getIoType]] \
+                [[$shape getTechLayer] getName] \
+                [microns [expr {([$shape xMin] + [$shape xMax]) / 2}]] \
+                [microns [expr {([$shape yMin] + [$shape yMax]) / 2}]] \
+                [microns [expr {[$shape xMax] - [$shape xMin]}]] \
+                [microns [expr {[$shape yMax] - [$shape yMin]}]]]
+        }
+    }
+}
+
+# West and east edges run north to south, the south edge west to east.
+set channel [open $views_dir/${top}_pins.csv w]
+puts $channel "edge,order,pin,direction,layer,x_um,y_um,width_um,height_um"
+set count 0
+foreach edge {west east south north} {
+    set order 0
+    foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
+        lassign $row edge key name direction layer x y width height
+        incr order
+        puts $channel [format "%s,%d,%s,%s,%s,%.3f,%.3f,%.3f,%.3f" $edge $order $name $direction $layer $x $y $width $height]
+        incr count
+    }
+    puts "views: $order pins on the $edge edge"
+}
+close $channel
+if {$count == 0} {
+    error "views: the DEF has no signal pins"
+}
+puts "views: $views_dir/${top}_pins.csv"
 
 # =============================================================================
 # Abstract

@@ -1,18 +1,26 @@
 # -----------------------------------------------------------------------------
-# views.tcl : corners and modes of the hand-off views
+# views.tcl : corners, modes and checks of the hand-off views
 # -----------------------------------------------------------------------------
 
 # =============================================================================
 # Corners
 # =============================================================================
 
-# Kit corner of the cells and of the SRAM macros. The macros have no fast
-# view at -40 C, so they take the one at -55 C.
+# Kit corner of the cells and of the SRAM macros, and the capacitance factor
+# of the corner's extraction. The macros have no fast view at -40 C, so they
+# take the one at -55 C.
 set views(corners) {
-    slow    {cells slow_1p08V_125C macros slow_1p08V_125C}
-    typical {cells typ_1p20V_25C   macros typ_1p20V_25C}
-    fast    {cells fast_1p32V_m40C macros fast_1p32V_m55C}
+    slow    {cells slow_1p08V_125C macros slow_1p08V_125C capacitance 1.12}
+    typical {cells typ_1p20V_25C   macros typ_1p20V_25C   capacitance 1.00}
+    fast    {cells fast_1p32V_m40C macros fast_1p32V_m55C capacitance 0.88}
 }
+
+# Cell Liberty comes from the kit's OpenROAD platform, which the sign-off
+# reads, and differs from the kit's own later copy. The SRAM views come
+# from the kit, as the platform lacks one of them and holds the other with
+# a capacitance limit written as a string.
+set views(cell_liberty)  platforms/ihp-sg13g2/lib
+set views(macro_liberty) ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # =============================================================================
 # Modes
@@ -26,6 +34,9 @@ set views(modes)        {func_aged func_fresh shift_aged shift_fresh}
 # Extraction
 # =============================================================================
 
+# The rules that the layout stages and the sign-off extract with. They hold
+# one model, so each corner scales this one extraction by the capacitance
+# factor above, as the sign-off does.
 set views(rcx_rules)    ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Ohms a cut, as the kit's technology LEF states them. The platform's wire
@@ -39,3 +50,14 @@ set views(cut_ohms)     {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVi
 
 # Shapes are grown by this factor before they merge into obstructions
 set views(lef_bloat)    10
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# A model arc may differ from flat timing by the larger of these
+set views(model_tolerance_pct)  2.0
+set views(model_tolerance_ns)   0.020
+
+# The hand-off SDC must give the sign-off's worst slack within this share
+set views(signoff_tolerance_pct) 2.0
