@@ -468,10 +468,71 @@ $(VIEWS_DIR)/$(TOP)_%_$(1)_timing.rpt: $(VIEWS_DIR)/$(TOP)_$(1).spef constraints
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_report_rule,$(corner))))
 
+# =============================================================================
+# Model check
+# =============================================================================
+
+# Every port arc of each model against flat timing of the hand-off netlist
+# with the corner's parasitics, under the model's own constraints
+ARCS_DIR    := $(VIEWS_RUN)/arcs
+ARCS_ENV     = FLOW_SETTINGS=flow/settings ARCS_NETLIST=$(VIEWS_DIR)/$(TOP).v
+ARCS_INPUTS  = scripts/model_arcs.tcl scripts/corner_views.tcl flow/settings/views.tcl $(VIEWS_DIR)/$(TOP).v
+ARCS_RUNS   := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+
+# model_arcs SIDE LOG: one side of the comparison, written to the target
+define model_arcs
+	@mkdir -p $(ARCS_DIR)
+	$(ARCS_ENV) ARCS_SIDE=$(1) ARCS_OUT=$@ $(2) openroad -no_init -threads $(VIEWS_THREADS) -exit -log $@.log \
+	  scripts/model_arcs.tcl > /dev/null 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep -E '^arcs:' $@.log
+endef
+
+define arcs_rules
+$(ARCS_DIR)/flat_%_$(1).tsv: $(VIEWS_DIR)/$(TOP)_$(1).spef constraints/views/%.sdc constraints/views/kasane_rpu_views.sdc \
+                             $(SDC_FILES) $(GRADE_OUT) $(ARCS_INPUTS)
+	$$(call model_arcs,flat,ARCS_MODE=$$* ARCS_CORNER=$(1) ARCS_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef ARCS_SDC=constraints/views/$$*.sdc)
+
+$(ARCS_DIR)/model_%_$(1).tsv: $(VIEWS_DIR)/$(TOP)_%_$(1).lib $(VIEWS_DIR)/$(TOP).lef $(SDC_FILES) $(ARCS_INPUTS)
+	$$(call model_arcs,model,ARCS_MODE=$$* ARCS_MODEL=$$< ARCS_ABSTRACT=$(VIEWS_DIR)/$(TOP).lef)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call arcs_rules,$(corner))))
+
+MODEL_CHECK := $(VIEWS_RUN)/model_check.txt
+
+$(MODEL_CHECK): $(foreach run,$(ARCS_RUNS),$(ARCS_DIR)/flat_$(run).tsv $(ARCS_DIR)/model_$(run).tsv) \
+                scripts/check_models.tcl flow/settings/views.tcl
+	@FLOW_SETTINGS=flow/settings tclsh scripts/check_models.tcl \
+	  $(foreach run,$(ARCS_RUNS),$(run) $(ARCS_DIR)/flat_$(run).tsv $(ARCS_DIR)/model_$(run).tsv) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+check-models: $(MODEL_CHECK)
+
+# The check must fail on the fresh model of func at the slow corner against
+# aged flat timing, whose derates it lacks.
+views-model-fault: $(ARCS_DIR)/flat_func_aged_slow.tsv $(ARCS_DIR)/model_func_fresh_slow.tsv
+	@mkdir -p $(BUILD)/fault
+	@if FLOW_SETTINGS=flow/settings tclsh scripts/check_models.tcl fresh_model_aged_flat \
+	  $(ARCS_DIR)/flat_func_aged_slow.tsv $(ARCS_DIR)/model_func_fresh_slow.tsv > $(BUILD)/fault/check_models.log 2>&1; then \
+	  cat $(BUILD)/fault/check_models.log; echo "views-model-fault: the check passed a fresh model against aged timing"; exit 1; fi
+	@grep -qE '^check models +FAIL' $(BUILD)/fault/check_models.log \
+	  || { cat $(BUILD)/fault/check_models.log; echo "views-model-fault: the check stopped without its verdict"; exit 1; }
+	@head -4 $(BUILD)/fault/check_models.log; grep -E '^check models' $(BUILD)/fault/check_models.log
+	@echo "views-model-fault: the check failed as it must"
+
+# =============================================================================
+# Views targets
+# =============================================================================
+
 CHECK_VIEWS = FLOW_TOP=$(TOP) FLOW_SETTINGS=flow/settings FLOW_OUTLINE=$(OUTLINE) VIEWS_DIR=$(VIEWS_DIR)
 
-views: $(VIEWS_FILES)
+views: $(VIEWS_FILES) $(MODEL_CHECK)
 	@ls -l $(VIEWS_FILES) | awk '{ printf "views: %12d  %s\n", $$5, $$NF }'
+	@for spef in $(VIEWS_SPEF); do \
+	  awk -v file=$$spef '/^\*C_UNIT/ { unit = $$2 " " $$3 } /^\*D_NET/ { total += $$3; nets++ } \
+	    END { printf "views: %s  %d nets, %.3f pF in all (C_UNIT %s)\n", file, nets, total, unit }' $$spef; \
+	done
 	@$(CHECK_VIEWS) VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef tclsh scripts/check_views.tcl
 
 check-views: $(VIEWS_FILES)
@@ -489,49 +550,4 @@ views-fault: $(VIEWS_DIR)/$(TOP).lef
 	  || { echo "views-fault: the check failed, but not on the keep-out"; cat $(BUILD)/fault/check_views.log; exit 1; }
 	@echo "views-fault: the check failed as it must"
 
-.PHONY: views check-views views-fault
-
-# =============================================================================
-# Supply current density
-# =============================================================================
-
-# Peak current density of the supply nets from the IR output of the last
-# whole sign-off run, against the kit's limits. An analysis for the
-# integration notes, not a sign-off item.
-EM_IR     ?= build/signoff/$(TOP)/ir
-EM_DEF    ?= $(BUILD)/final.def
-EM_TECH   := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-EM_MACROS := $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,--lef $(KIT)/sg13g2_sram/lef/$(m).lef)
-EM_TABLE   = $(PYTHON) scripts/em_density.py --tech $(EM_TECH) $(EM_MACROS)
-
-em-density:
-	@mkdir -p $(BUILD)
-	@$(EM_TABLE) --def $(EM_DEF) --out $(BUILD)/em_density.txt \
-	  VDD=$(EM_IR)/VDD.current.csv VSS=$(EM_IR)/VSS.current.csv
-
-# Each unreadable input must fail the table with its own message and print
-# no figure: a current file without its Current column, one with a current
-# that is not a number, a missing current file, and a DEF without its
-# SPECIALNETS section.
-EM_FAULT   = $(BUILD)/fault/em
-EM_FAULTS  = no_column:$(EM_DEF):$(EM_FAULT)/no_current_column.csv:missing.column..Current \
-             unread:$(EM_DEF):$(EM_FAULT)/unread_current.csv:unread.line \
-             no_file:$(EM_DEF):$(EM_FAULT)/absent.csv:No.such.file \
-             no_section:$(EM_FAULT)/no_specialnets.def:$(EM_IR)/VDD.current.csv:no.SPECIALNETS.section
-
-em-density-fault:
-	@mkdir -p $(EM_FAULT)
-	$(PYTHON) tests/cases/em_density_faults.py $(EM_DEF) $(EM_IR)/VDD.current.csv $(EM_FAULT)
-	@for fault in $(EM_FAULTS); do \
-	  name=$$(echo $$fault | cut -d: -f1); design=$$(echo $$fault | cut -d: -f2); \
-	  currents=$$(echo $$fault | cut -d: -f3); message=$$(echo $$fault | cut -d: -f4); \
-	  if $(EM_TABLE) --def $$design VDD=$$currents > $(EM_FAULT)/$$name.log 2>&1; then \
-	    echo "em-density-fault: $$name passed"; exit 1; fi; \
-	  if grep -qE '^VDD ' $(EM_FAULT)/$$name.log; then \
-	    echo "em-density-fault: $$name printed a figure"; exit 1; fi; \
-	  grep -E "^em_density: FAIL error: .*$$message" $(EM_FAULT)/$$name.log \
-	    || { echo "em-density-fault: $$name failed for another reason"; cat $(EM_FAULT)/$$name.log; exit 1; }; \
-	done
-	@echo "em-density-fault: the table failed as it must"
-
-.PHONY: em-density em-density-fault
+.PHONY: views check-views views-fault check-models views-model-fault
