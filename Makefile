@@ -522,12 +522,66 @@ views-model-fault: $(ARCS_DIR)/flat_func_aged_slow.tsv $(ARCS_DIR)/model_func_fr
 	@echo "views-model-fault: the check failed as it must"
 
 # =============================================================================
+# Hand-off SDC check
+# =============================================================================
+
+# Each mode SDC times the hand-off netlist and SPEF in a fresh session with
+# the kit's Liberty alone, at every corner, and must give the sign-off's
+# worst setup and hold slack. The sign-off's figures are read from its
+# report of the same layout.
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SLACK_DIR      := $(VIEWS_RUN)/slack
+SDC_CHECK      := $(VIEWS_RUN)/sdc_check.txt
+
+define slack_rule
+$(SLACK_DIR)/%_$(1).tsv: $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/$(TOP).v \
+                         scripts/sdc_slack.tcl scripts/corner_views.tcl flow/settings/views.tcl
+	@mkdir -p $(SLACK_DIR)
+	FLOW_SETTINGS=flow/settings SLACK_CORNER=$(1) SLACK_NETLIST=$(VIEWS_DIR)/$(TOP).v SLACK_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef \
+	  SLACK_SDC=$$< SLACK_OUT=$$@ openroad -no_init -threads $(VIEWS_THREADS) -exit -log $$@.log scripts/sdc_slack.tcl \
+	  > /dev/null 2>&1 || { tail -20 $$@.log; exit 1; }
+	@grep -E '^slack:' $$@.log
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call slack_rule,$(corner))))
+
+$(SDC_CHECK): $(foreach run,$(ARCS_RUNS),$(SLACK_DIR)/$(run).tsv) $(SIGNOFF_REPORT) $(BUILD)/final.odb scripts/check_sdc.tcl
+	@FLOW_SETTINGS=flow/settings FLOW_DEF=$(BUILD)/final.def tclsh scripts/check_sdc.tcl $(SIGNOFF_REPORT) \
+	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode) $(corner) $(SLACK_DIR)/$(mode)_$(corner).tsv)) \
+	  > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+$(SIGNOFF_REPORT):
+	@echo "check-sdc: no sign-off report at $@: run 'signoff run signoff/$(TOP).toml --only slack' or set SIGNOFF_REPORT"
+	@exit 1
+
+check-sdc: $(SDC_CHECK)
+
+# The checks must fail on two bad inputs: the func_aged SDC with its
+# derates taken out, and the fresh slack of func at the slow corner given
+# as the aged one.
+views-sdc-fault: $(VIEWS_DIR)/$(TOP)_func_aged.sdc $(SLACK_DIR)/func_fresh_slow.tsv $(SIGNOFF_REPORT)
+	@mkdir -p $(BUILD)/fault
+	@grep -v '^set_timing_derate' $(VIEWS_DIR)/$(TOP)_func_aged.sdc > $(BUILD)/fault/func_aged_no_derates.sdc
+	@if FLOW_SETTINGS=flow/settings SLACK_CORNER=slow SLACK_NETLIST=$(VIEWS_DIR)/$(TOP).v SLACK_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef \
+	  SLACK_SDC=$(BUILD)/fault/func_aged_no_derates.sdc SLACK_OUT=$(BUILD)/fault/no_derates.tsv \
+	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/sdc_slack.tcl > $(BUILD)/fault/no_derates.log 2>&1; then \
+	  echo "views-sdc-fault: the check timed an SDC without derates"; exit 1; fi
+	@grep -E 'has 0 lines matching .*set_timing_derate' $(BUILD)/fault/no_derates.log \
+	  || { tail -5 $(BUILD)/fault/no_derates.log; echo "views-sdc-fault: the SDC check failed, but not on the derates"; exit 1; }
+	@if FLOW_SETTINGS=flow/settings FLOW_DEF=$(BUILD)/final.def tclsh scripts/check_sdc.tcl $(SIGNOFF_REPORT) \
+	  func_aged slow $(SLACK_DIR)/func_fresh_slow.tsv > $(BUILD)/fault/check_sdc.log 2>&1; then \
+	  cat $(BUILD)/fault/check_sdc.log; echo "views-sdc-fault: the check passed fresh slack as aged"; exit 1; fi
+	@grep -E '^(func_aged|check sdc)' $(BUILD)/fault/check_sdc.log
+	@echo "views-sdc-fault: the checks failed as they must"
+
+# =============================================================================
 # Views targets
 # =============================================================================
 
 CHECK_VIEWS = FLOW_TOP=$(TOP) FLOW_SETTINGS=flow/settings FLOW_OUTLINE=$(OUTLINE) VIEWS_DIR=$(VIEWS_DIR)
 
-views: $(VIEWS_FILES) $(MODEL_CHECK)
+views: $(VIEWS_FILES) $(MODEL_CHECK) $(SDC_CHECK)
 	@ls -l $(VIEWS_FILES) | awk '{ printf "views: %12d  %s\n", $$5, $$NF }'
 	@for spef in $(VIEWS_SPEF); do \
 	  awk -v file=$$spef '/^\*C_UNIT/ { unit = $$2 " " $$3 } /^\*D_NET/ { total += $$3; nets++ } \
@@ -550,4 +604,4 @@ views-fault: $(VIEWS_DIR)/$(TOP).lef
 	  || { echo "views-fault: the check failed, but not on the keep-out"; cat $(BUILD)/fault/check_views.log; exit 1; }
 	@echo "views-fault: the check failed as it must"
 
-.PHONY: views check-views views-fault check-models views-model-fault
+.PHONY: views check-views views-fault check-models views-model-fault check-sdc views-sdc-fault
