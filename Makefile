@@ -583,6 +583,8 @@ CHECK_VIEWS = FLOW_TOP=$(TOP) FLOW_SETTINGS=flow/settings FLOW_OUTLINE=$(OUTLINE
 
 views: $(VIEWS_FILES) $(MODEL_CHECK) $(SDC_CHECK)
 	@ls -l $(VIEWS_FILES) | awk '{ printf "views: %12d  %s\n", $$5, $$NF }'
+	@tail -1 $(MODEL_CHECK)
+	@tail -1 $(SDC_CHECK)
 	@for spef in $(VIEWS_SPEF); do \
 	  awk -v file=$$spef '/^\*C_UNIT/ { unit = $$2 " " $$3 } /^\*D_NET/ { total += $$3; nets++ } \
 	    END { printf "views: %s  %d nets, %.3f pF in all (C_UNIT %s)\n", file, nets, total, unit }' $$spef; \
@@ -605,3 +607,36 @@ views-fault: $(VIEWS_DIR)/$(TOP).lef
 	@echo "views-fault: the check failed as it must"
 
 .PHONY: views check-views views-fault check-models views-model-fault check-sdc views-sdc-fault
+
+# =============================================================================
+# Hand-off set
+# =============================================================================
+
+# The views, the scan chain order and the clock check results, copied into
+# one folder with a manifest. The clock checks run again on the final DEF,
+# and a failing check stops the hand-off.
+HANDOFF_DIR := $(BUILD)/handoff
+CLOCK_LOGS  := $(BUILD)/checks
+
+HANDOFF = $(VIEWS_DIR)/$(TOP).gds|$(TOP).gds|flow/gds.py|$(BUILD)/gds.log \
+          $(foreach file,$(TOP).lef $(TOP).v $(TOP).pg.v $(TOP)_pins.csv, \
+            $(VIEWS_DIR)/$(file)|$(file)|flow/views.tcl|$(VIEWS_RUN)/views.log) \
+          $(BUILD)/5_stitch_scan.def|$(TOP)_scan_chains.def|flow/scan_stitch.tcl|$(BUILD)/5_stitch/5_stitch.log \
+          $(foreach corner,$(VIEWS_CORNERS), \
+            $(VIEWS_DIR)/$(TOP)_$(corner).spef|$(TOP)_$(corner).spef|flow/views_extract.tcl|$(VIEWS_RUN)/extract_$(corner).log) \
+          $(foreach mode,$(VIEWS_MODES), \
+            $(VIEWS_DIR)/$(TOP)_$(mode).sdc|$(TOP)_$(mode).sdc|flow/views_timing.tcl|$(VIEWS_RUN)/sdc_$(mode).log) \
+          $(foreach run,$(ARCS_RUNS), \
+            $(VIEWS_DIR)/$(TOP)_$(run).lib|$(TOP)_$(run).lib|flow/views_timing.tcl|$(VIEWS_RUN)/lib_$(run).log \
+            $(VIEWS_DIR)/$(TOP)_$(run)_timing.rpt|$(TOP)_$(run)_timing.rpt|flow/views_timing.tcl|$(VIEWS_RUN)/rpt_$(run).log) \
+          $(CLOCK_LOGS)/check_trunk.log|$(TOP)_trunk_check.log|scripts/check_trunk.tcl|$(CLOCK_LOGS)/check_trunk.log \
+          $(foreach corner,$(CLOCK_CORNERS), \
+            $(CLOCK_LOGS)/check_clock_$(corner).log|$(TOP)_clock_check_$(corner).log|scripts/check_clock.tcl|$(CLOCK_LOGS)/check_clock_$(corner).log) \
+          $(MODEL_CHECK)|$(TOP)_model_check.txt|scripts/check_models.tcl|$(MODEL_CHECK) \
+          $(SDC_CHECK)|$(TOP)_sdc_check.txt|scripts/check_sdc.tcl|$(SDC_CHECK)
+
+handoff: views
+	$(MAKE) --no-print-directory check-clock
+	$(PYTHON) scripts/handoff.py $(HANDOFF_DIR) $(foreach entry,$(HANDOFF),'$(entry)')
+
+.PHONY: handoff
