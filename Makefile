@@ -637,6 +637,6 @@ HANDOFF = $(VIEWS_DIR)/$(TOP).gds|$(TOP).gds|flow/gds.py|$(BUILD)/gds.log \
 
 handoff: views
 	$(MAKE) --no-print-directory check-clock
-	$(PYTHON) scripts/handoff.py $(HANDOFF_DIR) $(foreach entry,$(HANDOFF),'$(entry)')
+	@$(PYTHON) scripts/handoff.py $(HANDOFF_DIR) $(foreach entry,$(HANDOFF),'$(entry)')
 
 .PHONY: handoff

@@ -91,11 +91,11 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
-| `make views` | hand-off views (GDS, LEF, netlists, SPEF, SDC, Liberty per mode and corner) and their check |
+| `make views` | hand-off views (GDS, LEF, netlists, pin order, SPEF per RC corner, SDC per mode, Liberty per mode and corner, timing reports) and their checks: every model arc against flat timing, and each SDC alone against the sign-off's slack (`SIGNOFF_REPORT`, by default `build/signoff/kasane_rpu/report.json`) |
+| `make handoff` | `make views`, the clock and trunk checks, and the hand-off set in `build/kasane_rpu/handoff` with its manifest |
 | `make signoff` | everything up to `make final`, the whole `signoff run`, then the own clock, trunk, floorplan, scan and reset checks |
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
-| `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
-| `make check-floorplan-fault check-clock-fault check-scan-fault check-reset-x-fault views-fault em-density-fault` | each own check run on its planted bad input, where it must fail |
+| `make check-floorplan-fault check-clock-fault check-scan-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
