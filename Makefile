@@ -447,7 +447,7 @@ define views_timing
 	@grep -E '^views:' $(3)
 endef
 
-VIEWS_TIMING_INPUTS = flow/views_timing.tcl $(VIEWS_COMMON) $(SDC_FILES) $(GRADE_OUT)
+VIEWS_TIMING_INPUTS = flow/views_timing.tcl flow/settings/grade.tcl $(VIEWS_COMMON) $(SDC_FILES) $(GRADE_OUT)
 
 # Mode SDC as the chip reads it, written after the mode's own files
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.spef constraints/modes/%.sdc $(VIEWS_TIMING_INPUTS)
@@ -606,7 +606,24 @@ views-fault: $(VIEWS_DIR)/$(TOP).lef
 	  || { echo "views-fault: the check failed, but not on the keep-out"; cat $(BUILD)/fault/check_views.log; exit 1; }
 	@echo "views-fault: the check failed as it must"
 
-.PHONY: views check-views views-fault check-models views-model-fault check-sdc views-sdc-fault
+# The check must also fail where one model lets pix_clk take the data slew
+# limit.
+VIEWS_LIMIT_FAULT := $(BUILD)/fault/views_limit
+
+views-limit-fault: $(VIEWS_FILES)
+	@rm -rf $(VIEWS_LIMIT_FAULT) && mkdir -p $(VIEWS_LIMIT_FAULT)
+	@for lib in $(VIEWS_LIBS); do ln -s $(abspath $$lib) $(VIEWS_LIMIT_FAULT)/; done
+	@rm $(VIEWS_LIMIT_FAULT)/$(TOP)_func_aged_slow.lib
+	MODEL=$(VIEWS_DIR)/$(TOP)_func_aged_slow.lib FAULT_MODEL=$(VIEWS_LIMIT_FAULT)/$(TOP)_func_aged_slow.lib \
+	  tclsh tests/cases/clock_limit_raised.tcl
+	@if FLOW_TOP=$(TOP) FLOW_SETTINGS=flow/settings FLOW_OUTLINE=$(OUTLINE) VIEWS_DIR=$(VIEWS_LIMIT_FAULT) \
+	  VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef tclsh scripts/check_views.tcl > $(BUILD)/fault/check_views_limit.log 2>&1; then \
+	  echo "views-limit-fault: the check passed a data slew limit on pix_clk"; exit 1; fi
+	@grep -E '^check liberty +FAIL.*pix_clk slew limit' $(BUILD)/fault/check_views_limit.log \
+	  || { cat $(BUILD)/fault/check_views_limit.log; echo "views-limit-fault: the check failed, but not on the limit"; exit 1; }
+	@echo "views-limit-fault: the check failed as it must"
+
+.PHONY: views check-views views-fault check-models views-model-fault check-sdc views-sdc-fault views-limit-fault
 
 # =============================================================================
 # Hand-off set

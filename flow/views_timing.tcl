@@ -163,6 +163,30 @@ proc derate_model {text latencies derated plain} {
     return [list [join $lines \n] $counts]
 }
 
+# Slew limit of each clock pin lowered from the data limit to the clock
+# limit of the grade, keeping the writer's allowance for the wire behind
+# the pin
+proc clock_pin_limits {text data_limit clock_limit} {
+    set lines {}
+    set clock 0
+    set count 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\s*\(} $line]} {
+            set clock 0
+        } elseif {[regexp {^\s*clock\s*:\s*true\s*;} $line]} {
+            set clock 1
+        } elseif {$clock && [regexp {^(\s*max_transition\s*:\s*)([0-9.eE+-]+)(\s*;\s*)$} $line -> head value tail]} {
+            if {$value > $data_limit} {
+                error "views: clock pin limit $value above the data limit $data_limit"
+            }
+            set line $head[format %.5f [expr {$value - ($data_limit - $clock_limit)}]]$tail
+            incr count
+        }
+        lappend lines $line
+    }
+    return [list [join $lines \n] $count]
+}
+
 # =============================================================================
 # Output
 # =============================================================================
@@ -200,6 +224,14 @@ switch -- [file extension $output] {
                 and [dict get $counts output] clock-to-output tables"
         }
         puts "views: derated [dict get $counts tree] clock tree and [dict get $counts output] clock-to-output tables"
+
+        # The writer gives every pin the design's data slew limit, so the
+        # clock pins get the grade's clock limit here.
+        source $flow_dir/settings/grade.tcl
+        lassign [clock_pin_limits $text $grade(max_transition_data) $grade(max_transition_clock)] text count
+        if {$count != [llength [all_clocks]]} {
+            error "views: $count clock pin limits set, wanted [llength [all_clocks]]"
+        }
 
         set channel [open $output w]
         puts -nonewline $channel $text

@@ -9,13 +9,15 @@ foreach name {FLOW_SETTINGS FLOW_OUTLINE FLOW_TOP VIEWS_LEF VIEWS_DIR} {
         error "check: $name is not set"
     }
 }
-foreach file [list $env(FLOW_SETTINGS)/floorplan.tcl $env(FLOW_SETTINGS)/views.tcl $env(FLOW_OUTLINE) $env(VIEWS_LEF)] {
+foreach file [list $env(FLOW_SETTINGS)/floorplan.tcl $env(FLOW_SETTINGS)/views.tcl $env(FLOW_SETTINGS)/grade.tcl \
+                  $env(FLOW_OUTLINE) $env(VIEWS_LEF)] {
     if {![file readable $file]} {
         error "check: cannot read $file"
     }
 }
 source $env(FLOW_SETTINGS)/floorplan.tcl
 source $env(FLOW_SETTINGS)/views.tcl
+source $env(FLOW_SETTINGS)/grade.tcl
 source $env(FLOW_OUTLINE)
 set top $env(FLOW_TOP)
 set failures 0
@@ -214,6 +216,28 @@ foreach mode $views(modes) {
         if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.eE+-]+)} $text -> lib_voltage] || abs($lib_voltage - $voltage) > 0.001
             || ![regexp -line {^\s*nom_temperature\s*:\s*([0-9.eE+-]+)} $text -> lib_temperature] || abs($lib_temperature - $temperature) > 0.1} {
             lappend faults "[file tail $path] not at $voltage V and $temperature C"
+        }
+
+        # Slew limit of every pin within the grade's, the clock limit on
+        # clock pins
+        set pin ""
+        set clock 0
+        set limited 0
+        foreach line [split $text \n] {
+            if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+                set clock 0
+            } elseif {[regexp {^\s*clock\s*:\s*true\s*;} $line]} {
+                set clock 1
+            } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)\s*;} $line -> limit]} {
+                set wanted [expr {$clock ? $grade(max_transition_clock) : $grade(max_transition_data)}]
+                if {$limit > $wanted + 1e-6} {
+                    lappend faults "[file tail $path] $pin slew limit $limit over $wanted"
+                }
+                incr limited
+            }
+        }
+        if {$limited < [llength $signals]} {
+            lappend faults "[file tail $path] has slew limits on $limited of [llength $signals] pins"
         }
 
         # First entry of the late insertion delay of pix_clk, looked for
