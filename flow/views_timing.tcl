@@ -39,7 +39,7 @@ puts [format "views: %s at %s: setup WNS %.3f ns, hold WNS %.3f ns" \
     [file tail $mode_sdc] $corner [worst_slack -max] [worst_slack -min]]
 
 # =============================================================================
-# Clock tree delays
+# Model tables
 # =============================================================================
 
 # Earliest and latest latency at the register and macro clock pins, as
