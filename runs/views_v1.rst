@@ -12,7 +12,10 @@ at commit b9f76df, from an empty views folder, on the final layout whose
 DEF has the sha256 12e42c1b... The sign-off's figures came from
 ``signoff run signoff/kasane_rpu.toml --only slack --out build/signoff_slack``
 on the same DEF. The run took 12 minutes at 4 threads a session, two
-sessions at a time, and wrote the 43 files of the hand-off set.
+sessions at a time, and wrote the 43 files of the hand-off set. The set
+was collected again at commit 5b36ba7, which changed a section title of
+the views timing script, against the report of the main build's whole
+sign-off run of the same DEF. Both checks printed the same tables.
 
 1. Derates in the timing models
 ===============================
