@@ -29,7 +29,10 @@ derated latency, a clock-to-output table by the ratio of the derated to
 the plain arrival at its port. The clock pins also took the design's
 0.8 ns data slew limit, and now take the grade's 0.45 ns clock limit
 less the same allowance for the wire behind the pin. The table below
-gives func_aged at the slow corner.
+gives func_aged at the slow corner. Its Writer column is a model that the
+layout tool wrote before the scaling, in a session set up as the views
+session is (the same constraints, Liberty and slow SPEF), read by the
+same probe as the model check.
 
 =============================================  ==========  ==========  =========
 Arc                                            Writer      V1 model    Flat
