@@ -479,7 +479,7 @@ ARCS_ENV     = FLOW_SETTINGS=flow/settings ARCS_NETLIST=$(VIEWS_DIR)/$(TOP).v
 ARCS_INPUTS  = scripts/model_arcs.tcl scripts/corner_views.tcl flow/settings/views.tcl $(VIEWS_DIR)/$(TOP).v
 ARCS_RUNS   := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 
-# model_arcs SIDE LOG: one side of the comparison, written to the target
+# model_arcs SIDE SETTINGS: one side of the comparison, written to the target
 define model_arcs
 	@mkdir -p $(ARCS_DIR)
 	$(ARCS_ENV) ARCS_SIDE=$(1) ARCS_OUT=$@ $(2) openroad -no_init -threads $(VIEWS_THREADS) -exit -log $@.log \
@@ -510,7 +510,7 @@ $(MODEL_CHECK): $(foreach run,$(ARCS_RUNS),$(ARCS_DIR)/flat_$(run).tsv $(ARCS_DI
 check-models: $(MODEL_CHECK)
 
 # The check must fail on the fresh model of func at the slow corner against
-# aged flat timing, whose derates it lacks.
+# aged flat timing, because it lacks the aging derates.
 views-model-fault: $(ARCS_DIR)/flat_func_aged_slow.tsv $(ARCS_DIR)/model_func_fresh_slow.tsv
 	@mkdir -p $(BUILD)/fault
 	@if FLOW_SETTINGS=flow/settings tclsh scripts/check_models.tcl fresh_model_aged_flat \
