@@ -657,3 +657,48 @@ handoff: views
 	@$(PYTHON) scripts/handoff.py $(HANDOFF_DIR) $(foreach entry,$(HANDOFF),'$(entry)')
 
 .PHONY: handoff
+
+# =============================================================================
+# Supply current density
+# =============================================================================
+
+# Peak current density of the supply nets from the IR output of the last
+# whole sign-off run, against the kit's limits. An analysis for the
+# integration notes, not a sign-off item.
+EM_IR     ?= build/signoff/$(TOP)/ir
+EM_DEF    ?= $(BUILD)/final.def
+EM_TECH   := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+EM_MACROS := $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,--lef $(KIT)/sg13g2_sram/lef/$(m).lef)
+EM_TABLE   = $(PYTHON) scripts/em_density.py --tech $(EM_TECH) $(EM_MACROS)
+
+em-density:
+	@mkdir -p $(BUILD)
+	@$(EM_TABLE) --def $(EM_DEF) --out $(BUILD)/em_density.txt \
+	  VDD=$(EM_IR)/VDD.current.csv VSS=$(EM_IR)/VSS.current.csv
+
+# Each unreadable input must fail the table with its own message and print
+# no figure: a current file without its Current column, one with a current
+# that is not a number, a missing current file, and a DEF without its
+# SPECIALNETS section.
+EM_FAULT   = $(BUILD)/fault/em
+EM_FAULTS  = no_column:$(EM_DEF):$(EM_FAULT)/no_current_column.csv:missing.column..Current \
+             unread:$(EM_DEF):$(EM_FAULT)/unread_current.csv:unread.line \
+             no_file:$(EM_DEF):$(EM_FAULT)/absent.csv:No.such.file \
+             no_section:$(EM_FAULT)/no_specialnets.def:$(EM_IR)/VDD.current.csv:no.SPECIALNETS.section
+
+em-density-fault:
+	@mkdir -p $(EM_FAULT)
+	$(PYTHON) tests/cases/em_density_faults.py $(EM_DEF) $(EM_IR)/VDD.current.csv $(EM_FAULT)
+	@for fault in $(EM_FAULTS); do \
+	  name=$$(echo $$fault | cut -d: -f1); design=$$(echo $$fault | cut -d: -f2); \
+	  currents=$$(echo $$fault | cut -d: -f3); message=$$(echo $$fault | cut -d: -f4); \
+	  if $(EM_TABLE) --def $$design VDD=$$currents > $(EM_FAULT)/$$name.log 2>&1; then \
+	    echo "em-density-fault: $$name passed"; exit 1; fi; \
+	  if grep -qE '^VDD ' $(EM_FAULT)/$$name.log; then \
+	    echo "em-density-fault: $$name printed a figure"; exit 1; fi; \
+	  grep -E "^em_density: FAIL error: .*$$message" $(EM_FAULT)/$$name.log \
+	    || { echo "em-density-fault: $$name failed for another reason"; cat $(EM_FAULT)/$$name.log; exit 1; }; \
+	done
+	@echo "em-density-fault: the table failed as it must"
+
+.PHONY: em-density em-density-fault

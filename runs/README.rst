@@ -52,6 +52,9 @@ The records below give the cause and effect of each decision.
   planned route, and the whole runs on them (runs T1, S8 and S9).
 - mutants_yosys.rst: the mutation check's reading of a part-select write,
   and the tests added for its survivors.
+- timing_exceptions.rst: the endpoints that each timing exception covers,
+  the resets held high in shift, and the timing of the constraints on the
+  main build's layout and on a layout made with them (runs X1 to X3).
 - views_v1.rst: the hand-off views with derates in every model arc, the
   model check against flat timing and the SDC check against the
   sign-off's slack (run V1).

@@ -95,7 +95,8 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make handoff` | `make views`, the clock and trunk checks, and the hand-off set in `build/kasane_rpu/handoff` with its manifest |
 | `make signoff` | everything up to `make final`, the whole `signoff run`, then the own clock, trunk, floorplan, scan and reset checks |
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
-| `make check-floorplan-fault check-clock-fault check-scan-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault` | each own check run on its planted bad input, where it must fail |
+| `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
+| `make check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
