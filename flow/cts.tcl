@@ -123,6 +123,21 @@ foreach net [[block] getNets] {
 }
 puts "cts: $trunk_nets trunk nets on $grade(trunk_rule)"
 
+# The router narrows a trunk net to the default width near a pin where the
+# cells around it leave no room, so every cell on a trunk net keeps free
+# sites beside it.
+set trunk_cells {}
+foreach net [[block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $grade(trunk_rule)} continue
+    foreach iterm [$net getITerms] {
+        lappend trunk_cells [[$iterm getInst] getName]
+    }
+}
+set trunk_cells [lsort -unique $trunk_cells]
+set_placement_padding -instances [get_cells $trunk_cells] -left $cts(trunk_padding) -right $cts(trunk_padding)
+puts "cts: [llength $trunk_cells] cells on trunk nets keep $cts(trunk_padding) sites free on each side"
+
 # =============================================================================
 # Setup after the tree
 # =============================================================================

@@ -29,6 +29,9 @@ set cts(tap_spacing)        20.0
 # Leaf cells upsized once they are moved into line with their drivers
 set cts(leaf_upsize)        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
 
+# Free sites beside each cell on a trunk net, for the wide wire into its pin
+set cts(trunk_padding)      2
+
 # =============================================================================
 # Ports
 # =============================================================================
