@@ -1,16 +1,16 @@
 name,figure,value
 kasane_rpu,bench_cycles,173131
 kasane_rpu,bench_pixel_throughput_pct,100
-kasane_rpu,cell_area_um2,671197
+kasane_rpu,cell_area_um2,671551
 kasane_rpu,core_area_um2,3.58533e+06
 kasane_rpu,die_area_um2,3.67028e+06
 kasane_rpu,excepted_endpoints,4804
 kasane_rpu,exceptions,19
-kasane_rpu,hold_slack_ns,0.036934
+kasane_rpu,hold_slack_ns,0.025394
 kasane_rpu,max_delays_ns,8
 kasane_rpu,period_ns,8.6088
-kasane_rpu,power_mw,37.9778
-kasane_rpu,setup_slack_ns,0.69921
+kasane_rpu,power_mw,37.9647
+kasane_rpu,setup_slack_ns,0.808528
 kasane_rpu,synth_cells,27816
 kasane_rpu,timed_endpoints,59660
-kasane_rpu,wire_length_um,2.39591e+06
+kasane_rpu,wire_length_um,2.42651e+06
