@@ -34,6 +34,10 @@ F4      9f35cac   4      signed      37,283     +0.697    0.000     +0.044    0 
 X1      none      4      timing      n/a        +0.697    0.000     +0.044    n/a    not run       n/a
 X2      fd9b66d   4      timing      n/a        +0.697    0.000     +0.044    n/a    not run       n/a
 X3      fd9b66d   4      timing      37,240     +0.699    0.000     +0.037    n/a    not run       667,396
+R1      7a4dae6   4      signed      37,664     +0.809    0.000     +0.025    n/a    0             671,551
+W1      none      4      timing      37,861     +0.728    0.000     +0.025    0      not run       673,075
+W2      96ba586   4      timing      38,020     +0.803    0.000     +0.019    1      not run       674,565
+R2      2d561ed   4      released    38,013     +0.803    0.000     +0.019    n/a    0             674,581
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -46,6 +50,10 @@ The records below give the cause and effect of each decision.
 - eco_slew.rst: the slew ECO on the routed layout (runs E1 to E3), the
   whole sign-off run S6 on its layout, and the fixes at the cause of the
   slew misses (runs F1 to F4).
+- rebuild_release.rst: the clean rebuild R1 with its stage times, the
+  stage stamps that missed the constraints, the trunk nets narrowed at
+  their pins and the padding that cured it (runs W1 and W2), and the
+  release run R2.
 - signoff_s7.rst: make signoff from the filled layout, the first SIGNOFF
   PASS of the command, and the own checks on the same layout (run S7).
 - clock_trunk.rst: the clock trunks moved onto their layers and the
@@ -73,3 +81,12 @@ layout, and the own checks passed on it. Runs X1 to X3 are the sign-off's
 timing and crossing checks alone. X1 and X2 timed the layout of the main
 build at commit d9c83bb, X1 with uncommitted constraints that failed the
 sdc check.
+
+Runs R1 and R2 are whole make signoff runs in a fresh clone with an empty
+build folder, R2 with the release bars. R1 recorded its figures in
+runs/signoff.csv, and R2 was judged against them. W1 and W2 are trial
+layouts from the flow with the sign-off's slack, electrical and clocks
+checks alone; their instance and area figures are the flow's count at
+global route, and the overflow column its count of edges over capacity.
+W2 was made from the content of commit 96ba586 in a reused build folder,
+and its final DEF is bit-identical to that of R2.

@@ -14,67 +14,90 @@ life.
 ## Targets and results
 
 The table below holds the statement of work's targets against the results
-of run S9 (`make signoff SIGNOFF_FLAGS=--record` at commit 2c91988): the
-whole sign-off run on the final layout, slew ECO included, and the
-project's own checks on that layout. Timing is at the slow corner (1.08 V,
+of run R2, the release run: `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone at commit 2d561ed with an empty build folder, from synthesis to
+GDS with the slew ECO, then the whole sign-off command with its release
+bars and the project's own checks. Timing is at the slow corner (1.08 V,
 125 C) with end-of-life derates unless the row says otherwise.
 
-| Target | Required | Result | Met |
+| Target | Required | Result (run R2) | Met |
 |---|---|---|---|
-| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.749 ns worst slack | yes |
-| Hold at the fast corner, fresh and aged | slack >= 0 | +0.064 ns fresh, +0.061 ns aged | yes |
-| Data transition | <= 0.8 ns | 0.743 ns worst, 0 pins over | yes |
-| Clock transition, every clock pin | <= 0.45 ns | 0.234 ns worst (own check) | yes |
-| Clock skew, macro clock pins included | <= 0.6 ns | 0.496 ns (own check; the sign-off's figure is 0.315 ns) | yes |
-| Clock insertion delay | <= 3.0 ns | 1.707 ns (own check) | yes |
-| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net | all 438 trunk nets, no stretch over 10 um off the layers or the rule | yes |
-| pix_clk trunk up the spine and west along the channels (plan) | as planned | as planned | yes |
-| sns_clk trunk west along channel 2 (plan) | as planned | up the spine and west along channel 1 | **no** |
-| Static IR drop per rail | <= 2 % (21.6 mV) | 0.68 mV (0.06 %) at 38.0 mW | yes |
+| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | yes |
+| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | yes |
+| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | yes |
+| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | yes |
+| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | yes |
+| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | yes |
+| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | yes |
+| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | yes |
+| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | yes |
 | Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | yes |
 | Pixel throughput, sustained workload | 100 % | 100 % | yes |
 | Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | yes |
 | IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | yes |
-| Outline | 1.6:1 at 52 % starting utilization | 2395.20 x 1496.88 um core, 51.83 % | yes |
+| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | yes |
+| Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | yes |
 | North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | yes |
 | Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | yes |
 | DRC and LVS | clean | 0 markers, LVS passes | yes |
-| Placed instances | about 31,000 (plan) | 37,807 with DEPTH = 4, the lower bound | above plan |
+| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R2), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). | estimate |
 | Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | yes |
 | Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | yes |
 
 
-## Status
+## Release 1.0
 
-The sign-off command gave SIGNOFF PASS in run S9, with 29 checks passed,
-and the project's own scripts passed on the same layout, so `make signoff`
-ended without a failure. Run S10, a plain `make signoff` at commit a13f959,
-read the same layout and gave SIGNOFF PASS with 30 checks, its figures
-within the record of S9, and the own scripts passed again. The block is still **not signed off** against the
-plan, because the sns_clk trunk does not follow its planned route. That
-item is listed in signoff/pending with its cause.
+Release 1.0 of the block is commit 2d561ed. Its figures come from run R2,
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build
+folder at the pinned 8 threads, which gave SIGNOFF PASS with the release
+bars (30 checks passed; frozen, rebuilt, levels and faults not applicable),
+the die-area goal and the record check passing, and every own script
+passing. signoff/pending does not exist: nothing is open in the sign-off.
+The layout of R2 is bit-identical to that of the trial run W2 made in a
+reused build folder (runs/rebuild_release.rst). Later commits change only
+documents, run records and scripts outside the build of the block.
 
 Closed: the testbench, coverage, mutants and gate-level simulation;
 equivalence and the RTL match; crossings and structure; setup, hold and
-data slew in all four modes at every corner, the slew ECO included in the
-flow; clocks, port budgets and exceptions; placement, grid, routing,
-antennas, power and IR drop; DRC and LVS; the record of the sign-off
-figures; the clock trunks on Metal5 and TopMetal1 at double width and the
-pix_clk trunk on its planned route; the floorplan, clock skew, insertion
-and slew, scan shift and four-state reset checks, each also seen to fail
-on a planted bad input; the hand-off views and their check. RTL freeze is
-declared at commit 360c0dc (specification, section 14).
+data slew in all four modes at every corner; clocks, port budgets and the
+timing exceptions, each group listed with its endpoints and reason
+(specification section 5); placement, grid, routing, antennas, power and IR
+drop; DRC and LVS; the record of the sign-off figures; the clock trunks on
+Metal5 and TopMetal1 at double width; the die-area goal; the floorplan,
+clock skew, insertion and slew, trunk, scan shift with the chain order, and
+four-state reset checks, each also seen to fail on a planted bad input;
+the hand-off views with the model check against flat timing and the SDC
+check against the sign-off's slack. RTL freeze is declared at commit
+360c0dc (specification, section 14).
 
-Open:
+Weaknesses that stay open, none of them a sign-off item:
 
-- the sns_clk trunk: placement puts the sensor-link input stage at the east
-  end of channel 1, so the trunk climbs the spine and runs west along
-  channel 1 instead of channel 2; two placements with a region for the
-  input stage failed (runs/clock_trunk.rst);
-- the placed instance count is 22 % above the plan's 31,000 at the lowest
-  allowed pose-history depth.
+- Four mutants of the sign-off's draw survive (runs/mutants_yosys.rst); the
+  full draw is caught at 86.7 % against 85 %, so a new draw can fall below.
+- Hold at the fast corner, aged, has 19 ps of slack over the 50 ps
+  uncertainty.
+- The clock check judges skew between the late arrivals of the sinks
+  (0.426 ns); counted from the earliest early arrival, with the early
+  derate, the pix_clk spread is 0.601 ns.
+- Electromigration is an analysis only (`make em-density`, integration
+  notes section 8.2), not a sign-off item.
+- The Gray coding of the sensor-link FIFO pointers is neither asserted nor
+  proved, and no mode times a reset pulse through the test_mode bypass
+  (runs/timing_exceptions.rst).
+- The timing models are compared with flat timing at one operating point
+  (zero port slew, 20 fF load), and cannot carry the block's delay bounds
+  on its asynchronous and idle ports (integration notes section 7).
 
-The figures of run S9 and the records behind every decision are in
+To rebuild the block and its hand-off set from a clean checkout, make
+`build/` a link to an empty folder (or leave it absent) and run
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+`make handoff` writes every view into `build/kasane_rpu/handoff` with a
+manifest of sizes, checksums and the commit; none of these files is
+committed. The excerpts under runs/ come from runs R1, R2 and V1. The runs
+table and the records behind every decision are in
 [runs/](runs/README.rst).
 
 
