@@ -414,7 +414,7 @@ VIEWS_COMMON  := flow/common.tcl flow/settings/floorplan.tcl flow/settings/place
 VIEWS_ENV      = $(FLOW_ENV) FLOW_STAGE_DIR=$(VIEWS_RUN) FLOW_VIEWS_DIR=$(VIEWS_DIR)
 
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 VIEWS_LIBS    := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEWS_REPORTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_timing.rpt))
 VIEWS_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v \
@@ -449,9 +449,15 @@ endef
 
 VIEWS_TIMING_INPUTS = flow/views_timing.tcl flow/settings/grade.tcl $(VIEWS_COMMON) $(SDC_FILES) $(GRADE_OUT)
 
-# Mode SDC as the chip reads it, written after the mode's own files
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.spef constraints/modes/%.sdc $(VIEWS_TIMING_INPUTS)
-	$(call views_timing,constraints/modes/$*.sdc,slow,$(VIEWS_RUN)/sdc_$*.log)
+# Mode SDC as the chip reads it, written after the mode's own files, one
+# for each corner: the port budgets count from the mean clock arrival at
+# the port registers, whose reference pin the corner's session picks, as
+# the sign-off does at each corner.
+define views_sdc_rule
+$(VIEWS_DIR)/$(TOP)_%_$(1).sdc: $(VIEWS_DIR)/$(TOP)_$(1).spef constraints/modes/%.sdc $(VIEWS_TIMING_INPUTS)
+	$$(call views_timing,constraints/modes/$$*.sdc,$(1),$(VIEWS_RUN)/sdc_$$*_$(1).log)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(corner))))
 
 # Timing models from the constraints without port drivers
 define views_model_rule
@@ -534,7 +540,7 @@ SLACK_DIR      := $(VIEWS_RUN)/slack
 SDC_CHECK      := $(VIEWS_RUN)/sdc_check.txt
 
 define slack_rule
-$(SLACK_DIR)/%_$(1).tsv: $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/$(TOP).v \
+$(SLACK_DIR)/%_$(1).tsv: $(VIEWS_DIR)/$(TOP)_%_$(1).sdc $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/$(TOP).v \
                          scripts/sdc_slack.tcl scripts/corner_views.tcl flow/settings/views.tcl
 	@mkdir -p $(SLACK_DIR)
 	FLOW_SETTINGS=flow/settings SLACK_CORNER=$(1) SLACK_NETLIST=$(VIEWS_DIR)/$(TOP).v SLACK_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef \
@@ -560,9 +566,9 @@ check-sdc: $(SDC_CHECK)
 # The checks must fail on two bad inputs: the func_aged SDC with its
 # derates taken out, and the fresh slack of func at the slow corner given
 # as the aged one.
-views-sdc-fault: $(VIEWS_DIR)/$(TOP)_func_aged.sdc $(SLACK_DIR)/func_fresh_slow.tsv $(SIGNOFF_REPORT)
+views-sdc-fault: $(VIEWS_DIR)/$(TOP)_func_aged_slow.sdc $(SLACK_DIR)/func_fresh_slow.tsv $(SIGNOFF_REPORT)
 	@mkdir -p $(BUILD)/fault
-	@grep -v '^set_timing_derate' $(VIEWS_DIR)/$(TOP)_func_aged.sdc > $(BUILD)/fault/func_aged_no_derates.sdc
+	@grep -v '^set_timing_derate' $(VIEWS_DIR)/$(TOP)_func_aged_slow.sdc > $(BUILD)/fault/func_aged_no_derates.sdc
 	@if FLOW_SETTINGS=flow/settings SLACK_CORNER=slow SLACK_NETLIST=$(VIEWS_DIR)/$(TOP).v SLACK_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef \
 	  SLACK_SDC=$(BUILD)/fault/func_aged_no_derates.sdc SLACK_OUT=$(BUILD)/fault/no_derates.tsv \
 	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/sdc_slack.tcl > $(BUILD)/fault/no_derates.log 2>&1; then \
@@ -641,8 +647,8 @@ HANDOFF = $(VIEWS_DIR)/$(TOP).gds|$(TOP).gds|flow/gds.py|$(BUILD)/gds.log \
           $(BUILD)/5_stitch_scan.def|$(TOP)_scan_chains.def|flow/scan_stitch.tcl|$(BUILD)/5_stitch/5_stitch.log \
           $(foreach corner,$(VIEWS_CORNERS), \
             $(VIEWS_DIR)/$(TOP)_$(corner).spef|$(TOP)_$(corner).spef|flow/views_extract.tcl|$(VIEWS_RUN)/extract_$(corner).log) \
-          $(foreach mode,$(VIEWS_MODES), \
-            $(VIEWS_DIR)/$(TOP)_$(mode).sdc|$(TOP)_$(mode).sdc|flow/views_timing.tcl|$(VIEWS_RUN)/sdc_$(mode).log) \
+          $(foreach run,$(ARCS_RUNS), \
+            $(VIEWS_DIR)/$(TOP)_$(run).sdc|$(TOP)_$(run).sdc|flow/views_timing.tcl|$(VIEWS_RUN)/sdc_$(run).log) \
           $(foreach run,$(ARCS_RUNS), \
             $(VIEWS_DIR)/$(TOP)_$(run).lib|$(TOP)_$(run).lib|flow/views_timing.tcl|$(VIEWS_RUN)/lib_$(run).log \
             $(VIEWS_DIR)/$(TOP)_$(run)_timing.rpt|$(TOP)_$(run)_timing.rpt|flow/views_timing.tcl|$(VIEWS_RUN)/rpt_$(run).log) \
