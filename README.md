@@ -114,7 +114,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
-| `make views` | hand-off views (GDS, LEF, netlists, pin order, SPEF per RC corner, SDC per mode, Liberty per mode and corner, timing reports) and their checks: every model arc against flat timing, and each SDC alone against the sign-off's slack (`SIGNOFF_REPORT`, by default `build/signoff/kasane_rpu/report.json`) |
+| `make views` | hand-off views (GDS, LEF, netlists, pin order, SPEF per RC corner, SDC and Liberty per mode and corner, timing reports) and their checks: every model arc against flat timing, and each SDC alone against the sign-off's slack (`SIGNOFF_REPORT`, by default `build/signoff/kasane_rpu/report.json`) |
 | `make handoff` | `make views`, the clock and trunk checks, and the hand-off set in `build/kasane_rpu/handoff` with its manifest |
 | `make signoff` | everything up to `make final`, the whole `signoff run`, then the own clock, trunk, floorplan, scan and reset checks |
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
