@@ -52,3 +52,14 @@ equiv_netlist = EQ_ODB=$(1) EQ_NETLIST=$(2) $(PNR_TOOL) -no_init -threads $(PNR_
 
 # equiv_run DIR LIBERTY: job file and proof, in the real folder of DIR
 equiv_run = tools/eqcheck_job.sh $(1) $(TOP) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(2) && cd $(1) && $(EQUIV_TOOL) --config job.yaml
+
+# =============================================================================
+# Mutant proofs
+# =============================================================================
+
+MUTANT_THREADS := 4
+MUTANT_WALL_S  := 1200
+
+# mutant_proof DIR TOP PATCH LIBERTY FILES: one mutant against the frozen RTL,
+# exit 0 equivalent, 1 a difference, 2 no answer
+mutant_proof = tools/eqcheck_mutant.sh $(1) $(2) $(3) $(MUTANT_THREADS) $(MUTANT_WALL_S) $(4) -- $(5)
