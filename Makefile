@@ -201,6 +201,59 @@ clean-layout:
 	rm -rf $(BUILD)/[0-9]_* $(BUILD)/reports $(BUILD)/reports.sha $(BUILD)/outline.txt
 
 # =============================================================================
+# Mutant proofs
+# =============================================================================
+
+# Survivors of the sign-off mutation check. Each patch in tests/mutants/
+# states one mutant, and its proof runs at the ports of the top named here.
+# MUTANT_PROOFS are proved equivalent to the frozen RTL. MUTANT_OPEN are not
+# proved yet (runs/mutants_yosys.rst, section 3), so mutant-proofs-open fails.
+MUTANT_PROOFS := line_setup_pitch_step
+MUTANT_OPEN   := mesh_frac_x video_timing_next_line
+
+line_setup_pitch_step_TOP    := rpu_line_setup
+line_setup_pitch_step_FILES  := rtl/rpu_clock_gate.sv rtl/rpu_line_setup.sv
+
+# The wrapper drops a mesh_start that follows the last by fewer than 1400
+# cycles, which the video timing never gives.
+mesh_frac_x_TOP              := rpu_mesh_paced
+mesh_frac_x_FILES            := rtl/rpu_clock_gate.sv rtl/rpu_sram_512x32.sv rtl/rpu_mesh.sv tests/mutants/rpu_mesh_paced.sv
+
+video_timing_next_line_TOP   := $(TOP)
+video_timing_next_line_FILES  = $(RTL_FILES)
+video_timing_next_line_ENV   := MUTANT_CLOCKS="pix_clk sns_clk" MUTANT_RESETS="pix_rst_n sns_rst_n"
+
+# mutant_proof_of NAME DIR: the proof of one listed mutant
+mutant_proof_of = $($(1)_ENV) $(call mutant_proof,$(2)/$(1),$($(1)_TOP),tests/mutants/$(1).patch,$(EQ_LIBS),$($(1)_FILES))
+
+# mutant_proof_list NAMES: every proof of the list, failing unless all pass
+define mutant_proof_list
+	@mkdir -p $(BUILD)/mutants
+	@dir=$$(realpath $(BUILD)/mutants); status=0; \
+	$(foreach name,$(1),$(call mutant_proof_of,$(name),$$dir) || status=1;) \
+	if [ $$status -ne 0 ]; then echo "$@: a mutant was not proved equivalent"; fi; \
+	exit $$status
+endef
+
+mutant-proofs:
+	$(call mutant_proof_list,$(MUTANT_PROOFS))
+
+mutant-proofs-open:
+	$(call mutant_proof_list,$(MUTANT_OPEN))
+
+# The check must find the difference of a planted mutant that changes the
+# vertical centre constant of the line setup.
+mutant-proofs-fault:
+	@mkdir -p $(BUILD)/mutants
+	@dir=$$(realpath $(BUILD)/mutants); code=0; \
+	$(call mutant_proof,$$dir/line_setup_centre_fault,rpu_line_setup,tests/mutants/line_setup_centre_fault.patch,$(EQ_LIBS),$(line_setup_pitch_step_FILES)) \
+	  || code=$$?; \
+	if [ $$code -ne 1 ]; then echo "mutant-proofs-fault: the proof of the planted mutant ended with exit $$code, not with a difference"; exit 1; fi
+	@echo "mutant-proofs-fault: the proof found the planted difference, as it must"
+
+.PHONY: mutant-proofs mutant-proofs-open mutant-proofs-fault
+
+# =============================================================================
 # Landing checks
 # =============================================================================
 
