@@ -81,8 +81,9 @@ No.  Place                             Change                          Result
 ===  ================================  ==============================  ========================================
 
 Mutant 3 is proved at the ports of rpu_line_setup, for every sequence on
-its inputs, so it holds at the block's ports too. The proof assumes only
-scan_en at 0 and a start from rst_n. Without help the checker found no
+its inputs, so it holds at the block's ports too. The proof assumes
+scan_en at 0 and a start from rst_n, and lets the one unknown constant
+that the reference of the frozen RTL holds take any value. Without help the checker found no
 relation between the registers and stopped after 969 s. Its hints state
 that the step code never exceeds STEP_SINE_WIDTH (8) and that two pairs of
 multiplier sign bits are equal, and the checker proves these with the rest.
@@ -115,10 +116,11 @@ the step registers change only at fractions 23 and 32, so the extra reload
 takes the value already held. A wrapper (tests/mutants/rpu_mesh_paced.sv)
 drops any mesh_start within 1400 cycles of the last. With it, and with
 hints for the counters, the step registers and the mutant's fraction, the
-proof was inconclusive after 941 s (1200 s budget, clock gates read as
-enables). Against an unchanged copy of the wrapper the checker showed the
-counter invariants inductive, but not those on the step registers, which
-stand behind clock gates.
+proof was inconclusive after 821 s of a 1200 s budget, with clock gates
+read as enables. In a hand run of the checker's report of open goals,
+against an unchanged copy of the wrapper, the counter invariants were
+shown inductive, but not those on the step registers, which stand behind
+clock gates.
 
 Mutant 7 adds a line pass after the last active line: pose take, mesh
 pass and sampler run for setup_y = V_ACTIVE. The line setup results are
@@ -129,18 +131,29 @@ mesh_wr_ready low for one cycle in 40, which delays a mesh write by one
 cycle, and words arrive from the sensor FIFO at most one in two cycles,
 so the next beat is not delayed. The proof at the ports of kasane_rpu (two
 clocks, both resets, 4 threads) found no relation between the registers
-and was inconclusive after 2011 s of a 2400 s budget. No port differs by
-this argument, so no bench run can catch it.
+and was inconclusive after 2011 s of a 2400 s budget, and after 848 s of
+1200 s in make mutant-proofs-open. No port differs by this argument, so
+no bench run can catch it.
 
 Mutant 28 needs a span of at least 2^17 ticks between two adjacent points,
 that is, no IMU packet for 2^17 ticks after a history push. A tick is 1024
 pix_clk cycles of the fixed prescaler, which only pix_rst_n clears along
 with the history, so 134,217,728 cycles (1.155 s of device time) must be
 simulated. The bench runs at 0.58 to 1.18 ms of simulated time per second
-in the mutation check, so one such run takes at least 19 minutes, against
+in the mutation check, so one such run takes 16 to 33 minutes, against
 the 40 s allowed for all runs together. The mutant stays a weakness of the
 bench.
 
-make mutant-proofs-open runs the proofs of mutants 7 and 21 and fails
-while either is not equivalent. The margin of the full draw is unchanged
-at zero.
+make mutant-proofs-open runs the proofs of mutants 21 and 7 and fails
+while either is not equivalent. Its run at 4 threads ended as below.
+
+.. code-block:: text
+
+   mesh_frac_x mutant: exit 2 after 821 s: Verdict: INCONCLUSIVE (exit 2): budget-exhausted
+     the search for a relation used up its share at 821 s
+   video_timing_next_line mutant: exit 2 after 848 s: Verdict: INCONCLUSIVE (exit 2):
+     budget-exhausted the search for a relation used up its share at 846 s
+   mutant-proofs-open: a mutant was not proved equivalent
+
+The margin of the full draw is unchanged at zero: one more survivor in a
+new draw takes it below 26.
