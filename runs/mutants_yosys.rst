@@ -117,7 +117,7 @@ takes the value already held. A wrapper (tests/mutants/rpu_mesh_paced.sv)
 drops any mesh_start within 1400 cycles of the last. With it, and with
 hints for the counters, the step registers and the mutant's fraction, the
 proof was inconclusive after 821 s of a 1200 s budget, with clock gates
-read as enables. In a hand run of the checker's report of open goals,
+read as enables, and the same job with a 2400 s budget stopped at 1686 s. In a hand run of the checker's report of open goals,
 against an unchanged copy of the wrapper, the counter invariants were
 shown inductive, but not those on the step registers, which stand behind
 clock gates.
