@@ -72,8 +72,13 @@ check against the sign-off's slack. RTL freeze is declared at commit
 
 Weaknesses that stay open, none of them a sign-off item:
 
-- Four mutants of the sign-off's draw survive (runs/mutants_yosys.rst); the
-  full draw is caught at 86.7 % against 85 %, so a new draw can fall below.
+- Four mutants of the sign-off's draw survive, so the full draw is caught
+  at 86.7 % against 85 % and a new draw can fall below. One (the pitch
+  step compare of the line setup) is proved equivalent at its module's
+  ports (`make mutant-proofs`); the proofs of the mesh fraction bit and the
+  video-timing constant end inconclusive (`make mutant-proofs-open` fails);
+  the fourth needs 2^17 ticks without an IMU sample, about 134 million
+  cycles, beyond the bench's run time (runs/mutants_yosys.rst).
 - Hold at the fast corner, aged, has 19 ps of slack over the 50 ps
   uncertainty.
 - The clock check judges skew between the late arrivals of the sinks
@@ -119,7 +124,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make signoff` | everything up to `make final`, the whole `signoff run`, then the own clock, trunk, floorplan, scan and reset checks |
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
 | `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
-| `make mutant-proofs` | proof that the mutation survivors listed in runs/mutants_yosys.rst are equivalent to the frozen RTL; `mutant-proofs-open` runs those not proved yet |
+| `make mutant-proofs` | proof that the mutation survivor of the line setup's pitch step compare is equivalent to the frozen RTL; `mutant-proofs-open` runs the two proofs that end inconclusive and fails (runs/mutants_yosys.rst) |
 | `make check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
