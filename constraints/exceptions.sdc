@@ -48,7 +48,12 @@ if {$kasane_mode eq "func"} {
     # The bound ends at the synchronizers' own flip-flops, the only reset
     # pins that the ports reach while test_mode is low.
     set_max_delay $crossing_bound -from $reset_ports -to $reset_synchronizers
-    set_false_path -hold -from $reset_ports -to $reset_synchronizers
+
+    # The hold exception names the ports alone, so that it covers the same
+    # endpoints and a timing model keeps it: the model writer drops a
+    # false path that ends on internal cells, and then gave both ports
+    # hold arcs that flat timing does not have.
+    set_false_path -hold -from $reset_ports
 }
 
 # =============================================================================
