@@ -7,6 +7,9 @@
 Run Record: Hand-off Views and Their Checks
 ===========================================
 
+Runs V1 and V2 are listed here. V2 is the hand-off set of the release
+layout (section 5).
+
 Run V1 is ``make -j2 handoff SIGNOFF_REPORT=build/signoff_slack/report.json``
 at commit b9f76df, from an empty views folder, on the final layout whose
 DEF has the sha256 12e42c1b... The sign-off's figures came from
@@ -121,3 +124,56 @@ clock-to-output tables use one factor a table. Pulse width and period
 arcs of the models, and their capacitance limits, are not compared. The
 sign-off's figures came from a slack run of the sign-off command, not a
 whole sign-off run.
+
+5. Release layout (run V2)
+==========================
+
+On the layout of release run R2 (final.def sha256 c887b5c7...) the first
+``make -j2 handoff``, at commit 2d561ed, failed both checks.
+
+The SDC check failed in the shift modes at the typical and fast corners,
+where the hand-off SDC gave 12 to 13 ps less hold slack than the
+sign-off. The worst hold path there now runs from scan_in[1], and its
+input delay counts from the reference pin that the slow corner's session
+picked. Commit 09c68b5 writes each mode's SDC once per corner, in the
+corner's own session, as the sign-off picks the reference pin at each
+corner.
+
+.. code-block:: text
+
+   shift_aged   fast     hold       0.0474     0.0340   -0.0134    0.0009  FAIL
+   shift_fresh  fast     hold       0.0632     0.0498   -0.0134    0.0013  FAIL
+   check sdc  FAIL  4 slacks differ from the sign-off's by more than 2.0 %
+
+The model check failed on the six func models, each with three hold arcs
+on the reset ports that flat timing does not have, because the hold
+exception of the resets then ended at the reset synchronizers and the
+model writer drops a false path that ends on internal cells.
+
+.. code-block:: text
+
+   func_fresh_fast  hold pix_rst_n pix_clk rise min  flat none  model 0.2145
+   func_fresh_fast  hold sns_rst_n sns_clk rise min  flat none  model 0.1015
+   check models  FAIL  6 of 12 models differ from flat timing
+
+Commit 9c2081a names only the reset ports in that hold exception, which
+covers the same endpoints in the functional modes. The layout made with
+it is bit-identical to that of R2. Run V2 is ``make -j2 handoff`` at
+commit 9c2081a on that layout, against the whole sign-off report of R2,
+and wrote 51 files. Both checks passed, and the func setup differences of
+V1 at the typical and fast corners are gone with the per-corner SDC.
+
+.. code-block:: text
+
+   run                    arcs     setup      hold    output insertion  over  flat model  result
+   func_aged_slow          515   +0.0017   -0.0017   -0.0032   +0.0005     0     0     0  PASS
+   func_aged_fast          515   +0.0005   +0.0005   +0.0020   +0.0003     0     0     0  PASS
+   shift_aged_fast         326   -0.0005   +0.0003   +0.0019   +0.0003     0     0     0  PASS
+   check models  PASS  12 models match flat timing
+
+   mode         corner   check    sign-off   hand-off difference   allowed  result
+   func_aged    fast     setup      3.0531     3.0533   +0.0002    0.0611  PASS
+   func_aged    fast     hold       0.0194     0.0194   -0.0000    0.0004  PASS
+   shift_aged   fast     hold       0.0474     0.0473   -0.0001    0.0009  PASS
+   check sdc  PASS  every slack within 2.0 % of the sign-off's
+
