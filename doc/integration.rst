@@ -473,35 +473,133 @@ sections named.
 7 Hand-off Views
 ================
 
-The views are written from the final layout into build/kasane_rpu/views/ by
-``make handoff`` and checked there. The files are listed below. MODE is one
-of func_aged, func_fresh, shift_aged and shift_fresh, and CORNER one of
-slow, typical and fast.
+7.1 Hand-off set
+----------------
 
-=============================  ================================================
-File                           Content
-=============================  ================================================
-kasane_rpu.gds                 layout with the kit's cells and SRAM macros
-                               merged
-kasane_rpu.lef                 abstract: outline, signal pins, TopMetal1
-                               supply pins, obstructions outside the keep-out
-kasane_rpu.v                   routed netlist, without fill cells
-kasane_rpu.pg.v                the same netlist with supply connections
-kasane_rpu_pins.csv            pin order from the final DEF
-kasane_rpu_CORNER.spef         parasitics of the routed layout
-kasane_rpu_MODE.sdc            constraints of the mode
-kasane_rpu_MODE_CORNER.lib     timing model, without the ports' driving cells
-kasane_rpu_MODE_CORNER         timing report of the mode at the corner
-_timing.rpt
-=============================  ================================================
+The views are written from the final layout into build/kasane_rpu/views/ by
+``make views``, which also runs the model check and the SDC check of
+sections 7.3 and 7.4. ``make handoff`` builds the views, runs the clock and
+trunk checks again on the final DEF and copies the views, the scan chain
+order and the results of the checks into build/kasane_rpu/handoff/. A
+failing check stops the hand-off. The files of the set are listed below.
+MODE is one of func_aged, func_fresh, shift_aged and shift_fresh, and
+CORNER one of slow, typical and fast.
+
+=====================================  =====  ==========================================
+File                                   Files  Content
+=====================================  =====  ==========================================
+kasane_rpu.gds                         1      layout with the kit's cells and SRAM
+                                              macros merged
+kasane_rpu.lef                         1      abstract: outline, signal pins, TopMetal1
+                                              supply pins, obstructions outside the
+                                              keep-out
+kasane_rpu.v                           1      routed netlist, without fill cells
+kasane_rpu.pg.v                        1      the same netlist with supply connections
+kasane_rpu_pins.csv                    1      pin order from the final DEF
+kasane_rpu_scan_chains.def             1      scan chain order written by the stitch
+                                              stage
+kasane_rpu_CORNER.spef                 3      parasitics of the routed layout at the
+                                              corner (section 7.2)
+kasane_rpu_MODE.sdc                    4      constraints of the mode, in one file
+                                              (section 7.4)
+kasane_rpu_MODE_CORNER.lib             12     timing model with the mode's derates
+                                              (section 7.3)
+kasane_rpu_MODE_CORNER_timing.rpt      12     timing report of the mode at the corner
+kasane_rpu_trunk_check.log             1      trunk check of both clocks
+kasane_rpu_clock_check_CORNER.log      3      skew, insertion delay and clock
+                                              transition of every mode at the corner
+kasane_rpu_model_check.txt             1      model check (section 7.3)
+kasane_rpu_sdc_check.txt               1      SDC check (section 7.4)
+MANIFEST.tsv                           1      the commit of the scripts that made the
+                                              set, and for each file its size, SHA-256,
+                                              source, the script that wrote it, the log
+                                              of that run and the time the log ended
+=====================================  =====  ==========================================
+
+The commit in the manifest carries the suffix -dirty where the checkout had
+uncommitted changes. The manifest, and not the file times, ties each file
+to its run.
+
+7.2 Corners and parasitics
+--------------------------
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C for the
-cells, and the SRAMs' fast view is the one at -55 C. Case analysis holds
-scan_en and test_mode in every mode, and pix_rst_n and sns_rst_n high in
-the shift modes, so no model has an arc at a port that its mode holds. The extraction rules
-of the kit hold one model, so the three SPEF files contain the same
-extraction. Where a view and the sign-off differ, the sign-off's figures
-are those of record.
+cells, and the SRAMs' fast view is the one at -55 C. Each RC corner is
+extracted from the final DEF in a session of its own with the kit's rules,
+the same rules that the layout stages and the sign-off use. Those rules hold
+a single nominal model, so the capacitance to ground and the coupling
+capacitance of each corner are scaled as the sign-off scales them, by 1.12
+at the slow corner, 1.00 at the typical corner and 0.88 at the fast corner.
+The resistance is the same in all three files.
+
+7.3 Timing models
+-----------------
+
+Each model is written in a session that holds one corner alone, from the
+mode's constraints without the driving cells of the ports, because a model
+counts the driver into every arc and the chip then counts its own driver a
+second time. Every arc carries the derates of its mode, so the models of the
+aged modes hold the end-of-life derates in their setup and hold arcs, their
+clock tree paths and their clock-to-output arcs. The clock pins take the
+grade's 0.45 ns transition limit, less the writer's allowance for the wire
+behind the pin.
+
+The model check compares every port arc of each model with flat timing of
+the hand-off netlist and the corner's SPEF, under the model's own
+constraints. The arcs compared are setup and hold of each input for each
+capture clock and data edge, the earliest and latest clock to output for
+each launching edge and output edge, and the earliest and latest insertion
+delay of each clock. An arc may differ by 2 % or 20 ps, whichever is
+larger, and an arc found on one side only fails the check. In run V1, on
+the layout of run F4, all 12 models passed and no arc differed by more
+than 3.2 ps.
+
+The model check is made at one operating point, zero transition at the
+inputs and 20 fF on each output. The slopes of the tables in transition and
+load are not compared. Pulse width and period arcs (min_pulse_width and
+minimum_period) and the capacitance limits of the models are not compared.
+
+7.4 Mode constraints
+--------------------
+
+Each kasane_rpu_MODE.sdc is written after the mode's own files have been
+read, and it sources no other file. It holds the clocks and their
+uncertainty, the port delays, the case analysis, the exceptions, the
+derates of the mode and the transition limits. The port delays keep the
+reference pin of the port budgets (section 4.3) that was picked at the
+slow corner.
+
+The SDC check times each mode SDC alone with the kit's Liberty, the
+hand-off netlist and each corner's SPEF, and compares the worst setup and
+hold slack with the sign-off's figures for the same layout. Each must agree
+within 2 %. In run V1 all 24 figures agreed, 20 of them to 0.1 ps. The
+larger differences were in setup at the typical and fast corners, where the
+sign-off picks the reference pin of the port budgets at each corner.
+
+7.5 What the models leave out
+-----------------------------
+
+A timing model holds arcs and no path exceptions, so the chip must apply
+the items below itself. The block's constraints state them in each mode
+SDC.
+
+- The 8.0 ns delay bounds on the ports are not in the models. In the
+  functional modes they cover pix_rst_n and sns_rst_n, up to the reset
+  synchronizers, and scan_in, and in the shift modes the inputs of the frame
+  stream and the sensor link. Each of these inputs has a setup arc with its
+  true value and no hold arc, and the chip must hold it to its own bound.
+- In the shift modes both resets are held high by case analysis, so the
+  shift models have no arc at pix_rst_n or sns_rst_n.
+- The idle outputs carry earliest and latest clock-to-output arcs, although
+  the block only bounds them at 8.0 ns. These are scan_out in the
+  functional modes, and fs_tready, sns_tready, px_data, px_de, px_hsync and
+  px_vsync in the shift modes.
+- scan_en and test_mode are held by case analysis in every mode and have no
+  arcs. The chip must hold them at 0 in functional use and at 1 in shift
+  (section 5.2).
+
+Where a view and the sign-off differ, the sign-off's figures are those of
+record.
 
 8 Not Checked
 =============
@@ -527,8 +625,9 @@ sign-off of run F4.
   LEF58_ENCLOSURE rules of the LEF, and nets with a non-default rule were
   held to the LEF's spacing rather than to the rule's (notes of the
   sign-off's drc and routing checks, run F4).
-- The extraction rules of the kit are nominal only, and the sign-off takes
-  maximum and minimum RC as its capacitance times 1.12 and 0.88.
+- The extraction rules of the kit are nominal only. The sign-off and the
+  hand-off SPEF files take maximum and minimum RC as the nominal
+  capacitance times 1.12 and 0.88, with the nominal resistance.
 - Equivalence was proved with scan_en at 0 only, and 99 of 20,048 compare
   points of the RTL comparison rest on 20,000 random cycles rather than on
   a proof (run F4).
@@ -541,10 +640,13 @@ sign-off of run F4.
 - No test patterns were generated, and no capture cycle with test_mode at 1
   is timed. The scan check shifts data through the chains and checks their
   order only.
-- The timing models have not been compared arc by arc with flat timing
-  (section 7).
-- The hand-off views of section 7 were not built from the layout of run F4
-  for these notes, and their check has not run on it.
+- The timing models are compared with flat timing at one operating point
+  only, and their pulse width, period and capacitance limits are not
+  compared (section 7.3). The delay bounds of section 7.5 are not in the
+  models.
+- The hand-off set of run V1 was built from the layout of run F4 with the
+  constraints of that time, under which the shift models still had arcs at
+  the resets.
 
 8.2 Supply current density
 --------------------------
