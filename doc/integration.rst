@@ -13,11 +13,11 @@ the two copies share every hand-off view. Its ports and registers are
 specified in the Kasane-RPU Interface Specification, and its floorplan,
 clocking and power grid in the Kasane-RPU Design Specification.
 
-The figures in these notes come from run F4 of the run table. Its layout
-was rebuilt by make signoff at commit d9c83bb, with the same global route
-and ECO log lines as F4, and read by the whole sign-off run and by the
-project's own checks. Each table names its run, so that a later release
-run can replace it row by row.
+The figures in these notes come from run R2 of the run table, the release
+run of make signoff with the sign-off's release bars at commit 96ba586. Its
+whole sign-off run gave SIGNOFF PASS, and the project's own checks passed
+on the same layout. Each table names its run, so that a later release run
+can replace it row by row.
 
 1 Block Outline
 ===============
@@ -28,13 +28,13 @@ block's own die box, from its south-west corner, in the R0 orientation.
 ======================  ==========================================  =====
 Figure                  Value                                       Run
 ======================  ==========================================  =====
-Die                     2415.36 x 1519.56 um, 3,670,284 um2         F4
-Core                    2395.20 x 1496.88 um, from (10.08, 11.34)   F4
-Keep-out                (2105.90, 1208.84) to (2415.36, 1519.56)    F4
-Signal pins             136: 103 west, 11 east, 22 south, 0 north   F4
-Supply pins             VDD and VSS, 32 TopMetal1 straps each       F4
-Layers used             Metal1 to TopMetal1, nothing on TopMetal2   F4
-Placed instances        37,283 (the sign-off's count)               F4
+Die                     2415.36 x 1519.56 um, 3,670,284 um2         R2
+Core                    2395.20 x 1496.88 um, from (10.08, 11.34)   R2
+Keep-out                (2105.90, 1208.84) to (2415.36, 1519.56)    R2
+Signal pins             136: 103 west, 11 east, 22 south, 0 north   R2
+Supply pins             VDD and VSS, 32 TopMetal1 straps each       R2
+Layers used             Metal1 to TopMetal1, nothing on TopMetal2   R2
+Placed instances        38,013 (the sign-off's count)               R2
 ======================  ==========================================  =====
 
 2 Placement on the Chip
@@ -133,14 +133,15 @@ at most 3 % in all. The budgets and the measured drops are listed below.
 Level                       Budget per rail       Measured at the slow        Run
                                                   corner
 ==========================  ====================  ==========================  =====
-Block, TopMetal1 pins to    2 % (21.6 mV)         VDD 0.833 mV (0.077 %),     F4
-the cells                                         VSS 0.705 mV (0.065 %)
+Block, TopMetal1 pins to    2 % (21.6 mV)         VDD 0.808 mV (0.075 %),     R2
+the cells                                         VSS 0.688 mV (0.064 %)
 Chip, supply pads to the    1 % (10.8 mV),        not measured by the block
 block's TopMetal1 pins      assumed by the block
 ==========================  ====================  ==========================  =====
 
-The worst drop of both nets is at pix_clk leaf buffers at the east end of
-channel 2, near (1757, 560) um for VDD and (1722, 563) um for VSS. If the
+The worst drop of VDD is in the spine at the mouth of channel 2, near
+(1719, 386) um, and that of VSS at a pix_clk leaf buffer at the east end of
+channel 2, near (1575, 502) um. If the
 chip holds the whole path from its pads to the cells to 2 %, the block's
 drop leaves 1.92 % (20.8 mV) per rail for the chip's grid and pads.
 
@@ -158,19 +159,19 @@ share, so the full frame draws somewhat more.
 ============================  ============  =====
 Figure                        Value         Run
 ============================  ============  =====
-Total power                   37.82 mW      F4
-Internal power                33.64 mW      F4
-Switching power               4.11 mW       F4
-Leakage power                 0.061 mW      F4
-SRAM macros                   20.61 mW      F4
-Clock network                 4.79 mW       F4
-Registers                     11.05 mW      F4
-Combinational cells           1.37 mW       F4
-Workload length and energy    1.490 ms,     F4
-                              56.4 uJ
+Total power                   37.96 mW      R2
+Internal power                33.75 mW      R2
+Switching power               4.15 mW       R2
+Leakage power                 0.061 mW      R2
+SRAM macros                   20.61 mW      R2
+Clock network                 4.92 mW       R2
+Registers                     11.04 mW      R2
+Combinational cells           1.38 mW       R2
+Workload length and energy    1.490 ms,     R2
+                              56.6 uJ
 ============================  ============  =====
 
-At 1.08 V the total is 35.0 mA per rail.
+At 1.08 V the total is 35.1 mA per rail.
 
 4 Pins and Port Budgets
 =======================
@@ -180,7 +181,7 @@ At 1.08 V the total is 35.0 mA per rail.
 
 The block has 136 signal pins on three edges, and none on the north edge or
 in the keep-out. Their sides, layers and spans in R0 are listed below, as
-read from the final DEF of run F4. Each pin is 0.72 um deep and 0.20 um
+read from the final DEF of run R2. Each pin is 0.72 um deep and 0.20 um
 wide, at a pitch of 0.84 um on the west and east edges and 0.96 um on the
 south edge.
 
@@ -204,7 +205,7 @@ the east edge the display serializer.
 4.2 Pin order
 -------------
 
-The pin placer set the order within each region. The order of run F4 is
+The pin placer set the order within each region. The order of run R2 is
 listed below, with the centre of each pin in um in the die box (y on the
 west and east edges, x on the south edge). The hand-off file
 kasane_rpu_pins.csv (section 7) is written from the same DEF and is the
@@ -278,17 +279,17 @@ modes at end of life.
 =================================  ===========================  =============================  =====
 Figure                             Value                        Where                          Run
 =================================  ===========================  =============================  =====
-Worst input setup slack            +1.317 ns                    fs_tvalid, func_aged, slow     F4
-Worst input hold slack             +0.206 ns                    fs_tdata[24], func_aged, fast  F4
-Worst output setup slack           +2.367 ns                    fs_tready, func_aged, slow     F4
-Worst output hold slack            +0.195 ns                    px_data[6], func_aged, fast    F4
-Worst scan input hold slack        +0.117 ns                    scan_in[3], shift_aged, fast   F4
-Worst scan output hold slack       +0.152 ns                    scan_out[2], shift_aged, fast  F4
-Worst setup slack of any path      +0.697 ns (A_DOUT[45] of     func_aged, slow                F4
-                                   u_bank_l0_r1_w1 to its
+Worst input setup slack            +0.943 ns                    fs_tvalid, func_aged, slow     R2
+Worst input hold slack             +0.045 ns                    fs_tdata[52], func_aged, fast  R2
+Worst output setup slack           +2.276 ns                    fs_tready, func_aged, slow     R2
+Worst output hold slack            +0.193 ns                    px_data[2], func_aged, fast    R2
+Worst scan input hold slack        +0.047 ns                    scan_in[1], shift_aged, fast   R2
+Worst scan output hold slack       +0.244 ns                    scan_out[2], shift_aged, fast  R2
+Worst setup slack of any path      +0.803 ns (A_DOUT[63] of     func_aged, slow                R2
+                                   u_bank_l0_r0_w1 to its
                                    capture flip-flop)
-Port register skew, pix_clk        0.137 ns (at most 0.5)       func_aged, slow                F4
-Port register skew, sns_clk        0.044 ns (at most 0.6)       func_aged, slow                F4
+Port register skew, pix_clk        0.115 ns (at most 0.5)       func_aged, slow                R2
+Port register skew, sns_clk        0.038 ns (at most 0.6)       func_aged, slow                R2
 =================================  ===========================  =============================  =====
 
 4.4 Clock insertion delay
@@ -307,18 +308,18 @@ modes of their grade.
 Clock    Corner    Grade  Mean arrival at  Latest          Skew over all   Run
                           port registers   insertion       sinks
 =======  ========  =====  ===============  ==============  ==============  =====
-pix_clk  slow      aged   1.521 ns         1.775 ns        0.389 ns        F4
-pix_clk  slow      fresh  1.500 ns         1.728 ns        0.379 ns        F4
-pix_clk  typical   aged   0.968 ns         1.173 ns        0.251 ns        F4
-pix_clk  typical   fresh  0.955 ns         1.144 ns        0.245 ns        F4
-pix_clk  fast      aged   0.655 ns         0.826 ns        0.173 ns        F4
-pix_clk  fast      fresh  0.647 ns         0.807 ns        0.169 ns        F4
-sns_clk  slow      aged   1.118 ns         1.265 ns        0.136 ns        F4
-sns_clk  slow      fresh  1.102 ns         1.230 ns        0.132 ns        F4
-sns_clk  typical   aged   0.721 ns         0.812 ns        0.075 ns        F4
-sns_clk  typical   fresh  0.712 ns         0.790 ns        0.072 ns        F4
-sns_clk  fast      aged   0.496 ns         0.572 ns        0.058 ns        F4
-sns_clk  fast      fresh  0.490 ns         0.559 ns        0.057 ns        F4
+pix_clk  slow      aged   1.442 ns         1.649 ns        0.426 ns        R2
+pix_clk  slow      fresh  1.422 ns         1.606 ns        0.415 ns        R2
+pix_clk  typical   aged   0.923 ns         1.100 ns        0.299 ns        R2
+pix_clk  typical   fresh  0.911 ns         1.073 ns        0.293 ns        R2
+pix_clk  fast      aged   0.627 ns         0.780 ns        0.221 ns        R2
+pix_clk  fast      fresh  0.619 ns         0.762 ns        0.217 ns        R2
+sns_clk  slow      aged   1.120 ns         1.240 ns        0.074 ns        R2
+sns_clk  slow      fresh  1.104 ns         1.206 ns        0.071 ns        R2
+sns_clk  typical   aged   0.721 ns         0.809 ns        0.044 ns        R2
+sns_clk  typical   fresh  0.712 ns         0.789 ns        0.044 ns        R2
+sns_clk  fast      aged   0.495 ns         0.572 ns        0.040 ns        R2
+sns_clk  fast      fresh  0.489 ns         0.558 ns        0.039 ns        R2
 =======  ========  =====  ===============  ==============  ==============  =====
 
 The mean arrival is taken over 538 port registers on pix_clk and 273 on
@@ -328,8 +329,8 @@ The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
 aged grade applies the end-of-life derates of the Kasane-RPU Design
 Specification, section 7, and the fresh grade 5 % OCV alone. The limits of
 the block's tree are 0.6 ns of skew and 3.0 ns of insertion delay. The worst
-clock transition is 0.274 ns on pix_clk and 0.142 ns on sns_clk at the slow
-corner, against 0.45 ns (run F4). The timing models of section 7 carry the
+clock transition is 0.195 ns on pix_clk and 0.182 ns on sns_clk at the slow
+corner, against 0.45 ns (run R2). The timing models of section 7 carry the
 insertion delay at each clock port.
 
 5 Test
@@ -346,14 +347,14 @@ below, from the scan chain order that the stitch stage wrote.
 =====  ==========  ===========  ========  ========  =====
 Chain  Scan input  Scan output  Domain    Length    Run
 =====  ==========  ===========  ========  ========  =====
-0      scan_in[0]  scan_out[0]  sns_clk   286       F4
-1      scan_in[1]  scan_out[1]  pix_clk   788       F4
-2      scan_in[2]  scan_out[2]  pix_clk   789       F4
-3      scan_in[3]  scan_out[3]  pix_clk   789       F4
-4      scan_in[4]  scan_out[4]  pix_clk   788       F4
-5      scan_in[5]  scan_out[5]  pix_clk   789       F4
-6      scan_in[6]  scan_out[6]  pix_clk   789       F4
-7      scan_in[7]  scan_out[7]  pix_clk   789       F4
+0      scan_in[0]  scan_out[0]  sns_clk   286       R2
+1      scan_in[1]  scan_out[1]  pix_clk   788       R2
+2      scan_in[2]  scan_out[2]  pix_clk   789       R2
+3      scan_in[3]  scan_out[3]  pix_clk   789       R2
+4      scan_in[4]  scan_out[4]  pix_clk   788       R2
+5      scan_in[5]  scan_out[5]  pix_clk   789       R2
+6      scan_in[6]  scan_out[6]  pix_clk   789       R2
+7      scan_in[7]  scan_out[7]  pix_clk   789       R2
 =====  ==========  ===========  ========  ========  =====
 
 The chains hold 5807 scan flip-flops, every register of the design. No
@@ -361,7 +362,7 @@ chain mixes the clock domains, and no chain ends on a synchronizer's first
 stage. The project's scan check (make check-scan) shifted data through all
 eight chains of the final netlist at 40 ns, 1045 shift cycles for the
 longest chain, and compared the place of every flip-flop with the chain
-order, with no mismatch (run F4).
+order, with no mismatch (run R2).
 
 5.2 Test controls
 -----------------
@@ -608,7 +609,7 @@ record.
 ------------------------------
 
 The items below were not checked, or were checked only in part, in the
-sign-off of run F4.
+sign-off of run R2.
 
 - Electromigration is not a sign-off item. Section 8.2 gives an analysis
   of the supply nets only. Signal and clock nets were not analysed, and
@@ -621,22 +622,21 @@ sign-off of run F4.
 - The SRAM macros are black boxes in DRC and LVS, and their timing and
   power come from the kit's Liberty models, an abstract view, so figures
   that rest on them are estimates.
-- DRC did not check metal density. The router's own checker skips some
-  LEF58_ENCLOSURE rules of the LEF, and nets with a non-default rule were
-  held to the LEF's spacing rather than to the rule's (notes of the
-  sign-off's drc and routing checks, run F4).
+- DRC did not check metal density. The sign-off leaves the kit's extra
+  rules out of a release run of over 10,000 cells, so run R2 ran 590 rules
+  of the deck, where the plain sign-off of run F4 ran 862. The router's own
+  checker skips some LEF58_ENCLOSURE rules of the LEF, and nets with a
+  non-default rule were held to the LEF's spacing rather than to the
+  rule's (notes of the sign-off's drc and routing checks, run R2).
 - The extraction rules of the kit are nominal only. The sign-off and the
   hand-off SPEF files take maximum and minimum RC as the nominal
   capacitance times 1.12 and 0.88, with the nominal resistance.
-- Equivalence was proved with scan_en at 0 only, and 99 of 20,048 compare
-  points of the RTL comparison rest on 20,000 random cycles rather than on
-  a proof (run F4).
+- Equivalence was proved with scan_en at 0 only, and 101 of 20,048
+  compare points of the RTL comparison rest on 20,000 random cycles rather
+  than on a proof (run R2).
 - The crossing check is structural. Gray coding, pulse widths and the
   stability of the FIFO words rest on the testbench, and the shift modes
-  were not searched (run F4).
-- The sign-off of run F4 failed its record check alone. The record holds
-  the figures of run S9, and the count of excepted endpoints, which it
-  holds exactly, rose from 28,044 to 28,048 with the layout of F4.
+  were not searched (run R2).
 - No test patterns were generated, and no capture cycle with test_mode at 1
   is timed. The scan check shifts data through the chains and checks their
   order only.
