@@ -15,7 +15,7 @@ below with its severity, the fix adopted or the reason for none, and the test
 or run that covers it. Findings R11 to R15 come from a second review of the
 plan. R13 to R15 are its cases of the previous frame's rows after a stream
 error, the first packet after a reset and a V_ACTIVE below 1024. A
-testbench run marked as passing passed in the sign-off of run F4 on the
+testbench run marked as passing passed in the sign-off of run R2 on the
 RTL, and on the synthesized and final netlists from four start states.
 Where no run covers a case, the row says so.
 
@@ -48,7 +48,7 @@ Kasane-RPU Design Specification unless another document is named.
      - +test=edges +full at u = -0.25, 1279.25 and 1280.5, v = -0.5 on line
        0 and 1023.5 on line 1023, and identity at x = 1279, with no unknown
        on px_data (passes), and the project's four-state reset check (passes,
-       run F4)
+       run R2)
    * - R2
      - Slot contents were not tracked. After pix_rst_n alone at line 600,
        line 0 shows the 24 old rows repeated down the screen. A half-filled
@@ -134,7 +134,7 @@ Kasane-RPU Design Specification unless another document is named.
      - 136 signal pins, 103 on the west edge, 11 on the east edge and 22 on
        the south edge (section 9.5).
      - Floorplan check, pin sides and counts, in CI on the placed design and
-       in make signoff on the final layout (passes in run F4 with 103, 11
+       in make signoff on the final layout (passes in run R2 with 103, 11
        and 22 pins)
    * - R9
      - The SRAM access was quoted at 8 ps of clock slew and a light load. At
@@ -147,9 +147,9 @@ Kasane-RPU Design Specification unless another document is named.
        reserve (section 12.1).
      - Placed and routed timing of the A_DOUT paths at the slow corner,
        aged, recorded in the run records. Placed run P2 gave +0.855 ns with
-       ideal clocks. The sign-off of run F4 gave +0.697 ns from A_DOUT[45]
-       of u_bank_l0_r1_w1, the worst setup path of func_aged at the slow
-       corner, with at most 7.3 fF on an A_DOUT pin
+       ideal clocks. The sign-off of run R2 gave +0.803 ns from A_DOUT[63]
+       of u_bank_l0_r0_w1, the worst setup path of func_aged at the slow
+       corner, with at most 8.2 fF on an A_DOUT pin
    * - R10
      - The block was given the whole 2 % IR-drop limit, while the chip's
        TopMetal2 grid adds its own drop. 5 mV more would give 2.46 %.
@@ -159,8 +159,8 @@ Kasane-RPU Design Specification unless another document is named.
        The chip grid's budget is stated apart from it in the Kasane-RPU
        Integration Notes, section 3.2.
      - The sign-off's ir check at the slow corner, fed at the crossings with
-       the chip's TopMetal2 straps (run F4: VDD 0.833 mV, 0.077 %, and VSS
-       0.705 mV, 0.065 %)
+       the chip's TopMetal2 straps (run R2: VDD 0.808 mV, 0.075 %, and VSS
+       0.688 mV, 0.064 %)
    * - R11
      - A fill window that closes between rows swaps the layers or shifts the
        image without an error. In the window for row 500 the reader delivers
@@ -288,19 +288,19 @@ it.
        the sensor-link budgets (10 ns of 20 ns) do not need the input stage
        at the west edge, and the two placements that held it there cost
        placed timing or routing.
-     - N1 and N2 of the clock trunk record, S9 and F4 (the trunk check
-       passes on both layouts)
+     - N1 and N2 of the clock trunk record, S9, F4 and R2 (the trunk check
+       passes on all three layouts)
    * - The size is stated against the statement of work's estimate of
        31,000 instances: 27,816 synthesized cells, 34,615 placed before the
-       clock tree and 37,807 in the final layout of run S9, all at DEPTH 4.
-       The final layout of run F4 holds 37,283.
+       clock tree and 38,013 in the final layout of run R2, all at DEPTH 4.
+       The final layouts of runs S9 and F4 held 37,807 and 37,283.
      - DEPTH is at its lowest allowed value, and nothing is padded or cut.
        Placement adds the per-pin SRAM tie cells and its buffers
        (Kasane-RPU Design Specification, section 12.7).
-     - P1, P2, S9, F4
+     - P1, P2, S9, F4, R2
    * - The outline frozen at RTL freeze (die 2415.36 x 1519.56 um,
        3,670,284 um2) is a goal of the sign-off limits, a die area of at
        most 3,670,300 um2.
      - The statement of work fixes the outline at RTL freeze.
-     - The goals check of the sign-off of run F4 passed at 3,670,284 um2
+     - The goals check of the sign-off of run R2 passed at 3,670,284 um2
        (Kasane-RPU Design Specification, section 14).
