@@ -501,8 +501,8 @@ kasane_rpu_scan_chains.def             1      scan chain order written by the st
                                               stage
 kasane_rpu_CORNER.spef                 3      parasitics of the routed layout at the
                                               corner (section 7.2)
-kasane_rpu_MODE.sdc                    4      constraints of the mode, in one file
-                                              (section 7.4)
+kasane_rpu_MODE_CORNER.sdc             12     constraints of the mode at the corner,
+                                              in one file (section 7.4)
 kasane_rpu_MODE_CORNER.lib             12     timing model with the mode's derates
                                               (section 7.3)
 kasane_rpu_MODE_CORNER_timing.rpt      12     timing report of the mode at the corner
@@ -519,7 +519,9 @@ MANIFEST.tsv                           1      the commit of the scripts that mad
 
 The commit in the manifest carries the suffix -dirty where the checkout had
 uncommitted changes. The manifest, and not the file times, ties each file
-to its run.
+to its run. The set of run R2 holds these 51 files and the manifest. It
+was written by make handoff at commit 9c2081a from the final layout of R2
+and against the report of its sign-off run.
 
 7.2 Corners and parasitics
 --------------------------
@@ -531,7 +533,17 @@ the same rules that the layout stages and the sign-off use. Those rules hold
 a single nominal model, so the capacitance to ground and the coupling
 capacitance of each corner are scaled as the sign-off scales them, by 1.12
 at the slow corner, 1.00 at the typical corner and 0.88 at the fast corner.
-The resistance is the same in all three files.
+The resistance is the same in all three files. The totals of run R2 are
+listed below, and each equals the sign-off's wire capacitance at the
+corner.
+
+========  ======  =================
+Corner    Nets    Total capacitance
+========  ======  =================
+slow      38,701  384.347 pF
+typical   38,701  343.167 pF
+fast      38,701  301.987 pF
+========  ======  =================
 
 7.3 Timing models
 -----------------
@@ -551,9 +563,10 @@ constraints. The arcs compared are setup and hold of each input for each
 capture clock and data edge, the earliest and latest clock to output for
 each launching edge and output edge, and the earliest and latest insertion
 delay of each clock. An arc may differ by 2 % or 20 ps, whichever is
-larger, and an arc found on one side only fails the check. In run V1, on
-the layout of run F4, all 12 models passed and no arc differed by more
-than 3.2 ps.
+larger, and an arc found on one side only fails the check. In run R2 all
+12 models passed, with 515 arcs in each functional model and 326 in each
+shift model. No arc differed by more than 3.2 ps, and none was found on
+one side only.
 
 The model check is made at one operating point, zero transition at the
 inputs and 20 fF on each output. The slopes of the tables in transition and
@@ -563,25 +576,27 @@ minimum_period) and the capacitance limits of the models are not compared.
 7.4 Mode constraints
 --------------------
 
-Each kasane_rpu_MODE.sdc is written after the mode's own files have been
-read, and it sources no other file. It holds the clocks and their
-uncertainty, the port delays, the case analysis, the exceptions, the
-derates of the mode and the transition limits. The port delays keep the
-reference pin of the port budgets (section 4.3) that was picked at the
-slow corner.
+Each kasane_rpu_MODE_CORNER.sdc is written in a session that holds its
+corner alone, after the mode's own files have been read, and it sources no
+other file. It holds the clocks and their uncertainty, the port delays,
+the case analysis, the exceptions, the derates of the mode and the
+transition limits. The port delays keep the reference pin of the port
+budgets (section 4.3) that the session picked at its corner, as the
+sign-off picks one at each corner. The chip must therefore read the SDC of
+the corner that it times.
 
 The SDC check times each mode SDC alone with the kit's Liberty, the
 hand-off netlist and each corner's SPEF, and compares the worst setup and
 hold slack with the sign-off's figures for the same layout. Each must agree
-within 2 %. In run V1 all 24 figures agreed, 20 of them to 0.1 ps. The
-larger differences were in setup at the typical and fast corners, where the
-sign-off picks the reference pin of the port budgets at each corner.
+within 2 %. In run R2 all 24 figures agreed with those of the R2
+sign-off. The largest difference was 0.7 ps, in setup of func_fresh and
+in hold of shift_aged at the slow corner.
 
 7.5 What the models leave out
 -----------------------------
 
-A timing model holds arcs and no path exceptions, so the chip must apply
-the items below itself. The block's constraints state them in each mode
+The timing models hold no delay bound, so the chip must apply the items
+below itself. The block's constraints state them in each mode
 SDC.
 
 - The 8.0 ns delay bounds on the ports are not in the models. In the
@@ -644,9 +659,11 @@ sign-off of run R2.
   only, and their pulse width, period and capacitance limits are not
   compared (section 7.3). The delay bounds of section 7.5 are not in the
   models.
-- The hand-off set of run V1 was built from the layout of run F4 with the
-  constraints of that time, under which the shift models still had arcs at
-  the resets.
+- The hand-off set of run R2 was written at commit 9c2081a. Its
+  constraints differ from those of the R2 sign-off in one line, the hold
+  exception on the reset ports, which names the ports alone so that the
+  timing models keep it. The SDC check gave the sign-off's slack of R2
+  with the new line, but the sign-off was not run again with it.
 
 8.2 Supply current density
 --------------------------
@@ -655,8 +672,8 @@ The peak DC current density of each layer of VDD and VSS is listed below
 against the DCCURRENTDENSITY AVERAGE that the kit's technology LEF states
 for the layer, read in mA per um of width for a metal and in mA per cut for
 a via. The currents are those of the sign-off's static IR solution of run
-F4, one resistor a row, at the power of section 3.3. The widths come from
-the final DEF of run F4 and, for the SRAM supply pins, from the macros' LEF.
+R2, one resistor a row, at the power of section 3.3. The widths come from
+the final DEF of run R2 and, for the SRAM supply pins, from the macros' LEF.
 Segments inside standard-cell pins have no width in the DEF, so they are
 taken at the layer's minimum width (0.16 um on Metal1), which overstates
 their density, and they have a row of their own. A via's current is shared
@@ -666,28 +683,29 @@ evenly over its cuts.
 Layer       Shapes           Unit    Kit    VDD peak  Use %  VSS peak  Use %
                                      limit
 ==========  ===============  ======  =====  ========  =====  ========  =====
-Metal1      rails            mA/um   1.0    0.083     8.3    0.085     8.5
-Metal1      cell pins,       mA/um   1.0    0.165     16.5   0.144     14.4
+Metal1      rails            mA/um   1.0    0.097     9.7    0.123     12.3
+Metal1      cell pins,       mA/um   1.0    0.181     18.1   0.167     16.7
             minimum width
-Via1        5-cut arrays     mA/cut  0.4    0.0078    1.9    0.0072    1.8
-Via2        5-cut arrays     mA/cut  0.4    0.0078    1.9    0.0072    1.8
-Via3        5-cut arrays     mA/cut  0.4    0.0078    1.9    0.0072    1.8
+Via1        5-cut arrays     mA/cut  0.4    0.0080    2.0    0.0068    1.7
+Via2        5-cut arrays     mA/cut  0.4    0.0080    2.0    0.0068    1.7
+Via3        5-cut arrays     mA/cut  0.4    0.0080    2.0    0.0068    1.7
 Metal4      SRAM pins        mA/um   2.0    0.032     1.6    0.013     0.7
-Via4        5-cut arrays     mA/cut  0.4    0.0078    1.9    0.0072    1.8
+Via4        5-cut arrays     mA/cut  0.4    0.0080    2.0    0.0068    1.7
 Metal5      straps           mA/um   2.0    0.044     2.2    0.014     0.7
 TopVia1     2-cut arrays     mA/cut  1.4    0.035     2.5    0.025     1.8
-TopMetal1   straps           mA/um   15     0.079     0.5    0.078     0.5
+TopMetal1   straps           mA/um   15     0.081     0.5    0.079     0.5
 ==========  ===============  ======  =====  ========  =====  ========  =====
 
 The kit states a limit for every layer that carries supply current, and
 none for Cont, which the grid does not use. The LEF format defines the
 DCCURRENTDENSITY of a cut layer per um2 of cut area. Read that way, the
 limit of a 0.19 um cut of Via1 to Via4 is 0.0144 mA and that of a 0.42 um
-cut of TopVia1 0.247 mA, and the peaks use 53.7 % (VDD) and 50.0 % (VSS)
-of the first and 14.2 % and 10.3 % of the second. The peaks of Via1 to
-Via4 lie in the stacks from the TopMetal1 straps down to the Metal1 rails
-near the east end of channel 2, where the worst drop is too, and those of
-TopVia1 over the macro rows, where the Metal5 straps meet TopMetal1. The LEF
+cut of TopVia1 0.247 mA. The peaks of run R2 use 55.35 % (VDD) and
+46.81 % (VSS) of the first and 14.26 % and 10.25 % of the second. The
+peaks of Via1 to Via4 lie in the stacks from the TopMetal1 straps down to
+the Metal1 rails near the east end of channel 2, where the worst drop is
+too, and those of TopVia1 over the macro rows, where the Metal5 straps
+meet TopMetal1. The LEF
 states neither the temperature nor the lifetime that its limits assume,
 and the currents are averages over the workload of section 3.3, so the
 table is an analysis and not a sign-off item for the 20-year life.
