@@ -14,7 +14,7 @@ specified in the Kasane-RPU Interface Specification, and its floorplan,
 clocking and power grid in the Kasane-RPU Design Specification.
 
 The figures in these notes come from run R2 of the run table, the release
-run of make signoff with the sign-off's release bars at commit 96ba586. Its
+run of make signoff with the sign-off's release bars at commit 2d561ed. Its
 whole sign-off run gave SIGNOFF PASS, and the project's own checks passed
 on the same layout. Each table names its run, so that a later release run
 can replace it row by row.
