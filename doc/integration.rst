@@ -519,9 +519,9 @@ MANIFEST.tsv                           1      the commit of the scripts that mad
 
 The commit in the manifest carries the suffix -dirty where the checkout had
 uncommitted changes. The manifest, and not the file times, ties each file
-to its run. The set of run R2 holds these 51 files and the manifest. It
-was written by make handoff at commit 9c2081a from the final layout of R2
-and against the report of its sign-off run.
+to its run. Run V2 wrote this set, 51 files and the manifest, with make
+handoff at commit 9c2081a, from the final layout of release run R2 and
+against the report of its sign-off run.
 
 7.2 Corners and parasitics
 --------------------------
@@ -533,7 +533,7 @@ the same rules that the layout stages and the sign-off use. Those rules hold
 a single nominal model, so the capacitance to ground and the coupling
 capacitance of each corner are scaled as the sign-off scales them, by 1.12
 at the slow corner, 1.00 at the typical corner and 0.88 at the fast corner.
-The resistance is the same in all three files. The totals of run R2 are
+The resistance is the same in all three files. The totals of run V2 are
 listed below, and each equals the sign-off's wire capacitance at the
 corner.
 
@@ -563,7 +563,7 @@ constraints. The arcs compared are setup and hold of each input for each
 capture clock and data edge, the earliest and latest clock to output for
 each launching edge and output edge, and the earliest and latest insertion
 delay of each clock. An arc may differ by 2 % or 20 ps, whichever is
-larger, and an arc found on one side only fails the check. In run R2 all
+larger, and an arc found on one side only fails the check. In run V2 all
 12 models passed, with 515 arcs in each functional model and 326 in each
 shift model. No arc differed by more than 3.2 ps, and none was found on
 one side only.
@@ -588,8 +588,8 @@ the corner that it times.
 The SDC check times each mode SDC alone with the kit's Liberty, the
 hand-off netlist and each corner's SPEF, and compares the worst setup and
 hold slack with the sign-off's figures for the same layout. Each must agree
-within 2 %. In run R2 all 24 figures agreed with those of the R2
-sign-off. The largest difference was 0.7 ps, in setup of func_fresh and
+within 2 %. In run V2 all 24 figures agreed with those of the sign-off of
+run R2. The largest difference was 0.7 ps, in setup of func_fresh and
 in hold of shift_aged at the slow corner.
 
 7.5 What the models leave out
@@ -659,11 +659,12 @@ sign-off of run R2.
   only, and their pulse width, period and capacitance limits are not
   compared (section 7.3). The delay bounds of section 7.5 are not in the
   models.
-- The hand-off set of run R2 was written at commit 9c2081a. Its
+- The hand-off set of run V2 was written at commit 9c2081a. Its
   constraints differ from those of the R2 sign-off in one line, the hold
   exception on the reset ports, which names the ports alone so that the
-  timing models keep it. The SDC check gave the sign-off's slack of R2
-  with the new line, but the sign-off was not run again with it.
+  timing models keep it. A layout made with that line is bit-identical to
+  that of R2, and the SDC check gave the sign-off's slack of R2 with it,
+  but the sign-off command was not run again with it.
 
 8.2 Supply current density
 --------------------------
