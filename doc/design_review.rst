@@ -16,7 +16,8 @@ or run that covers it. Findings R11 to R15 come from a second review of the
 plan. R13 to R15 are its cases of the previous frame's rows after a stream
 error, the first packet after a reset and a V_ACTIVE below 1024. A
 testbench run marked as passing passed in the sign-off of run R2 on the
-RTL, and on the synthesized and final netlists from four start states.
+RTL, and on the synthesized and final netlists from four start states, and
+again in the release run R3, which rebuilt the same layout.
 Where no run covers a case, the row says so.
 
 1 Findings

@@ -13,11 +13,14 @@ the two copies share every hand-off view. Its ports and registers are
 specified in the Kasane-RPU Interface Specification, and its floorplan,
 clocking and power grid in the Kasane-RPU Design Specification.
 
-The figures in these notes come from run R2 of the run table, the release
-run of make signoff with the sign-off's release bars at commit 2d561ed. Its
-whole sign-off run gave SIGNOFF PASS, and the project's own checks passed
-on the same layout. Each table names its run, so that a later release run
-can replace it row by row.
+The figures in these notes come from run R2 of the run table, a run of
+make signoff with the sign-off's release bars at commit 2d561ed. Its whole
+sign-off run gave SIGNOFF PASS, and the project's own checks passed on the
+same layout. Release 1.0 is commit 9c2081a, which changes only the hold
+exception on the reset ports (section 7.5) and the hand-off SDC. Its
+release run R3 rebuilt the layout of R2 bit for bit from an empty build
+folder, gave the same sign-off figures and passed the same checks, and the
+hand-off set was written from it. Each table names its run.
 
 1 Block Outline
 ===============
@@ -659,12 +662,10 @@ sign-off of run R2.
   only, and their pulse width, period and capacitance limits are not
   compared (section 7.3). The delay bounds of section 7.5 are not in the
   models.
-- The hand-off set of run V2 was written at commit 9c2081a. Its
-  constraints differ from those of the R2 sign-off in one line, the hold
-  exception on the reset ports, which names the ports alone so that the
-  timing models keep it. A layout made with that line is bit-identical to
-  that of R2, and the SDC check gave the sign-off's slack of R2 with it,
-  but the sign-off command was not run again with it.
+- The hand-off set of run V2 was written at commit 9c2081a against the
+  sign-off report of run R2. The release run R3 signed off that commit on
+  the same layout with the same figures, and its hand-off set gave the
+  same check tables.
 
 8.2 Supply current density
 --------------------------

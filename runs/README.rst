@@ -38,6 +38,7 @@ R1      7a4dae6   4      signed      37,664     +0.809    0.000     +0.025    n/
 W1      none      4      timing      37,861     +0.728    0.000     +0.025    0      not run       673,075
 W2      96ba586   4      timing      38,020     +0.803    0.000     +0.019    1      not run       674,565
 R2      2d561ed   4      released    38,013     +0.803    0.000     +0.019    n/a    0             674,581
+R3      9c2081a   4      released    38,013     +0.803    0.000     +0.019    n/a    0             674,581
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -53,7 +54,7 @@ The records below give the cause and effect of each decision.
 - rebuild_release.rst: the clean rebuild R1 with its stage times, the
   stage stamps that missed the constraints, the trunk nets narrowed at
   their pins and the padding that cured it (runs W1 and W2), and the
-  release run R2.
+  release runs R2 and R3.
 - signoff_s7.rst: make signoff from the filled layout, the first SIGNOFF
   PASS of the command, and the own checks on the same layout (run S7).
 - clock_trunk.rst: the clock trunks moved onto their layers and the
@@ -83,8 +84,9 @@ timing and crossing checks alone. X1 and X2 timed the layout of the main
 build at commit d9c83bb, X1 with uncommitted constraints that failed the
 sdc check.
 
-Runs R1 and R2 are whole make signoff runs in a fresh clone with an empty
-build folder, R2 with the release bars. R1 recorded its figures in
+Runs R1 to R3 are whole make signoff runs in a fresh clone with an empty
+build folder, R2 and R3 with the release bars. R3 is the release run of
+Release 1.0, and its layout and figures equal those of R2. R1 recorded its figures in
 runs/signoff.csv, and R2 was judged against them. W1 and W2 are trial
 layouts from the flow with the sign-off's slack, electrical and clocks
 checks alone; their instance and area figures are the flow's count at

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 =================================================
-Run Record: Clean Rebuilds and Release (R1 to R2)
+Run Record: Clean Rebuilds and Release (R1 to R3)
 =================================================
 
 1 Clean Rebuild R1
@@ -182,5 +182,40 @@ Trunk nets              438          445          445
 
 Hold at the fast corner fell from S9 to R1 and R2 with the new clock tree
 and repair of the narrowed constraints; it is the smallest margin of the
-release. The hand-off set was then built from R2's layout with
-``make handoff`` in the same clone (section 5).
+release.
+
+5 Hand-off and Release Run R3
+=============================
+
+``make -j2 handoff`` in the clone of R2 failed both hand-off checks: the
+SDC check on shift hold at the typical and fast corners, and the model
+check on hold arcs at the reset ports of the func models (runs/views_v1.rst,
+section 5). Commit 09c68b5 writes each mode's SDC per corner, and commit
+9c2081a names only the reset ports in their hold exception. A layout made
+with 9c2081a in a reused build folder was bit-identical to that of R2, and
+its hand-off set (run V2) passed both checks against the report of R2.
+
+Run R3 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone at
+commit 9c2081a with an empty build folder and 8 threads. The layout took
+3 minutes and came out bit-identical to that of R2 (final.def sha256
+c887b5c7): 2 trunk nets off their rule after routing, cleared by the first
+reroute, and no slew ECO repair. The sign-off command took 15 minutes 28
+seconds and ended with the same line as R2, and the own checks passed
+(make exit 0). Every figure of its report equals that of R2, except the
+run time of the RTL simulation. The reset hold exception covers 8
+endpoints in each functional mode, as it did with its former end points.
+
+.. code-block:: text
+
+   SIGNOFF PASS kasane_rpu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make -j2 handoff`` in the same clone then wrote the 51 files of the
+hand-off set with the model and SDC checks passing, with the same tables
+as V2, and ``make em-density`` passed (every peak within the kit's limit).
+
+A release run of over 10,000 cells leaves the kit's extra DRC rules out:
+
+.. code-block:: text
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+

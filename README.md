@@ -14,13 +14,13 @@ life.
 ## Targets and results
 
 The table below holds the statement of work's targets against the results
-of run R2, the release run: `make signoff SIGNOFF_FLAGS=--release` in a
-fresh clone at commit 2d561ed with an empty build folder, from synthesis to
+of run R3, the release run: `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone at commit 9c2081a with an empty build folder, from synthesis to
 GDS with the slew ECO, then the whole sign-off command with its release
 bars and the project's own checks. Timing is at the slow corner (1.08 V,
 125 C) with end-of-life derates unless the row says otherwise.
 
-| Target | Required | Result (run R2) | Met |
+| Target | Required | Result (run R3) | Met |
 |---|---|---|---|
 | pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | yes |
 | Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | yes |
@@ -40,22 +40,26 @@ bars and the project's own checks. Timing is at the slow corner (1.08 V,
 | North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | yes |
 | Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | yes |
 | DRC and LVS | clean | 0 markers, LVS passes | yes |
-| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R2), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). | estimate |
+| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). | estimate |
 | Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | yes |
 | Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | yes |
 
 
 ## Release 1.0
 
-Release 1.0 of the block is commit 2d561ed. Its figures come from run R2,
+Release 1.0 of the block is commit 9c2081a. Its figures come from run R3,
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build
 folder at the pinned 8 threads, which gave SIGNOFF PASS with the release
 bars (30 checks passed; frozen, rebuilt, levels and faults not applicable),
 the die-area goal and the record check passing, and every own script
-passing. signoff/pending does not exist: nothing is open in the sign-off.
-The layout of R2 is bit-identical to that of the trial run W2 made in a
-reused build folder (runs/rebuild_release.rst). Later commits change only
-documents, run records and scripts outside the build of the block.
+passing. `make handoff` then built the hand-off set in the same clone, with
+the model and SDC checks passing. signoff/pending does not exist: nothing
+is open in the sign-off. The layout of R3 is bit-identical to those of the
+earlier release run R2 (commit 2d561ed, whose hand-off checks failed and
+led to the per-corner SDC and the reset hold exception of 9c2081a) and of
+the trial run W2, and every sign-off figure of R2 and R3 is equal
+(runs/rebuild_release.rst). Later commits change only documents, run
+records and scripts outside the build of the block.
 
 Closed: the testbench, coverage, mutants and gate-level simulation;
 equivalence and the RTL match; crossings and structure; setup, hold and
@@ -101,7 +105,7 @@ To rebuild the block and its hand-off set from a clean checkout, make
 
 `make handoff` writes every view into `build/kasane_rpu/handoff` with a
 manifest of sizes, checksums and the commit; none of these files is
-committed. The excerpts under runs/ come from runs R1, R2 and V1. The runs
+committed. The excerpts under runs/ come from runs R1, R2, R3, V1 and V2. The runs
 table and the records behind every decision are in
 [runs/](runs/README.rst).
 
