@@ -641,8 +641,9 @@ sign-off of run R2.
   power come from the kit's Liberty models, an abstract view, so figures
   that rest on them are estimates.
 - DRC did not check metal density. The sign-off leaves the kit's extra
-  rules out of a release run of over 10,000 cells, so run R2 ran 590 rules
-  of the deck, where the plain sign-off of run F4 ran 862. The router's own
+  rules out of a release run of over 10,000 cells, so runs R2 and R3 ran
+  590 rules of the deck. A drc check without the release bars on the same
+  layout ran all 862 rules with no marker (runs/rebuild_release.rst). The router's own
   checker skips some LEF58_ENCLOSURE rules of the LEF, and nets with a
   non-default rule were held to the LEF's spacing rather than to the
   rule's (notes of the sign-off's drc and routing checks, run R2).

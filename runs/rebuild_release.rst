@@ -219,3 +219,14 @@ A release run of over 10,000 cells leaves the kit's extra DRC rules out:
 
    note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
+The extra rules were therefore run apart, with
+``signoff run signoff/kasane_rpu.toml --only drc`` without the release
+bars, on a build of commit 9c2081a whose final DEF is that of R3 (sha256
+c887b5c7) and whose GDS was streamed from it. All 862 rules of the deck ran
+in 30 minutes 23 seconds with no marker:
+
+.. code-block:: text
+
+   deck ran 862 KLayout rules; markers in .../so_drc/drc
+   PASS  drc          3 of 3 items passed, 1823 s
+
