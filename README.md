@@ -39,7 +39,7 @@ bars and the project's own checks. Timing is at the slow corner (1.08 V,
 | Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | yes |
 | North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | yes |
 | Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | yes |
-| DRC and LVS | clean | 0 markers, LVS passes | yes |
+| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | yes |
 | Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). | estimate |
 | Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | yes |
 | Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | yes |
