@@ -205,19 +205,24 @@ clean-layout:
 # =============================================================================
 
 # Survivors of the sign-off mutation check. Each patch in tests/mutants/
-# states one mutant, and its proof runs at the ports of the top named here.
-# MUTANT_PROOFS are proved equivalent to the frozen RTL. MUTANT_OPEN are not
-# proved yet (runs/mutants_yosys.rst, section 3), so mutant-proofs-open fails.
+# states one mutant. MUTANT_PROOFS are proved equivalent to the frozen RTL by
+# the equivalence checker at the ports of the top named here. MUTANT_MITERS
+# are proved by a miter of the frozen and mutant RTL (tests/mutants/formal/)
+# with k-induction in SymbiYosys, where the equivalence checker ended without
+# an answer. MUTANT_OPEN is not proved (runs/mutants_yosys.rst, section 3),
+# so mutant-proofs-open fails.
 MUTANT_PROOFS := line_setup_pitch_step
-MUTANT_OPEN   := mesh_frac_x video_timing_next_line
+MUTANT_MITERS := mesh_frac_x
+MUTANT_OPEN   := video_timing_next_line
 
 line_setup_pitch_step_TOP    := rpu_line_setup
 line_setup_pitch_step_FILES  := rtl/rpu_clock_gate.sv rtl/rpu_line_setup.sv
 
-# The wrapper drops a mesh_start that follows the last by fewer than 1400
+# The miter drops a mesh_start that follows the last by fewer than 1400
 # cycles, which the video timing never gives.
-mesh_frac_x_TOP              := rpu_mesh_paced
-mesh_frac_x_FILES            := rtl/rpu_clock_gate.sv rtl/rpu_sram_512x32.sv rtl/rpu_mesh.sv tests/mutants/rpu_mesh_paced.sv
+mesh_frac_x_MITER            := tests/mutants/formal/mesh_frac_x_miter.sv
+mesh_frac_x_MITER_TOP        := mesh_frac_x_miter
+mesh_frac_x_FILES            := rtl/rpu_clock_gate.sv rtl/rpu_sram_512x32.sv rtl/rpu_mesh.sv
 
 video_timing_next_line_TOP   := $(TOP)
 video_timing_next_line_FILES  = $(RTL_FILES)
@@ -226,30 +231,38 @@ video_timing_next_line_ENV   := MUTANT_CLOCKS="pix_clk sns_clk" MUTANT_RESETS="p
 # mutant_proof_of NAME DIR: the proof of one listed mutant
 mutant_proof_of = $($(1)_ENV) $(call mutant_proof,$(2)/$(1),$($(1)_TOP),tests/mutants/$(1).patch,$(EQ_LIBS),$($(1)_FILES))
 
-# mutant_proof_list NAMES: every proof of the list, failing unless all pass
+# mutant_miter_of NAME DIR PATCH MODE DEPTH: a miter proof or bounded check
+mutant_miter_of = scripts/mutant_miter.sh $(2)/$(notdir $(basename $(3))) $(3) $($(1)_MITER) $($(1)_MITER_TOP) $(4) $(5) -- $($(1)_FILES)
+
+# mutant_proof_list NAMES MITERS: every proof of the lists, failing unless all pass
 define mutant_proof_list
 	@mkdir -p $(BUILD)/mutants
 	@dir=$$(realpath $(BUILD)/mutants); status=0; \
 	$(foreach name,$(1),$(call mutant_proof_of,$(name),$$dir) || status=1;) \
+	$(foreach name,$(2),$(call mutant_miter_of,$(name),$$dir,tests/mutants/$(name).patch,prove,2) || status=1;) \
 	if [ $$status -ne 0 ]; then echo "$@: a mutant was not proved equivalent"; fi; \
 	exit $$status
 endef
 
 mutant-proofs:
-	$(call mutant_proof_list,$(MUTANT_PROOFS))
+	$(call mutant_proof_list,$(MUTANT_PROOFS),$(MUTANT_MITERS))
 
 mutant-proofs-open:
-	$(call mutant_proof_list,$(MUTANT_OPEN))
+	$(call mutant_proof_list,$(MUTANT_OPEN),)
 
-# The check must find the difference of a planted mutant that changes the
-# vertical centre constant of the line setup.
+# Each proof must find the difference of a planted mutant: the equivalence
+# checker one that changes the vertical centre constant of the line setup,
+# the mesh miter one that adds to the fraction-bit mutant a wrong idle value
+# of the offsets (a bounded check of 12 cycles, which must fail).
 mutant-proofs-fault:
 	@mkdir -p $(BUILD)/mutants
 	@dir=$$(realpath $(BUILD)/mutants); code=0; \
 	$(call mutant_proof,$$dir/line_setup_centre_fault,rpu_line_setup,tests/mutants/line_setup_centre_fault.patch,$(EQ_LIBS),$(line_setup_pitch_step_FILES)) \
 	  || code=$$?; \
-	if [ $$code -ne 1 ]; then echo "mutant-proofs-fault: the proof of the planted mutant ended with exit $$code, not with a difference"; exit 1; fi
-	@echo "mutant-proofs-fault: the proof found the planted difference, as it must"
+	if [ $$code -ne 1 ]; then echo "mutant-proofs-fault: the proof of the planted mutant ended with exit $$code, not with a difference"; exit 1; fi; \
+	code=0; $(call mutant_miter_of,mesh_frac_x,$$dir,tests/mutants/mesh_frac_x_fault.patch,bmc,12) || code=$$?; \
+	if [ $$code -ne 1 ]; then echo "mutant-proofs-fault: the mesh miter of the planted mutant ended with exit $$code, not with a difference"; exit 1; fi
+	@echo "mutant-proofs-fault: both proofs found the planted differences, as they must"
 
 .PHONY: mutant-proofs mutant-proofs-open mutant-proofs-fault
 
@@ -267,6 +280,7 @@ ci: function
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) mutant-proofs mutant-proofs-fault
 
 .PHONY: function ci
 
