@@ -219,7 +219,13 @@ line_setup_pitch_step_TOP    := rpu_line_setup
 line_setup_pitch_step_FILES  := rtl/rpu_clock_gate.sv rtl/rpu_line_setup.sv
 
 # The miter drops a mesh_start that follows the last by fewer than 1400
-# cycles, which the video timing never gives.
+# cycles. MUTANT_ENVIRONMENT proves that the configuration registers and the
+# video timing never give one (tests/mutants/formal/mesh_start_pacing.sv).
+MUTANT_ENVIRONMENTS := mesh_start_pacing
+mesh_start_pacing_MITER      := tests/mutants/formal/mesh_start_pacing.sv
+mesh_start_pacing_MITER_TOP  := mesh_start_pacing
+mesh_start_pacing_FILES      := rtl/rpu_clock_gate.sv rtl/rpu_config.sv rtl/rpu_video_timing.sv
+
 mesh_frac_x_MITER            := tests/mutants/formal/mesh_frac_x_miter.sv
 mesh_frac_x_MITER_TOP        := mesh_frac_x_miter
 mesh_frac_x_FILES            := rtl/rpu_clock_gate.sv rtl/rpu_sram_512x32.sv rtl/rpu_mesh.sv
@@ -232,20 +238,21 @@ video_timing_next_line_ENV   := MUTANT_CLOCKS="pix_clk sns_clk" MUTANT_RESETS="p
 mutant_proof_of = $($(1)_ENV) $(call mutant_proof,$(2)/$(1),$($(1)_TOP),tests/mutants/$(1).patch,$(EQ_LIBS),$($(1)_FILES))
 
 # mutant_miter_of NAME DIR PATCH MODE DEPTH: a miter proof or bounded check
-mutant_miter_of = scripts/mutant_miter.sh $(2)/$(notdir $(basename $(3))) $(3) $($(1)_MITER) $($(1)_MITER_TOP) $(4) $(5) -- $($(1)_FILES)
+mutant_miter_of = scripts/mutant_miter.sh $(2)/$(if $(filter -,$(3)),$(1),$(notdir $(basename $(3)))) $(3) $($(1)_MITER) $($(1)_MITER_TOP) $(4) $(5) -- $($(1)_FILES)
 
-# mutant_proof_list NAMES MITERS: every proof of the lists, failing unless all pass
+# mutant_proof_list NAMES MITERS ENVIRONMENTS: every proof of the lists, failing unless all pass
 define mutant_proof_list
 	@mkdir -p $(BUILD)/mutants
 	@dir=$$(realpath $(BUILD)/mutants); status=0; \
 	$(foreach name,$(1),$(call mutant_proof_of,$(name),$$dir) || status=1;) \
 	$(foreach name,$(2),$(call mutant_miter_of,$(name),$$dir,tests/mutants/$(name).patch,prove,2) || status=1;) \
+	$(foreach name,$(3),$(call mutant_miter_of,$(name),$$dir,-,prove,2) || status=1;) \
 	if [ $$status -ne 0 ]; then echo "$@: a mutant was not proved equivalent"; fi; \
 	exit $$status
 endef
 
 mutant-proofs:
-	$(call mutant_proof_list,$(MUTANT_PROOFS),$(MUTANT_MITERS))
+	$(call mutant_proof_list,$(MUTANT_PROOFS),$(MUTANT_MITERS),$(MUTANT_ENVIRONMENTS))
 
 mutant-proofs-open:
 	$(call mutant_proof_list,$(MUTANT_OPEN),)
@@ -253,7 +260,9 @@ mutant-proofs-open:
 # Each proof must find the difference of a planted mutant: the equivalence
 # checker one that changes the vertical centre constant of the line setup,
 # the mesh miter one that adds to the fraction-bit mutant a wrong idle value
-# of the offsets (a bounded check of 12 cycles, which must fail).
+# of the offsets (a bounded check of 12 cycles, which must fail), and the
+# pacing proof must not hold for a gap one cycle longer than the shortest
+# legal line.
 mutant-proofs-fault:
 	@mkdir -p $(BUILD)/mutants
 	@dir=$$(realpath $(BUILD)/mutants); code=0; \
@@ -261,8 +270,10 @@ mutant-proofs-fault:
 	  || code=$$?; \
 	if [ $$code -ne 1 ]; then echo "mutant-proofs-fault: the proof of the planted mutant ended with exit $$code, not with a difference"; exit 1; fi; \
 	code=0; $(call mutant_miter_of,mesh_frac_x,$$dir,tests/mutants/mesh_frac_x_fault.patch,bmc,12) || code=$$?; \
-	if [ $$code -ne 1 ]; then echo "mutant-proofs-fault: the mesh miter of the planted mutant ended with exit $$code, not with a difference"; exit 1; fi
-	@echo "mutant-proofs-fault: both proofs found the planted differences, as they must"
+	if [ $$code -ne 1 ]; then echo "mutant-proofs-fault: the mesh miter of the planted mutant ended with exit $$code, not with a difference"; exit 1; fi; \
+	code=0; MITER_SLANG_ARGS="-G GAP=1601" $(call mutant_miter_of,mesh_start_pacing,$$dir,-,prove,2) || code=$$?; \
+	if [ $$code -ne 2 ]; then echo "mutant-proofs-fault: the pacing proof with a gap of 1601 cycles ended with exit $$code, not unproved"; exit 1; fi
+	@echo "mutant-proofs-fault: every proof found its planted fault, as it must"
 
 .PHONY: mutant-proofs mutant-proofs-open mutant-proofs-fault
 

@@ -4,7 +4,10 @@
 # -----------------------------------------------------------------------------
 # scripts/mutant_miter.sh DIR PATCH MITER TOP MODE DEPTH -- RTL_FILES...
 #
-# The patch is applied to a copy of the RTL files, and every module of a
+# With PATCH '-' no mutant is made, and MITER is a harness of the frozen RTL
+# alone whose assertions are proved the same way. MITER_SLANG_ARGS adds
+# options to the reading of the miter, such as -G NAME=VALUE. Otherwise the
+# patch is applied to a copy of the RTL files, and every module of a
 # file that it changes is renamed NAME_mutant. Yosys reads the frozen RTL,
 # the mutant modules, the miter (whose top TOP holds both copies and the
 # assertions) and tests/mutants/formal/cell_stubs.sv as black boxes, and
@@ -34,6 +37,7 @@ case "$mode" in
 esac
 project=$(pwd)
 name=$(basename "$patch" .patch)
+test "$patch" = "-" && name=$(basename "$miter" .sv)
 for tool in yosys sby yosys-smtbmc yices-smt2 python3 patch; do
     command -v $tool >/dev/null 2>&1 || { echo "$name: $tool is not installed"; exit 2; }
 done
@@ -44,13 +48,14 @@ done
 
 rm -rf "$dir"
 mkdir -p "$dir/mutant"
+changed=""
+if [ "$patch" != "-" ]; then
 for file in "$@"; do
     mkdir -p "$dir/mutant/$(dirname "$file")"
     cp "$file" "$dir/mutant/$file"
 done
 patch -p1 --quiet --fuzz=0 --no-backup-if-mismatch -d "$dir/mutant" < "$patch" \
     || { echo "$name: the patch does not apply to the frozen RTL"; exit 2; }
-changed=""
 for file in "$@"; do
     if ! cmp -s "$file" "$dir/mutant/$file"; then
         sed -i -E 's/^(module[[:space:]]+)([A-Za-z_][A-Za-z0-9_]*)/\1\2_mutant/' "$dir/mutant/$file"
@@ -58,13 +63,14 @@ for file in "$@"; do
     fi
 done
 test -n "$changed" || { echo "$name: the patch changes no RTL file"; exit 2; }
+fi
 
 # =============================================================================
 # Flattened miter with clock enables in place of the clock gates
 # =============================================================================
 
 yosys -q -l "$dir/read.log" -p "read_verilog -sv -lib $project/tests/mutants/formal/cell_stubs.sv; \
-    read_slang --top $top $* $changed $project/$miter; \
+    read_slang --top $top ${MITER_SLANG_ARGS:-} $* $changed $project/$miter; \
     hierarchy -top $top; proc; flatten; opt_clean; write_rtlil $dir/flat.il" \
     > "$dir/read.out" 2>&1 || { tail -20 "$dir/read.log"; echo "$name: yosys could not read the miter"; exit 2; }
 python3 "$project/scripts/ungate_rtlil.py" "$dir/flat.il" "$dir/miter.il" "$top" sg13g2_slgcp_1 \
@@ -102,6 +108,7 @@ grep -h 'summary: .*\(returned\|failed assertion\|successful\)' "$dir/sby.log" |
 case "$mode:$code:$status" in
     prove:0:PASS) exit 0 ;;
     prove:*:FAIL) exit 1 ;;
+    prove:*:UNKNOWN) echo "$name: the assertions are not inductive at depth $depth"; exit 2 ;;
     bmc:0:PASS) exit 0 ;;
     bmc:*:FAIL) exit 1 ;;
     *) exit 2 ;;
