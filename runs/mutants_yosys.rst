@@ -64,35 +64,39 @@ draw can fall below 26.
 The mutation report of a later sign-off run on the frozen RTL names the
 same four survivors of the full draw as run S5, with 26 of 30 caught and
 20 of 20 in the control draw. Each survivor is stated as a patch in
-tests/mutants/, and the equivalence checker proves the patched RTL against
-the frozen RTL from reset, with registers free and scan_en held at 0
-(tools/README.rst gives the job). The results are listed below.
+tests/mutants/. The results are listed below; section 4 gives the miter
+proofs that stand in where the equivalence checker gave no answer.
 
 ===  ================================  ==============================  ========================================
 No.  Place                             Change                          Result
 ===  ================================  ==============================  ========================================
 3    rpu_line_setup.sv:208             step[3] stuck at 0 in the       equivalent at the ports of
-                                       STEP_PITCH compare of the sum   rpu_line_setup, proved in 2 s
+                                       STEP_PITCH compare of the sum   rpu_line_setup, proved by the
+                                                                       equivalence checker in 2 s
 7    rpu_video_timing.sv:62            v_active - 12'd1 becomes        not proved: the top-level proof was
-                                       v_active - 12'd0                inconclusive after 2011 s
-21   rpu_mesh.sv:334                   frac_x[0] stuck at 1            differs at the ports of rpu_mesh; with
-                                                                       mesh_start paced, inconclusive
+                                       v_active - 12'd0                inconclusive (section 5)
+21   rpu_mesh.sv:334                   frac_x[0] stuck at 1            equivalent at the ports of rpu_mesh
+                                                                       with mesh_start as the block paces it,
+                                                                       proved by a miter with k-induction in
+                                                                       17 s; the pacing proved on the
+                                                                       block's own RTL in 1 s (section 4)
 28   rpu_pose_fusion.sv:645            work_span[17] stuck at 0        not reached: needs 2^27 cycles
 ===  ================================  ==============================  ========================================
 
-Mutant 3 is proved at the ports of rpu_line_setup, for every sequence on
-its inputs, so it holds at the block's ports too. The proof assumes
-scan_en at 0 and a start from rst_n, and lets the one unknown constant
-that the reference of the frozen RTL holds take any value. Without help the checker found no
-relation between the registers and stopped after 969 s. Its hints state
-that the step code never exceeds STEP_SINE_WIDTH (8) and that two pairs of
-multiplier sign bits are equal, and the checker proves these with the rest.
-make mutant-proofs then ends as below.
+Mutant 3 is proved at the ports of rpu_line_setup by the equivalence
+checker, from reset, with registers free and scan_en held at 0
+(tools/README.rst gives the job), for every sequence on its inputs, so it
+holds at the block's ports too. The proof lets the one unknown constant
+that the reference of the frozen RTL holds take any value. Without help
+the checker found no relation between the registers and stopped after
+969 s. Its hints state that the step code never exceeds STEP_SINE_WIDTH (8)
+and that two pairs of multiplier sign bits are equal, and the checker
+proves these with the rest. make mutant-proofs then ends as below.
 
 .. code-block:: text
 
-   line_setup_pitch_step synthesis: exit 0 after 1 s: Verdict: EQUIVALENT (exit 0)
-   line_setup_pitch_step mutant: exit 0 after 2 s: Verdict: EQUIVALENT (exit 0): ...
+   line_setup_pitch_step synthesis: exit 0 after 1 s: Verdict: EQUIVALENT (exit 0): ...
+   line_setup_pitch_step mutant: exit 0 after 1 s: Verdict: EQUIVALENT (exit 0): ...
      mode reset, with registers free (not paired one to one), assuming inputs held
      at constants: scan_en=0; the run starts from a reset, 4 ticks of clk: rst_n=0
 
@@ -103,37 +107,6 @@ CENTRE_V (make mutant-proofs-fault), which must end with a difference.
 
    line_setup_centre_fault mutant: exit 1 after 5 s: Verdict: NOT-EQUIVALENT (exit 1)
      Found difference for PO: ls_v0[0] (index 0)
-   mutant-proofs-fault: the proof found the planted difference, as it must
-
-Mutant 21 is not equivalent at the ports of rpu_mesh. The checker found a
-difference at offset_x[10] in frame 1764 of a trace whose mesh_start
-pulses come a few tens of cycles apart, so that the sequencer restarts
-while an offset run goes on. The video timing raises mesh_start once a
-line, at least 1520 cycles apart, and the run ends 1348 cycles after its
-start, so the block never gives that sequence. In the block the mutant
-reloads offset_step at fractions 19 and 39 of each 40-pixel segment, and
-the step registers change only at fractions 23 and 32, so the extra reload
-takes the value already held. A wrapper (tests/mutants/rpu_mesh_paced.sv)
-drops any mesh_start within 1400 cycles of the last. With it, and with
-hints for the counters, the step registers and the mutant's fraction, the
-proof was inconclusive after 821 s of a 1200 s budget, with clock gates
-read as enables, and the same job with a 2400 s budget stopped at 1686 s. In a hand run of the checker's report of open goals,
-against an unchanged copy of the wrapper, the counter invariants were
-shown inductive, but not those on the step registers, which stand behind
-clock gates.
-
-Mutant 7 adds a line pass after the last active line: pose take, mesh
-pass and sampler run for setup_y = V_ACTIVE. The line setup results are
-replaced at the next take, and frame_render stays as it is because
-setup_y is not 0. The mesh restarts its row count at line 0. The sampler
-output of that line is forced to 0 with px_de low. The mesh reads hold
-mesh_wr_ready low for one cycle in 40, which delays a mesh write by one
-cycle, and words arrive from the sensor FIFO at most one in two cycles,
-so the next beat is not delayed. The proof at the ports of kasane_rpu (two
-clocks, both resets, 4 threads) found no relation between the registers
-and was inconclusive after 2011 s of a 2400 s budget, and after 848 s of
-1200 s in make mutant-proofs-open. No port differs by this argument, so
-no bench run can catch it.
 
 Mutant 28 needs a span of at least 2^17 ticks between two adjacent points,
 that is, no IMU packet for 2^17 ticks after a history push. A tick is 1024
@@ -144,16 +117,128 @@ in the mutation check, so one such run takes 16 to 33 minutes, against
 the 40 s allowed for all runs together. The mutant stays a weakness of the
 bench.
 
-make mutant-proofs-open runs the proofs of mutants 21 and 7 and fails
-while either is not equivalent. Its run at 4 threads ended as below.
+4 Miter Proofs of the Mesh Fraction Bit
+=======================================
+
+In the block, mutant 21 reloads offset_step at fractions 19 and 39 of each
+40-pixel segment instead of 39 alone, and the step registers change only
+at fractions 22 and 31, so the extra reload takes the value already held.
+Unpaced, it differs at the ports of rpu_mesh: the equivalence checker
+found a difference at offset_x[10] in frame 1764 of a trace whose
+mesh_start pulses come a few tens of cycles apart. With a wrapper that
+dropped any mesh_start within 1400 cycles of the last, and hints for the
+counters, the step registers and the mutant's fraction (commit c957601,
+tests/mutants/rpu_mesh_paced.sv and its hint files), the checker was
+inconclusive after 821 s of a 1200 s budget, and after 1686 s of a 2400 s
+budget. Its report showed the counter invariants inductive, but not those
+on the step registers, which stand behind clock gates.
+
+The proof now runs outside the equivalence checker, with Yosys and
+SymbiYosys (scripts/mutant_miter.sh). The miter
+tests/mutants/formal/mesh_frac_x_miter.sv holds the frozen rpu_mesh and
+the mutant copy, renamed rpu_mesh_mutant, fed from the same ports with
+scan_en at 0 and mesh_start paced at 1400 cycles.
+
+- Clock gates: scripts/ungate_rtlil.py gives every register behind a gate
+  of the kit's latch clock gate a clock enable equal to the gate's GATE
+  input, and removes the gate; it stops on any gate whose SCE is not the
+  constant 0 or whose output reaches anything but a register clock. The
+  latch passes a clock edge exactly when GATE was high in the cycle before
+  it, which is what the enable samples.
+- SRAM macros: each macro cell is removed, so that its read data is a free
+  value, and the miter assumes the read data of the two copies equal and
+  asserts their enable, write, address and write data pins equal. A run
+  with real macros is one of the runs of this miter, so the proof covers
+  it.
+- Assertions: the mesh_wr_ready and offset outputs, the SRAM pins, every
+  register of the mutant against the frozen copy, and the invariants that
+  make them inductive: the sequencer and the offset run count the cycles
+  since the last start, the fraction is the run count modulo 40, the held
+  step equals the pending step up to fraction 22, and the mutant's count is
+  the fraction modulo 20. Every one is proved; none is assumed.
+
+k-induction at depth 2 with Yices proves all of them.
 
 .. code-block:: text
 
-   mesh_frac_x mutant: exit 2 after 821 s: Verdict: INCONCLUSIVE (exit 2): budget-exhausted
-     the search for a relation used up its share at 821 s
-   video_timing_next_line mutant: exit 2 after 848 s: Verdict: INCONCLUSIVE (exit 2):
-     budget-exhausted the search for a relation used up its share at 846 s
-   mutant-proofs-open: a mutant was not proved equivalent
+   mesh_frac_x prove: 12 gates, 30 registers given enables, 0 enables joined;
+     sby exit 0 after 17 s: PASS
+     engine_0 (smtbmc yices) returned pass for basecase
+     engine_0 (smtbmc yices) returned pass for induction
+     successful proof by k-induction.
 
-The margin of the full draw is unchanged at zero: one more survivor in a
-new draw takes it below 26.
+The pacing is the miter's only assumption on its inputs.
+tests/mutants/formal/mesh_start_pacing.sv holds the block's configuration
+registers and video timing with every configuration write free, and
+proves by k-induction that a mesh_start never follows the last within
+1400 cycles. Its invariants state that the active line length is legal
+from reset on, that the counters rest at 0 while the timing is stopped,
+that the copy that stops or changes the timing lands at the end of a line,
+and that a start comes 80 cycles before the end of a line. The same
+harness proves a gap of 1600 cycles, the shortest legal line, and a claim
+of 1601 cycles is not inductive.
+
+Both proofs were seen to fail on planted bad inputs (make
+mutant-proofs-fault): a mutant that adds to the fraction bit an idle
+offset of 1 instead of 0 fails the miter's bounded check of 12 cycles at
+step 2, and the pacing harness with a gap of 1601 cycles is not proved. A
+hand run of a third planted mutant, which also reloads the step at the
+mutant's fraction 25 (after the steps have changed), failed the induction
+on the offset_step assertion, as it must.
+
+.. code-block:: text
+
+   mesh_frac_x_fault bmc: ... sby exit 2 after 1 s: FAIL
+     failed assertion ... mesh_frac_x_miter.sv:87.5-87.39 step 2
+   mesh_start_pacing prove: ... sby exit 4 after 0 s: UNKNOWN
+     engine_0 (smtbmc yices) returned FAIL for induction
+   mutant-proofs-fault: every proof found its planted fault, as it must
+
+Both miter proofs and their faults run in make ci. A bounded check of the
+fraction-25 mutant over 115 cycles from reset was stopped at step 85 after
+31 minutes with Yices, and at step 79 after 20 minutes with ABC's bmc3, so
+the planted faults of make mutant-proofs-fault are ones that show within a
+few cycles.
+
+5 The Video-Timing Constant
+===========================
+
+Mutant 7 adds a line pass after the last active line: pose take, mesh
+pass and sampler run for setup_y = V_ACTIVE. The line setup results are
+replaced at the next take, and frame_render stays as it is because
+setup_y is not 0. The mesh restarts its row count at line 0. The sampler
+output of that line is forced to 0 with px_de low. The mesh reads hold
+mesh_wr_ready low for one cycle in 40, which delays a pending mesh write
+by one cycle and stops the parser taking a beat in that cycle.
+
+The parser's mesh write is a register, so the beat that it holds back is
+one that became visible in the cycle after the beat of the mesh write. The
+FIFO's write pointer crosses to pix_clk through a synchronizer, and at the
+specified sns_clk of 20 ns against 8.6 ns of pix_clk two beats become
+visible at least two pix_clk cycles apart, so no beat is held back and no
+port differs. This argument rests on the ratio of the two clocks. With
+sns_clk free, as the equivalence checker treats two clocks, beats can be
+visible in adjacent cycles, and the one-cycle delay can then reach the
+arrival cycle of an IMU packet, which sets the tick of its history point.
+The mutant is therefore, by this reasoning, equivalent only under the
+specified clock ratio, and a proof at the ports with free clocks is not
+expected to end. No run has shown such a difference.
+
+The proofs at the ports of kasane_rpu (two clocks, both resets, registers
+free) ended as below. The first two are from the previous sessions' make
+mutant-proofs-open; the third gave the checker 6 threads and three hours.
+
+=====  ========  ========  ===========================================
+Try    Threads   Budget    Result
+=====  ========  ========  ===========================================
+1      4         2400 s    inconclusive after 2011 s
+2      4         1200 s    inconclusive after 848 s
+3      6         10800 s   RESULT3
+=====  ========  ========  ===========================================
+
+A proof under the clock ratio would need a two-clock model with the
+ratio stated, which neither the equivalence checker's job nor the miter
+flow of section 4 holds; the miter of the whole pixel domain with both
+clocks was not attempted. make mutant-proofs-open runs the checker's proof
+of mutant 7 and fails while it is not proved. The margin of the full draw
+is unchanged at zero: one more survivor in a new draw takes it below 26.

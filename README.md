@@ -59,7 +59,9 @@ earlier release run R2 (commit 2d561ed, whose hand-off checks failed and
 led to the per-corner SDC and the reset hold exception of 9c2081a) and of
 the trial run W2, and every sign-off figure of R2 and R3 is equal
 (runs/rebuild_release.rst). Later commits change only documents, run
-records and scripts outside the build of the block.
+records and scripts outside the build of the block; among them, commits
+459c3c0 and 319ee4a add the miter proofs of the mesh fraction-bit mutant
+and of the mesh_start pacing to `make mutant-proofs` and `make ci`.
 
 Closed: the testbench, coverage, mutants and gate-level simulation;
 equivalence and the RTL match; crossings and structure; setup, hold and
@@ -77,12 +79,16 @@ check against the sign-off's slack. RTL freeze is declared at commit
 Weaknesses that stay open, none of them a sign-off item:
 
 - Four mutants of the sign-off's draw survive, so the full draw is caught
-  at 86.7 % against 85 % and a new draw can fall below. One (the pitch
-  step compare of the line setup) is proved equivalent at its module's
-  ports (`make mutant-proofs`); the proofs of the mesh fraction bit and the
-  video-timing constant end inconclusive (`make mutant-proofs-open` fails);
-  the fourth needs 2^17 ticks without an IMU sample, about 134 million
-  cycles, beyond the bench's run time (runs/mutants_yosys.rst).
+  at 86.7 % against 85 % and a new draw can fall below. Two are proved
+  equivalent (`make mutant-proofs`): the pitch step compare of the line
+  setup by the equivalence checker, and the mesh fraction bit by a miter
+  with k-induction, whose pacing of mesh_start is proved on the block's
+  own configuration and video timing. The proof of the video-timing
+  constant ends inconclusive (`make mutant-proofs-open` fails): by
+  reasoning it is equivalent only at the specified ratio of sns_clk to
+  pix_clk, which the proof's free clocks do not hold. The fourth needs
+  2^17 ticks without an IMU sample, about 134 million cycles, beyond the
+  bench's run time (runs/mutants_yosys.rst, sections 3 to 5).
 - Hold at the fast corner, aged, has 19 ps of slack over the 50 ps
   uncertainty.
 - The clock check judges skew between the late arrivals of the sinks
@@ -119,7 +125,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault |
+| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs and their planted faults |
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
@@ -128,7 +134,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make signoff` | everything up to `make final`, the whole `signoff run`, then the own clock, trunk, floorplan, scan and reset checks |
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
 | `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
-| `make mutant-proofs` | proof that the mutation survivor of the line setup's pitch step compare is equivalent to the frozen RTL; `mutant-proofs-open` runs the two proofs that end inconclusive and fails (runs/mutants_yosys.rst) |
+| `make mutant-proofs` | proofs that two mutation survivors are equivalent to the frozen RTL: the line setup's pitch step compare (equivalence checker) and the mesh fraction bit (miter in tests/mutants/formal/ with SymbiYosys, and the mesh_start pacing that it assumes); `mutant-proofs-open` runs the proof of the video-timing constant, which ends inconclusive, and fails (runs/mutants_yosys.rst) |
 | `make check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
