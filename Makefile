@@ -277,6 +277,27 @@ mutant-proofs-fault:
 
 .PHONY: mutant-proofs mutant-proofs-open mutant-proofs-fault
 
+# The sensor-link FIFO's pointers cross as Gray codes and change at most one
+# bit at an edge of their own clock outside reset and clear, proved by
+# k-induction (tests/formal/fifo_gray.sv). The fault sends the write pointer
+# in binary, which a bounded check must find.
+FIFO_GRAY_FILES := rtl/rpu_clock_gate.sv rtl/rpu_sync.sv rtl/rpu_async_fifo.sv
+
+check-fifo-gray:
+	@mkdir -p $(BUILD)/formal
+	@scripts/mutant_miter.sh $$(realpath $(BUILD)/formal)/fifo_gray - tests/formal/fifo_gray.sv fifo_gray prove 2 -- $(FIFO_GRAY_FILES)
+
+check-fifo-gray-fault:
+	@mkdir -p $(BUILD)/formal
+	@code=0; MITER_SLANG_ARGS="-D FIFO_MODULE=rpu_async_fifo_mutant" scripts/mutant_miter.sh \
+	  $$(realpath $(BUILD)/formal)/fifo_gray_fault tests/formal/fifo_gray_fault.patch tests/formal/fifo_gray.sv fifo_gray bmc 8 \
+	  -- $(FIFO_GRAY_FILES) || code=$$?; \
+	if [ $$code -ne 1 ]; then echo "check-fifo-gray-fault: the check of a binary pointer ended with exit $$code, not with a failure"; exit 1; fi; \
+	echo "check-fifo-gray-fault: the check found the binary pointer, as it must"
+
+.PHONY: check-fifo-gray check-fifo-gray-fault
+
+
 # =============================================================================
 # Landing checks
 # =============================================================================
@@ -291,7 +312,7 @@ ci: function
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault
-	$(MAKE) mutant-proofs mutant-proofs-fault
+	$(MAKE) mutant-proofs mutant-proofs-fault check-fifo-gray check-fifo-gray-fault
 
 .PHONY: function ci
 

@@ -653,9 +653,11 @@ sign-off of run R2.
 - Equivalence was proved with scan_en at 0 only, and 101 of 20,048
   compare points of the RTL comparison rest on 20,000 random cycles rather
   than on a proof (run R2).
-- The crossing check is structural. Gray coding, pulse widths and the
-  stability of the FIFO words rest on the testbench, and the shift modes
-  were not searched (run R2).
+- The crossing check is structural. Pulse widths and the stability of the
+  FIFO words rest on the testbench, and the shift modes were not searched
+  (run R2). The Gray coding of the FIFO pointers outside reset and clear is
+  proved by k-induction (make check-fifo-gray); at a reset or clear a
+  pointer may change in several bits.
 - No test patterns were generated, and no capture cycle with test_mode at 1
   is timed. The scan check shifts data through the chains and checks their
   order only.

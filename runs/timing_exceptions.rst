@@ -126,5 +126,8 @@ Routing, antennas, DRC, LVS, power, IR drop, gate-level simulation and the
 project's own checks were not run on the X3 layout. No mode times a reset
 pulse through the test_mode bypass, as a capture cycle would give it. The
 four crossing groups still apply in shift, where their paths end on
-deselected D pins. Gray coding of the FIFO pointers is neither asserted in
-a testbench nor proved.
+deselected D pins. Gray coding of the FIFO pointers was neither asserted in
+a testbench nor proved when these runs were made; a later proof (make
+check-fifo-gray, tests/formal/fifo_gray.sv) shows each pointer to be the
+Gray code of its count, changing at most one bit at an edge of its own
+clock outside its reset and the read side's clear.

@@ -61,7 +61,9 @@ the trial run W2, and every sign-off figure of R2 and R3 is equal
 (runs/rebuild_release.rst). Later commits change only documents, run
 records and scripts outside the build of the block; among them, commits
 459c3c0 and 319ee4a add the miter proofs of the mesh fraction-bit mutant
-and of the mesh_start pacing to `make mutant-proofs` and `make ci`.
+and of the mesh_start pacing to `make mutant-proofs` and `make ci`, and a
+later commit adds the proof of the FIFO's Gray pointers
+(`make check-fifo-gray`).
 
 Closed: the testbench, coverage, mutants and gate-level simulation;
 equivalence and the RTL match; crossings and structure; setup, hold and
@@ -96,9 +98,11 @@ Weaknesses that stay open, none of them a sign-off item:
   derate, the pix_clk spread is 0.601 ns.
 - Electromigration is an analysis only (`make em-density`, integration
   notes section 8.2), not a sign-off item.
-- The Gray coding of the sensor-link FIFO pointers is neither asserted nor
-  proved, and no mode times a reset pulse through the test_mode bypass
-  (runs/timing_exceptions.rst).
+- No mode times a reset pulse through the test_mode bypass
+  (runs/timing_exceptions.rst). The Gray coding of the sensor-link FIFO
+  pointers is proved outside reset and clear (`make check-fifo-gray`); at
+  a reset or clear a pointer may change in several bits, and the
+  specification's reset rules, not a proof, cover that.
 - The timing models are compared with flat timing at one operating point
   (zero port slew, 20 fF load), and cannot carry the block's delay bounds
   on its asynchronous and idle ports (integration notes section 7).
@@ -125,7 +129,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs and their planted faults |
+| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults |
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
@@ -135,7 +139,8 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
 | `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
 | `make mutant-proofs` | proofs that two mutation survivors are equivalent to the frozen RTL: the line setup's pitch step compare (equivalence checker) and the mesh fraction bit (miter in tests/mutants/formal/ with SymbiYosys, and the mesh_start pacing that it assumes); `mutant-proofs-open` runs the proof of the video-timing constant, which ends inconclusive, and fails (runs/mutants_yosys.rst) |
-| `make check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault` | each own check run on its planted bad input, where it must fail |
+| `make check-fifo-gray` | proof by k-induction that the sensor-link FIFO's pointers cross as Gray codes and change at most one bit per edge of their own clock outside reset and clear (tests/formal/fifo_gray.sv) |
+| `make check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
