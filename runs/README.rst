@@ -60,8 +60,9 @@ The records below give the cause and effect of each decision.
 - clock_trunk.rst: the clock trunks moved onto their layers and the
   planned route, and the whole runs on them (runs T1, S8 and S9).
 - mutants_yosys.rst: the mutation check's reading of a part-select write,
-  the tests added for its survivors, and the proofs and limits of the
-  four that remain.
+  the tests added for its survivors, the proofs of two of the four that
+  remain (one by the equivalence checker, one by a miter with
+  k-induction), and the limits of the other two.
 - timing_exceptions.rst: the endpoints that each timing exception covers,
   the resets held high in shift, and the timing of the constraints on the
   main build's layout and on a layout made with them (runs X1 to X3).

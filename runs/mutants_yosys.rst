@@ -237,8 +237,9 @@ Try    Threads   Budget    Result
 =====  ========  ========  ===========================================
 
 A proof under the clock ratio would need a two-clock model with the
-ratio stated, which neither the equivalence checker's job nor the miter
-flow of section 4 holds; the miter of the whole pixel domain with both
+ratio stated, which neither the equivalence checker's job (its job keys,
+as its help lists them, name clocks, clock groups and settle rules, but no
+ratio of two clocks) nor the miter flow of section 4 holds; the miter of the whole pixel domain with both
 clocks was not attempted. make mutant-proofs-open runs the checker's proof
 of mutant 7 and fails while it is not proved. The margin of the full draw
 is unchanged at zero: one more survivor in a new draw takes it below 26.

@@ -61,9 +61,8 @@ the trial run W2, and every sign-off figure of R2 and R3 is equal
 (runs/rebuild_release.rst). Later commits change only documents, run
 records and scripts outside the build of the block; among them, commits
 459c3c0 and 319ee4a add the miter proofs of the mesh fraction-bit mutant
-and of the mesh_start pacing to `make mutant-proofs` and `make ci`, and a
-later commit adds the proof of the FIFO's Gray pointers
-(`make check-fifo-gray`).
+and of the mesh_start pacing to `make mutant-proofs` and `make ci`, and
+726e606 adds the proof of the FIFO's Gray pointers (`make check-fifo-gray`).
 
 Closed: the testbench, coverage, mutants and gate-level simulation;
 equivalence and the RTL match; crossings and structure; setup, hold and
