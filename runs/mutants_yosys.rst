@@ -233,8 +233,19 @@ Try    Threads   Budget    Result
 =====  ========  ========  ===========================================
 1      4         2400 s    inconclusive after 2011 s
 2      4         1200 s    inconclusive after 848 s
-3      6         10800 s   RESULT3
+3      6         10800 s   inconclusive after 6668 s
 =====  ========  ========  ===========================================
+
+The third try used up the share of its budget that the checker gives the
+search for a relation between the registers, found none, and found no run
+in which the designs part:
+
+.. code-block:: text
+
+   video_timing_next_line mutant: exit 2 after 6668 s: Verdict: INCONCLUSIVE (exit 2):
+     budget-exhausted the search for a relation used up its share at 6667 s;
+     no-proof no relation between the registers was found
+   diagnosis: no trace: no run was found that reaches a case in which the designs part
 
 A proof under the clock ratio would need a two-clock model with the
 ratio stated, which neither the equivalence checker's job (its job keys,
