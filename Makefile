@@ -807,3 +807,48 @@ em-density-fault:
 	@echo "em-density-fault: the table failed as it must"
 
 .PHONY: em-density em-density-fault
+
+# =============================================================================
+# Release 1.1: sync polarity ECO
+# =============================================================================
+
+# The frozen RTL, model and testbench stay as they are. The patches of
+# eco/ apply to a copy under the ECO's build folder, whose file list is
+# eco/design.json.
+SYNC          := $(TOP)_sync
+SYNC_BUILD    := build/$(SYNC)
+SYNC_SRC      := $(SYNC_BUILD)/src
+SYNC_DESIGN   := eco/design.json
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+SYNC_RTL      = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNC_DESIGN))
+
+$(SYNC_SRC)/inputs.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv))
+
+$(SYNC_SRC)/applied: $(SYNC_SRC)/inputs.sha
+	@rm -rf $(SYNC_SRC)/rtl $(SYNC_SRC)/model $(SYNC_SRC)/tb $@
+	cp -r rtl model tb $(SYNC_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(SYNC_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	  echo "eco: applied $$patch"; \
+	done
+	@touch $@
+
+eco-src: $(SYNC_SRC)/applied
+
+# Synthesis of the patched copy with the frozen settings
+$(SYNC_BUILD)/synth/inputs.sha: $(GRADE) $(SYNC_SRC)/applied FORCE
+	$(call stamp,$(SYNC_DESIGN) $(SYNC_RTL) $(SYNTH_SCRIPT) $(SDC_FILES) $(GRADE_OUT),$(SYNTH_VERSION))
+
+$(SYNC_BUILD)/synth/$(TOP).v: $(SYNC_BUILD)/synth/inputs.sha
+	$(call synth_run,$(SYNC_BUILD)/synth,$(MAIN_SDC),$(SYNC_RTL)) > $(SYNC_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -30 $(SYNC_BUILD)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|area|clock)' $(SYNC_BUILD)/synth/synth.log || true
+
+eco-synth: $(SYNC_BUILD)/synth/$(TOP).v
+
+# The patched testbench, coverage and mutants on the patched RTL
+eco-function: $(SYNC_SRC)/applied
+	signoff run signoff/$(SYNC).toml --only $(CI_CHECKS) --out build/signoff/$(SYNC)_function
+
+.PHONY: eco-src eco-synth eco-function

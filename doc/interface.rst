@@ -39,8 +39,8 @@ sns_tlast     in   1      sns_clk     last beat of a packet
 sns_tready    out  1      sns_clk     sensor-link ready
 px_data       out  8      pix_clk     pixel value, 0 outside active video
 px_de         out  1      pix_clk     data enable
-px_hsync      out  1      pix_clk     horizontal sync, active high
-px_vsync      out  1      pix_clk     vertical sync, active high
+px_hsync      out  1      pix_clk     horizontal sync, polarity set by CTRL
+px_vsync      out  1      pix_clk     vertical sync, polarity set by CTRL
 scan_en       in   1      static      scan shift enable, 0 in functional mode
 test_mode     in   1      static      test mode, 0 in functional mode
 scan_in       in   8      shift       scan chain inputs
@@ -112,15 +112,17 @@ v_total - 1 along a frame. The horizontal active width is fixed at 1280.
 Output      Value in the cycle with counters (H, V)
 ==========  ===========================================================
 px_de       1 when H < 1280 and V < v_active
-px_hsync    1 when hsync_start <= H < hsync_end
-px_vsync    1 when vsync_start <= V < vsync_end
+px_hsync    (hsync_start <= H < hsync_end) XOR hsync_low
+px_vsync    (vsync_start <= V < vsync_end) XOR vsync_low
 px_data     the composite pixel (section 7) for pixel H of line V when
             px_de is 1, otherwise 0
 ==========  ===========================================================
 
 Frame start is the cycle with H = 0 and V = v_active, the first cycle of
-vertical blanking. While the video timing is disabled every pixel output is
-0, fs_tready is 0 and the counters stand at frame start.
+vertical blanking. While the video timing is disabled px_de and px_data are
+0, px_hsync is hsync_low, px_vsync is vsync_low, fs_tready is 0 and the
+counters stand at frame start. In release 1.0 hsync_low and vsync_low do
+not exist and read as 0, so both syncs are active high (section 3.3).
 
 The pixel pipeline works ahead of the port timeline. The coordinate
 accumulators handle pixel H of line V ten cycles before that pixel reaches
@@ -151,6 +153,73 @@ Every event follows v_active and v_total of the active registers, and none
 is fixed at line 1023. A frame with v_active below 1024 has the same events
 relative to its own frame start, and its rows at and after v_active are
 neither taken from the frame stream nor shown (sections 7.3 and 8.1).
+
+3.3 Sync polarity (release 1.1)
+-------------------------------
+
+Release 1.1 adds the CTRL bits hsync_low and vsync_low (section 5.1). With
+a bit at 1 its sync is active low: the port is 0 inside the sync interval
+and 1 elsewhere, and 1 while the video timing is disabled. The polarity
+bits are active registers like the rest, so a new polarity and a new sync
+interval take effect in the same port cycle. The levels of px_hsync and
+px_vsync at reset, until the first copy, while the timing is disabled and
+at a copy are listed below.
+
+==========================  ===================================================
+Condition                   px_hsync and px_vsync
+==========================  ===================================================
+pix_rst_n low               0 from the assertion, asynchronously
+after the release of        0 in every cycle until the first copy, because
+pix_rst_n                   the active registers hold enable = 0,
+                            hsync_low = 0 and vsync_low = 0
+timing disabled             hsync_low and vsync_low of the active registers
+copy while disabled         the new hsync_low and vsync_low from one port
+                            cycle, within 96 pix_clk cycles of the acceptance
+                            of the COMMIT beat; a copy that sets enable shows
+                            them first in its first frame-start cycle
+copy at a frame start       the new values from the frame-start cycle on, with
+                            the interval and polarity of the new set
+copy that clears enable     the new hsync_low and vsync_low from the
+                            frame-start cycle of that copy on
+rejected copy               unchanged, the old polarity stays
+sns_rst_n low               unchanged, the timing goes on
+==========================  ===================================================
+
+Both syncs are 0 during a pixel-domain reset and until the first copy. An
+active-low panel reads that as both syncs asserted. To avoid it, the host
+commits the polarity with enable at 0 first, which sets the idle levels at
+once, and then commits enable at 1. The same order applies after every
+pix_rst_n, since the reset returns both bits to 0.
+
+A copy at a frame start can make or remove an edge on each sync, because
+the level of the last cycle before it follows the old set and that of the
+frame-start cycle follows the new one. The last cycle before a frame start
+is H = h_total - 1 of line v_active - 1, of the old set. Its hsync is
+inside the old interval only when hsync_end = H_TOTAL, and its vsync never
+is, since vsync_start >= V_ACTIVE. The frame-start cycle is H = 0 of line
+V_ACTIVE of the new set. Its hsync is never inside the new interval, since
+hsync_start >= 1280, and its vsync is inside it only when vsync_start =
+V_ACTIVE. Each sync therefore has an edge at the frame start exactly when
+the two levels below differ.
+
+========  ==============================================  ====================================
+Sync      Last cycle before the frame start (old set)     Frame-start cycle (new set)
+========  ==============================================  ====================================
+hsync     (hsync_end = H_TOTAL) XOR hsync_low             hsync_low
+vsync     vsync_low                                       (vsync_start = V_ACTIVE) XOR vsync_low
+========  ==============================================  ====================================
+
+Two examples, both with legal timing, follow.
+
+- With vsync_start = V_ACTIVE in both sets, a copy that keeps the polarity
+  gives the usual vsync edge at the frame start. A copy that changes
+  vsync_low removes it: the level of the frame-start cycle equals that of
+  the cycle before it, so the panel sees the new vsync already asserted.
+- With hsync_end = H_TOTAL in the old set, hsync of the last old line ends
+  in the frame-start cycle. A copy that changes hsync_low removes that
+  edge, and the level of the old pulse runs on as the new idle level. With
+  hsync_end below H_TOTAL, a change of hsync_low makes an edge at the
+  frame start from the old idle level to the new one.
 
 4 Sensor Link
 =============
@@ -232,6 +301,10 @@ Address  Register      Bits     Reset      Function
 =======  ============  =======  =========  ===================================
 0x00     CTRL          0        0          enable, the video timing runs
                        1        0          mesh_en, mesh offsets are applied
+                       2        0          hsync_low, px_hsync active low
+                                           (release 1.1)
+                       3        0          vsync_low, px_vsync active low
+                                           (release 1.1)
 0x01     H_TOTAL       11:0     1600       pixels per line
 0x02     V_ACTIVE      10:0     1024       active lines
 0x03     V_TOTAL       11:0     1100       lines per frame
