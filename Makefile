@@ -416,6 +416,10 @@ eco: $(BUILD)/final.odb
 # Clock checks
 # =============================================================================
 
+# The layout that the checks, views and hand-off read: release 1.0 by
+# default, the ECO's for release 1.1
+FINAL        ?= $(BUILD)
+
 CLOCK_CHECK   = FLOW_TOP=$(TOP) FLOW_SETTINGS=flow/settings FLOW_GRADE=$(GRADE_DIR)
 CLOCK_CORNERS = slow typical fast
 
@@ -434,8 +438,8 @@ define clock_check_run
 	exit $$status
 endef
 
-check-clock: $(BUILD)/final.odb
-	$(call clock_check_run,$(BUILD)/final.def,$(BUILD)/checks)
+check-clock: $(FINAL)/final.odb
+	$(call clock_check_run,$(FINAL)/final.def,$(FINAL)/checks)
 
 # Each bad input must fail the item named after it: a trunk net without its
 # rule, and a clock buffer too weak for its net. The weak buffer's session
@@ -444,12 +448,12 @@ check-clock: $(BUILD)/final.odb
 # exit code is printed.
 CLOCK_FAULTS = trunk_without_rule:rule weak_clock_root:slew
 
-check-clock-fault: $(BUILD)/final.odb
+check-clock-fault: $(FINAL)/final.odb
 	@mkdir -p $(BUILD)/fault
 	@for fault in $(CLOCK_FAULTS); do \
 	  case=$${fault%%:*}; item=$${fault##*:}; \
 	  rm -f $(BUILD)/fault/$$case.def; \
-	  FLOW_DEF=$(BUILD)/final.def FAULT_DEF=$(BUILD)/fault/$$case.def \
+	  FLOW_DEF=$(FINAL)/final.def FAULT_DEF=$(BUILD)/fault/$$case.def \
 	    openroad -no_init -threads 4 -exit -log $(BUILD)/fault/make_$$case.log tests/cases/$$case.tcl \
 	    > $(BUILD)/fault/make_$$case.out 2>&1; \
 	  code=$$?; \
@@ -476,22 +480,29 @@ clock-check-on:
 # =============================================================================
 
 # The floorplan check again, on the routed layout
-check-floorplan-final: $(BUILD)/final.odb
-	FLOW_TOP=$(TOP) FLOW_DEF=$(BUILD)/final.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings \
-	  openroad -no_init -exit -log $(BUILD)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null 2>&1 \
-	  || { grep -E '^check' $(BUILD)/check_floorplan_final.log; exit 1; }
-	@grep -E '^check' $(BUILD)/check_floorplan_final.log
+check-floorplan-final: $(FINAL)/final.odb
+	FLOW_TOP=$(TOP) FLOW_DEF=$(FINAL)/final.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings \
+	  openroad -no_init -exit -log $(FINAL)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null 2>&1 \
+	  || { grep -E '^check' $(FINAL)/check_floorplan_final.log; exit 1; }
+	@grep -E '^check' $(FINAL)/check_floorplan_final.log
 
 # The project's own checks run after the command, and any failing fails
 # the target.
-SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.png
+# Both releases: release 1.0 rebuilt bit for bit and signed off, then the
+# ECO of release 1.1 on its layout and the sign-off of that.
+SIGNOFF_FLAGS      ?=
+SYNC_SIGNOFF_FLAGS ?=
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.png $(SYNC_BUILD)/final.gds $(SYNC_BUILD)/final.png
 	@status=0; \
+	$(MAKE) --no-print-directory check-release-def || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-clock check-floorplan-final check-scan check-reset-x; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	signoff run signoff/$(SYNC).toml $(SYNC_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 .PHONY: cts route final eco check-clock check-clock-fault clock-check-on check-floorplan-final signoff
@@ -504,8 +515,8 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.png
 # with the kit's rules, as sign-off extracts, and each timing model or mode
 # SDC in a session of its own with one corner loaded. The modes and corners
 # are those of flow/settings/views.tcl.
-VIEWS_DIR     := $(BUILD)/views
-VIEWS_RUN     := $(BUILD)/views_run
+VIEWS_DIR     := $(FINAL)/views
+VIEWS_RUN     := $(FINAL)/views_run
 VIEWS_THREADS := 4
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES   := func_aged func_fresh shift_aged shift_fresh
@@ -521,18 +532,18 @@ VIEWS_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(
 
 $(VIEWS_FILES): PNR_THREADS := $(VIEWS_THREADS)
 
-$(VIEWS_DIR)/$(TOP).gds: $(BUILD)/final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(VIEWS_DIR)/$(TOP)_pins.csv &: $(BUILD)/final.odb flow/views.tcl $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(VIEWS_DIR)/$(TOP)_pins.csv &: $(FINAL)/final.odb flow/views.tcl $(VIEWS_COMMON)
 	@mkdir -p $(VIEWS_RUN)
 	$(VIEWS_ENV) $(call pnr_run,flow/views.tcl,$(VIEWS_RUN)/views.log) > /dev/null 2>&1 \
 	  || { tail -20 $(VIEWS_RUN)/views.log; exit 1; }
 	@grep -E '^views:' $(VIEWS_RUN)/views.log
 
 # One extraction a corner, each in a session of its own
-$(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/final.odb flow/views_extract.tcl $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL)/final.odb flow/views_extract.tcl $(VIEWS_COMMON)
 	@mkdir -p $(VIEWS_RUN)
 	$(VIEWS_ENV) FLOW_VIEWS_CORNER=$* openroad -no_init -threads $(VIEWS_THREADS) -exit -log $(VIEWS_RUN)/extract_$*.log \
 	  flow/views_extract.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_RUN)/extract_$*.log; exit 1; }
@@ -649,8 +660,8 @@ $(SLACK_DIR)/%_$(1).tsv: $(VIEWS_DIR)/$(TOP)_%_$(1).sdc $(VIEWS_DIR)/$(TOP)_$(1)
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call slack_rule,$(corner))))
 
-$(SDC_CHECK): $(foreach run,$(ARCS_RUNS),$(SLACK_DIR)/$(run).tsv) $(SIGNOFF_REPORT) $(BUILD)/final.odb scripts/check_sdc.tcl
-	@FLOW_SETTINGS=flow/settings FLOW_DEF=$(BUILD)/final.def tclsh scripts/check_sdc.tcl $(SIGNOFF_REPORT) \
+$(SDC_CHECK): $(foreach run,$(ARCS_RUNS),$(SLACK_DIR)/$(run).tsv) $(SIGNOFF_REPORT) $(FINAL)/final.odb scripts/check_sdc.tcl
+	@FLOW_SETTINGS=flow/settings FLOW_DEF=$(FINAL)/final.def tclsh scripts/check_sdc.tcl $(SIGNOFF_REPORT) \
 	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode) $(corner) $(SLACK_DIR)/$(mode)_$(corner).tsv)) \
 	  > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
@@ -674,7 +685,7 @@ views-sdc-fault: $(VIEWS_DIR)/$(TOP)_func_aged_slow.sdc $(SLACK_DIR)/func_fresh_
 	  echo "views-sdc-fault: the check timed an SDC without derates"; exit 1; fi
 	@grep -E 'has 0 lines matching .*set_timing_derate' $(BUILD)/fault/no_derates.log \
 	  || { tail -5 $(BUILD)/fault/no_derates.log; echo "views-sdc-fault: the SDC check failed, but not on the derates"; exit 1; }
-	@if FLOW_SETTINGS=flow/settings FLOW_DEF=$(BUILD)/final.def tclsh scripts/check_sdc.tcl $(SIGNOFF_REPORT) \
+	@if FLOW_SETTINGS=flow/settings FLOW_DEF=$(FINAL)/final.def tclsh scripts/check_sdc.tcl $(SIGNOFF_REPORT) \
 	  func_aged slow $(SLACK_DIR)/func_fresh_slow.tsv > $(BUILD)/fault/check_sdc.log 2>&1; then \
 	  cat $(BUILD)/fault/check_sdc.log; echo "views-sdc-fault: the check passed fresh slack as aged"; exit 1; fi
 	@grep -E '^(func_aged|check sdc)' $(BUILD)/fault/check_sdc.log
@@ -737,13 +748,16 @@ views-limit-fault: $(VIEWS_FILES)
 # The views, the scan chain order and the clock check results, copied into
 # one folder with a manifest. The clock checks run again on the final DEF,
 # and a failing check stops the hand-off.
-HANDOFF_DIR := $(BUILD)/handoff
-CLOCK_LOGS  := $(BUILD)/checks
+HANDOFF_DIR := $(FINAL)/handoff
+CHAIN_ORDER        ?= $(BUILD)/5_stitch_scan.def
+CHAIN_ORDER_SOURCE ?= flow/scan_stitch.tcl
+CHAIN_ORDER_LOG    ?= $(BUILD)/5_stitch/5_stitch.log
+CLOCK_LOGS  := $(FINAL)/checks
 
-HANDOFF = $(VIEWS_DIR)/$(TOP).gds|$(TOP).gds|flow/gds.py|$(BUILD)/gds.log \
+HANDOFF = $(VIEWS_DIR)/$(TOP).gds|$(TOP).gds|flow/gds.py|$(FINAL)/gds.log \
           $(foreach file,$(TOP).lef $(TOP).v $(TOP).pg.v $(TOP)_pins.csv, \
             $(VIEWS_DIR)/$(file)|$(file)|flow/views.tcl|$(VIEWS_RUN)/views.log) \
-          $(BUILD)/5_stitch_scan.def|$(TOP)_scan_chains.def|flow/scan_stitch.tcl|$(BUILD)/5_stitch/5_stitch.log \
+          $(CHAIN_ORDER)|$(TOP)_scan_chains.def|$(CHAIN_ORDER_SOURCE)|$(CHAIN_ORDER_LOG) \
           $(foreach corner,$(VIEWS_CORNERS), \
             $(VIEWS_DIR)/$(TOP)_$(corner).spef|$(TOP)_$(corner).spef|flow/views_extract.tcl|$(VIEWS_RUN)/extract_$(corner).log) \
           $(foreach run,$(ARCS_RUNS), \
@@ -851,4 +865,114 @@ eco-synth: $(SYNC_BUILD)/synth/$(TOP).v
 eco-function: $(SYNC_SRC)/applied
 	signoff run signoff/$(SYNC).toml --only $(CI_CHECKS) --out build/signoff/$(SYNC)_function
 
-.PHONY: eco-src eco-synth eco-function
+# Patch: the cells to add and the pins to reconnect, found by comparing
+# the syntheses of the frozen and patched RTL with the release 1.0 layout,
+# and the chain order with the new flops in it
+SYNC_ECO      := $(SYNC_BUILD)/eco
+SYNC_LIBS     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist, \
+                   $(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SCAN_SWAP      = $(shell echo 'source flow/settings/floorplan.tcl; source flow/settings/place.tcl; puts $$scan(swap)' | tclsh)
+
+$(SYNC_ECO)/patch.sha: $(BUILD)/final.odb $(SYNC_BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/synth/$(TOP).v $(SYNC_BUILD)/synth/$(TOP).v \
+	  $(BUILD)/5_stitch_scan.def scripts/eco_patch.py flow/settings/place.tcl)
+
+$(SYNC_ECO)/patch.txt: $(SYNC_ECO)/patch.sha
+	$(PYTHON) scripts/eco_patch.py --liberty $(SYNC_LIBS) --layout $(BUILD)/final.v --def $(BUILD)/final.def \
+	  --synth $(SYNC_BUILD)/synth/$(TOP).v --frozen-synth $(BUILD)/synth/$(TOP).v \
+	  --chains $(BUILD)/5_stitch_scan.def --scan-swap "$(SCAN_SWAP)" --scan-clock pix_clk \
+	  --patch $@.new --order $(SYNC_ECO)/scan_chains.def --report $(SYNC_ECO)/patch.rpt
+	@mv -f $@.new $@
+
+# The patch on the routed layout of release 1.0: new cells placed, touched
+# nets routed again, fill
+$(SYNC_BUILD)/11_eco.sha: $(SYNC_ECO)/patch.txt FORCE
+	$(call stamp,$(SYNC_ECO)/patch.txt $(BUILD)/final.def flow/eco_sync.tcl flow/settings/eco_sync.tcl \
+	  flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
+
+$(SYNC_BUILD)/11_eco.odb: $(SYNC_BUILD)/11_eco.sha
+	$(FLOW_ENV) FLOW_STAGE_DIR=$(SYNC_ECO) FLOW_ECO_FROM=$(BUILD)/final.odb FLOW_ECO_PATCH=$(SYNC_ECO)/patch.txt \
+	  FLOW_ECO_TO=$(SYNC_BUILD)/11_eco $(call pnr_run,flow/eco_sync.tcl,$(SYNC_ECO)/eco_sync.log) > /dev/null 2>&1 \
+	  || { tail -30 $(SYNC_ECO)/eco_sync.log; exit 1; }
+	@grep -E '^eco_sync:' $(SYNC_ECO)/eco_sync.log
+
+# Extraction and slew repair rounds after the ECO, as after the fill of
+# release 1.0
+SYNC_ROUNDS := $(SYNC_BUILD)/rounds
+
+$(SYNC_BUILD)/final.sha: $(SYNC_BUILD)/11_eco.odb FORCE
+	$(call stamp,$(SYNC_BUILD)/11_eco.def flow/extract.tcl flow/eco.tcl flow/settings/eco.tcl flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
+
+$(SYNC_BUILD)/final.odb: $(SYNC_BUILD)/final.sha
+	@rm -rf $(SYNC_ROUNDS) && mkdir -p $(SYNC_ROUNDS)
+	@from=$(SYNC_BUILD)/11_eco.odb; clean=0; \
+	for round in $(ECO_ROUNDS); do \
+	  $(FLOW_ENV) FLOW_STAGE_DIR=$(SYNC_ROUNDS) FLOW_ECO_FROM=$$from FLOW_SPEF=$(SYNC_ROUNDS)/round$$round.spef \
+	    $(call pnr_run,flow/extract.tcl,$(SYNC_ROUNDS)/extract$$round.log) > /dev/null 2>&1 \
+	    || { tail -20 $(SYNC_ROUNDS)/extract$$round.log; exit 1; }; \
+	  $(FLOW_ENV) FLOW_STAGE_DIR=$(SYNC_ROUNDS) FLOW_ECO_FROM=$$from FLOW_SPEF=$(SYNC_ROUNDS)/round$$round.spef \
+	    FLOW_ECO_ROUND=$$round FLOW_ECO_TO=$(SYNC_ROUNDS)/round$$round \
+	    $(call pnr_run,flow/eco.tcl,$(SYNC_ROUNDS)/eco$$round.log) > /dev/null 2>&1 \
+	    || { tail -30 $(SYNC_ROUNDS)/eco$$round.log; exit 1; }; \
+	  grep -E '^eco:' $(SYNC_ROUNDS)/eco$$round.log; \
+	  rm -f $(SYNC_ROUNDS)/round$$round.spef; \
+	  from=$(SYNC_ROUNDS)/round$$round.odb; \
+	  if grep -q '^eco: clean' $(SYNC_ROUNDS)/eco$$round.log; then clean=1; break; fi; \
+	done; \
+	if [ $$clean = 0 ]; then echo "eco: nets over the aim after the last round, left to the sign-off"; fi; \
+	cp $(SYNC_ROUNDS)/round$$round.def $(SYNC_BUILD)/final.def; \
+	cp $(SYNC_ROUNDS)/round$$round.v $(SYNC_BUILD)/final.v; \
+	cp $(SYNC_ROUNDS)/round$$round.odb $(SYNC_BUILD)/final.odb
+
+$(SYNC_BUILD)/final.gds: $(SYNC_BUILD)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(SYNC_BUILD)/final.def -rd output=$@.new -rd top=$(TOP) \
+	  -rd platform=$(PLATFORM) -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+	  > $(SYNC_BUILD)/gds.log 2>&1 || { tail -20 $(SYNC_BUILD)/gds.log; exit 1; }
+	@mv -f $@.new $@
+	@grep -E '^gds:' $(SYNC_BUILD)/gds.log
+
+$(SYNC_BUILD)/final.png: $(SYNC_BUILD)/final.odb flow/picture_clock.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(SYNC_BUILD)/final.def FLOW_PICTURE=$@ \
+	  openroad -no_init -exit -log $(SYNC_BUILD)/picture_final.log flow/picture_clock.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SYNC_BUILD)/picture_final.log; exit 1; }
+	@echo "picture: $@"
+
+eco-patch: $(SYNC_ECO)/patch.txt
+eco-layout: $(SYNC_BUILD)/11_eco.odb
+eco-final: $(SYNC_BUILD)/final.gds $(SYNC_BUILD)/final.png
+
+# The own checks on the layout of release 1.1: clock and trunk, floorplan,
+# scan shift with the chain order that the ECO wrote, and the four-state
+# reset check on the patched RTL and the ECO netlist
+SYNC_SIM_DIR := build/simchecks_sync
+
+eco-checks: $(SYNC_BUILD)/final.odb $(SYNC_SRC)/applied
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock FINAL=$(SYNC_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final FINAL=$(SYNC_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-scan SIM_NETLIST=$(SYNC_BUILD)/final.v STITCH_LOG=$(SYNC_ECO)/patch.rpt \
+	  SCAN_ORDER=$(SYNC_ECO)/scan_chains.def SIM_DIR=$(SYNC_SIM_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-reset-x DESIGN_JSON=$(SYNC_DESIGN) SIM_NETLIST=$(SYNC_BUILD)/final.v \
+	  SIM_DIR=$(SYNC_SIM_DIR) || status=1; \
+	exit $$status
+
+# The layout of release 1.0 must be that of its release run R3.
+RELEASE_DEF        ?= $(BUILD)/final.def
+RELEASE_DEF_SHA256 := c887b5c70a380fcb3f5d59f26f5fc4ecfc32aa5d79c87e2ba4602dc05fa66e48
+
+check-release-def: $(BUILD)/final.odb
+	@sum=$$(sha256sum $(RELEASE_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_DEF_SHA256)" ]; then \
+	  echo "check release_def PASS  $(RELEASE_DEF) is the layout of release 1.0 (sha256 $$sum)"; \
+	else \
+	  echo "check release_def FAIL  $(RELEASE_DEF) has sha256 $$sum, release 1.0 has $(RELEASE_DEF_SHA256)"; exit 1; \
+	fi
+
+# The check must fail on the layout of release 1.1.
+check-release-def-fault: $(SYNC_BUILD)/final.odb
+	@if $(MAKE) --no-print-directory check-release-def RELEASE_DEF=$(SYNC_BUILD)/final.def; then \
+	  echo "check-release-def-fault: the check passed another layout"; exit 1; fi
+	@echo "check-release-def-fault: the check failed as it must"
+
+.PHONY: eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks check-release-def check-release-def-fault

@@ -63,7 +63,7 @@ reason = "asynchronous assertion, release through a reset synchronizer in each d
 # their clock sinks and the repair buffers of its rounds are the only
 # changes that the kept kinds allow.
 [frozen]
-start  = "build/kasane_rpu/final.odb"
+start  = "build/kasane_rpu/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco_*"]
 reason = "cells, clock sinks and repair buffers added by the sync polarity ECO"
