@@ -882,7 +882,8 @@ $(SYNC_ECO)/patch.txt: $(SYNC_ECO)/patch.sha
 	$(PYTHON) scripts/eco_patch.py --liberty $(SYNC_LIBS) --layout $(BUILD)/final.v --def $(BUILD)/final.def \
 	  --synth $(SYNC_BUILD)/synth/$(TOP).v --frozen-synth $(BUILD)/synth/$(TOP).v \
 	  --chains $(BUILD)/5_stitch_scan.def --scan-swap "$(SCAN_SWAP)" --scan-clock pix_clk \
-	  --patch $@.new --order $(SYNC_ECO)/scan_chains.def --report $(SYNC_ECO)/patch.rpt
+	  --patch $@.new --order $(SYNC_ECO)/scan_chains.def --report $(SYNC_ECO)/patch.rpt \
+	  --endpoints $(SYNC_ECO)/endpoints.txt
 	@mv -f $@.new $@
 
 # The patch on the routed layout of release 1.0: new cells placed, touched
@@ -938,9 +939,16 @@ $(SYNC_BUILD)/final.png: $(SYNC_BUILD)/final.odb flow/picture_clock.tcl
 	  || { tail -20 $(SYNC_BUILD)/picture_final.log; exit 1; }
 	@echo "picture: $@"
 
+# Close view of the new cells with the routes of their nets alone
+$(SYNC_BUILD)/eco.png: $(SYNC_BUILD)/final.odb flow/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(SYNC_BUILD)/final.def FLOW_ECO_PATCH=$(SYNC_ECO)/patch.txt FLOW_PICTURE=$@ \
+	  openroad -no_init -exit -log $(SYNC_BUILD)/picture_eco.log flow/picture_eco.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SYNC_BUILD)/picture_eco.log; exit 1; }
+	@echo "picture: $@"
+
 eco-patch: $(SYNC_ECO)/patch.txt
 eco-layout: $(SYNC_BUILD)/11_eco.odb
-eco-final: $(SYNC_BUILD)/final.gds $(SYNC_BUILD)/final.png
+eco-final: $(SYNC_BUILD)/final.gds $(SYNC_BUILD)/final.png $(SYNC_BUILD)/eco.png
 
 # The own checks on the layout of release 1.1: clock and trunk, floorplan,
 # scan shift with the chain order that the ECO wrote, and the four-state
@@ -956,6 +964,30 @@ eco-checks: $(SYNC_BUILD)/final.odb $(SYNC_SRC)/applied
 	$(MAKE) --no-print-directory check-reset-x DESIGN_JSON=$(SYNC_DESIGN) SIM_NETLIST=$(SYNC_BUILD)/final.v \
 	  SIM_DIR=$(SYNC_SIM_DIR) || status=1; \
 	exit $$status
+
+# Slack at the endpoints that the ECO touched, on the hand-off netlist,
+# SPEF and mode SDC of each release: setup at the slow corner and hold at
+# the fast one, in func_aged and shift_aged
+ECO_PATHS     := $(SYNC_BUILD)/paths
+ECO_PATH_RUNS := func_aged:slow func_aged:fast shift_aged:slow shift_aged:fast
+
+eco-paths: $(SYNC_ECO)/patch.txt $(SYNC_BUILD)/final.odb
+	@mkdir -p $(ECO_PATHS)
+	@for release in 1.0:$(BUILD) 1.1:$(SYNC_BUILD); do \
+	  name=$${release%%:*}; dir=$${release#*:}; \
+	  $(MAKE) --no-print-directory FINAL=$$dir $$dir/views/$(TOP).v $$dir/views/$(TOP)_slow.spef $$dir/views/$(TOP)_fast.spef \
+	    $(foreach run,$(ECO_PATH_RUNS),$$dir/views/$(TOP)_$(subst :,_,$(run)).sdc) || exit 1; \
+	  for run in $(ECO_PATH_RUNS); do \
+	    mode=$${run%%:*}; corner=$${run#*:}; out=$(ECO_PATHS)/$${name}_$${mode}_$$corner; \
+	    FLOW_SETTINGS=flow/settings PATHS_CORNER=$$corner PATHS_NETLIST=$$dir/views/$(TOP).v \
+	      PATHS_SPEF=$$dir/views/$(TOP)_$$corner.spef PATHS_SDC=$$dir/views/$(TOP)_$${mode}_$$corner.sdc \
+	      PATHS_PINS=$(SYNC_ECO)/endpoints.txt PATHS_OUT=$$out.tsv \
+	      openroad -no_init -threads $(VIEWS_THREADS) -exit -log $$out.log scripts/eco_paths.tcl > /dev/null 2>&1 \
+	      || { tail -20 $$out.log; exit 1; }; \
+	  done; \
+	done
+	@$(PYTHON) scripts/eco_paths_table.py $(ECO_PATHS) $(ECO_PATH_RUNS) > $(ECO_PATHS)/paths.txt
+	@cat $(ECO_PATHS)/paths.txt
 
 # The layout of release 1.0 must be that of its release run R3.
 RELEASE_DEF        ?= $(BUILD)/final.def
@@ -975,4 +1007,4 @@ check-release-def-fault: $(SYNC_BUILD)/final.odb
 	  echo "check-release-def-fault: the check passed another layout"; exit 1; fi
 	@echo "check-release-def-fault: the check failed as it must"
 
-.PHONY: eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks check-release-def check-release-def-fault
+.PHONY: eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-paths check-release-def check-release-def-fault

@@ -301,6 +301,7 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--order", required=True, help="chain order file to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--endpoints", required=True, help="timing endpoints that the patch touches, to write")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -638,6 +639,17 @@ def main():
         members = chains[chain]
         report.append(f"scan: chain {chain} on {chain_clocks[chain]}, {len(members)} flops, "
                       f"head {members[0]}, tail {members[-1]}")
+
+    # Endpoints whose paths the patch changes: the changed data inputs, the
+    # new flops' inputs and the scan inputs after each new flop
+    endpoints = [f"{name}/{pin}" for name, pin in changed]
+    for flop in flops:
+        endpoints += [f"{flop}/D", f"{flop}/SCD"]
+    for line in lines:
+        if line.startswith("scan "):
+            endpoints.append(line.split()[3] + "/SCD")
+    with open(args.endpoints, "w") as out:
+        out.write("\n".join(endpoints) + "\n")
 
     with open(args.patch, "w") as out:
         out.write("# Functional ECO patch, written by scripts/eco_patch.py\n")
