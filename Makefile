@@ -965,6 +965,11 @@ eco-checks: $(SYNC_BUILD)/final.odb $(SYNC_SRC)/applied
 	  SIM_DIR=$(SYNC_SIM_DIR) || status=1; \
 	exit $$status
 
+# Hand mutants of the new logic, each of which a testbench run of the
+# patched bench must catch (tests/mutants/eco/)
+eco-mutants: $(SYNC_SRC)/applied
+	scripts/eco_mutants.sh $(SYNC_BUILD)/eco_mutants
+
 # Slack at the endpoints that the ECO touched, on the hand-off netlist,
 # SPEF and mode SDC of each release: setup at the slow corner and hold at
 # the fast one, in func_aged and shift_aged
@@ -989,6 +994,30 @@ eco-paths: $(SYNC_ECO)/patch.txt $(SYNC_BUILD)/final.odb
 	@$(PYTHON) scripts/eco_paths_table.py $(ECO_PATHS) $(ECO_PATH_RUNS) > $(ECO_PATHS)/paths.txt
 	@cat $(ECO_PATHS)/paths.txt
 
+# Hand-off set of release 1.1, from its layout and sign-off report, with
+# the chain order that the ECO wrote. The LEF and pin order must be those
+# of release 1.0, which the manifests show by checksum.
+SYNC_HANDOFF_SAME   := $(TOP).lef $(TOP)_pins.csv
+SYNC_SIGNOFF_REPORT ?= build/signoff/$(SYNC)/report.json
+
+eco-handoff: $(SYNC_BUILD)/final.odb
+	$(MAKE) --no-print-directory handoff FINAL=$(SYNC_BUILD) CHAIN_ORDER=$(SYNC_ECO)/scan_chains.def \
+	  CHAIN_ORDER_SOURCE=scripts/eco_patch.py CHAIN_ORDER_LOG=$(SYNC_ECO)/patch.rpt \
+	  SIGNOFF_REPORT=$(SYNC_SIGNOFF_REPORT)
+	@$(PYTHON) scripts/handoff_compare.py $(BUILD)/handoff/MANIFEST.tsv $(SYNC_BUILD)/handoff/MANIFEST.tsv \
+	  $(SYNC_HANDOFF_SAME) > $(SYNC_BUILD)/handoff_compare.txt || { cat $(SYNC_BUILD)/handoff_compare.txt; exit 1; }
+	@cat $(SYNC_BUILD)/handoff_compare.txt
+
+# The comparison must fail when the GDS, which the ECO changed, is
+# required to be the same.
+check-handoff-same-fault:
+	@mkdir -p $(BUILD)/fault
+	@if $(PYTHON) scripts/handoff_compare.py $(BUILD)/handoff/MANIFEST.tsv $(SYNC_BUILD)/handoff/MANIFEST.tsv \
+	  $(TOP).gds > $(BUILD)/fault/handoff_compare.log 2>&1; then \
+	  echo "check-handoff-same-fault: the comparison passed a changed GDS"; exit 1; fi
+	@grep -E '^$(TOP).gds .*FAIL' $(BUILD)/fault/handoff_compare.log
+	@echo "check-handoff-same-fault: the comparison failed as it must"
+
 # The layout of release 1.0 must be that of its release run R3.
 RELEASE_DEF        ?= $(BUILD)/final.def
 RELEASE_DEF_SHA256 := c887b5c70a380fcb3f5d59f26f5fc4ecfc32aa5d79c87e2ba4602dc05fa66e48
@@ -1007,4 +1036,4 @@ check-release-def-fault: $(SYNC_BUILD)/final.odb
 	  echo "check-release-def-fault: the check passed another layout"; exit 1; fi
 	@echo "check-release-def-fault: the check failed as it must"
 
-.PHONY: eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-paths check-release-def check-release-def-fault
+.PHONY: eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-mutants eco-paths eco-handoff check-handoff-same-fault check-release-def check-release-def-fault
