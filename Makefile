@@ -313,6 +313,7 @@ ci: function
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) mutant-proofs mutant-proofs-fault check-fifo-gray check-fifo-gray-fault
+	$(MAKE) eco-function eco-synth
 
 .PHONY: function ci
 
@@ -873,15 +874,16 @@ SYNC_LIBS     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist, \
                    $(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SCAN_SWAP      = $(shell echo 'source flow/settings/floorplan.tcl; source flow/settings/place.tcl; puts $$scan(swap)' | tclsh)
+LEAF_REACH     = $(shell echo 'source flow/settings/eco_sync.tcl; puts $$eco_sync(leaf_reach)' | tclsh)
 
 $(SYNC_ECO)/patch.sha: $(BUILD)/final.odb $(SYNC_BUILD)/synth/$(TOP).v FORCE
 	$(call stamp,$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/synth/$(TOP).v $(SYNC_BUILD)/synth/$(TOP).v \
-	  $(BUILD)/5_stitch_scan.def scripts/eco_patch.py flow/settings/place.tcl)
+	  $(BUILD)/5_stitch_scan.def scripts/eco_patch.py flow/settings/place.tcl flow/settings/eco_sync.tcl)
 
 $(SYNC_ECO)/patch.txt: $(SYNC_ECO)/patch.sha
 	$(PYTHON) scripts/eco_patch.py --liberty $(SYNC_LIBS) --layout $(BUILD)/final.v --def $(BUILD)/final.def \
 	  --synth $(SYNC_BUILD)/synth/$(TOP).v --frozen-synth $(BUILD)/synth/$(TOP).v \
-	  --chains $(BUILD)/5_stitch_scan.def --scan-swap "$(SCAN_SWAP)" --scan-clock pix_clk \
+	  --chains $(BUILD)/5_stitch_scan.def --scan-swap "$(SCAN_SWAP)" --scan-clock pix_clk --leaf-reach $(LEAF_REACH) \
 	  --patch $@.new --order $(SYNC_ECO)/scan_chains.def --report $(SYNC_ECO)/patch.rpt \
 	  --endpoints $(SYNC_ECO)/endpoints.txt
 	@mv -f $@.new $@

@@ -305,3 +305,93 @@ it.
      - The statement of work fixes the outline at RTL freeze.
      - The goals check of the sign-off of run R2 passed at 3,670,284 um2
        (Kasane-RPU Design Specification, section 14).
+
+4 Review of Release 1.1
+=======================
+
+The sync polarity change of release 1.1 (Kasane-RPU Design Specification,
+section 15) changes the output path, the configuration registers, the
+clock tree and the scan chains of a signed-off layout, so its plan was
+reviewed in the same way before the ECO was made. The cases that were
+worked through it are listed below. Sections named in the table are those
+of the Kasane-RPU Interface Specification unless another document is
+named. Run S11 is the whole sign-off of release 1.1 that recorded its
+figures and run R4 the release run of both releases, both with the patched
+testbench on the patched RTL and on the synthesized and ECO netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R16
+     - A polarity copy where a sync interval touches the frame start. With
+       vsync_start = V_ACTIVE, a copy that changes vsync_low leaves the
+       frame-start cycle at the level of the cycle before it, so the panel
+       sees no leading vsync edge. With hsync_end = H_TOTAL in the old set,
+       a copy that changes hsync_low removes the trailing hsync edge of the
+       last old line.
+     - medium
+     - No change to the logic, since the levels follow the stated formula
+       in every cycle. Section 3.3 gives the level of the last cycle before
+       and of the frame-start cycle for each sync, and so where a copy makes
+       or removes an edge, with both examples.
+     - +test=timing: six copies at frame starts with vsync_start = V_ACTIVE
+       and hsync_end = H_TOTAL, with and without a polarity change, each
+       checked in both cycles (passes, runs S11 and R4)
+   * - R17
+     - The reroute of an ECO moves untouched nets. In the trial ECO the
+       detailed router pushed one trunk net off its layers, and the trunk
+       reroute then routed 84 clock nets again around it. A slew or trunk
+       miss left by that would reach sign-off unseen.
+     - medium
+     - The extraction and slew repair rounds and the trunk reroute of
+       release 1.0 run after the ECO as they run after the fill, and the
+       own trunk and clock checks run on the layout of release 1.1.
+     - The ECO's first slew round found no net over the aim, and the trunk
+       and clock checks and the sign-off's electrical check pass on the
+       layout of release 1.1 (runs S11 and R4)
+   * - R18
+     - The staged bits and the fanout limit. A new clock gate for the
+       staged bits would add a clock branch, and a new sink on a leaf that
+       already drives eight pins breaks the kit's fanout limit of 8 on the
+       clock tree.
+     - high
+     - The staged bits are enable flip-flops on the free-running pix_clk
+       with a hold multiplexer, as staged_enable, and the active bits sit
+       on the existing clock gate of the copy. Each new flop joins the
+       nearest leaf that drives fewer than eight pins and is placed beside
+       that leaf's driver, so no clock cell is added.
+     - The frozen check of the sign-off (four sinks added, no clock cell),
+       its electrical check (fanout) and the own clock check of skew,
+       insertion delay and transition (runs S11 and R4)
+   * - R19
+     - Chain balance, stitch record and hand-off order. Four new scan
+       flip-flops on one chain make it four longer than the others, and a
+       chain order file written before the ECO no longer matches the
+       netlist, so a tester shifts the wrong bits.
+     - high
+     - One new flop on each of chains 1 to 4, which held 788, 789, 789 and
+       788, so the pix_clk chains hold 789 or 790. The ECO writes the
+       stitch record and the chain order together, and the hand-off set of
+       release 1.1 carries that order.
+     - The own scan check on the ECO netlist shifts every chain and
+       compares every flop's place with the new order (passes, runs S11 and
+       R4), and the hand-off manifest of run R4
+   * - R20
+     - Sync levels at reset on an active-low panel. Both syncs are 0 while
+       pix_rst_n is low and until the first copy, which such a panel reads
+       as both syncs asserted.
+     - medium
+     - No change to the port registers, whose reset value is that of
+       release 1.0. Section 3.3 states the levels and the start-up order
+       that avoids the asserted state: commit the polarity with enable at
+       0, which sets the idle levels at once, then commit enable. The
+       same holds after every pix_rst_n.
+     - +test=pix_reset: both syncs 0 from each assertion until the first
+       copy, then the polarity set again (passes, runs S11 and R4), and the
+       own four-state reset check on the patched RTL and the ECO netlist

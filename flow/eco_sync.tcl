@@ -207,6 +207,20 @@ proc distance {inst_a inst_b} {
 set leaf_count 0
 foreach item $clocked {
     lassign $item flop pin root
+
+    # A leaf chosen by the patch: the flop moves beside its driver, so its
+    # clock wire stays as short as those of the other sinks.
+    if {[string match pin:* $root]} {
+        set leaf [find_net $root]
+        [find_iterm $flop $pin] connect $leaf
+        touch $leaf
+        $flop setLocation {*}[[driver_of $leaf] getLocation]
+        puts [format "eco_sync: %s/%s on leaf %s (%d sinks now)" [$flop getName] $pin [$leaf getName] [sink_count $leaf]]
+        continue
+    }
+
+    # Otherwise the nearest leaf of the root within reach, or a leaf cell
+    # of its own
     if {[string match port:* $root]} {
         set root_net [[[block] findBTerm [string range $root 5 end]] getNet]
     } else {
@@ -230,8 +244,6 @@ foreach item $clocked {
             set best_distance $away
         }
     }
-    # The flop moves beside the driver of its leaf, so its clock wire stays
-    # as short as those of the other sinks.
     if {$best ne "" && $best_distance <= $eco_sync(leaf_reach)} {
         [find_iterm $flop $pin] connect $best
         touch $best

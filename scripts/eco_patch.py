@@ -298,6 +298,7 @@ def main():
     parser.add_argument("--scan-swap", required=True, help="plain and scan flop pairs")
     parser.add_argument("--scan-clock", required=True, help="partition of the chains that take the new flops")
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--leaf-reach", type=float, required=True, help="um from a new flop to its clock leaf")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--order", required=True, help="chain order file to write")
     parser.add_argument("--report", required=True)
@@ -480,24 +481,80 @@ def main():
     position = {}
     for name, anchors in fixed.items():
         position[name] = anchors[0] if anchors else None
-    for _ in range(30):
-        for name in new_cells:
-            points = list(fixed[name])
-            master, pins = new_cells[name]
-            for pin, nets in pins.items():
-                for net in nets:
-                    for other, (other_master, other_pins) in new_cells.items():
-                        if other != name and position.get(other) and any(net in n for n in other_pins.values()):
-                            points.append(position[other])
-            if points:
-                position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    def settle(moving):
+        for _ in range(30):
+            for name in moving:
+                points = list(fixed[name])
+                master, pins = new_cells[name]
+                for pin, nets in pins.items():
+                    for net in nets:
+                        for other, (other_master, other_pins) in new_cells.items():
+                            if other != name and position.get(other) and any(net in n for n in other_pins.values()):
+                                points.append(position[other])
+                if points:
+                    position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    settle(list(new_cells))
+
+    # Clock leaf of each new flop: the nearest leaf of its root that drives
+    # fewer than the fanout limit, within reach. The flop then stands at
+    # the leaf's driver and the other new cells settle around it. A flop
+    # without such a leaf keeps its root, for a leaf cell of its own.
+    load_count = {net: len(sinks) for net, sinks in layout.sinks.items()}
+
+    def output_nets(name):
+        master, pins = layout.instances[name]
+        return [nets[0] for pin, nets in pins.items() if pin in cells[master]["outputs"]]
+
+    def clock_leaves(root_net):
+        leaves = []
+        queue = [root_net]
+        seen = set()
+        while queue:
+            net = queue.pop(0)
+            if net in seen:
+                continue
+            seen.add(net)
+            is_leaf = False
+            for name, pin in layout.sinks.get(net, []):
+                master = layout.instances[name][0]
+                if master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+                    queue.extend(output_nets(name))
+                elif pin == "CLK":
+                    is_leaf = True
+            if is_leaf:
+                leaves.append(net)
+        return leaves
+
+    clock_refs = {}
+    for name in sorted(clock_roots):
+        kind, root = clock_roots[name]
+        root_net = root if kind == "port" else output_nets(root)[0]
+        best = None
+        for leaf in clock_leaves(root_net):
+            driver = layout.driver.get(leaf)
+            if driver is None or driver[0] == "port" or load_count.get(leaf, 0) >= args.max_fanout:
+                continue
+            away = distance(places[driver[0]], position[name])
+            if best is None or away < best[0]:
+                best = (away, leaf)
+        if best is None or best[0] > args.leaf_reach:
+            report.append(f"eco_patch: {name} has no leaf of {root} within {args.leaf_reach} um")
+            continue
+        load_count[best[1]] += 1
+        clock_refs[name] = best[1]
+        position[name] = places[layout.driver[best[1]][0]]
+        fixed[name] = [position[name]]
+        report.append(f"eco_patch: {name}/CLK on leaf {best[1]} ({load_count[best[1]]} sinks now), "
+                      f"{best[0]:.1f} um from the first place")
+    settle([name for name in new_cells if name not in clock_refs])
+
     for name, place in position.items():
         if place is None:
             fail(f"no place found for {name}")
 
     # Net of each reused class for each pin: the nearest member with room
     # for one more load
-    load_count = {net: len(sinks) for net, sinks in layout.sinks.items()}
     lines = []
     eco_net_names = {}
 
@@ -550,6 +607,9 @@ def main():
         master, pins = new_cells[name]
         for pin, nets in sorted(pins.items()):
             net = nets[0]
+            if pin == "CLK" and name in clock_refs:
+                lines.append(f"clock {names[name]} CLK {layout_ref(clock_refs[name])}")
+                continue
             if pin == "CLK" and name in clock_roots:
                 kind, root = clock_roots[name]
                 lines.append(f"clock {names[name]} CLK {kind}:{root}")
