@@ -14,3 +14,18 @@ kasane_rpu,setup_slack_ns,0.808528
 kasane_rpu,synth_cells,27816
 kasane_rpu,timed_endpoints,59660
 kasane_rpu,wire_length_um,2.42651e+06
+kasane_rpu_sync,bench_cycles,173131
+kasane_rpu_sync,bench_pixel_throughput_pct,100
+kasane_rpu_sync,cell_area_um2,674897
+kasane_rpu_sync,core_area_um2,3.58533e+06
+kasane_rpu_sync,die_area_um2,3.67028e+06
+kasane_rpu_sync,excepted_endpoints,4804
+kasane_rpu_sync,exceptions,19
+kasane_rpu_sync,hold_slack_ns,0.019439
+kasane_rpu_sync,max_delays_ns,8
+kasane_rpu_sync,period_ns,8.6088
+kasane_rpu_sync,power_mw,37.9705
+kasane_rpu_sync,setup_slack_ns,0.789216
+kasane_rpu_sync,synth_cells,27862
+kasane_rpu_sync,timed_endpoints,59700
+kasane_rpu_sync,wire_length_um,2.42179e+06
