@@ -4,6 +4,9 @@
 
 TOP         := kasane_rpu
 BUILD       ?= build/$(TOP)
+SYNC        := $(TOP)_sync
+SYNC_BUILD  := build/$(SYNC)
+SYNC_SRC    := $(SYNC_BUILD)/src
 DESIGN_JSON ?= design.json
 OUTLINE     ?= flow/settings/outline.tcl
 PYTHON      ?= python3
@@ -830,9 +833,6 @@ em-density-fault:
 # The frozen RTL, model and testbench stay as they are. The patches of
 # eco/ apply to a copy under the ECO's build folder, whose file list is
 # eco/design.json.
-SYNC          := $(TOP)_sync
-SYNC_BUILD    := build/$(SYNC)
-SYNC_SRC      := $(SYNC_BUILD)/src
 SYNC_DESIGN   := eco/design.json
 ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
 SYNC_RTL      = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNC_DESIGN))
