@@ -721,3 +721,83 @@ printed again with the figures of a later run. make em-density-fault shows
 that the script fails, and prints no figure, on a current file without its
 Current column, on one with a current that is not a number, on a missing
 current file and on a DEF without its SPECIALNETS section.
+
+9 Release 1.1
+=============
+
+Release 1.1 lets each copy of the block drive a panel with active-low
+syncs. It is the layout of release 1.0 with a functional ECO of ten cells,
+and it is signed off on its own (runs S11 and R4). Sections 1 to 8 describe
+release 1.0 and hold for release 1.1 except where this section says
+otherwise.
+
+9.1 What changes
+----------------
+
+The changes that the chip sees are listed below.
+
+==================  ==========================================================
+Item                Release 1.1
+==================  ==========================================================
+Registers           CTRL bit 2 (hsync_low) and bit 3 (vsync_low), reset 0,
+                    staged and copied with the rest of the set (Kasane-RPU
+                    Interface Specification, sections 3.3 and 5.1). A host
+                    of release 1.0 that writes 0 to these bits sees no
+                    change.
+Start-up            Both syncs are 0 from the assertion of pix_rst_n until
+                    the first copy, which an active-low panel reads as
+                    asserted. The host commits the polarity with enable at
+                    0 first, which sets the idle levels at once, then
+                    commits enable, after every pix_rst_n.
+Scan chains         Chains 1 to 4 hold 789, 790, 790 and 789 flip-flops,
+                    chains 5 to 7 hold 789 and chain 0 holds 286, 5,811 in
+                    all. The chain order file of the release 1.1 set
+                    replaces that of release 1.0.
+Timing models       A new set for each mode and corner, written from the
+                    release 1.1 layout and checked against its flat timing
+                    and sign-off slack (run R4). The ports and the kinds of
+                    arcs are those of release 1.0.
+Sign-off figures    Setup +0.789 ns (release 1.0: +0.803 ns), hold +0.019 ns,
+                    38,023 placed cells, 37.97 mW, pix_clk insertion 1.648
+                    ns and skew 0.424 ns at the slow corner, aged (runs S11
+                    and R4)
+==================  ==========================================================
+
+9.2 What does not change
+------------------------
+
+The pins, their order and shapes, the outline, the keep-out, the power grid
+and its supply pins, the routing layers, the port budgets and the output
+register of px_hsync and px_vsync are those of release 1.0. The LEF and
+the pin order file of the release 1.1 hand-off set have the same SHA-256
+as those of release 1.0 (run R4), so the chip's floorplan and routing need
+no change. Every cell of release 1.0 stands where it stood: the sign-off's
+frozen check found no cell moved, resized or removed.
+
+9.3 Hand-off set
+----------------
+
+make eco-handoff writes the release 1.1 set into
+build/kasane_rpu_sync/handoff/ with the files of section 7.1, its own
+manifest, and the chain order that the ECO wrote. It then compares the two
+manifests file by file and fails unless the LEF and the pin order are the
+same.
+
+9.4 Not checked in release 1.1
+------------------------------
+
+The items of section 8 hold for release 1.1 as well. In addition, the
+items below were not checked or were checked only in part.
+
+- The sign-off's mutant draw put one mutant on the changed sync line and
+  none on the new registers or XOR gates. The new logic is covered by 13
+  hand mutants (make eco-mutants), each caught by a testbench run, which
+  run outside CI.
+- A copy made while the timing is stopped may change the idle levels in
+  any cycle up to 96 cycles after the COMMIT. Except for two watched
+  copies the testbench accepts either pair of levels in that window, and
+  two copies while stopped within 96 cycles are not modelled. A rejected
+  copy while stopped and a COMMIT while an enabling copy waits for its
+  first frame start are not tested.
+- The power figure of release 1.1 comes from the same workload, in which
+  both polarity bits stay 0.

@@ -39,6 +39,9 @@ W1      none      4      timing      37,861     +0.728    0.000     +0.025    0 
 W2      96ba586   4      timing      38,020     +0.803    0.000     +0.019    1      not run       674,565
 R2      2d561ed   4      released    38,013     +0.803    0.000     +0.019    n/a    0             674,581
 R3      9c2081a   4      released    38,013     +0.803    0.000     +0.019    n/a    0             674,581
+E4      434bde4   4      ECO trial   38,023     +0.719    0.000     +0.019    n/a    0             674,897
+S11     cc22b1f   4      signed      38,023     +0.789    0.000     +0.019    n/a    0             674,897
+R4      52b9c3d   4      released    38,023     +0.789    0.000     +0.019    n/a    0             674,897
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -66,6 +69,9 @@ The records below give the cause and effect of each decision.
 - timing_exceptions.rst: the endpoints that each timing exception covers,
   the resets held high in shift, and the timing of the constraints on the
   main build's layout and on a layout made with them (runs X1 to X3).
+- eco_sync.rst: the sync polarity ECO of release 1.1 on the routed
+  layout of release 1.0, its trial layouts, its sign-off and the timing of
+  the endpoints that it touched (runs E4, S11 and R4).
 - views_v1.rst: the hand-off views with derates in every model arc, the
   model check against flat timing and the SDC check against the
   sign-off's slack (run V1).
@@ -94,3 +100,11 @@ checks alone; their instance and area figures are the flow's count at
 global route, and the overflow column its count of edges over capacity.
 W2 was made from the content of commit 96ba586 in a reused build folder,
 and its final DEF is bit-identical to that of R2.
+
+Runs E4, S11 and R4 are layouts of release 1.1, made by the ECO from the
+layout of release 1.0. E4 is a trial with the sign-off's checks but the
+function group; S11 is the whole sign-off run that recorded the figures of
+release 1.1 in runs/signoff.csv; R4 is the release run of both releases in
+a fresh clone, whose release 1.0 layout is bit-identical to that of R3 and
+whose row gives its release 1.1 figures.
+
