@@ -893,25 +893,19 @@ $(SYNC_ECO)/patch.txt: $(SYNC_ECO)/patch.sha
 	  --endpoints $(SYNC_ECO)/endpoints.txt
 	@mv -f $@.new $@
 
-# Free areas of each routing layer in the abstract of release 1.0, which
-# the ECO must leave free. The klayout module comes with PYTHON_EXE.
+# The abstract of release 1.0, which check-abstract holds the release 1.1
+# layout to. The klayout module comes with PYTHON_EXE.
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 RELEASE_LEF    := $(BUILD)/views/$(TOP).lef
 
-$(SYNC_ECO)/gaps.tsv: $(RELEASE_LEF) scripts/abstract_fit.py
-	@mkdir -p $(dir $@)
-	$(KLAYOUT_PYTHON) scripts/abstract_fit.py gaps $(RELEASE_LEF) $@.new
-	@mv -f $@.new $@
-
 # The patch on the routed layout of release 1.0: new cells placed, touched
-# nets routed again inside the abstract, fill
-$(SYNC_BUILD)/11_eco.sha: $(SYNC_ECO)/patch.txt $(SYNC_ECO)/gaps.tsv FORCE
-	$(call stamp,$(SYNC_ECO)/patch.txt $(SYNC_ECO)/gaps.tsv $(BUILD)/final.def flow/eco_sync.tcl flow/settings/eco_sync.tcl \
+# nets routed again, fill
+$(SYNC_BUILD)/11_eco.sha: $(SYNC_ECO)/patch.txt FORCE
+	$(call stamp,$(SYNC_ECO)/patch.txt $(BUILD)/final.def flow/eco_sync.tcl flow/settings/eco_sync.tcl \
 	  flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
 
 $(SYNC_BUILD)/11_eco.odb: $(SYNC_BUILD)/11_eco.sha
 	$(FLOW_ENV) FLOW_STAGE_DIR=$(SYNC_ECO) FLOW_ECO_FROM=$(BUILD)/final.odb FLOW_ECO_PATCH=$(SYNC_ECO)/patch.txt \
-	  FLOW_ECO_GAPS=$(SYNC_ECO)/gaps.tsv \
 	  FLOW_ECO_TO=$(SYNC_BUILD)/11_eco $(call pnr_run,flow/eco_sync.tcl,$(SYNC_ECO)/eco_sync.log) > /dev/null 2>&1 \
 	  || { tail -30 $(SYNC_ECO)/eco_sync.log; exit 1; }
 	@grep -E '^eco_sync:' $(SYNC_ECO)/eco_sync.log
@@ -1018,20 +1012,19 @@ eco-paths: $(SYNC_ECO)/patch.txt $(SYNC_BUILD)/final.odb
 SYNC_HANDOFF_SAME   := $(TOP).lef $(TOP)_pins.csv
 SYNC_SIGNOFF_REPORT ?= build/signoff/$(SYNC)/report.json
 
-# The abstract of release 1.0 is handed off for release 1.1 too, because
-# every shape of the new layout lies inside its obstructions and pins.
+# The comparison fails on the LEF: the obstructions of release 1.1 differ
+# from those of release 1.0 (runs/eco_sync.rst, section 6).
 eco-handoff: $(SYNC_BUILD)/final.odb
-	$(MAKE) --no-print-directory check-abstract
 	$(MAKE) --no-print-directory handoff FINAL=$(SYNC_BUILD) CHAIN_ORDER=$(SYNC_ECO)/scan_chains.def \
 	  CHAIN_ORDER_SOURCE=scripts/eco_patch.py CHAIN_ORDER_LOG=$(SYNC_ECO)/patch.rpt \
-	  HANDOFF_LEF=$(RELEASE_LEF) HANDOFF_LEF_MAKER=scripts/abstract_fit.py HANDOFF_LEF_LOG=$(SYNC_ECO)/abstract_check.log \
 	  SIGNOFF_REPORT=$(SYNC_SIGNOFF_REPORT)
 	@$(PYTHON) scripts/handoff_compare.py $(BUILD)/handoff/MANIFEST.tsv $(SYNC_BUILD)/handoff/MANIFEST.tsv \
 	  $(SYNC_HANDOFF_SAME) > $(SYNC_BUILD)/handoff_compare.txt || { cat $(SYNC_BUILD)/handoff_compare.txt; exit 1; }
 	@cat $(SYNC_BUILD)/handoff_compare.txt
 
 # Every shape of the release 1.1 layout, unbloated, against the abstract
-# of release 1.0
+# of release 1.0. It fails on the layout of run R4 (runs/eco_sync.rst,
+# section 6).
 $(SYNC_ECO)/abstract_raw.lef: $(SYNC_BUILD)/final.odb flow/abstract_raw.tcl
 	$(FLOW_ENV) FLOW_STAGE_DIR=$(SYNC_ECO) FLOW_ECO_FROM=$(SYNC_BUILD)/final.odb FLOW_ABSTRACT_RAW=$@.new \
 	  $(call pnr_run,flow/abstract_raw.tcl,$(SYNC_ECO)/abstract_raw.log) > /dev/null 2>&1 \

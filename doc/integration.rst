@@ -757,6 +757,8 @@ Timing models       A new set for each mode and corner, written from the
                     release 1.1 layout and checked against its flat timing
                     and sign-off slack (run R4). The ports and the kinds of
                     arcs are those of release 1.0.
+LEF                 The same pins and outline, other obstructions on Metal2
+                    to Metal5 (section 9.2)
 Sign-off figures    Setup +0.789 ns (release 1.0: +0.803 ns), hold +0.019 ns,
                     38,023 placed cells, 37.97 mW, pix_clk insertion 1.648
                     ns and skew 0.424 ns at the slow corner, aged (runs S11
@@ -768,20 +770,27 @@ Sign-off figures    Setup +0.789 ns (release 1.0: +0.803 ns), hold +0.019 ns,
 
 The pins, their order and shapes, the outline, the keep-out, the power grid
 and its supply pins, the routing layers, the port budgets and the output
-register of px_hsync and px_vsync are those of release 1.0. The LEF and
-the pin order file of the release 1.1 hand-off set have the same SHA-256
-as those of release 1.0 (run R4), so the chip's floorplan and routing need
-no change. Every cell of release 1.0 stands where it stood: the sign-off's
-frozen check found no cell moved, resized or removed.
+register of px_hsync and px_vsync are those of release 1.0. The pin order
+file of the release 1.1 hand-off set has the same SHA-256 as that of
+release 1.0 (run R4). Every cell of release 1.0 stands where it stood: the
+sign-off's frozen check found no cell moved, resized or removed.
+
+The LEF is not the same. Its pins and outline are those of release 1.0,
+but its obstructions on Metal2 to Metal5 differ, because 42 shapes of the
+ECO's new and moved wires and cells (131 um2 in all) lie outside the
+obstructions of the release 1.0 abstract. The chip must therefore read the
+LEF of release 1.1 with the layout of release 1.1. This is open in the
+block's pending list (runs/eco_sync.rst, section 6).
 
 9.3 Hand-off set
 ----------------
 
 make eco-handoff writes the release 1.1 set into
 build/kasane_rpu_sync/handoff/ with the files of section 7.1, its own
-manifest, and the chain order that the ECO wrote. It then compares the two
-manifests file by file and fails unless the LEF and the pin order are the
-same.
+manifest and the chain order that the ECO wrote. Its model check and SDC
+check passed in run R4. It then compares the two manifests file by file
+and fails unless the LEF and the pin order are the same, so it fails on
+the LEF, as listed above.
 
 9.4 Not checked in release 1.1
 ------------------------------

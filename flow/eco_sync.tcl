@@ -66,23 +66,6 @@ proc touch {net} {
     }
 }
 
-# The free areas of the release 1.0 abstract are blocked while the ECO
-# routes, so every new or moved wire stays where that abstract already
-# claims the layers and the abstract still holds for the new layout.
-set gap_blockages {}
-set channel [open [flow_env FLOW_ECO_GAPS] r]
-foreach line [split [read $channel] \n] {
-    if {$line eq ""} continue
-    lassign [split $line \t] name x1 y1 x2 y2
-    set layer [[ord::get_db_tech] findLayer $name]
-    if {$layer eq "NULL"} {
-        error "eco_sync: no layer $name in '$line'"
-    }
-    lappend gap_blockages [odb::dbObstruction_create [block] $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-}
-close $channel
-puts "eco_sync: [llength $gap_blockages] free areas of the release 1.0 abstract blocked"
-
 remove_fillers
 set_routing_layers -signal $floorplan(route_bottom)-$floorplan(route_top) \
     -clock [lindex $grade(trunk_layers) 0]-[lindex $grade(trunk_layers) end]
@@ -393,10 +376,6 @@ source $flow_dir/trunk_wire.tcl
 puts "eco_sync: [llength [stray_trunk_nets]] trunk nets off the trunk layers or the rule"
 source_hook route_trunk
 puts "eco_sync: [llength [stray_trunk_nets]] trunk nets off the trunk layers or the rule after repair"
-
-foreach obstruction $gap_blockages {
-    odb::dbObstruction_destroy $obstruction
-}
 
 # =============================================================================
 # Fill and checks

@@ -106,5 +106,8 @@ layout of release 1.0. E4 is a trial with the sign-off's checks but the
 function group; S11 is the whole sign-off run that recorded the figures of
 release 1.1 in runs/signoff.csv; R4 is the release run of both releases in
 a fresh clone, whose release 1.0 layout is bit-identical to that of R3 and
-whose row gives its release 1.1 figures.
+whose row gives its release 1.1 figures. Both sign-off runs of R4 passed
+with the release bars, and its make eco-handoff built the release 1.1 set
+but failed its LEF comparison with release 1.0, which is open
+(eco_sync.rst, section 6).
 

@@ -177,7 +177,7 @@ The setup row is the sign-off's setup_slack_ns figure. The worst path of
 its slack check, func_aged at the slow corner, is an SRAM read path of a
 band bank at +0.815 ns in both E4 and S11, and the figure itself was
 +0.719 ns in E4. The path behind the figure was not looked up in either
-run; the endpoints of the ECO itself have over 3 ns of setup slack
+run; the endpoints of the ECO itself have at least 2.8 ns of setup slack
 (section 5). Run R4 is ``make signoff SIGNOFF_FLAGS=--release
 SYNC_SIGNOFF_FLAGS=--release`` in a fresh clone at commit 52b9c3d with an
 empty build folder and 8 threads. It rebuilt release 1.0 with its final DEF
@@ -204,3 +204,106 @@ insertion 1.648 ns, transition 0.197 ns at the slow corner, aged),
 floorplan, scan shift through all 8 chains with the place of every one of
 the 5,811 flops compared with the new chain order, and the four-state
 reset check on the patched RTL and the ECO netlist.
+
+5 Touched Endpoints
+===================
+
+make eco-paths timed every endpoint whose paths the patch changed on the
+hand-off netlist, SPEF and mode SDC of each release, one corner a session,
+on the layouts of run R4 (rebuilt bit for bit in the main build folder).
+The table below gives release 1.0 and then release 1.1 for each, in ns:
+setup at the slow corner and hold at the fast one, in func_aged. Absent
+endpoints are those of the new flops in release 1.0. The shift_aged
+figures differ from these only in setup, by the 40 ns shift period.
+
+==========================================  ===============  ===============
+Endpoint                                    Setup            Hold
+==========================================  ===============  ===============
+u_compositor.px_hsync/D                     4.418 / 4.006    0.355 / 0.308
+u_compositor.px_vsync/D                     3.332 / 2.843    0.333 / 0.284
+u_config.cfg_hsync_low/D, /SCD              - / 7.288, 7.339 - / 0.220, 0.190
+u_config.cfg_vsync_low/D, /SCD              - / 7.286, 7.591 - / 0.222, 0.173
+u_config.staged_hsync_low/D, /SCD           - / 4.788, 7.470 - / 0.369, 0.225
+u_config.staged_vsync_low/D, /SCD           - / 4.832, 7.501 - / 0.355, 0.196
+u_sampler_l1.bottom_mix[0]/SCD              7.402 / 7.268    0.225 / 0.214
+u_video_timing.h_count[3]/SCD               7.464 / 7.381    0.143 / 0.170
+u_sampler_l0.tap_10[0]/SCD                  7.429 / 7.308    0.226 / 0.253
+u_bank_l1_r0_w1.read_word[44]/SCD           7.449 / 7.328    0.216 / 0.242
+==========================================  ===============  ===============
+
+The XOR costs the port registers 0.41 ns and 0.49 ns of setup slack, and
+the worst hold slack of a touched endpoint is 0.143 ns, which was there in
+release 1.0. The output budget of px_hsync and px_vsync is unchanged: their
+registers did not move, and the one-off comparison of the NETS sections
+found the port nets px_hsync and px_vsync not rerouted.
+
+6 Open: the Hand-off LEF
+========================
+
+The change was to leave the hand-off LEF as it was. In run R4 the pin
+order files of the two sets had the same SHA-256, but the LEF files did
+not, so make eco-handoff ended with this comparison:
+
+.. code-block:: text
+
+   kasane_rpu.lef                             differs  ac3b500fd3824543 f1b2a91bae40dcf5  required same: FAIL
+   kasane_rpu_pins.csv                        same     1ab05767a050876c 1ab05767a050876c  required same: PASS
+   check handoff_same FAIL  1 of 2 required files the same
+
+The pins and the outline of the two LEF files are equal. Their
+obstructions on Metal2 to Metal5 differ, because the abstract writer bloats
+the occupied shapes of each layer, and the ECO's new and moved wires and
+cells stand in places that the release 1.0 abstract leaves free. make
+check-abstract writes an unbloated abstract of the release 1.1 layout
+(flow/abstract_raw.tcl) and finds every shape that lies outside the
+obstructions and pins of the release 1.0 LEF (scripts/abstract_fit.py). On
+the layout of R4 it fails with 42 shapes; make check-abstract-fault shows
+it failing on a LEF without obstructions. Run by hand on the layout of
+release 1.0, the same check passes against that release's own LEF.
+
+.. code-block:: text
+
+   Metal2          8 shapes outside,        8.836 um2
+   Metal3         14 shapes outside,       34.598 um2
+   Metal4          8 shapes outside,       10.526 um2
+   Metal5         12 shapes outside,       77.276 um2
+   check abstract FAIL  4 layers of .../abstract_raw.lef have shapes outside the abstract .../kasane_rpu.lef
+
+Three further routings of the ECO tried to keep every shape inside the
+release 1.0 obstructions, by blocking the free areas of that abstract
+(scripts/abstract_fit.py gaps) while the ECO routed and removing the
+blockages before the fill. Each was made from the same patch in the main
+build folder, and the second one is kept as commit 31e555a.
+
+==========================================  =====================================================
+Blockages                                   Result
+==========================================  =====================================================
+free areas of every layer                   320 router violations left (spacing and shorts on
+                                            TopMetal1 and at TopVia1), 76 antenna violations
+free areas of Metal2 to Metal5, drawn in    clean routing, 3 antenna violations; 16 shapes
+by 1 um                                     (9.8 um2) still outside, in the 1 um bands and at new
+                                            cells that the legalizer put in free sites
+free areas of Metal2 to Metal5, exact       385 router violations left
+==========================================  =====================================================
+
+None met the target, so the layout of R4 stands as the best, with its
+figure of 42 shapes, and the item is open in signoff/pending. Closing it
+needs the new cells placed only where the release 1.0 abstract already
+claims Metal2 and Metal3, and the router's spacing to the blockage edges
+taken into the blockages, which was not tried.
+
+7 Not Checked
+=============
+
+- The sign-off's mutant draw put one mutant on the changed hsync_next line
+  and none on the new registers or XOR gates. The 13 hand mutants of make
+  eco-mutants cover them, all caught (a run of 26 minutes at commit
+  c64e882 in the main build folder), outside CI.
+- The settling window of a copy made while the timing is stopped is pinned
+  by two watched copies only; elsewhere the bench accepts either pair of
+  idle levels for 96 cycles. A rejected copy while stopped and a COMMIT
+  while an enabling copy waits for its first frame start are not tested.
+- The power figure of release 1.1 comes from the workload run, in which
+  both polarity bits stay 0.
+- The path behind the sign-off's setup_slack_ns figure was not looked up
+  (section 4).

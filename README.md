@@ -40,7 +40,8 @@ end-of-life derates unless the row says otherwise.
 | IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | yes |
 | Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | yes |
 | Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | 3,670,284 um2 | yes |
-| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout; LEF identical to release 1.0 | yes |
+| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | yes |
+| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | pin order identical; LEF pins and outline identical, obstructions on Metal2 to Metal5 differ: 42 ECO shapes (131 um2) outside the release 1.0 obstructions (make check-abstract) | no (pending) |
 | Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | yes |
 | DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck and on all 862 rules (run S11); LVS passes | yes |
 | Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | estimate |
@@ -56,8 +57,8 @@ folder at the pinned 8 threads, which gave SIGNOFF PASS with the release
 bars (30 checks passed; frozen, rebuilt, levels and faults not applicable),
 the die-area goal and the record check passing, and every own script
 passing. `make handoff` then built the hand-off set in the same clone, with
-the model and SDC checks passing. signoff/pending does not exist: nothing
-is open in the sign-off. The layout of R3 is bit-identical to those of the
+the model and SDC checks passing. Nothing of release 1.0 is open in the
+sign-off; signoff/pending holds one row, of release 1.1 (below). The layout of R3 is bit-identical to those of the
 earlier release run R2 (commit 2d561ed, whose hand-off checks failed and
 led to the per-corner SDC and the reset hold exception of 9c2081a) and of
 the trial run W2, and every sign-off figure of R2 and R3 is equal
@@ -135,10 +136,24 @@ signed off, then the ECO, `signoff run signoff/kasane_rpu_sync.toml
 --release` with SIGNOFF PASS, its frozen check and goals (10 cells added,
 291 nets rerouted), and every own check on both layouts. The record run S11
 wrote its figures to runs/signoff.csv. `make handoff` and `make
-eco-handoff` then built both hand-off sets in the same clone, with the LEF
-and pin order of release 1.1 identical to those of release 1.0 by
-checksum, and `make eco-paths` timed every endpoint that the ECO touched in
-both releases.
+eco-handoff` then built both hand-off sets in the same clone, with their
+model and SDC checks passing. The pin order of release 1.1 has the same
+checksum as that of release 1.0, but its LEF does not, so `make
+eco-handoff` ends with a failing comparison. `make eco-paths` timed every
+endpoint that the ECO touched in both releases on the same layouts.
+
+Open for release 1.1, and listed in signoff/pending: the change was to
+leave the hand-off LEF as it was, and it does not. The ECO's new and moved
+wires and cells stand outside the obstructions of the release 1.0 abstract
+in 42 places, 131 um2 on Metal2 to Metal5, so the abstract written from
+the new layout has other obstructions (pins and outline are the same).
+Three more routings of the ECO with the free areas of that abstract
+blocked did not meet it: blocking every layer left 320 router violations,
+blocking Metal2 to Metal5 exactly left 385, and blocking them drawn in by
+1 um routed clean but left 16 shapes (9.8 um2) outside, partly at new
+cells placed in free sites (runs/eco_sync.rst, section 6). The best figure
+is that of run R4 above. Release 1.1 is therefore signed off by the
+sign-off command but not released as the change asked.
 
 Closed for release 1.1: every check of the sign-off with its release bars,
 including the patched testbench on the patched RTL and the synthesized
@@ -196,12 +211,13 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make signoff` | both releases: everything up to `make final`, the check that the final DEF is that of release run R3, the whole `signoff run` and the own clock, trunk, floorplan, scan and reset checks; then `make eco-final`, the whole `signoff run` of release 1.1 (`SYNC_SIGNOFF_FLAGS`) and the same own checks on its layout (`make eco-checks`) |
 | `make eco-src eco-synth` | the frozen RTL, model and testbench copied to `build/kasane_rpu_sync/src` with the patches of `eco/`, and the patched RTL synthesized with the frozen settings |
 | `make eco-final` | the ECO patch derived from the two syntheses and the release 1.0 layout, the layout stage, the slew and trunk rounds, GDS, picture and a close view of the new cells |
+| `make check-abstract` | every shape of the release 1.1 layout, unbloated, against the obstructions and pins of the release 1.0 LEF; it fails on the layout of run R4 (pending) |
 | `make eco-function eco-mutants eco-paths eco-handoff` | release 1.1's function checks; the hand mutants of the new logic; slack at every endpoint that the ECO touched, in both releases; the release 1.1 hand-off set with the LEF and pin order compared with release 1.0 |
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
 | `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
 | `make mutant-proofs` | proofs that two mutation survivors are equivalent to the frozen RTL: the line setup's pitch step compare (equivalence checker) and the mesh fraction bit (miter in tests/mutants/formal/ with SymbiYosys, and the mesh_start pacing that it assumes); `mutant-proofs-open` runs the proof of the video-timing constant, which ends inconclusive, and fails (runs/mutants_yosys.rst) |
 | `make check-fifo-gray` | proof by k-induction that the sensor-link FIFO's pointers cross as Gray codes and change at most one bit per edge of their own clock outside reset and clear (tests/formal/fifo_gray.sv) |
-| `make check-release-def-fault check-handoff-same-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
+| `make check-release-def-fault check-handoff-same-fault check-abstract-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
