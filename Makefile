@@ -780,11 +780,17 @@ HANDOFF = $(VIEWS_DIR)/$(TOP).gds|$(TOP).gds|flow/gds.py|$(FINAL)/gds.log \
           $(MODEL_CHECK)|$(TOP)_model_check.txt|scripts/check_models.tcl|$(MODEL_CHECK) \
           $(SDC_CHECK)|$(TOP)_sdc_check.txt|scripts/check_sdc.tcl|$(SDC_CHECK)
 
-handoff: views
+# One hand-off set, that of the layout in FINAL
+handoff-set: views
 	$(MAKE) --no-print-directory check-clock
 	@$(PYTHON) scripts/handoff.py $(HANDOFF_DIR) $(foreach entry,$(HANDOFF),'$(entry)')
 
-.PHONY: handoff
+# Both hand-off sets: release 1.0, then release 1.1 (eco-handoff)
+handoff:
+	$(MAKE) --no-print-directory handoff-set
+	$(MAKE) --no-print-directory eco-handoff
+
+.PHONY: handoff handoff-set
 
 # =============================================================================
 # Supply current density
@@ -898,17 +904,51 @@ $(SYNC_ECO)/patch.txt: $(SYNC_ECO)/patch.sha
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 RELEASE_LEF    := $(BUILD)/views/$(TOP).lef
 
-# The patch on the routed layout of release 1.0: new cells placed, touched
-# nets routed again, fill
-$(SYNC_BUILD)/11_eco.sha: $(SYNC_ECO)/patch.txt FORCE
-	$(call stamp,$(SYNC_ECO)/patch.txt $(BUILD)/final.def flow/eco_sync.tcl flow/settings/eco_sync.tcl \
-	  flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
+# Free areas of the release 1.0 abstract: blockages for the ECO's routes,
+# and the places its new cells keep off (flow/settings/eco_sync.tcl)
+ECO_SETTING = $(shell echo 'source flow/settings/eco_sync.tcl; puts [join $$eco_sync($(1)) ,]' | tclsh)
+
+$(SYNC_ECO)/gaps.tsv: $(RELEASE_LEF) scripts/abstract_fit.py flow/settings/eco_sync.tcl
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) scripts/abstract_fit.py gaps $(RELEASE_LEF) $@.new \
+	  $(call ECO_SETTING,gap_layers) $(call ECO_SETTING,gap_margin)
+	@mv -f $@.new $@
+
+$(SYNC_ECO)/keep_off.tsv: $(RELEASE_LEF) scripts/abstract_fit.py flow/settings/eco_sync.tcl
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) scripts/abstract_fit.py keepoff $(RELEASE_LEF) $@.new \
+	  $(call ECO_SETTING,keep_off_layers) $(call ECO_SETTING,keep_off_reach)
+	@mv -f $@.new $@
+
+# The patch on the routed layout of release 1.0, in four steps: new cells
+# placed and connected (flow/eco_sync.tcl); the touched nets, and those in
+# the way of new cells, routed in a scratch session with every other wire
+# held and the free areas of the release 1.0 abstract blocked
+# (flow/eco_route.tcl); their routes put into the placed DEF
+# (scripts/def_splice.py); fill and checks of the whole layout
+# (flow/eco_finish.tcl).
+$(SYNC_BUILD)/11_eco.sha: $(SYNC_ECO)/patch.txt $(SYNC_ECO)/gaps.tsv $(SYNC_ECO)/keep_off.tsv FORCE
+	$(call stamp,$(SYNC_ECO)/patch.txt $(SYNC_ECO)/gaps.tsv $(SYNC_ECO)/keep_off.tsv $(BUILD)/final.def \
+	  flow/eco_sync.tcl flow/eco_route.tcl flow/eco_finish.tcl scripts/def_splice.py flow/settings/eco_sync.tcl \
+	  flow/settings/grid.tcl flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
 
 $(SYNC_BUILD)/11_eco.odb: $(SYNC_BUILD)/11_eco.sha
 	$(FLOW_ENV) FLOW_STAGE_DIR=$(SYNC_ECO) FLOW_ECO_FROM=$(BUILD)/final.odb FLOW_ECO_PATCH=$(SYNC_ECO)/patch.txt \
-	  FLOW_ECO_TO=$(SYNC_BUILD)/11_eco $(call pnr_run,flow/eco_sync.tcl,$(SYNC_ECO)/eco_sync.log) > /dev/null 2>&1 \
+	  FLOW_ECO_KEEP_OFF=$(SYNC_ECO)/keep_off.tsv FLOW_ECO_TO=$(SYNC_ECO)/11_placed \
+	  $(call pnr_run,flow/eco_sync.tcl,$(SYNC_ECO)/eco_sync.log) > /dev/null 2>&1 \
 	  || { tail -30 $(SYNC_ECO)/eco_sync.log; exit 1; }
 	@grep -E '^eco_sync:' $(SYNC_ECO)/eco_sync.log
+	$(FLOW_ENV) FLOW_STAGE_DIR=$(SYNC_ECO) FLOW_ECO_FROM=$(SYNC_ECO)/11_placed.def FLOW_ECO_NETS=$(SYNC_ECO)/11_placed.nets \
+	  FLOW_ECO_CELLS=$(SYNC_ECO)/11_placed.cells FLOW_ECO_GAPS=$(SYNC_ECO)/gaps.tsv FLOW_ECO_TO=$(SYNC_ECO)/11_routed.def \
+	  $(call pnr_run,flow/eco_route.tcl,$(SYNC_ECO)/eco_route.log) > /dev/null 2>&1 \
+	  || { tail -30 $(SYNC_ECO)/eco_route.log; exit 1; }
+	@grep -E '^eco_route:' $(SYNC_ECO)/eco_route.log | grep -v 'is routed again'
+	$(PYTHON) scripts/def_splice.py $(SYNC_ECO)/11_placed.def $(SYNC_ECO)/11_routed.def $(SYNC_ECO)/11_routed.def.nets \
+	  $(SYNC_ECO)/11_spliced.def
+	$(FLOW_ENV) FLOW_STAGE_DIR=$(SYNC_ECO) FLOW_ECO_FROM=$(SYNC_ECO)/11_spliced.def FLOW_ECO_TO=$(SYNC_BUILD)/11_eco \
+	  $(call pnr_run,flow/eco_finish.tcl,$(SYNC_ECO)/eco_finish.log) > /dev/null 2>&1 \
+	  || { tail -30 $(SYNC_ECO)/eco_finish.log; exit 1; }
+	@grep -E '^eco_finish:' $(SYNC_ECO)/eco_finish.log
 
 # Extraction and slew repair rounds after the ECO, as after the fill of
 # release 1.0
@@ -964,7 +1004,8 @@ eco-final: $(SYNC_BUILD)/final.gds $(SYNC_BUILD)/final.png $(SYNC_BUILD)/eco.png
 
 # The own checks on the layout of release 1.1: clock and trunk, floorplan,
 # scan shift with the chain order that the ECO wrote, and the four-state
-# reset check on the patched RTL and the ECO netlist
+# reset check on the patched RTL and the ECO netlist, and the fit of the
+# layout in the abstract of release 1.0
 SYNC_SIM_DIR := build/simchecks_sync
 
 eco-checks: $(SYNC_BUILD)/final.odb $(SYNC_SRC)/applied
@@ -975,6 +1016,7 @@ eco-checks: $(SYNC_BUILD)/final.odb $(SYNC_SRC)/applied
 	  SCAN_ORDER=$(SYNC_ECO)/scan_chains.def SIM_DIR=$(SYNC_SIM_DIR) || status=1; \
 	$(MAKE) --no-print-directory check-reset-x DESIGN_JSON=$(SYNC_DESIGN) SIM_NETLIST=$(SYNC_BUILD)/final.v \
 	  SIM_DIR=$(SYNC_SIM_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-abstract || status=1; \
 	exit $$status
 
 # Hand mutants of the new logic, each of which a testbench run of the
@@ -1012,40 +1054,73 @@ eco-paths: $(SYNC_ECO)/patch.txt $(SYNC_BUILD)/final.odb
 SYNC_HANDOFF_SAME   := $(TOP).lef $(TOP)_pins.csv
 SYNC_SIGNOFF_REPORT ?= build/signoff/$(SYNC)/report.json
 
-# The comparison fails on the LEF: the obstructions of release 1.1 differ
-# from those of release 1.0 (runs/eco_sync.rst, section 6).
+# The abstract of release 1.0 is the hand-off LEF of release 1.1 too:
+# check-abstract shows that every shape of the new layout lies inside its
+# obstructions and pins, and that its size and pins are those of the new
+# layout.
 eco-handoff: $(SYNC_BUILD)/final.odb
-	$(MAKE) --no-print-directory handoff FINAL=$(SYNC_BUILD) CHAIN_ORDER=$(SYNC_ECO)/scan_chains.def \
+	$(MAKE) --no-print-directory check-abstract
+	$(MAKE) --no-print-directory handoff-set FINAL=$(SYNC_BUILD) CHAIN_ORDER=$(SYNC_ECO)/scan_chains.def \
 	  CHAIN_ORDER_SOURCE=scripts/eco_patch.py CHAIN_ORDER_LOG=$(SYNC_ECO)/patch.rpt \
+	  HANDOFF_LEF=$(RELEASE_LEF) HANDOFF_LEF_MAKER=scripts/abstract_fit.py HANDOFF_LEF_LOG=$(SYNC_ECO)/abstract_check.log \
 	  SIGNOFF_REPORT=$(SYNC_SIGNOFF_REPORT)
 	@$(PYTHON) scripts/handoff_compare.py $(BUILD)/handoff/MANIFEST.tsv $(SYNC_BUILD)/handoff/MANIFEST.tsv \
 	  $(SYNC_HANDOFF_SAME) > $(SYNC_BUILD)/handoff_compare.txt || { cat $(SYNC_BUILD)/handoff_compare.txt; exit 1; }
 	@cat $(SYNC_BUILD)/handoff_compare.txt
 
-# Every shape of the release 1.1 layout, unbloated, against the abstract
-# of release 1.0. It fails on the layout of run R4 (runs/eco_sync.rst,
-# section 6).
+# Every shape of the release 1.1 layout, unbloated, with the metal of its
+# signal vias, against the abstract of release 1.0
 $(SYNC_ECO)/abstract_raw.lef: $(SYNC_BUILD)/final.odb flow/abstract_raw.tcl
 	$(FLOW_ENV) FLOW_STAGE_DIR=$(SYNC_ECO) FLOW_ECO_FROM=$(SYNC_BUILD)/final.odb FLOW_ABSTRACT_RAW=$@.new \
+	  FLOW_ABSTRACT_VIAS=$(SYNC_ECO)/abstract_vias.tsv \
 	  $(call pnr_run,flow/abstract_raw.tcl,$(SYNC_ECO)/abstract_raw.log) > /dev/null 2>&1 \
 	  || { tail -20 $(SYNC_ECO)/abstract_raw.log; exit 1; }
 	@mv -f $@.new $@
 
+ABSTRACT_RAW := $(SYNC_ECO)/abstract_raw.lef $(SYNC_ECO)/abstract_vias.tsv
+
 check-abstract: $(SYNC_ECO)/abstract_raw.lef $(RELEASE_LEF)
-	@$(KLAYOUT_PYTHON) scripts/abstract_fit.py check $(RELEASE_LEF) $(SYNC_ECO)/abstract_raw.lef \
+	@$(KLAYOUT_PYTHON) scripts/abstract_fit.py check $(RELEASE_LEF) $(ABSTRACT_RAW) \
 	  > $(SYNC_ECO)/abstract_check.log 2>&1 || { cat $(SYNC_ECO)/abstract_check.log; exit 1; }
 	@cat $(SYNC_ECO)/abstract_check.log
 
 # The check must fail against the release 1.0 abstract without its
-# obstructions.
-check-abstract-fault: $(SYNC_ECO)/abstract_raw.lef $(RELEASE_LEF)
+# obstructions, against one with a changed antenna value of a pin, and
+# with a via box in a free area of Metal3.
+ABSTRACT_FAULT := $(BUILD)/fault/abstract
+
+check-abstract-fault: $(SYNC_ECO)/abstract_raw.lef $(RELEASE_LEF) $(SYNC_ECO)/gaps.tsv
+	@mkdir -p $(ABSTRACT_FAULT)
+	@sed '/^ *OBS/,/^ *END *$$/d' $(RELEASE_LEF) > $(ABSTRACT_FAULT)/no_obstructions.lef
+	@awk '/ANTENNAGATEAREA/ && !done { sub(/ANTENNAGATEAREA [0-9.]+/, "ANTENNAGATEAREA 9.999999"); done = 1 } { print }' \
+	  $(RELEASE_LEF) > $(ABSTRACT_FAULT)/antenna.lef
+	@cmp -s $(RELEASE_LEF) $(ABSTRACT_FAULT)/antenna.lef && { echo "check-abstract-fault: no antenna value changed"; exit 1; } || true
+	@cp $(SYNC_ECO)/abstract_vias.tsv $(ABSTRACT_FAULT)/vias.tsv
+	@awk -F'\t' '$$1 == "Metal3" { x = ($$2 + $$4) / 2; y = ($$3 + $$5) / 2; \
+	  printf "Metal3\t%.3f\t%.3f\t%.3f\t%.3f\n", x - 0.1, y - 0.1, x + 0.1, y + 0.1; exit }' $(SYNC_ECO)/gaps.tsv >> $(ABSTRACT_FAULT)/vias.tsv
+	@for case in no_obstructions.lef:$(SYNC_ECO)/abstract_vias.tsv antenna.lef:$(SYNC_ECO)/abstract_vias.tsv \
+	    via:$(ABSTRACT_FAULT)/vias.tsv; do \
+	  lef=$${case%%:*}; vias=$${case#*:}; \
+	  if [ $$lef = via ]; then lef=$(RELEASE_LEF); else lef=$(ABSTRACT_FAULT)/$$lef; fi; \
+	  if $(KLAYOUT_PYTHON) scripts/abstract_fit.py check $$lef $(SYNC_ECO)/abstract_raw.lef $$vias \
+	    > $(ABSTRACT_FAULT)/check.log 2>&1; then \
+	    echo "check-abstract-fault: the check passed the case $$case"; exit 1; fi; \
+	  grep -E '^check abstract FAIL' $(ABSTRACT_FAULT)/check.log; \
+	done
+	@echo "check-abstract-fault: the check failed in all three cases, as it must"
+
+# The splice must fail on a net that the routed DEF lacks, and on routes
+# taken from the placed DEF itself, whose new nets have none.
+check-splice-fault: $(SYNC_BUILD)/11_eco.odb
 	@mkdir -p $(BUILD)/fault
-	@sed '/^ *OBS/,/^ *END *$$/d' $(RELEASE_LEF) > $(BUILD)/fault/no_obstructions.lef
-	@if $(KLAYOUT_PYTHON) scripts/abstract_fit.py check $(BUILD)/fault/no_obstructions.lef $(SYNC_ECO)/abstract_raw.lef \
-	  > $(BUILD)/fault/abstract_check.log 2>&1; then \
-	  echo "check-abstract-fault: the check passed an abstract without obstructions"; exit 1; fi
-	@grep -E '^check abstract FAIL' $(BUILD)/fault/abstract_check.log
-	@echo "check-abstract-fault: the check failed as it must"
+	@{ cat $(SYNC_ECO)/11_routed.def.nets; echo no_such_net; } > $(BUILD)/fault/splice_nets.txt
+	@for case in "$(SYNC_ECO)/11_routed.def $(BUILD)/fault/splice_nets.txt" \
+	    "$(SYNC_ECO)/11_placed.def $(SYNC_ECO)/11_routed.def.nets"; do \
+	  if $(PYTHON) scripts/def_splice.py $(SYNC_ECO)/11_placed.def $$case $(BUILD)/fault/spliced.def \
+	    > $(BUILD)/fault/splice.log 2>&1; then echo "check-splice-fault: the splice passed $$case"; exit 1; fi; \
+	  grep -E '^def_splice: FAIL' $(BUILD)/fault/splice.log; \
+	done
+	@echo "check-splice-fault: the splice failed in both cases, as it must"
 
 # The comparison must fail when the GDS, which the ECO changed, is
 # required to be the same.
@@ -1075,4 +1150,4 @@ check-release-def-fault: $(SYNC_BUILD)/final.odb
 	  echo "check-release-def-fault: the check passed another layout"; exit 1; fi
 	@echo "check-release-def-fault: the check failed as it must"
 
-.PHONY: eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-mutants eco-paths eco-handoff check-abstract check-abstract-fault check-handoff-same-fault check-release-def check-release-def-fault
+.PHONY: eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-mutants eco-paths eco-handoff check-abstract check-abstract-fault check-splice-fault check-handoff-same-fault check-release-def check-release-def-fault

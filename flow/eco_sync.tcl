@@ -1,6 +1,11 @@
 # -----------------------------------------------------------------------------
-# eco_sync.tcl : sync polarity ECO on the routed release 1.0 layout
+# eco_sync.tcl : sync polarity ECO on the routed release 1.0 layout, first
+# stage: new cells placed and connected, wires of nets that lose a pin
+# removed
 # -----------------------------------------------------------------------------
+# The placed layout goes out as a DEF with the lists of touched nets and new
+# cells, for flow/eco_route.tcl, which routes those nets with every other
+# wire held as it is.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/cts.tcl
@@ -66,18 +71,22 @@ proc touch {net} {
     }
 }
 
-remove_fillers
-set_routing_layers -signal $floorplan(route_bottom)-$floorplan(route_top) \
-    -clock [lindex $grade(trunk_layers) 0]-[lindex $grade(trunk_layers) end]
-foreach {layer adjustment} $route(adjustment) {
-    set_global_routing_layer_adjustment $layer $adjustment
+# A net that loses a pin loses its whole wire; one that only gains pins
+# keeps its wire, which the routing stage extends.
+proc lose {net} {
+    touch $net
+    if {$net ne "NULL" && $net ni $::lost} {
+        lappend ::lost $net
+    }
 }
-global_route -start_incremental
+
+remove_fillers
 
 # New cells stand at the mean place of what they connect to until the
 # legalizer moves them to free sites.
 set new_insts {}
 set touched {}
+set lost {}
 set clocked {}
 set chained {}
 foreach line $patch {
@@ -105,7 +114,7 @@ foreach line $patch {
         reconnect {
             lassign $words - name pin ref
             set iterm [find_iterm [find_inst $name] $pin]
-            touch [$iterm getNet]
+            lose [$iterm getNet]
             $iterm disconnect
             set net [find_net $ref]
             $iterm connect $net
@@ -124,7 +133,7 @@ foreach line $patch {
             [find_iterm $flop SCD] connect $scan_net
             $next disconnect
             $next connect [[find_iterm $flop Q] getNet]
-            touch $scan_net
+            lose $scan_net
             lappend chained $name
             puts "eco_sync: $name joins chain $chain ahead of $after"
         }
@@ -329,6 +338,19 @@ global_connect
 # Legal places
 # =============================================================================
 
+# New cells keep off the places where the release 1.0 abstract leaves the
+# layers above the cells free, so that their pins are reached by wires
+# inside that abstract's obstructions.
+set keep_off {}
+set channel [open [flow_env FLOW_ECO_KEEP_OFF] r]
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign [split $line \t] x1 y1 x2 y2
+    lappend keep_off [odb::dbBlockage_create [block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+}
+close $channel
+puts "eco_sync: [llength $keep_off] placement blockages over free areas of the release 1.0 abstract"
+
 set locked {}
 foreach inst [[block] getInsts] {
     if {$inst in $new_insts} continue
@@ -341,62 +363,41 @@ detailed_placement -max_displacement $eco_sync(max_displacement)
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+foreach blockage $keep_off {
+    odb::dbBlockage_destroy $blockage
+}
 foreach inst $new_insts {
     lassign [$inst getLocation] x y
     puts [format "eco_sync: %s %s at (%.2f %.2f)" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
 }
 
 # =============================================================================
-# Routes of the touched nets
+# Touched nets
 # =============================================================================
 
 set count 0
+set cleared 0
 foreach net $touched {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && $net in $lost} {
         odb::dbWire_destroy $wire
+        incr cleared
     }
     incr count
 }
-puts "eco_sync: [llength $new_insts] cells added, $count nets touched"
+puts "eco_sync: [llength $new_insts] cells added, $count nets touched, $cleared of them lost a pin and their wire"
 
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
-
-source_hook route_detail_pre
-detailed_route -output_drc $stage_dir/drc_eco.rpt \
-    -bottom_routing_layer $floorplan(route_bottom) \
-    -top_routing_layer $floorplan(route_top) \
-    -or_seed $route(seed) \
-    -droute_end_iter $route(end_iteration) \
-    -droute_time_limit $route(time_limit) \
-    -verbose 1
-
-source $flow_dir/trunk_wire.tcl
-puts "eco_sync: [llength [stray_trunk_nets]] trunk nets off the trunk layers or the rule"
-source_hook route_trunk
-puts "eco_sync: [llength [stray_trunk_nets]] trunk nets off the trunk layers or the rule after repair"
-
-# =============================================================================
-# Fill and checks
-# =============================================================================
-
-filler_placement $route(fill_cells)
-global_connect
-check_placement -verbose
-check_supplies
-
-detailed_route -check_only -output_drc $stage_dir/drc_check_eco.rpt
-set channel [open $stage_dir/drc_check_eco.rpt r]
-set markers [regexp -all -line {^violation type:} [read $channel]]
-close $channel
-set antennas [check_antennas -report_file $stage_dir/antenna_eco.rpt]
-puts "eco_sync: $markers router violations with the fill, $antennas antenna violations"
-if {$markers > 0} {
-    error "eco_sync: $markers router violations, see $stage_dir/drc_check_eco.rpt"
+set channel [open $eco_to.nets w]
+foreach net $touched {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    puts $channel [$net getName]
 }
-
-write_db $eco_to.odb
+close $channel
+set channel [open $eco_to.cells w]
+foreach inst $new_insts {
+    puts $channel [$inst getName]
+}
+close $channel
 write_def $eco_to.def
-write_verilog $eco_to.v
-puts "eco_sync: saved $eco_to.odb"
+puts "eco_sync: saved $eco_to.def, $eco_to.nets and $eco_to.cells"

@@ -2,11 +2,19 @@
 # =============================================================================
 # abstract_fit.py  Layout shapes against a released abstract
 # =============================================================================
-# python abstract_fit.py gaps LEF OUT: the free areas of each routing layer
-#   of LEF (die less obstructions and pins), as rectangles in um
-# python abstract_fit.py check LEF RAW: fails unless every shape of RAW, an
-#   unbloated abstract of a layout, lies inside the obstructions and pins
-#   of LEF on its layer
+# python abstract_fit.py gaps LEF OUT LAYERS MARGIN: the free areas of each
+#   of the layers LAYERS (comma-separated) of LEF (die less obstructions and
+#   pins), drawn in by MARGIN um, as rectangles in um: routing blockages
+# python abstract_fit.py keepoff LEF OUT LAYERS GROW: the free areas of all
+#   of LAYERS together, grown by GROW um, as rectangles in um: placement
+#   blockages
+# python abstract_fit.py check LEF RAW VIAS: fails unless every shape of
+#   RAW, an unbloated abstract of a layout, and every via box of VIAS (the
+#   metal of signal vias, which the abstract writer leaves out; layer and
+#   box in um a line) lies inside the obstructions and pins of LEF on its
+#   layer, and unless RAW and LEF are the same outside their obstructions
+#   (size and class line for line, each pin with its shapes and antenna
+#   values, in any order of the pins)
 
 import sys
 
@@ -53,32 +61,117 @@ def read_lef(path):
     return size, layers
 
 
-if len(sys.argv) != 4 or sys.argv[1] not in ("gaps", "check"):
-    sys.exit("usage: abstract_fit.py gaps LEF OUT | check LEF RAW")
+USAGE = "usage: abstract_fit.py gaps LEF OUT LAYERS MARGIN | keepoff LEF OUT LAYERS GROW | check LEF RAW VIAS"
+if len(sys.argv) < 2 or sys.argv[1] not in ("gaps", "keepoff", "check") \
+        or len(sys.argv) != (5 if sys.argv[1] == "check" else 6):
+    sys.exit(USAGE)
 size, released = read_lef(sys.argv[2])
 
-# Free areas are given for the signal layers between the rails and the top
-# straps, each drawn in by a margin so that no wire of the layout stands
-# within spacing of its edge.
-GAP_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
-GAP_MARGIN = 1000
 
-if sys.argv[1] == "gaps":
+def um(value):
+    return f"{value / DBU:.3f}"
+
+
+def free_areas(layers, die):
+    for layer in layers:
+        if layer not in released:
+            fail(f"{sys.argv[2]} has no shapes on {layer}")
+        yield layer, die - released[layer]
+
+
+if sys.argv[1] in ("gaps", "keepoff"):
+    layers = sys.argv[4].split(",")
+    try:
+        distance = round(float(sys.argv[5]) * DBU)
+    except ValueError:
+        sys.exit(USAGE)
     die = kdb.Region(kdb.Box(0, 0, round(size[0] * DBU), round(size[1] * DBU)))
-    count = 0
+    rows = []
+    if sys.argv[1] == "gaps":
+        for layer, free in free_areas(layers, die):
+            for polygon in free.sized(-distance).decompose_trapezoids_to_region(1).each():
+                box = polygon.bbox()
+                rows.append((layer, box))
+    else:
+        union = kdb.Region()
+        for _, free in free_areas(layers, die):
+            union += free
+        union = (union.sized(distance) & die).merged()
+        for polygon in union.decompose_trapezoids_to_region(1).each():
+            rows.append((None, polygon.bbox()))
     with open(sys.argv[3], "w") as out:
-        for layer in sorted(released):
-            if layer not in GAP_LAYERS:
-                continue
-            free = (die - released[layer]).sized(-GAP_MARGIN)
-            for box in free.decompose_trapezoids_to_region(1).each():
-                box = box.bbox()
-                out.write(f"{layer}\t{box.left / DBU:.3f}\t{box.bottom / DBU:.3f}\t{box.right / DBU:.3f}\t{box.top / DBU:.3f}\n")
-                count += 1
-    print(f"abstract: {count} free rectangles of {len(released)} layers in {sys.argv[3]}")
+        for layer, box in rows:
+            fields = [um(box.left), um(box.bottom), um(box.right), um(box.top)]
+            out.write("\t".join(([layer] if layer else []) + fields) + "\n")
+    print(f"abstract: {len(rows)} rectangles of {sys.argv[4]} in {sys.argv[3]}")
     sys.exit(0)
 
+
+
+def outside_obstructions(path):
+    """Lines of a LEF less its OBS block"""
+    kept = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["OBS"]:
+                inside = True
+            elif inside and words == ["END"]:
+                inside = False
+            elif not inside:
+                kept.append(line.rstrip("\n"))
+    return kept
+
+
+def by_pin(lines):
+    """Lines outside the pins, and the lines of each pin by its name"""
+    rest = []
+    pins = {}
+    name = None
+    for line in lines:
+        words = line.split()
+        if name is None and words[:1] == ["PIN"] and len(words) == 2:
+            name = words[1]
+            pins[name] = []
+        elif name is not None and words == ["END", name]:
+            name = None
+        elif name is not None:
+            pins[name].append(line)
+        else:
+            rest.append(line)
+    return rest, pins
+
+
+released_rest, released_pins = by_pin(outside_obstructions(sys.argv[2]))
+raw_rest, raw_pins = by_pin(outside_obstructions(sys.argv[3]))
+if released_rest != raw_rest:
+    fail(f"{sys.argv[3]} differs from {sys.argv[2]} outside the pins and obstructions")
+if set(released_pins) != set(raw_pins):
+    fail(f"{sys.argv[3]} has other pins than {sys.argv[2]}: "
+         f"{sorted(set(released_pins) ^ set(raw_pins))[:5]}")
+for name in sorted(released_pins):
+    if released_pins[name] != raw_pins[name]:
+        fail(f"pin {name} of {sys.argv[3]} differs from that of {sys.argv[2]}")
+print(f"size and {len(raw_pins)} pins with their shapes and antenna values: the same")
+
 _, raw = read_lef(sys.argv[3])
+vias = 0
+try:
+    handle = open(sys.argv[4])
+except OSError as error:
+    fail(f"cannot read {sys.argv[4]}: {error.strerror}")
+with handle:
+    for number, line in enumerate(handle, 1):
+        fields = line.split()
+        if len(fields) != 5:
+            fail(f"{sys.argv[4]}:{number}: unread line")
+        x1, y1, x2, y2 = (round(float(value) * DBU) for value in fields[1:])
+        raw.setdefault(fields[0], kdb.Region()).insert(kdb.Box(x1, y1, x2, y2))
+        vias += 1
+if vias == 0:
+    fail(f"{sys.argv[4]} has no via boxes")
+print(f"{vias} via boxes of signal wires read")
 failed = 0
 for layer in sorted(raw):
     outside = raw[layer] - released.get(layer, kdb.Region())
@@ -90,5 +183,5 @@ for layer in sorted(raw):
             box = polygon.bbox()
             print(f"           for example ({box.left / DBU:.3f}, {box.bottom / DBU:.3f}) to ({box.right / DBU:.3f}, {box.top / DBU:.3f})")
 if failed:
-    fail(f"{failed} layers of {sys.argv[3]} have shapes outside the abstract {sys.argv[2]}")
-print(f"check abstract PASS  every shape of {sys.argv[3]} lies inside the obstructions and pins of {sys.argv[2]}")
+    fail(f"{failed} layers of {sys.argv[3]} and {sys.argv[4]} have shapes outside the abstract {sys.argv[2]}")
+print(f"check abstract PASS  every shape of {sys.argv[3]} and {sys.argv[4]} lies inside the obstructions and pins of {sys.argv[2]}")

@@ -68,17 +68,20 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_config.staged_hsync_low*", "u_config.staged_vsync_low*", "u_config.cfg_hsync_low*", "u_config.cfg_vsync_low*"]
 reason = "new sinks of the sync polarity ECO: the staged and active polarity flops"
 
-# Ten cells in the trial run (runs/eco_sync.rst), and 290 nets rerouted:
-# the 27 nets that the patch touched, neighbours that the detailed router
-# moved, and the clock nets that the trunk reroute took with a stray trunk
-# net. The bar is ten per cent above the trial.
+# Ten cells in the trial run (runs/eco_sync.rst, trial E5), and 63 nets
+# rerouted: the 28 nets that the patch touched (10 of them new) and the 36
+# whose wires crossed a new cell on Metal1 or Metal2, less one that the
+# router gave back unchanged; every other wire is held by the routing
+# stage. The
+# bars are the cells of the patch with room for a leaf cell of each clock,
+# and ten per cent above the nets of the trial.
 [[goal]]
 figure = "cells_added"
 max    = 40
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 320
+max    = 70
 
 # Feed points of the IR check: every crossing of a TopMetal1 strap with a
 # chip TopMetal2 strap of the same net. The chip straps run east to west,
