@@ -1057,7 +1057,8 @@ SYNC_SIGNOFF_REPORT ?= build/signoff/$(SYNC)/report.json
 # The abstract of release 1.0 is the hand-off LEF of release 1.1 too:
 # check-abstract shows that every shape of the new layout lies inside its
 # obstructions and pins, and that its size and pins are those of the new
-# layout.
+# layout. The last report gives what the abstract written from the new
+# layout alone would obstruct more or less.
 eco-handoff: $(SYNC_BUILD)/final.odb
 	$(MAKE) --no-print-directory check-abstract
 	$(MAKE) --no-print-directory handoff-set FINAL=$(SYNC_BUILD) CHAIN_ORDER=$(SYNC_ECO)/scan_chains.def \
@@ -1067,6 +1068,9 @@ eco-handoff: $(SYNC_BUILD)/final.odb
 	@$(PYTHON) scripts/handoff_compare.py $(BUILD)/handoff/MANIFEST.tsv $(SYNC_BUILD)/handoff/MANIFEST.tsv \
 	  $(SYNC_HANDOFF_SAME) > $(SYNC_BUILD)/handoff_compare.txt || { cat $(SYNC_BUILD)/handoff_compare.txt; exit 1; }
 	@cat $(SYNC_BUILD)/handoff_compare.txt
+	@$(KLAYOUT_PYTHON) scripts/abstract_fit.py compare $(RELEASE_LEF) $(SYNC_BUILD)/views/$(TOP).lef \
+	  > $(SYNC_BUILD)/abstract_compare.txt || { cat $(SYNC_BUILD)/abstract_compare.txt; exit 1; }
+	@cat $(SYNC_BUILD)/abstract_compare.txt
 
 # Every shape of the release 1.1 layout, unbloated, with the metal of its
 # signal vias, against the abstract of release 1.0

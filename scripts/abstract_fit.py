@@ -15,6 +15,9 @@
 #   layer, and unless RAW and LEF are the same outside their obstructions
 #   (size and class line for line, each pin with its shapes and antenna
 #   values, in any order of the pins)
+# python abstract_fit.py compare LEF OTHER: the obstruction area of OTHER
+#   outside that of LEF and the reverse, layer by layer; a report, which
+#   fails only on unreadable input
 
 import sys
 
@@ -61,11 +64,26 @@ def read_lef(path):
     return size, layers
 
 
-USAGE = "usage: abstract_fit.py gaps LEF OUT LAYERS MARGIN | keepoff LEF OUT LAYERS GROW | check LEF RAW VIAS"
-if len(sys.argv) < 2 or sys.argv[1] not in ("gaps", "keepoff", "check") \
-        or len(sys.argv) != (5 if sys.argv[1] == "check" else 6):
+USAGE = ("usage: abstract_fit.py gaps LEF OUT LAYERS MARGIN | keepoff LEF OUT LAYERS GROW"
+         " | check LEF RAW VIAS | compare LEF OTHER")
+ARGUMENTS = {"gaps": 6, "keepoff": 6, "check": 5, "compare": 4}
+if len(sys.argv) < 2 or len(sys.argv) != ARGUMENTS.get(sys.argv[1]):
     sys.exit(USAGE)
 size, released = read_lef(sys.argv[2])
+
+if sys.argv[1] == "compare":
+    other_size, other = read_lef(sys.argv[3])
+    print(f"abstract: {sys.argv[3]} against {sys.argv[2]}, obstructions and pins in um2")
+    if other_size != size:
+        print(f"abstract: sizes differ, {other_size} against {size}")
+    for layer in sorted(set(released) | set(other)):
+        mine = released.get(layer, kdb.Region())
+        theirs = other.get(layer, kdb.Region())
+        more = theirs - mine
+        less = mine - theirs
+        print(f"{layer:10s} {more.area() / DBU / DBU:12.3f} in {more.count():4d} places more, "
+              f"{less.area() / DBU / DBU:12.3f} in {less.count():4d} places less")
+    sys.exit(0)
 
 
 def um(value):
