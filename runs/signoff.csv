@@ -24,8 +24,8 @@ kasane_rpu_sync,exceptions,19
 kasane_rpu_sync,hold_slack_ns,0.019439
 kasane_rpu_sync,max_delays_ns,8
 kasane_rpu_sync,period_ns,8.6088
-kasane_rpu_sync,power_mw,37.9705
-kasane_rpu_sync,setup_slack_ns,0.789216
+kasane_rpu_sync,power_mw,37.9711
+kasane_rpu_sync,setup_slack_ns,0.791602
 kasane_rpu_sync,synth_cells,27862
 kasane_rpu_sync,timed_endpoints,59700
-kasane_rpu_sync,wire_length_um,2.42179e+06
+kasane_rpu_sync,wire_length_um,2.42147e+06
