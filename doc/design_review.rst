@@ -315,9 +315,10 @@ clock tree and the scan chains of a signed-off layout, so its plan was
 reviewed in the same way before the ECO was made. The cases that were
 worked through it are listed below. Sections named in the table are those
 of the Kasane-RPU Interface Specification unless another document is
-named. Run S11 is the whole sign-off of release 1.1 that recorded its
-figures and run R4 the release run of both releases, both with the patched
+named. Run S12 is the whole sign-off of release 1.1 that recorded its
+figures and run R5 the release run of both releases, both with the patched
 testbench on the patched RTL and on the synthesized and ECO netlists.
+Case R21 was added after run R4, whose layout showed it.
 
 .. list-table::
    :header-rows: 1
@@ -342,19 +343,23 @@ testbench on the patched RTL and on the synthesized and ECO netlists.
        or removes an edge, with both examples.
      - +test=timing: six copies at frame starts with vsync_start = V_ACTIVE
        and hsync_end = H_TOTAL, with and without a polarity change, each
-       checked in both cycles (passes, runs S11 and R4)
+       checked in both cycles (passes, runs S12 and R5)
    * - R17
-     - The reroute of an ECO moves untouched nets. In the trial ECO the
-       detailed router pushed one trunk net off its layers, and the trunk
-       reroute then routed 84 clock nets again around it. A slew or trunk
-       miss left by that would reach sign-off unseen.
+     - The reroute of an ECO moves untouched nets. In the first ECO stage
+       (runs S12 and R5) the detailed router moved 291 nets for 28 touched
+       ones, pushed one trunk net off its layers, and the trunk reroute
+       then routed 84 clock nets again around it. A slew or trunk miss left
+       by that would reach sign-off unseen.
      - medium
-     - The extraction and slew repair rounds and the trunk reroute of
-       release 1.0 run after the ECO as they run after the fill, and the
-       own trunk and clock checks run on the layout of release 1.1.
-     - The ECO's first slew round found no net over the aim, and the trunk
-       and clock checks and the sign-off's electrical check pass on the
-       layout of release 1.1 (runs S11 and R4)
+     - The routing step holds every wire but those of the touched nets and
+       of the nets in the way of new cells, so no trunk or clock-tree net
+       is rerouted; the extraction and slew repair rounds of release 1.0
+       still run after the ECO, and the own trunk and clock checks run on
+       the layout of release 1.1.
+     - The sign-off's frozen check (63 nets rerouted, none of the tree),
+       the ECO's first slew round with no net over the aim, and the trunk,
+       clock and electrical checks on the layout of release 1.1 (runs S12
+       and R5)
    * - R18
      - The staged bits and the fanout limit. A new clock gate for the
        staged bits would add a clock branch, and a new sink on a leaf that
@@ -368,7 +373,7 @@ testbench on the patched RTL and on the synthesized and ECO netlists.
        that leaf's driver, so no clock cell is added.
      - The frozen check of the sign-off (four sinks added, no clock cell),
        its electrical check (fanout) and the own clock check of skew,
-       insertion delay and transition (runs S11 and R4)
+       insertion delay and transition (runs S12 and R5)
    * - R19
      - Chain balance, stitch record and hand-off order. Four new scan
        flip-flops on one chain make it four longer than the others, and a
@@ -380,8 +385,8 @@ testbench on the patched RTL and on the synthesized and ECO netlists.
        stitch record and the chain order together, and the hand-off set of
        release 1.1 carries that order.
      - The own scan check on the ECO netlist shifts every chain and
-       compares every flop's place with the new order (passes, runs S11 and
-       R4), and the hand-off manifest of run R4
+       compares every flop's place with the new order (passes, runs S12 and
+       R5), and the hand-off manifest of run R5
    * - R20
      - Sync levels at reset on an active-low panel. Both syncs are 0 while
        pix_rst_n is low and until the first copy, which such a panel reads
@@ -393,5 +398,21 @@ testbench on the patched RTL and on the synthesized and ECO netlists.
        0, which sets the idle levels at once, then commit enable. The
        same holds after every pix_rst_n.
      - +test=pix_reset: both syncs 0 from each assertion until the first
-       copy, then the polarity set again (passes, runs S11 and R4), and the
+       copy, then the polarity set again (passes, runs S12 and R5), and the
        own four-state reset check on the patched RTL and the ECO netlist
+   * - R21
+     - The hand-off LEF after an ECO. A new or moved wire outside the
+       obstructions of the released abstract lets the chip's router put
+       its own wire there, a short that only a full-chip check would show;
+       a LEF written anew from the ECO layout makes the chip take a new
+       abstract for a late change.
+     - high
+     - The ECO keeps its new cells off the abstract's free areas on Metal2
+       and Metal3, blocks its free areas on Metal1 to Metal5 while it
+       routes, and holds every other wire. The release 1.0 LEF is handed
+       off again once every shape of the new layout, signal vias included,
+       is found inside its obstructions and pins.
+     - make check-abstract on the layout of release 1.1 (passes, runs S12
+       and R5; failed with 42 shapes in run R4), make check-abstract-fault
+       (three planted faults), and the LEF and pin order checksums of the
+       two hand-off sets (run R5)

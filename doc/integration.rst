@@ -727,7 +727,7 @@ current file and on a DEF without its SPECIALNETS section.
 
 Release 1.1 lets each copy of the block drive a panel with active-low
 syncs. It is the layout of release 1.0 with a functional ECO of ten cells,
-and it is signed off on its own (runs S11 and R4). Sections 1 to 8 describe
+and it is signed off on its own (runs S12 and R5). Sections 1 to 8 describe
 release 1.0 and hold for release 1.1 except where this section says
 otherwise.
 
@@ -755,42 +755,46 @@ Scan chains         Chains 1 to 4 hold 789, 790, 790 and 789 flip-flops,
                     replaces that of release 1.0.
 Timing models       A new set for each mode and corner, written from the
                     release 1.1 layout and checked against its flat timing
-                    and sign-off slack (run R4). The ports and the kinds of
+                    and sign-off slack (run R5). The ports and the kinds of
                     arcs are those of release 1.0.
-LEF                 The same pins and outline, other obstructions on Metal2
-                    to Metal5 (section 9.2)
-Sign-off figures    Setup +0.789 ns (release 1.0: +0.803 ns), hold +0.019 ns,
-                    38,023 placed cells, 37.97 mW, pix_clk insertion 1.648
-                    ns and skew 0.424 ns at the slow corner, aged (runs S11
-                    and R4)
+Sign-off figures    Setup +0.792 ns (release 1.0: +0.803 ns), hold +0.019 ns,
+                    38,023 placed cells, 37.97 mW, pix_clk insertion 1.649
+                    ns and skew 0.426 ns at the slow corner, aged (runs S12
+                    and R5)
 ==================  ==========================================================
 
 9.2 What does not change
 ------------------------
 
-The pins, their order and shapes, the outline, the keep-out, the power grid
-and its supply pins, the routing layers, the port budgets and the output
-register of px_hsync and px_vsync are those of release 1.0. The pin order
-file of the release 1.1 hand-off set has the same SHA-256 as that of
-release 1.0 (run R4). Every cell of release 1.0 stands where it stood: the
-sign-off's frozen check found no cell moved, resized or removed.
+The LEF, the pins, their order and shapes, the outline, the keep-out, the
+power grid and its supply pins, the routing layers, the port budgets and
+the output register of px_hsync and px_vsync are those of release 1.0. The
+LEF and the pin order file of the release 1.1 hand-off set have the same
+SHA-256 as those of release 1.0 (run R5). Every cell of release 1.0 stands
+where it stood: the sign-off's frozen check found no cell moved, resized or
+removed, and no clock-tree net was rerouted.
 
-The LEF is not the same. Its pins and outline are those of release 1.0,
-but its obstructions on Metal2 to Metal5 differ, because 42 shapes of the
-ECO's new and moved wires and cells (131 um2 in all) lie outside the
-obstructions of the release 1.0 abstract. The chip must therefore read the
-LEF of release 1.1 with the layout of release 1.1. This is open in the
-block's pending list (runs/eco_sync.rst, section 6).
+The LEF of release 1.1 is the release 1.0 file. Every shape of the release
+1.1 layout, the metal of signal vias included, lies inside its obstructions
+and pins, and its size and its pins with their antenna values are those
+that the release 1.1 layout gives (make check-abstract). The ECO's wires
+stay inside the release 1.0 obstructions; where wires that it moved left
+some of the area that release 1.0 covered, 108 um2 on Metal2 and Metal3,
+the LEF still obstructs it, as before (runs/eco_sync.rst, section 6). The
+chip keeps its routing over the block and reads the same LEF with either
+release's GDS.
 
 9.3 Hand-off set
 ----------------
 
 make eco-handoff writes the release 1.1 set into
 build/kasane_rpu_sync/handoff/ with the files of section 7.1, its own
-manifest and the chain order that the ECO wrote. Its model check and SDC
-check passed in run R4. It then compares the two manifests file by file
-and fails unless the LEF and the pin order are the same, so it fails on
-the LEF, as listed above.
+manifest and the chain order that the ECO wrote, after make
+check-abstract has passed. Its LEF is the release 1.0 file, which the
+manifest names with the check as its source. Its model check and SDC check
+passed in run R5. It then compares the two manifests file by file and fails
+unless the LEF and the pin order are the same; both were the same in R5.
+make handoff builds both sets.
 
 9.4 Not checked in release 1.1
 ------------------------------

@@ -42,6 +42,9 @@ R3      9c2081a   4      released    38,013     +0.803    0.000     +0.019    n/
 E4      434bde4   4      ECO trial   38,023     +0.719    0.000     +0.019    n/a    0             674,897
 S11     cc22b1f   4      signed      38,023     +0.789    0.000     +0.019    n/a    0             674,897
 R4      52b9c3d   4      released    38,023     +0.789    0.000     +0.019    n/a    0             674,897
+E5      9294892   4      ECO trial   38,023     +0.792    0.000     +0.019    n/a    not run       674,897
+S12     9294892   4      signed      38,023     +0.792    0.000     +0.019    n/a    0             674,897
+R5      bcefbaf   4      released    38,023     +0.792    0.000     +0.019    n/a    0             674,897
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -71,7 +74,8 @@ The records below give the cause and effect of each decision.
   main build's layout and on a layout made with them (runs X1 to X3).
 - eco_sync.rst: the sync polarity ECO of release 1.1 on the routed
   layout of release 1.0, its trial layouts, its sign-off and the timing of
-  the endpoints that it touched (runs E4, S11 and R4).
+  the endpoints that it touched, the layout stage that holds every other
+  wire, and the hand-off LEF (runs E4, S11, R4, E5, S12 and R5).
 - views_v1.rst: the hand-off views with derates in every model arc, the
   model check against flat timing and the SDC check against the
   sign-off's slack (run V1).
@@ -101,13 +105,20 @@ global route, and the overflow column its count of edges over capacity.
 W2 was made from the content of commit 96ba586 in a reused build folder,
 and its final DEF is bit-identical to that of R2.
 
-Runs E4, S11 and R4 are layouts of release 1.1, made by the ECO from the
-layout of release 1.0. E4 is a trial with the sign-off's checks but the
-function group; S11 is the whole sign-off run that recorded the figures of
-release 1.1 in runs/signoff.csv; R4 is the release run of both releases in
-a fresh clone, whose release 1.0 layout is bit-identical to that of R3 and
-whose row gives its release 1.1 figures. Both sign-off runs of R4 passed
-with the release bars, and its make eco-handoff built the release 1.1 set
-but failed its LEF comparison with release 1.0, which is open
+Runs E4, S11 and R4 are layouts of release 1.1, made by the first ECO
+stage from the layout of release 1.0. E4 is a trial with the sign-off's
+checks but the function group; S11 is the whole sign-off run that recorded
+the figures of release 1.1 in runs/signoff.csv; R4 is the release run of
+both releases in a fresh clone, whose release 1.0 layout is bit-identical
+to that of R3 and whose row gives its release 1.1 figures. Both sign-off
+runs of R4 passed with the release bars, and its make eco-handoff built
+the release 1.1 set but failed its LEF comparison with release 1.0
 (eco_sync.rst, section 6).
+
+Runs E5, S12 and R5 are layouts of release 1.1 made by the four-step stage
+that holds every other wire. E5 is a trial with the sign-off's frozen,
+slack, electrical and routing checks and the own checks; S12 is the whole
+sign-off run that recorded the figures of release 1.1 again, on the layout
+of E5; R5 is the release run of both releases in a fresh clone, whose row
+gives its release 1.1 figures.
 

@@ -18,22 +18,22 @@ of both releases. Release 1.0 is run R3: `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone at commit 9c2081a with an empty
 build folder, from synthesis to GDS with the slew ECO, then the whole
 sign-off command with its release bars and the project's own checks.
-Release 1.1 (programmable sync polarity) is run R4, the release run of both
+Release 1.1 (programmable sync polarity) is run R5, the release run of both
 releases described below, whose release 1.1 figures equal those of the
-record run S11. Timing is at the slow corner (1.08 V, 125 C) with
+record run S12. Timing is at the slow corner (1.08 V, 125 C) with
 end-of-life derates unless the row says otherwise.
 
-| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R4) | Met |
+| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Met |
 |---|---|---|---|---|
-| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.789 ns worst slack (func_aged) | yes |
+| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | yes |
 | Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | yes |
-| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.724 ns worst, 0 pins over | yes |
-| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.197 ns worst (own check) | yes |
-| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.424 ns pix_clk, 0.071 ns sns_clk (own check) | yes |
-| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.648 ns pix_clk, 1.240 ns sns_clk (own check) | yes |
-| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, as in release 1.0 (trunk check) | yes |
+| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | yes |
+| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | yes |
+| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | yes |
+| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | yes |
+| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | yes |
 | Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | yes |
-| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.687 mV VSS, at 37.97 mW | yes |
+| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | yes |
 | Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
 | Pixel throughput, sustained workload | 100 % | 100 % | 100 % | yes |
 | Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | yes |
@@ -41,9 +41,9 @@ end-of-life derates unless the row says otherwise.
 | Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | yes |
 | Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | 3,670,284 um2 | yes |
 | North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | yes |
-| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | pin order identical; LEF pins and outline identical, obstructions on Metal2 to Metal5 differ: 42 ECO shapes (131 um2) outside the release 1.0 obstructions (make check-abstract) | no (pending) |
+| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | yes |
 | Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | yes |
-| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck and on all 862 rules (run S11); LVS passes | yes |
+| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | yes |
 | Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | estimate |
 | Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | yes |
 | Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | yes |
@@ -58,7 +58,7 @@ bars (30 checks passed; frozen, rebuilt, levels and faults not applicable),
 the die-area goal and the record check passing, and every own script
 passing. `make handoff` then built the hand-off set in the same clone, with
 the model and SDC checks passing. Nothing of release 1.0 is open in the
-sign-off; signoff/pending holds one row, of release 1.1 (below). The layout of R3 is bit-identical to those of the
+sign-off, and signoff/pending does not exist. The layout of R3 is bit-identical to those of the
 earlier release run R2 (commit 2d561ed, whose hand-off checks failed and
 led to the per-corner SDC and the reset hold exception of 9c2081a) and of
 the trial run W2, and every sign-off figure of R2 and R3 is equal
@@ -69,7 +69,7 @@ and of the mesh_start pacing to `make mutant-proofs` and `make ci`, and
 726e606 adds the proof of the FIFO's Gray pointers (`make check-fifo-gray`).
 Release 1.1 leaves the RTL and the scripts of release 1.0 as they are, and
 `make check-release-def` holds every rebuild of its final DEF to that of
-R3 (sha256 c887b5c7...); run R4 rebuilt it bit for bit again.
+R3 (sha256 c887b5c7...); runs R4 and R5 rebuilt it bit for bit again.
 
 Closed: the testbench, coverage, mutants and gate-level simulation;
 equivalence and the RTL match; crossings and structure; setup, hold and
@@ -121,74 +121,83 @@ routed database of release 1.0. The RTL, model and testbench changes are
 patches in `eco/`, applied to a copy of the frozen sources. The patched RTL
 is synthesized with the frozen settings, a script derives the ten cells to
 add and the pins to reconnect from that netlist (scripts/eco_patch.py), and
-a layout stage places them in free sites with no release 1.0 cell moved,
+the layout stage places them in free sites with no release 1.0 cell moved,
 hangs the four new scan flops on clock leaves with fewer than eight sinks
-and on chains 1 to 4, reroutes the touched nets and runs the slew and
-trunk rounds, fill and GDS of release 1.0 (runs/eco_sync.rst). Its own
-sign-off configuration, `signoff/kasane_rpu_sync.toml`, has the same
-limits, a frozen table with the release 1.0 layout as its start and the
-goals cells_added <= 40 and nets_rerouted <= 320.
+and on chains 1 to 4, and routes the touched nets, and those whose wires
+cross a new cell, in a session that holds every other wire as it is and
+blocks the free areas of the release 1.0 abstract. The routes are spliced
+into the placed layout, which is filled and checked; the slew rounds and
+GDS of release 1.0 follow (runs/eco_sync.rst). Its own sign-off
+configuration, `signoff/kasane_rpu_sync.toml`, has the same limits, a
+frozen table with the release 1.0 layout as its start and the goals
+cells_added <= 40 and nets_rerouted <= 70.
 
-Release 1.1 is commit 52b9c3d. Its figures come from run R4,
+Release 1.1 is commit bcefbaf. Its figures come from run R5,
 `make signoff SIGNOFF_FLAGS=--release SYNC_SIGNOFF_FLAGS=--release` in a
 fresh clone with an empty build folder: release 1.0 rebuilt bit for bit and
 signed off, then the ECO, `signoff run signoff/kasane_rpu_sync.toml
 --release` with SIGNOFF PASS, its frozen check and goals (10 cells added,
-291 nets rerouted), and every own check on both layouts. The record run S11
-wrote its figures to runs/signoff.csv. `make handoff` and `make
-eco-handoff` then built both hand-off sets in the same clone, with their
-model and SDC checks passing. The pin order of release 1.1 has the same
-checksum as that of release 1.0, but its LEF does not, so `make
-eco-handoff` ends with a failing comparison. `make eco-paths` timed every
-endpoint that the ECO touched in both releases on the same layouts.
+63 nets rerouted), and every own check on both layouts, the fit of the
+release 1.1 layout in the release 1.0 abstract among them. The record run
+S12 wrote its figures to runs/signoff.csv. `make handoff` then built both
+hand-off sets in the same clone, with their model and SDC checks passing;
+the LEF and pin order of release 1.1 have the checksums of those of release
+1.0. `make eco-paths` timed every endpoint that the ECO touched in both
+releases on the same layouts. Nothing of release 1.1 is open in the
+sign-off.
 
-Open for release 1.1, and listed in signoff/pending: the change was to
-leave the hand-off LEF as it was, and it does not. The ECO's new and moved
-wires and cells stand outside the obstructions of the release 1.0 abstract
-in 42 places, 131 um2 on Metal2 to Metal5, so the abstract written from
-the new layout has other obstructions (pins and outline are the same).
-Three more routings of the ECO with the free areas of that abstract
-blocked did not meet it: blocking every layer left 320 router violations,
-blocking Metal2 to Metal5 exactly left 385, and blocking them drawn in by
-1 um routed clean but left 16 shapes (9.8 um2) outside, partly at new
-cells placed in free sites (runs/eco_sync.rst, section 6). The best figure
-is that of run R4 above. Release 1.1 is therefore signed off by the
-sign-off command but not released as the change asked.
+The hand-off LEF of release 1.1 is the release 1.0 file itself. It is a
+valid abstract of the new layout because `make check-abstract` finds every
+shape of that layout, the metal of signal vias included, inside its
+obstructions and pins, and the size and every pin with its antenna values
+the same. The abstract that the writer would derive from the release 1.1
+layout alone obstructs nothing more and 108 um2 less on Metal2 and Metal3,
+where rerouted wires left coverage of release 1.0; the chip keeps that
+area blocked, as it did for release 1.0 (runs/eco_sync.rst, section 6).
+The first layout stage of release 1.1 (runs S11 and R4) let the router
+move 291 nets and put 42 shapes outside that abstract; the stage above
+replaced it.
 
 Closed for release 1.1: every check of the sign-off with its release bars,
 including the patched testbench on the patched RTL and the synthesized
 and ECO netlists, coverage and mutants on the patched RTL, equivalence of
 the ECO netlist with the resynthesized patched RTL, the RTL match, and the
 frozen check; the own clock, trunk, floorplan, scan (with the new chain
-order) and reset checks on the ECO layout; the hand mutants of the new
-logic (`make eco-mutants`, 13 of 13 caught). The weaknesses of release 1.0
-above hold for release 1.1 too, and these are its own:
+order), reset and abstract-fit checks on the ECO layout; the hand-off LEF
+and pin order of release 1.0; the hand mutants of the new logic (`make
+eco-mutants`, 13 of 13 caught). The weaknesses of release 1.0 above hold
+for release 1.1 too, and these are its own:
 
 - The sign-off's mutant draw put one mutant on the changed sync line and
   none on the new registers or XOR gates. The new logic rests on the
-  hand mutants, which run outside CI (about 24 minutes).
+  hand mutants, which run outside CI (about 24 minutes), last run at
+  commit c64e882 on the unchanged patches.
 - A copy made while the timing is stopped may change the idle levels
   anywhere within 96 cycles of the COMMIT. Outside two watched copies the
   bench accepts either pair of levels in that window, and two copies
   while stopped within 96 cycles are not modelled. A rejected copy while
   stopped, and a COMMIT while an enabling copy waits for its first frame
   start, are not tested.
-- The ECO rerouted 291 nets for 28 touched ones, 84 of them clock nets
-  that the trunk reroute took with one stray trunk net. The clock and
-  trunk checks pass on the result.
+- The ECO rerouted 36 nets that its new cells' pins needed room from,
+  beyond the 28 that the patch touched. Their endpoints are timed by the
+  sign-off's slack check only; `make eco-paths` lists the touched ones.
+- The router's checker in the routing session counts 23,321 markers
+  between the held wires and the blockages of that session, which are not
+  in the layout; the layout itself is checked after the splice with 0
+  violations, and by the sign-off's routing, DRC and LVS checks.
 
 To rebuild the block and its hand-off set from a clean checkout, make
 `build/` a link to an empty folder (or leave it absent) and run
 
     make signoff SIGNOFF_FLAGS=--release SYNC_SIGNOFF_FLAGS=--release
     make handoff
-    make eco-handoff
 
 `make handoff` writes every view of release 1.0 into
-`build/kasane_rpu/handoff` and `make eco-handoff` those of release 1.1 into
-`build/kasane_rpu_sync/handoff`, each with a manifest of sizes, checksums
-and the commit; none of these files is committed. The excerpts under runs/
-come from runs R1, R2, R3, V1, V2, S11 and R4. The runs
+`build/kasane_rpu/handoff`, then (through `make eco-handoff`) those of
+release 1.1 into `build/kasane_rpu_sync/handoff`, each with a manifest of
+sizes, checksums and the commit; none of these files is committed. The
+excerpts under runs/ come from runs R1, R2, R3, V1, V2, S11, R4, E5, S12
+and R5. The runs
 table and the records behind every decision are in
 [runs/](runs/README.rst).
 
@@ -207,17 +216,17 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
 | `make views` | hand-off views (GDS, LEF, netlists, pin order, SPEF per RC corner, SDC and Liberty per mode and corner, timing reports) and their checks: every model arc against flat timing, and each SDC alone against the sign-off's slack (`SIGNOFF_REPORT`, by default `build/signoff/kasane_rpu/report.json`) |
-| `make handoff` | `make views`, the clock and trunk checks, and the hand-off set in `build/kasane_rpu/handoff` with its manifest |
-| `make signoff` | both releases: everything up to `make final`, the check that the final DEF is that of release run R3, the whole `signoff run` and the own clock, trunk, floorplan, scan and reset checks; then `make eco-final`, the whole `signoff run` of release 1.1 (`SYNC_SIGNOFF_FLAGS`) and the same own checks on its layout (`make eco-checks`) |
+| `make handoff` | both hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff` |
+| `make signoff` | both releases: everything up to `make final`, the check that the final DEF is that of release run R3, the whole `signoff run` and the own clock, trunk, floorplan, scan and reset checks; then `make eco-final`, the whole `signoff run` of release 1.1 (`SYNC_SIGNOFF_FLAGS`) and the same own checks with the abstract fit on its layout (`make eco-checks`) |
 | `make eco-src eco-synth` | the frozen RTL, model and testbench copied to `build/kasane_rpu_sync/src` with the patches of `eco/`, and the patched RTL synthesized with the frozen settings |
-| `make eco-final` | the ECO patch derived from the two syntheses and the release 1.0 layout, the layout stage, the slew and trunk rounds, GDS, picture and a close view of the new cells |
-| `make check-abstract` | every shape of the release 1.1 layout, unbloated, against the obstructions and pins of the release 1.0 LEF; it fails on the layout of run R4 (pending) |
-| `make eco-function eco-mutants eco-paths eco-handoff` | release 1.1's function checks; the hand mutants of the new logic; slack at every endpoint that the ECO touched, in both releases; the release 1.1 hand-off set with the LEF and pin order compared with release 1.0 |
+| `make eco-final` | the ECO patch derived from the two syntheses and the release 1.0 layout, the four layout steps (placement, routing with held wires, splice, fill and checks), the slew rounds, GDS, picture and a close view of the new cells |
+| `make check-abstract` | every shape of the release 1.1 layout, unbloated, with the metal of its signal vias, against the obstructions and pins of the release 1.0 LEF, and the size and pins of both compared (part of `make eco-checks`) |
+| `make eco-function eco-mutants eco-paths eco-handoff` | release 1.1's function checks; the hand mutants of the new logic; slack at every endpoint that the ECO touched, in both releases; the abstract fit, then the release 1.1 hand-off set with the release 1.0 LEF, its LEF and pin order compared with release 1.0 by checksum, and the abstract written from the new layout compared with that LEF |
 | `make check-scan check-reset-x` | scan shift through every chain, four-state reset check |
 | `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
 | `make mutant-proofs` | proofs that two mutation survivors are equivalent to the frozen RTL: the line setup's pitch step compare (equivalence checker) and the mesh fraction bit (miter in tests/mutants/formal/ with SymbiYosys, and the mesh_start pacing that it assumes); `mutant-proofs-open` runs the proof of the video-timing constant, which ends inconclusive, and fails (runs/mutants_yosys.rst) |
 | `make check-fifo-gray` | proof by k-induction that the sensor-link FIFO's pointers cross as Gray codes and change at most one bit per edge of their own clock outside reset and clear (tests/formal/fifo_gray.sv) |
-| `make check-release-def-fault check-handoff-same-fault check-abstract-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
+| `make check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
