@@ -8,6 +8,7 @@ SYNC        := $(TOP)_sync
 SYNC_BUILD  := build/$(SYNC)
 SYNC_SRC    := $(SYNC_BUILD)/src
 DESIGN_JSON ?= design.json
+NETLIST_DIR ?= $(BUILD)/synth
 OUTLINE     ?= flow/settings/outline.tcl
 PYTHON      ?= python3
 
@@ -46,7 +47,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-FLOW_ENV = FLOW_TOP=$(TOP) FLOW_SDC=$(MAIN_SDC) FLOW_OUTLINE=$(OUTLINE) FLOW_HOOKS=$(PNR_HOOKS)
+FLOW_ENV = FLOW_TOP=$(TOP) FLOW_SDC=$(MAIN_SDC) FLOW_OUTLINE=$(OUTLINE) FLOW_HOOKS=$(PNR_HOOKS) FLOW_PIN_PLACES=$(PIN_PLACES) FLOW_CTS_SETTINGS=$(CTS_SETTINGS)
 
 # =============================================================================
 # Grade
@@ -80,8 +81,8 @@ synth: $(BUILD)/synth/$(TOP).v
 # Outline
 # =============================================================================
 
-$(BUILD)/outline.txt: $(BUILD)/synth/$(TOP).v flow/outline.tcl flow/settings/floorplan.tcl $(OUTLINE)
-	tclsh flow/outline.tcl $(BUILD)/synth/counts.txt $(OUTLINE) $@.new
+$(BUILD)/outline.txt: $(NETLIST_DIR)/$(TOP).v flow/outline.tcl flow/settings/floorplan.tcl $(OUTLINE)
+	tclsh flow/outline.tcl $(NETLIST_DIR)/counts.txt $(OUTLINE) $@.new
 	@mv -f $@.new $@
 
 outline: $(BUILD)/outline.txt
@@ -90,13 +91,15 @@ outline: $(BUILD)/outline.txt
 # Layout stages
 # =============================================================================
 
-# layout_stage NAME SCRIPT: run one stage in its own session
+# layout_stage NAME SCRIPT: run one stage in its own session. A release
+# with stages of its own between the usual ones sets FROM_NAME to the stage
+# that NAME starts from.
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)
-	$(FLOW_ENV) FLOW_STAGE_DIR=$(BUILD)/$(1) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v \
+	$(FLOW_ENV) FLOW_STAGE_DIR=$(BUILD)/$(1) FLOW_NETLIST=$(NETLIST_DIR)/$(TOP).v FLOW_LOAD=$(if $(FROM_$(1)),$(BUILD)/$(FROM_$(1)).odb) \
 	  $(call pnr_run,$(2),$(BUILD)/$(1)/$(1).log) > /dev/null 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }
-	@grep -E '^(flow|floorplan|grid|scan|place|timing):' $(BUILD)/$(1)/$(1).log || true
+	@grep -E '^(flow|floorplan|pins|grid|scan|spare|spare_grid|place|timing):' $(BUILD)/$(1)/$(1).log || true
 endef
 
 # Every stage reads the constraints, the grade, the kit's views and its
@@ -105,13 +108,17 @@ HOOK_FILES   = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
 STAGE_COMMON = $(FLOW_COMMON) $(SDC_FILES) $(GRADE_OUT) $(KIT_VIEWS) $(HOOK_FILES)
 
 $(BUILD)/1_floorplan.sha: $(BUILD)/outline.txt FORCE
-	$(call stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/outline.txt $(OUTLINE) flow/floorplan.tcl $(STAGE_COMMON),$(PNR_VERSION))
+	$(call stamp,$(NETLIST_DIR)/$(TOP).v $(BUILD)/outline.txt $(OUTLINE) flow/floorplan.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sha
 	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
 
-$(BUILD)/2_grid.sha: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/1_floorplan.def flow/grid.tcl flow/settings/grid.tcl $(STAGE_COMMON),$(PNR_VERSION))
+FROM_2_grid   ?=
+FROM_4_global ?=
+FROM_5_stitch ?=
+
+$(BUILD)/2_grid.sha: $(BUILD)/$(or $(FROM_2_grid),1_floorplan).odb FORCE
+	$(call stamp,$(BUILD)/$(or $(FROM_2_grid),1_floorplan).def flow/grid.tcl flow/settings/grid.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/2_grid.odb: $(BUILD)/2_grid.sha
 	$(call layout_stage,2_grid,flow/grid.tcl)
@@ -122,14 +129,14 @@ $(BUILD)/3_scan.sha: $(BUILD)/2_grid.odb FORCE
 $(BUILD)/3_scan.odb: $(BUILD)/3_scan.sha
 	$(call layout_stage,3_scan,flow/scan_swap.tcl)
 
-$(BUILD)/4_global.sha: $(BUILD)/3_scan.odb FORCE
-	$(call stamp,$(BUILD)/3_scan.def flow/place_global.tcl flow/enable_tree.tcl $(STAGE_COMMON),$(PNR_VERSION))
+$(BUILD)/4_global.sha: $(BUILD)/$(or $(FROM_4_global),3_scan).odb FORCE
+	$(call stamp,$(BUILD)/$(or $(FROM_4_global),3_scan).def flow/place_global.tcl flow/enable_tree.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/4_global.odb: $(BUILD)/4_global.sha
 	$(call layout_stage,4_global,flow/place_global.tcl)
 
-$(BUILD)/5_stitch.sha: $(BUILD)/4_global.odb FORCE
-	$(call stamp,$(BUILD)/4_global.def flow/scan_stitch.tcl $(STAGE_COMMON),$(PNR_VERSION))
+$(BUILD)/5_stitch.sha: $(BUILD)/$(or $(FROM_5_stitch),4_global).odb FORCE
+	$(call stamp,$(BUILD)/$(or $(FROM_5_stitch),4_global).def flow/scan_stitch.tcl $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.sha
 	$(call layout_stage,5_stitch,flow/scan_stitch.tcl)
@@ -145,6 +152,28 @@ $(BUILD)/reports.sha: $(BUILD)/6_placed.odb FORCE
 
 $(BUILD)/reports/timing.rpt: $(BUILD)/reports.sha
 	$(call layout_stage,reports,flow/report.tcl)
+
+# Stages of release 1.2 only: the pins at the places of release 1.1, the
+# spare-cell groups ahead of global placement and their clocks after it
+PIN_PLACES ?=
+
+$(BUILD)/1a_pins.sha: $(BUILD)/1_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/1_floorplan.def $(PIN_PLACES) flow/pins_frozen.tcl $(STAGE_COMMON),$(PNR_VERSION))
+
+$(BUILD)/1a_pins.odb: $(BUILD)/1a_pins.sha
+	$(call layout_stage,1a_pins,flow/pins_frozen.tcl)
+
+$(BUILD)/3a_spare.sha: $(BUILD)/3_scan.odb FORCE
+	$(call stamp,$(BUILD)/3_scan.def flow/spare_cells.tcl flow/settings/spare.tcl scripts/spare_grid.py $(STAGE_COMMON),$(PNR_VERSION))
+
+$(BUILD)/3a_spare.odb: $(BUILD)/3a_spare.sha
+	$(call layout_stage,3a_spare,flow/spare_cells.tcl)
+
+$(BUILD)/4a_spare_clock.sha: $(BUILD)/4_global.odb FORCE
+	$(call stamp,$(BUILD)/4_global.def flow/spare_clock.tcl flow/settings/spare.tcl $(STAGE_COMMON),$(PNR_VERSION))
+
+$(BUILD)/4a_spare_clock.odb: $(BUILD)/4a_spare_clock.sha
+	$(call layout_stage,4a_spare_clock,flow/spare_clock.tcl)
 
 floorplan: $(BUILD)/1_floorplan.odb
 grid: $(BUILD)/2_grid.odb
@@ -327,7 +356,8 @@ ci: function
 FAST_VIEWS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist, \
                  $(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-ROUTE_COMMON  = $(STAGE_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/grade.tcl $(FAST_VIEWS)
+CTS_SETTINGS ?=
+ROUTE_COMMON  = $(STAGE_COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/grade.tcl $(FAST_VIEWS) $(CTS_SETTINGS)
 STAGE_LINES  = @grep -E '^(cts|route|finish):' $(BUILD)/$(1)/$(1).log || true
 
 $(BUILD)/7_cts.sha: $(BUILD)/6_placed.odb FORCE
@@ -493,20 +523,26 @@ check-floorplan-final: $(FINAL)/final.odb
 # The project's own checks run after the command, and any failing fails
 # the target.
 
-# Both releases: release 1.0 rebuilt bit for bit and signed off, then the
-# ECO of release 1.1 on its layout and the sign-off of that.
-SIGNOFF_FLAGS      ?=
-SYNC_SIGNOFF_FLAGS ?=
+# All three releases: release 1.0 rebuilt bit for bit and signed off, the
+# ECO of release 1.1 on its layout, also bit for bit, and the sign-off of
+# that, then the layout of release 1.2 with spare cells and its sign-off.
+# Each sign-off is followed by the own checks of its layout.
+SIGNOFF_FLAGS       ?=
+SYNC_SIGNOFF_FLAGS  ?=
+SPARE_SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.png $(SYNC_BUILD)/final.gds $(SYNC_BUILD)/final.png
+signoff: $(BUILD)/final.gds $(BUILD)/final.png $(SYNC_BUILD)/final.gds $(SYNC_BUILD)/final.png spare-final
 	@status=0; \
 	$(MAKE) --no-print-directory check-release-def || status=1; \
+	$(MAKE) --no-print-directory check-sync-def || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-clock check-floorplan-final check-scan check-reset-x; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	signoff run signoff/$(SYNC).toml $(SYNC_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/$(TOP)_spare.toml $(SPARE_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
 	exit $$status
 
 .PHONY: cts route final eco check-clock check-clock-fault clock-check-on check-floorplan-final signoff
@@ -761,6 +797,7 @@ CLOCK_LOGS  := $(FINAL)/checks
 HANDOFF_LEF        ?= $(VIEWS_DIR)/$(TOP).lef
 HANDOFF_LEF_MAKER  ?= flow/views.tcl
 HANDOFF_LEF_LOG    ?= $(VIEWS_RUN)/views.log
+HANDOFF_EXTRA      ?=
 
 HANDOFF = $(VIEWS_DIR)/$(TOP).gds|$(TOP).gds|flow/gds.py|$(FINAL)/gds.log \
           $(HANDOFF_LEF)|$(TOP).lef|$(HANDOFF_LEF_MAKER)|$(HANDOFF_LEF_LOG) \
@@ -778,17 +815,20 @@ HANDOFF = $(VIEWS_DIR)/$(TOP).gds|$(TOP).gds|flow/gds.py|$(FINAL)/gds.log \
           $(foreach corner,$(CLOCK_CORNERS), \
             $(CLOCK_LOGS)/check_clock_$(corner).log|$(TOP)_clock_check_$(corner).log|scripts/check_clock.tcl|$(CLOCK_LOGS)/check_clock_$(corner).log) \
           $(MODEL_CHECK)|$(TOP)_model_check.txt|scripts/check_models.tcl|$(MODEL_CHECK) \
-          $(SDC_CHECK)|$(TOP)_sdc_check.txt|scripts/check_sdc.tcl|$(SDC_CHECK)
+          $(SDC_CHECK)|$(TOP)_sdc_check.txt|scripts/check_sdc.tcl|$(SDC_CHECK) \
+          $(HANDOFF_EXTRA)
 
 # One hand-off set, that of the layout in FINAL
 handoff-set: views
 	$(MAKE) --no-print-directory check-clock
 	@$(PYTHON) scripts/handoff.py $(HANDOFF_DIR) $(foreach entry,$(HANDOFF),'$(entry)')
 
-# Both hand-off sets: release 1.0, then release 1.1 (eco-handoff)
+# The hand-off sets of releases 1.0, 1.1 (eco-handoff) and 1.2
+# (spare-handoff)
 handoff:
 	$(MAKE) --no-print-directory handoff-set
 	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory spare-handoff
 
 .PHONY: handoff handoff-set
 
@@ -1148,10 +1188,194 @@ check-release-def: $(BUILD)/final.odb
 	  echo "check release_def FAIL  $(RELEASE_DEF) has sha256 $$sum, release 1.0 has $(RELEASE_DEF_SHA256)"; exit 1; \
 	fi
 
+# The layout of release 1.1 must be that of its release run R5.
+SYNC_DEF_SHA256 := 430a758a1007f12aaaa9346375c970db8d541a15289d1db2d88e9b0ebb33ee8a
+
+check-sync-def: $(SYNC_BUILD)/final.odb
+	@sum=$$(sha256sum $(SYNC_BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(SYNC_DEF_SHA256)" ]; then \
+	  echo "check sync_def PASS  $(SYNC_BUILD)/final.def is the layout of release 1.1 (sha256 $$sum)"; \
+	else \
+	  echo "check sync_def FAIL  $(SYNC_BUILD)/final.def has sha256 $$sum, release 1.1 has $(SYNC_DEF_SHA256)"; exit 1; \
+	fi
+
 # The check must fail on the layout of release 1.1.
 check-release-def-fault: $(SYNC_BUILD)/final.odb
 	@if $(MAKE) --no-print-directory check-release-def RELEASE_DEF=$(SYNC_BUILD)/final.def; then \
 	  echo "check-release-def-fault: the check passed another layout"; exit 1; fi
 	@echo "check-release-def-fault: the check failed as it must"
 
-.PHONY: eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-mutants eco-paths eco-handoff check-abstract check-abstract-fault check-splice-fault check-handoff-same-fault check-release-def check-release-def-fault
+.PHONY: check-sync-def eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-mutants eco-paths eco-handoff check-abstract check-abstract-fault check-splice-fault check-handoff-same-fault check-release-def check-release-def-fault
+
+# =============================================================================
+# Release 1.2: spare cells
+# =============================================================================
+
+# The function of release 1.1 from its synthesis, laid out again with the
+# stages of release 1.0 and three of its own, in a build folder of its own.
+# The signal pins take their places from the release 1.1 layout.
+SPARE       := $(TOP)_spare
+SPARE_BUILD := build/$(SPARE)
+SPARE_PINS  := $(SPARE_BUILD)/pin_places.tsv
+SPARE_MAP   := $(SPARE_BUILD)/$(TOP)_spare_map.tsv
+KEPT_PINS   := flow/settings/pin_places_1_1.tsv
+
+SPARE_MAKE   = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) NETLIST_DIR=$(SYNC_BUILD)/synth \
+               FROM_2_grid=1a_pins FROM_4_global=3a_spare FROM_5_stitch=4a_spare_clock PIN_PLACES=$(SPARE_PIN_PLACES) \
+               CTS_SETTINGS=flow/settings/cts_release_1_2.tcl
+SPARE_PIN_PLACES ?= $(SPARE_PINS)
+
+$(SPARE_PINS): $(SYNC_BUILD)/final.odb scripts/pin_places.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/pin_places.py $(SYNC_BUILD)/final.def $@.new
+	@mv -f $@.new $@
+
+# The kept copy of the pin places, which CI reads, must be that of the
+# release 1.1 layout.
+check-pin-places: $(SPARE_PINS)
+	@$(PYTHON) scripts/pin_places.py --compare $(SPARE_PINS) $(KEPT_PINS)
+
+spare-place: $(SPARE_PIN_PLACES) eco-synth
+	$(SPARE_MAKE) place
+
+spare-final: $(SPARE_PIN_PLACES) eco-synth
+	$(SPARE_MAKE) final
+
+# Layout picture of the groups among the macros, from the placed layout
+$(SPARE_BUILD)/spare.png: $(SPARE_BUILD)/6_placed.odb flow/picture_spare.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(SPARE_BUILD)/6_placed.def FLOW_PICTURE=$@ \
+	  openroad -no_init -exit -log $(SPARE_BUILD)/picture_spare.log flow/picture_spare.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SPARE_BUILD)/picture_spare.log; exit 1; }
+	@echo "picture: $@"
+
+spare-picture: $(SPARE_BUILD)/spare.png
+
+# =============================================================================
+# Spare-cell check
+# =============================================================================
+
+# The check reads a layout of release 1.2, the final one by default and the
+# placed one in CI, with the dont_touch marks of its database.
+SPARE_STAGE      ?= final
+SPARE_DEF         = $(SPARE_BUILD)/$(SPARE_STAGE).def
+SPARE_SCAN_DEF   := $(SPARE_BUILD)/5_stitch_scan.def
+SPARE_CLOCKS     := $(SPARE_BUILD)/spare_clocks.tsv
+SPARE_DONT_TOUCH  = $(SPARE_BUILD)/$(SPARE_STAGE)_dont_touch.tsv
+SPARE_CHECK_DIR  := $(SPARE_BUILD)/checks
+SPARE_FAULT_DIR  := $(SPARE_BUILD)/fault/spare
+SPARE_LEFS        = $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+SPARE_CHECK       = $(PYTHON) scripts/check_spare.py check --scan-def $(SPARE_SCAN_DEF) --clocks $(SPARE_CLOCKS) \
+                    --dont-touch $(SPARE_DONT_TOUCH) --settings flow/settings/spare.tcl $(addprefix --lef ,$(SPARE_LEFS))
+
+# dont_touch marks of the spare cells in a database of the layout
+$(SPARE_BUILD)/%_dont_touch.tsv: $(SPARE_BUILD)/%.odb flow/spare_report.tcl
+	FLOW_ODB=$< FLOW_SPARE_REPORT=$@.new \
+	  $(call pnr_run,flow/spare_report.tcl,$(SPARE_BUILD)/spare_report_$*.log) > /dev/null 2>&1 \
+	  || { tail -20 $(SPARE_BUILD)/spare_report_$*.log; exit 1; }
+	@mv -f $@.new $@
+	@grep -E '^spare:' $(SPARE_BUILD)/spare_report_$*.log
+
+check-spare: $(SPARE_DONT_TOUCH)
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@status=0; $(SPARE_CHECK) --def $(SPARE_DEF) > $(SPARE_CHECK_DIR)/check_spare_$(SPARE_STAGE).log 2>&1 || status=$$?; \
+	cat $(SPARE_CHECK_DIR)/check_spare_$(SPARE_STAGE).log; exit $$status
+
+# Each planted fault must fail its item: a group without its XOR, a spare
+# gate input on a functional net, a spare flop with SCE open (design
+# review S1), and a group moved onto another's area. The good layout must
+# pass those items first, and any other item that a fault fails is listed.
+SPARE_FAULTS := missing_cell:groups functional_input:ties sce_open:scan_enable out_of_reach:reach
+
+check-spare-fault: $(SPARE_DONT_TOUCH)
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@$(SPARE_CHECK) --def $(SPARE_DEF) > $(SPARE_FAULT_DIR)/good.log 2>&1 || true
+	@for fault in $(SPARE_FAULTS); do \
+	  item=$${fault##*:}; \
+	  grep -qE "^check $$item +PASS" $(SPARE_FAULT_DIR)/good.log \
+	    || { cat $(SPARE_FAULT_DIR)/good.log; echo "check-spare-fault: the good layout does not pass $$item"; exit 1; }; \
+	done
+	$(PYTHON) tests/cases/spare_faults.py $(SPARE_DEF) $(SPARE_FAULT_DIR) --settings flow/settings/spare.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS))
+	@for fault in $(SPARE_FAULTS); do \
+	  case=$${fault%%:*}; item=$${fault##*:}; \
+	  if $(SPARE_CHECK) --def $(SPARE_FAULT_DIR)/$$case.def > $(SPARE_FAULT_DIR)/$$case.log 2>&1; then \
+	    cat $(SPARE_FAULT_DIR)/$$case.log; echo "check-spare-fault: the check passed $$case"; exit 1; fi; \
+	  grep -E "^check $$item +FAIL" $(SPARE_FAULT_DIR)/$$case.log \
+	    || { cat $(SPARE_FAULT_DIR)/$$case.log; echo "check-spare-fault: $$case did not fail $$item"; exit 1; }; \
+	  for other in $$(sed -n 's/^check \([a-z_]*\) *PASS.*/\1/p' $(SPARE_FAULT_DIR)/good.log); do \
+	    if [ $$other != $$item ] && grep -qE "^check $$other +FAIL" $(SPARE_FAULT_DIR)/$$case.log; then \
+	      echo "check-spare-fault: $$case also fails $$other"; fi; \
+	  done; \
+	done
+	@echo "check-spare-fault: the check failed each planted fault on its item, as it must"
+
+# Spare-cell map of the hand-off: instance, master, group, place, clock
+# and tie net
+$(SPARE_MAP): $(SPARE_BUILD)/final.def scripts/check_spare.py flow/settings/spare.tcl
+	$(PYTHON) scripts/check_spare.py map --def $(SPARE_BUILD)/final.def --settings flow/settings/spare.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --out $@.new > $(SPARE_BUILD)/spare_map.log 2>&1 \
+	  || { cat $(SPARE_BUILD)/spare_map.log; exit 1; }
+	@mv -f $@.new $@
+	@cat $(SPARE_BUILD)/spare_map.log
+
+spare-map: $(SPARE_MAP)
+
+# The macros of release 1.2 stand where those of release 1.0 stand.
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+check-macros: $(BUILD)/final.odb
+	@$(PYTHON) scripts/macro_places.py $(BUILD)/final.def $(SPARE_BUILD)/final.def $(SRAM_MASTERS)
+
+# The check must fail on a layout with one macro moved by a site.
+check-macros-fault: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/fault
+	@awk '!done && / RM_IHPSG13_1P_512x64_c2_bm_bist .*\+ FIXED \( / { $$(NF-3) += 480; done = 1 } { print }' \
+	  $(SPARE_BUILD)/final.def > $(BUILD)/fault/macro_moved.def
+	@if $(PYTHON) scripts/macro_places.py $(BUILD)/final.def $(BUILD)/fault/macro_moved.def $(SRAM_MASTERS) \
+	  > $(BUILD)/fault/macro_places.log 2>&1; then cat $(BUILD)/fault/macro_places.log; \
+	  echo "check-macros-fault: the check passed a moved macro"; exit 1; fi
+	@grep -E '^check macros FAIL' $(BUILD)/fault/macro_places.log
+	@echo "check-macros-fault: the check failed as it must"
+
+# The own checks on the layout of release 1.2: clock and trunk, floorplan
+# with the macro places of release 1.0, scan shift with the chain order
+# of its stitch, the four-state reset check on the patched RTL and the
+# release 1.2 netlist, the spare cells, and the kept pin places
+SPARE_SIM_DIR := build/simchecks_spare
+
+spare-checks: $(SYNC_SRC)/applied
+	@test -f $(SPARE_BUILD)/final.odb || { echo "spare-checks: no release 1.2 layout, run make spare-final"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock FINAL=$(SPARE_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final FINAL=$(SPARE_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-macros || status=1; \
+	$(MAKE) --no-print-directory check-scan SIM_NETLIST=$(SPARE_BUILD)/final.v STITCH_LOG=$(SPARE_BUILD)/5_stitch/5_stitch.log \
+	  SCAN_ORDER=$(SPARE_BUILD)/5_stitch_scan.def SIM_DIR=$(SPARE_SIM_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-reset-x DESIGN_JSON=$(SYNC_DESIGN) SIM_NETLIST=$(SPARE_BUILD)/final.v \
+	  SIM_DIR=$(SPARE_SIM_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-spare || status=1; \
+	$(MAKE) --no-print-directory check-spare-fault || status=1; \
+	$(MAKE) --no-print-directory check-macros-fault || status=1; \
+	$(MAKE) --no-print-directory check-pin-places || status=1; \
+	exit $$status
+
+# Hand-off set of release 1.2 with the spare-cell map. Its pins and pin
+# order must be those of release 1.1, whose hand-off LEF is that of
+# release 1.0; the obstructions change, and the comparison of the two
+# abstracts says how.
+SPARE_SIGNOFF_REPORT ?= build/signoff/$(SPARE)/report.json
+
+spare-handoff: $(SPARE_MAP)
+	$(MAKE) --no-print-directory handoff-set FINAL=$(SPARE_BUILD) CHAIN_ORDER=$(SPARE_BUILD)/5_stitch_scan.def \
+	  CHAIN_ORDER_LOG=$(SPARE_BUILD)/5_stitch/5_stitch.log SIGNOFF_REPORT=$(SPARE_SIGNOFF_REPORT) \
+	  HANDOFF_EXTRA='$(SPARE_MAP)|$(TOP)_spare_map.tsv|scripts/check_spare.py|$(SPARE_BUILD)/spare_map.log'
+	@$(PYTHON) scripts/handoff_compare.py $(SYNC_BUILD)/handoff/MANIFEST.tsv $(SPARE_BUILD)/handoff/MANIFEST.tsv \
+	  $(TOP)_pins.csv > $(SPARE_BUILD)/handoff_compare.txt || { cat $(SPARE_BUILD)/handoff_compare.txt; exit 1; }
+	@$(PYTHON) scripts/lef_pins.py $(RELEASE_LEF) $(SPARE_BUILD)/handoff/$(TOP).lef >> $(SPARE_BUILD)/handoff_compare.txt \
+	  || { cat $(SPARE_BUILD)/handoff_compare.txt; exit 1; }
+	@$(KLAYOUT_PYTHON) scripts/abstract_fit.py compare $(RELEASE_LEF) $(SPARE_BUILD)/handoff/$(TOP).lef \
+	  >> $(SPARE_BUILD)/handoff_compare.txt || { cat $(SPARE_BUILD)/handoff_compare.txt; exit 1; }
+	@cat $(SPARE_BUILD)/handoff_compare.txt
+
+.PHONY: check-pin-places spare-place spare-final spare-picture check-spare check-spare-fault spare-map check-macros check-macros-fault spare-checks spare-handoff

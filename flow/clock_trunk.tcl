@@ -158,7 +158,11 @@ proc align_leaf_buffers {} {
             $load setPlacementStatus PLACED
             incr moved
             set master [[$load getMaster] getName]
-            if {[dict exists $::cts(leaf_upsize) $master]} {
+            if {[info exists ::cts(climb_upsize)] && [microns [expr {abs($y - $driver_y)}]] > $::cts(long_climb)
+                && [dict exists $::cts(climb_upsize) $master]} {
+                replace_cell [$load getName] [dict get $::cts(climb_upsize) $master]
+                incr upsized
+            } elseif {[dict exists $::cts(leaf_upsize) $master]} {
                 replace_cell [$load getName] [dict get $::cts(leaf_upsize) $master]
                 incr upsized
             }

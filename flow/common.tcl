@@ -86,9 +86,15 @@ proc read_constraints {sdc} {
     }
 }
 
+# A release with stages of its own between these names the database that
+# a stage starts from in FLOW_LOAD.
 proc load_stage {name} {
     read_timing
-    read_db $::stage_dir/../$name.odb
+    set from $::stage_dir/../$name.odb
+    if {[info exists ::env(FLOW_LOAD)] && $::env(FLOW_LOAD) ne ""} {
+        set from $::env(FLOW_LOAD)
+    }
+    read_db $from
     read_constraints $::mode_sdc
     set_wire_values
 }

@@ -5,6 +5,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/grade.tcl
+if {[info exists env(FLOW_CTS_SETTINGS)] && $env(FLOW_CTS_SETTINGS) ne ""} {
+    source $env(FLOW_CTS_SETTINGS)
+}
 
 # =============================================================================
 # Views at the slow and fast corners
