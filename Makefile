@@ -346,6 +346,8 @@ ci: function
 	$(MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) mutant-proofs mutant-proofs-fault check-fifo-gray check-fifo-gray-fault
 	$(MAKE) eco-function eco-synth
+	$(MAKE) spare-place SPARE_PIN_PLACES=$(KEPT_PINS)
+	$(MAKE) check-spare check-spare-fault SPARE_STAGE=6_placed
 
 .PHONY: function ci
 
