@@ -82,6 +82,7 @@ synth: $(BUILD)/synth/$(TOP).v
 # =============================================================================
 
 $(BUILD)/outline.txt: $(NETLIST_DIR)/$(TOP).v flow/outline.tcl flow/settings/floorplan.tcl $(OUTLINE)
+	@mkdir -p $(dir $@)
 	tclsh flow/outline.tcl $(NETLIST_DIR)/counts.txt $(OUTLINE) $@.new
 	@mv -f $@.new $@
 
