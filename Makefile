@@ -782,7 +782,25 @@ views-limit-fault: $(VIEWS_FILES)
 	  || { cat $(BUILD)/fault/check_views_limit.log; echo "views-limit-fault: the check failed, but not on the limit"; exit 1; }
 	@echo "views-limit-fault: the check failed as it must"
 
-.PHONY: views check-views views-fault check-models views-model-fault check-sdc views-sdc-fault views-limit-fault
+# The listed pessimism must stay within its bound: the release 1.2 model of
+# func_aged at the slow corner with the setup of sns_tvalid raised by 0.1 ns
+# more must fail.
+PESSIMISM_FAULT := $(BUILD)/fault/model_pessimism
+
+views-pessimism-fault:
+	@test -f $(SPARE_BUILD)/views_run/arcs/model_func_aged_slow.tsv || { echo "views-pessimism-fault: no release 1.2 model arcs"; exit 1; }
+	@mkdir -p $(PESSIMISM_FAULT)
+	@awk -F'\t' -v OFS='\t' '$$1 == "setup" && $$2 == "sns_tvalid" { $$6 = sprintf("%.4f", $$6 + 0.1); raised++ } { print } \
+	  END { if (!raised) exit 1 }' $(SPARE_BUILD)/views_run/arcs/model_func_aged_slow.tsv > $(PESSIMISM_FAULT)/model.tsv \
+	  || { echo "views-pessimism-fault: no setup arc of sns_tvalid in the model"; exit 1; }
+	@if FLOW_SETTINGS=flow/settings tclsh scripts/check_models.tcl raised_pessimism \
+	  $(SPARE_BUILD)/views_run/arcs/flat_func_aged_slow.tsv $(PESSIMISM_FAULT)/model.tsv > $(PESSIMISM_FAULT)/check_models.log 2>&1; then \
+	  cat $(PESSIMISM_FAULT)/check_models.log; echo "views-pessimism-fault: the check passed pessimism over its bound"; exit 1; fi
+	@grep -E 'raised_pessimism  setup sns_tvalid' $(PESSIMISM_FAULT)/check_models.log | head -2
+	@grep -E '^check models +FAIL' $(PESSIMISM_FAULT)/check_models.log
+	@echo "views-pessimism-fault: the check failed as it must"
+
+.PHONY: views check-views views-fault check-models views-model-fault views-pessimism-fault check-sdc views-sdc-fault views-limit-fault
 
 # =============================================================================
 # Hand-off set
@@ -1380,5 +1398,18 @@ spare-handoff: $(SPARE_MAP)
 	@$(KLAYOUT_PYTHON) scripts/abstract_fit.py compare $(RELEASE_LEF) $(SPARE_BUILD)/handoff/$(TOP).lef \
 	  >> $(SPARE_BUILD)/handoff_compare.txt || { cat $(SPARE_BUILD)/handoff_compare.txt; exit 1; }
 	@cat $(SPARE_BUILD)/handoff_compare.txt
+	$(MAKE) --no-print-directory views-pessimism-fault check-lef-pins-fault
 
-.PHONY: check-pin-places spare-place spare-final spare-picture check-spare check-spare-fault spare-map check-macros check-macros-fault spare-checks spare-handoff
+# The pin comparison must fail on the release 1.2 abstract with the first
+# pin shape moved by 0.01 um.
+check-lef-pins-fault:
+	@mkdir -p $(BUILD)/fault
+	@awk '/^ *PIN / { pin = 1 } pin && /^ *RECT / && !done { $$2 = sprintf("%.3f", $$2 + 0.01); done = 1 } { print }' \
+	  $(SPARE_BUILD)/handoff/$(TOP).lef > $(BUILD)/fault/pin_moved.lef
+	@cmp -s $(SPARE_BUILD)/handoff/$(TOP).lef $(BUILD)/fault/pin_moved.lef && { echo "check-lef-pins-fault: no pin moved"; exit 1; } || true
+	@if $(PYTHON) scripts/lef_pins.py $(RELEASE_LEF) $(BUILD)/fault/pin_moved.lef > $(BUILD)/fault/lef_pins.log 2>&1; then \
+	  cat $(BUILD)/fault/lef_pins.log; echo "check-lef-pins-fault: the check passed a moved pin"; exit 1; fi
+	@grep -E '^check lef_pins FAIL' $(BUILD)/fault/lef_pins.log
+	@echo "check-lef-pins-fault: the check failed as it must"
+
+.PHONY: check-pin-places spare-place spare-final spare-picture check-spare check-spare-fault spare-map check-macros check-macros-fault spare-checks spare-handoff check-lef-pins-fault

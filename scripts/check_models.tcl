@@ -14,6 +14,10 @@ if {[llength $argv] == 0 || [llength $argv] % 3} {
 source $env(FLOW_SETTINGS)/views.tcl
 set percent $views(model_tolerance_pct)
 set floor   $views(model_tolerance_ns)
+set pessimism {}
+foreach {kind port bound} $views(model_pessimism) {
+    dict set pessimism "$kind $port" $bound
+}
 
 proc read_arcs {path} {
     if {![file readable $path]} {
@@ -48,6 +52,8 @@ proc read_arcs {path} {
 # =============================================================================
 
 set failures 0
+set pessimistic 0
+set listed_details {}
 set kinds {setup hold output insertion}
 puts [format "%-20s %6s %9s %9s %9s %9s %5s %5s %5s  %s" \
     run arcs "setup" "hold" "output" "insertion" over flat model result]
@@ -79,7 +85,13 @@ foreach {label flat_path model_path} $argv {
         if {abs($difference) > abs([dict get $worst $kind])} {
             dict set worst $kind $difference
         }
-        if {abs($difference) > $allowed} {
+        set listed "[lindex $key 0] [lindex $key 1]"
+        if {abs($difference) > $allowed && $difference > 0 && [dict exists $pessimism $listed]
+            && $difference <= [dict get $pessimism $listed]} {
+            incr pessimistic
+            lappend listed_details [format "%s  %s  flat %.4f  model %.4f  difference %+.4f  listed bound %.4f" \
+                $label $key $value $other $difference [dict get $pessimism $listed]]
+        } elseif {abs($difference) > $allowed} {
             incr over
             lappend details [format "%s  %s  flat %.4f  model %.4f  difference %+.4f  allowed %.4f" \
                 $label $key $value $other $difference $allowed]
@@ -108,8 +120,15 @@ if {[llength $details]} {
     }
 }
 
+if {$pessimistic} {
+    puts "Arcs more pessimistic than flat timing within their listed bound ($pessimistic):"
+    foreach line [lrange $listed_details 0 39] {
+        puts "  $line"
+    }
+}
+
 if {$failures} {
     puts "check models  FAIL  $failures of [expr {[llength $argv] / 3}] models differ from flat timing"
     exit 1
 }
-puts "check models  PASS  [expr {[llength $argv] / 3}] models match flat timing"
+puts "check models  PASS  [expr {[llength $argv] / 3}] models match flat timing, $pessimistic arcs pessimistic within their listed bound"

@@ -59,5 +59,15 @@ set views(lef_bloat)    10
 set views(model_tolerance_pct)  2.0
 set views(model_tolerance_ns)   0.020
 
+# Arcs that a model may give more pessimistic than flat timing, by up to
+# the bound: kind, port and bound in ns. In release 1.2 the writer takes
+# the setup of sns_tvalid against an sns_clk arrival up to 0.12 ns before
+# that of its worst register (u_sensor_link.u_fifo.wr_ready, 0.993 ns
+# against the earliest sink at 0.902 ns, slow corner), because the
+# sns_clk sinks of the new layout spread over 0.18 ns. The model asks the
+# chip for that much more setup time at the port, of its 10 ns budget,
+# and never less.
+set views(model_pessimism)      {setup sns_tvalid 0.150}
+
 # The hand-off SDC must give the sign-off's worst slack within this share
 set views(signoff_tolerance_pct) 2.0
