@@ -14,6 +14,21 @@ kasane_rpu,setup_slack_ns,0.808528
 kasane_rpu,synth_cells,27816
 kasane_rpu,timed_endpoints,59660
 kasane_rpu,wire_length_um,2.42651e+06
+kasane_rpu_spare,bench_cycles,173131
+kasane_rpu_spare,bench_pixel_throughput_pct,100
+kasane_rpu_spare,cell_area_um2,697746
+kasane_rpu_spare,core_area_um2,3.58533e+06
+kasane_rpu_spare,die_area_um2,3.67028e+06
+kasane_rpu_spare,excepted_endpoints,4800
+kasane_rpu_spare,exceptions,19
+kasane_rpu_spare,hold_slack_ns,0.087341
+kasane_rpu_spare,max_delays_ns,8
+kasane_rpu_spare,period_ns,8.6088
+kasane_rpu_spare,power_mw,39.1988
+kasane_rpu_spare,setup_slack_ns,0.838082
+kasane_rpu_spare,synth_cells,27862
+kasane_rpu_spare,timed_endpoints,60538
+kasane_rpu_spare,wire_length_um,2.60536e+06
 kasane_rpu_sync,bench_cycles,173131
 kasane_rpu_sync,bench_pixel_throughput_pct,100
 kasane_rpu_sync,cell_area_um2,674897
