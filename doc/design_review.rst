@@ -416,3 +416,99 @@ Case R21 was added after run R4, whose layout showed it.
        and R5; failed with 42 shapes in run R4), make check-abstract-fault
        (three planted faults), and the LEF and pin order checksums of the
        two hand-off sets (run R5)
+
+5 Review of Release 1.2
+=======================
+
+The spare-cell provision of release 1.2 (Kasane-RPU Design Specification,
+section 16) adds cells to the scan chains and the clock tree of a new
+layout of the release 1.1 function, so its plan was reviewed before the
+flow was written. The cases that were worked through it are listed below.
+Sections named in the table are those of the Kasane-RPU Design
+Specification. Run S13 is the whole sign-off of release 1.2 that recorded
+its figures, and run R6 the release run of all three releases in a fresh
+clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A spare scan flip-flop with SCE open. The scan swap connects SCE to
+       scan_en only on the flip-flops that it swaps, and the stitch wires
+       only SCD and Q. A spare sg13g2_sdfrbpq_1 created after the swap
+       keeps SCE open, so in shift its multiplexer gives X wherever SCD
+       differs from the tied D, and every later bit of its chain
+       mismatches. With about 50 groups along the chains every chain fails
+       the scan shift check, and the floorplan check's chain trace (SCD to
+       Q) does not see it.
+     - high
+     - The spare stage connects SCE of each spare flip-flop to scan_en when
+       it creates the cell, as the swap does for every other flip-flop
+       (section 16.2). The spare-cell check includes SCE on scan_en.
+     - The own scan shift check through all eight chains with the 140
+       spare flip-flops in them, and the spare-cell check with its planted
+       spare whose SCE is open (make check-spare-fault)
+   * - S2
+     - Placement's tie repair splits ties. It split the ten tie cells of
+       synthesis into 1,880, one per tied pin. Run before global placement
+       it would split each group's ties into about 30 cells with tool-made
+       names outside the group, and the contents and name checks and a
+       later spare* exception would fail. The plan also counted 15 cells
+       where its list held 14, and 5 ties where 4 serve.
+     - medium
+     - The spare gates, their ties and the tie nets are dont_touch from
+       creation to the final database, the spare flip-flops not, because
+       the tree builder must connect them. The list and its counts are
+       corrected to 15 cells with the second mux2 of S5, 31 tied pins and
+       4 ties (section 16.1).
+     - The spare-cell check on the final layout (contents, names, tie nets
+       and the dont_touch marks of the final database), and its planted
+       fault of a group with a missing cell
+   * - S3
+     - The sns_clk spare chosen too early. The plan put one group on
+       sns_clk, chosen before global placement, while the sensor-link input
+       stage settles where placement puts it, and sns_clk registers also
+       stand on the channel-2 tap far from it. A metal-only change to an
+       sns_clk register would find only pix_clk spares within reach and
+       need a new crossing.
+     - medium
+     - The spare clock pins are connected by query after global placement.
+       dff0 of each group within 200 um of a placed sns_clk register goes
+       on sns_clk (8 groups in the release 1.2 layout), and the reach is
+       measured for each domain. The sns_clk trunk follows the placed stage
+       under the rules of section 10.
+     - The spare-cell check's reach figure for each domain and its domain
+       rule on the final layout, and the own clock and trunk checks on the
+       release 1.2 layout
+   * - S4
+     - The pin placer runs again. The release 1.0 floorplan lets the pin
+       placer choose the order within each edge region (fs_tdata[63], [28],
+       [59] on the west edge). Release 1.1 never ran it again, but release
+       1.2 runs it on a new netlist, and any permutation fails the frozen
+       pins and pin order check and the pin checksum, found only at the end
+       of a full build.
+     - medium
+     - Every signal pin is placed at its release 1.1 place, read by a
+       script from the release 1.1 layout, in a stage of its own after the
+       floorplan (section 16.6).
+     - The frozen pins and pin order check of the release 1.2 sign-off, the
+       pin checksum of the hand-off set, and make check-pin-places, which
+       holds the copy of the pin places that CI reads to the release 1.1
+       layout
+   * - S5
+     - Two groups hold the release 1.1 change in 10 cells, the plan said.
+       Its two active bits sit on a gated leaf, while spare flip-flops sit
+       on free-running leaves, so each needs a hold multiplexer, 12 cells
+       in all. With clock gating throughout, every spare flip-flop put to
+       use needs one.
+     - low
+     - Each group has two mux2, and the worked example is stated with 12
+       cells (section 16.4).
+     - The specification's worked example; the next release's metal-only
+       change is the test of the provision

@@ -814,3 +814,85 @@ items below were not checked or were checked only in part.
   first frame start are not tested.
 - The power figure of release 1.1 comes from the same workload, in which
   both polarity bits stay 0.
+
+10 Release 1.2
+==============
+
+Release 1.2 carries the function of release 1.1 in a new layout with 70
+spare-cell groups in the base layers, so that a later change can be made
+in the metal layers alone (Kasane-RPU Design Specification, section 16).
+It is signed off on its own (runs S13 and R6). Sections 1 to 9 hold for
+release 1.2 except where this section says otherwise.
+
+10.1 What changes
+-----------------
+
+The changes that the chip sees are listed below.
+
+==================  ==========================================================
+Item                Release 1.2
+==================  ==========================================================
+LEF obstructions    A new abstract written from the new layout. Its
+                    obstructions differ from those of release 1.1 on Metal2
+                    to Metal5 (about 0.2 mm2 more and 0.2 mm2 less on each
+                    of Metal2 and Metal3) and cover 88.8 um2 less on
+                    TopMetal1, so the chip's routes over the block must be
+                    checked again against it.
+Antenna values      The antenna values of 114 signal pins follow the new
+                    layout.
+Scan chains         Chain 0 holds 294 flip-flops and chains 1 to 7 hold 808
+                    or 809, 5,951 in all, with the 140 spare flip-flops in
+                    them. The chain order file of the release 1.2 set
+                    replaces that of release 1.1.
+Clock sinks         Each tree has the spare flip-flops as sinks: 132 on
+                    pix_clk and 8 on sns_clk. pix_clk insertion and skew at
+                    the slow corner, aged, are 1.826 ns and 0.443 ns, and
+                    sns_clk 1.274 ns and 0.207 ns (run S13).
+Power               39.20 mW on the workload run (release 1.1: 37.97 mW),
+                    0.54 mW of it in the spare cells, and 0.915 mV of
+                    static drop (run S13).
+Timing models       A new set for each mode and corner, written from the
+                    release 1.2 layout. The setup arc of sns_tvalid is up
+                    to 0.127 ns more pessimistic than flat timing (section
+                    10.4); every other arc agrees within the check's
+                    tolerance.
+Spare-cell map      kasane_rpu_spare_map.tsv: every spare cell and tie with
+                    its master, group, place, clock and tie net, for the
+                    owner of a later metal-only change
+==================  ==========================================================
+
+10.2 What does not change
+-------------------------
+
+The function, the registers and their reset values, the start-up order of
+release 1.1, the pins, their order and shapes, the outline, the keep-out,
+the macro places, the power grid and its supply pins and the routing
+layers are those of release 1.1. The pin order file of the release 1.2 set
+has the SHA-256 of the release 1.1 file, and its LEF has the size, pins,
+pin order and shapes of the release 1.1 LEF (runs S13 and R6). The
+sign-off's frozen check passed against the release 1.1 layout for ports,
+pins, pin order and outline.
+
+10.3 Hand-off set
+-----------------
+
+make spare-handoff writes the release 1.2 set into
+build/kasane_rpu_spare/handoff/ with the files of section 7.1 and the
+spare-cell map, its own manifest and the chain order of its stitch. It
+then compares the pin order file with that of the release 1.1 set by
+checksum, the LEF with the release 1.1 LEF outside its obstructions and
+antenna values, and reports the change of the obstructions layer by
+layer. make handoff builds the sets of all three releases.
+
+10.4 Not checked in release 1.2
+-------------------------------
+
+The items of sections 8 and 9.4 hold for release 1.2 as well. In addition:
+
+- The timing models give the setup of sns_tvalid against an earlier
+  sns_clk arrival than that of its worst register, so they ask up to
+  0.127 ns more setup time at that port than flat timing (slow corner).
+  The model check lists that arc with a bound of 0.15 ns and accepts it
+  only as more pessimistic.
+- The spare cells are placed and connected for a later change, but no
+  metal-only change has been made with them.
