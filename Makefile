@@ -1210,15 +1210,22 @@ check-release-def: $(BUILD)/final.odb
 	fi
 
 # The layout of release 1.1 must be that of its release run R5.
+SYNC_DEF        ?= $(SYNC_BUILD)/final.def
 SYNC_DEF_SHA256 := 430a758a1007f12aaaa9346375c970db8d541a15289d1db2d88e9b0ebb33ee8a
 
 check-sync-def: $(SYNC_BUILD)/final.odb
-	@sum=$$(sha256sum $(SYNC_BUILD)/final.def | cut -d' ' -f1); \
+	@sum=$$(sha256sum $(SYNC_DEF) | cut -d' ' -f1); \
 	if [ "$$sum" = "$(SYNC_DEF_SHA256)" ]; then \
-	  echo "check sync_def PASS  $(SYNC_BUILD)/final.def is the layout of release 1.1 (sha256 $$sum)"; \
+	  echo "check sync_def PASS  $(SYNC_DEF) is the layout of release 1.1 (sha256 $$sum)"; \
 	else \
-	  echo "check sync_def FAIL  $(SYNC_BUILD)/final.def has sha256 $$sum, release 1.1 has $(SYNC_DEF_SHA256)"; exit 1; \
+	  echo "check sync_def FAIL  $(SYNC_DEF) has sha256 $$sum, release 1.1 has $(SYNC_DEF_SHA256)"; exit 1; \
 	fi
+
+# The check must fail on the layout of release 1.0.
+check-sync-def-fault: $(BUILD)/final.odb
+	@if $(MAKE) --no-print-directory check-sync-def SYNC_DEF=$(BUILD)/final.def; then \
+	  echo "check-sync-def-fault: the check passed another layout"; exit 1; fi
+	@echo "check-sync-def-fault: the check failed as it must"
 
 # The check must fail on the layout of release 1.1.
 check-release-def-fault: $(SYNC_BUILD)/final.odb
@@ -1226,7 +1233,7 @@ check-release-def-fault: $(SYNC_BUILD)/final.odb
 	  echo "check-release-def-fault: the check passed another layout"; exit 1; fi
 	@echo "check-release-def-fault: the check failed as it must"
 
-.PHONY: check-sync-def eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-mutants eco-paths eco-handoff check-abstract check-abstract-fault check-splice-fault check-handoff-same-fault check-release-def check-release-def-fault
+.PHONY: check-sync-def check-sync-def-fault eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-mutants eco-paths eco-handoff check-abstract check-abstract-fault check-splice-fault check-handoff-same-fault check-release-def check-release-def-fault
 
 # =============================================================================
 # Release 1.2: spare cells

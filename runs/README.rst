@@ -45,6 +45,14 @@ R4      52b9c3d   4      released    38,023     +0.789    0.000     +0.019    n/
 E5      9294892   4      ECO trial   38,023     +0.792    0.000     +0.019    n/a    not run       674,897
 S12     9294892   4      signed      38,023     +0.792    0.000     +0.019    n/a    0             674,897
 R5      bcefbaf   4      released    38,023     +0.792    0.000     +0.019    n/a    0             674,897
+B1      none      4      spare       39,328     +0.604    0.000     +0.061    n/a    0             698,257
+                         trial
+B2      none      4      global      40,314     +0.601    0.000     +0.042    1      not run       704,294
+                         route
+B3      5ffb0ff   4      global      39,532     +0.820    0.000     +0.071    2      0             697,729
+                         route
+S13     5ffb0ff   4      signed      39,525     +0.838    0.000     +0.087    n/a    0             697,746
+R6      e93c980   4      released    39,525     +0.838    0.000     +0.087    n/a    0             697,746
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -76,6 +84,9 @@ The records below give the cause and effect of each decision.
   layout of release 1.0, its trial layouts, its sign-off and the timing of
   the endpoints that it touched, the layout stage that holds every other
   wire, and the hand-off LEF (runs E4, S11, R4, E5, S12 and R5).
+- spare_cells.rst: the spare-cell layout of release 1.2, its groups and
+  reach, its builds against release 1.0 at the same stages, its sign-off
+  and hand-off, and what went unchecked (runs B1 to B3, S13 and R6).
 - views_v1.rst: the hand-off views with derates in every model arc, the
   model check against flat timing and the SDC check against the
   sign-off's slack (run V1).
@@ -122,3 +133,11 @@ sign-off run that recorded the figures of release 1.1 again, on the layout
 of E5; R5 is the release run of both releases in a fresh clone, whose row
 gives its release 1.1 figures.
 
+Runs B1 to B3, S13 and R6 are layouts of release 1.2. B1 is a trial with
+73 groups, whose row gives the whole sign-off command on a copy of its
+layout (clocks failed at the typical corner, and record, which had no row
+for a trial). B2 has the 70 groups of the weighted cover, and B3 adds the
+leaf sizing of the release 1.2 clock settings; their rows give the flow's
+figures at global route. S13 is the whole sign-off of the B3 layout that
+recorded the figures of release 1.2, and R6 is the release run of all
+three releases in a fresh clone, whose row gives its release 1.2 figures.

@@ -161,10 +161,24 @@ the spare-cell check and its four planted faults, the macro check's
 planted fault and the kept pin places. The chains hold 294 (chain 0) and
 808 or 809 (chains 1 to 7) flip-flops, 5,951 in all.
 
+Run R6 is the release run of all three releases, make signoff with the
+release bars for each in a fresh clone of commit e93c980 with an empty
+build folder (61 minutes). It rebuilt the layouts of releases 1.0 and 1.1
+bit for bit (make check-release-def and check-sync-def) and gave SIGNOFF
+PASS for each. Its release 1.2 layout is bit-identical to that of B3 and
+S13 (final DEF sha256 a5db3197...), its sign-off passed 30 checks with the
+record check against S13 (17 of 17 items), and make spare-checks passed.
+
 4 Hand-off
 ==========
 
 make spare-handoff writes the release 1.2 set with the spare-cell map.
+In run R6, make -j2 handoff built the sets of all three releases (51, 51
+and 52 files) in 29 minutes, with every model and SDC check passing, and
+the planted faults of the hand-off checks then failed as they must
+(views-model-fault, views-pessimism-fault, check-lef-pins-fault,
+check-handoff-same-fault, check-release-def-fault, check-abstract-fault
+and check-splice-fault).
 Its pin order file has the SHA-256 of the release 1.1 file, and its LEF
 has the size, pins, pin order and shapes of the release 1.1 LEF, which is
 that of release 1.0 (scripts/lef_pins.py). The antenna values of 114 pins

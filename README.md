@@ -11,42 +11,51 @@ life.
 
 ![Routed block](runs/routed.png)
 
+The picture is the routed layout of release 1.0, which release 1.1 keeps;
+that of release 1.2 is runs/routed_release_1_2.png, and its spare-cell
+groups are shown in runs/spare_groups.png.
+
 ## Targets and results
 
 The table below holds the statement of work's targets against the results
-of both releases. Release 1.0 is run R3: `make signoff
+of the three releases. Release 1.0 is run R3: `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone at commit 9c2081a with an empty
 build folder, from synthesis to GDS with the slew ECO, then the whole
 sign-off command with its release bars and the project's own checks.
 Release 1.1 (programmable sync polarity) is run R5, the release run of both
 releases described below, whose release 1.1 figures equal those of the
-record run S12. Timing is at the slow corner (1.08 V, 125 C) with
-end-of-life derates unless the row says otherwise.
+record run S12. Release 1.2 (the release 1.1 function with spare cells) is
+run R6, the release run of all three releases, whose release 1.2 layout is
+bit-identical to that of the record run S13 and whose figures equal it.
+Timing is at the slow corner (1.08 V, 125 C) with end-of-life derates
+unless the row says otherwise.
 
-| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Met |
-|---|---|---|---|---|
-| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | yes |
-| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | yes |
-| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | yes |
-| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | yes |
-| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | yes |
-| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | yes |
-| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | yes |
-| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | yes |
-| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | yes |
-| Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
-| Pixel throughput, sustained workload | 100 % | 100 % | 100 % | yes |
-| Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | yes |
-| IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | yes |
-| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | yes |
-| Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | 3,670,284 um2 | yes |
-| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | yes |
-| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | yes |
-| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | yes |
-| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | yes |
-| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | estimate |
-| Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | yes |
-| Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | yes |
+| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Release 1.2 (run R6) | Met |
+|---|---|---|---|---|---|
+| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | yes |
+| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | +0.091 ns fresh, +0.087 ns aged | yes |
+| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | 0.732 ns worst, 0 pins over | yes |
+| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | 0.249 ns worst (own check) | yes |
+| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check) | yes |
+| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | yes |
+| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | all 447 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | yes |
+| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | as specified | yes |
+| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | yes |
+| Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
+| Pixel throughput, sustained workload | 100 % | 100 % | 100 % | 100 % | yes |
+| Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | 10 cycles | yes |
+| IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | imu_latency run passes | yes |
+| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | unchanged (frozen check against release 1.1) | yes |
+| Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | yes |
+| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout, and the views check on its LEF | yes |
+| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | n/a: release 1.2 has a new LEF with the size, pins, pin order and shapes of the release 1.1 LEF (make spare-handoff) | yes |
+| Release 1.2 pins and pin order (the release's own target) | those of release 1.1 | n/a | n/a | pin order file the same as release 1.1's by checksum; LEF with the size, pins, order and shapes of the release 1.1 LEF, new obstructions and antenna values (make spare-handoff); frozen pins and pin_order check passes | yes |
+| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2 | yes |
+| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | 0 markers on the release deck, and on all 862 rules (run S13); LVS passes | yes |
+| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | 27,862 synthesized (26,920 in the size check's count), as release 1.1, and 1,330 spare and tie cells; 39,525 in the final layout (run S13) | estimate |
+| Spare cells, apart from the logic (release 1.2's own target) | groups within 200 um of every functional cell and of each domain's registers (plan of release 1.2) | n/a | n/a | 70 groups of 15 spare cells and 4 ties: 1,050 spare cells (140 flip-flops) and 280 ties, 20,321 um2, 0.57 % of the core; worst reach 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop of the domain (make check-spare) | yes |
+| Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | yes |
+| Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | 86.7 % and 100 % on the patched RTL | yes |
 
 
 ## Release 1.0
@@ -70,6 +79,9 @@ and of the mesh_start pacing to `make mutant-proofs` and `make ci`, and
 Release 1.1 leaves the RTL and the scripts of release 1.0 as they are, and
 `make check-release-def` holds every rebuild of its final DEF to that of
 R3 (sha256 c887b5c7...); runs R4 and R5 rebuilt it bit for bit again.
+Release 1.2 adds to the shared layout scripts only what its own stages
+and settings select, and run R6 rebuilt the layouts of releases 1.0 and
+1.1 bit for bit again.
 
 Closed: the testbench, coverage, mutants and gate-level simulation;
 equivalence and the RTL match; crossings and structure; setup, hold and
@@ -186,18 +198,79 @@ for release 1.1 too, and these are its own:
   in the layout; the layout itself is checked after the splice with 0
   violations, and by the sign-off's routing, DRC and LVS checks.
 
-To rebuild the block and its hand-off set from a clean checkout, make
+## Release 1.2
+
+Release 1.2 carries the release 1.1 function in a new layout with
+spare-cell groups in the base layers, for later changes in the metal
+layers alone (specification section 16). It is laid out from the release
+1.1 synthesis with the stages of release 1.0 and three of its own: every
+signal pin placed at its release 1.1 place, read from that layout; 70
+groups of 15 spare cells and 4 ties, placed by a cover that puts every
+row within 190 um of a group centre and fixed before global placement,
+with the spare gates and ties dont_touch and SCE of the spare flip-flops
+on scan_en; and, after global placement, each spare flip-flop's clock on
+the free-running clock of its domain (dff0 of 8 groups within 200 um of an
+sns_clk register on sns_clk) and its reset on its domain's. The scan
+stitch, clock trees, routing, fill, slew rounds and GDS are those of
+release 1.0; its clock settings add one rule, a size 8 for a leaf cell
+that climbs more than 150 um to its registers (runs/spare_cells.rst). Its
+own sign-off configuration, `signoff/kasane_rpu_spare.toml`, has the same
+limits and a frozen table with the release 1.1 layout as its start,
+keeping ports, pins, pin order and outline.
+
+Release 1.2 is commit e93c980. Its figures come from run R6,
+`make signoff SIGNOFF_FLAGS=--release SYNC_SIGNOFF_FLAGS=--release
+SPARE_SIGNOFF_FLAGS=--release` in a fresh clone with an empty build
+folder: releases 1.0 and 1.1 rebuilt bit for bit (make check-release-def
+and check-sync-def) and signed off, then release 1.2 built and signed off
+with SIGNOFF PASS, its frozen check among its checks, and every own check
+on its layout (make spare-checks): clock and trunk, floorplan with the
+macro places of release 1.0, scan shift with the chain order, four-state
+reset, the spare-cell check with its four planted faults, and the kept
+pin places. The three sign-offs passed their record checks, and make
+signoff took 61 minutes (3,668 s) at the pinned 8 threads. The release
+1.2 layout of R6 is bit-identical to that of the record run S13. `make handoff` then built all three hand-off sets in
+the same clone, the release 1.2 set with its spare-cell map; its pin order
+file has the checksum of release 1.1's, and its LEF the size, pins, order
+and shapes of the release 1.1 LEF with new obstructions and antenna
+values. Nothing of release 1.2 is open in the sign-off.
+
+Closed for release 1.2: every check of the sign-off with its release bars,
+the equivalence of the release 1.2 netlist with the release 1.1 synthesis
+(scan_en at 0) and the RTL match, which needed no entry for the spares;
+the frozen check against release 1.1; the own checks above; the hand-off
+set and its checks. The weaknesses of releases 1.0 and 1.1 hold for it
+too, and these are its own:
+
+- The timing models give the setup of sns_tvalid up to 0.127 ns more
+  pessimistic than flat timing, because the sns_clk sinks of the new tree
+  spread over 0.18 ns and the model takes that port against an earlier
+  arrival than its worst register's. The model check lists that arc with
+  a bound of 0.15 ns and accepts it only as more pessimistic
+  (`make views-pessimism-fault` shows the bound failing).
+- The router's trunk rounds cleared the last stray trunk net in round 6
+  of 6; a 70-group build without the leaf rule (run B2) kept one stray
+  stretch of 17.6 um.
+- The spare cells take 0.54 mW of the 39.20 mW, mostly the internal power
+  of the 140 spare flip-flops on their clocks, against the plan's 0.1 mW.
+- The domain rule of the spare flip-flops is applied at global placement
+  and judged on the final layout; the cover is a greedy choice, with no
+  lower bound on the number of groups computed. No metal-only change has
+  yet been made with the spares.
+
+To rebuild the block and its hand-off sets from a clean checkout, make
 `build/` a link to an empty folder (or leave it absent) and run
 
-    make signoff SIGNOFF_FLAGS=--release SYNC_SIGNOFF_FLAGS=--release
+    make signoff SIGNOFF_FLAGS=--release SYNC_SIGNOFF_FLAGS=--release SPARE_SIGNOFF_FLAGS=--release
     make handoff
 
 `make handoff` writes every view of release 1.0 into
 `build/kasane_rpu/handoff`, then (through `make eco-handoff`) those of
-release 1.1 into `build/kasane_rpu_sync/handoff`, each with a manifest of
-sizes, checksums and the commit; none of these files is committed. The
-excerpts under runs/ come from runs R1, R2, R3, V1, V2, S11, R4, E5, S12
-and R5. The runs
+release 1.1 into `build/kasane_rpu_sync/handoff` and (through `make
+spare-handoff`) those of release 1.2 into `build/kasane_rpu_spare/handoff`,
+each with a manifest of sizes, checksums and the commit; none of these
+files is committed. The excerpts under runs/ come from runs R1, R2, R3,
+V1, V2, S11, R4, E5, S12, R5, B1 to B3 and S13. The runs
 table and the records behind every decision are in
 [runs/](runs/README.rst).
 
@@ -211,13 +284,16 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults, and for release 1.1 the patched testbench, coverage and mutants and the synthesis of the patched RTL. The ECO's layout stages, its sign-off and the hand mutants are left out of CI for time; `make signoff` runs the first two. |
+| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults, and for release 1.1 the patched testbench, coverage and mutants and the synthesis of the patched RTL, and for release 1.2 the flow to detailed placement with the spare-cell check and its four planted faults on the placed layout. CI reads the release 1.2 pin places from their kept copy (flow/settings/pin_places_1_1.tsv), because it builds no release 1.1 layout; `make check-pin-places` holds that copy to the layout. The ECO's layout stages, the release 1.2 routing, both sign-offs, their own checks and the hand mutants are left out of CI for time; `make signoff` runs them but the hand mutants. |
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
 | `make views` | hand-off views (GDS, LEF, netlists, pin order, SPEF per RC corner, SDC and Liberty per mode and corner, timing reports) and their checks: every model arc against flat timing, and each SDC alone against the sign-off's slack (`SIGNOFF_REPORT`, by default `build/signoff/kasane_rpu/report.json`) |
-| `make handoff` | both hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff` |
-| `make signoff` | both releases: everything up to `make final`, the check that the final DEF is that of release run R3, the whole `signoff run` and the own clock, trunk, floorplan, scan and reset checks; then `make eco-final`, the whole `signoff run` of release 1.1 (`SYNC_SIGNOFF_FLAGS`) and the same own checks with the abstract fit on its layout (`make eco-checks`) |
+| `make handoff` | the three hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff` and `make spare-handoff` |
+| `make signoff` | all three releases: everything up to `make final`, the check that the final DEF is that of release run R3, the whole `signoff run` and the own clock, trunk, floorplan, scan and reset checks; then `make eco-final`, the whole `signoff run` of release 1.1 (`SYNC_SIGNOFF_FLAGS`) and the same own checks with the abstract fit on its layout (`make eco-checks`), the check that both final DEFs are those of R3 and R5; then `make spare-final`, the whole `signoff run` of release 1.2 (`SPARE_SIGNOFF_FLAGS`) and `make spare-checks`. In run R6 it took 61 minutes from an empty build folder. |
+| `make spare-place spare-final` | release 1.2: the release 1.1 synthesis laid out with its pins at their release 1.1 places, the spare-cell groups and the spare clocks and resets, to placement or to GDS and picture, in `build/kasane_rpu_spare` |
+| `make spare-checks spare-handoff` | the own checks of release 1.2 (clock and trunk, floorplan, macro places against release 1.0, scan shift, four-state reset, spare-cell check and its faults, kept pin places); its hand-off set with the spare-cell map, its pin order and LEF pins compared with release 1.1 and the obstructions with release 1.1's LEF |
+| `make check-spare spare-map spare-picture` | the spare-cell check on the final layout (`SPARE_STAGE=6_placed` for the placed one), the spare-cell map, and the picture of the groups among the macros |
 | `make eco-src eco-synth` | the frozen RTL, model and testbench copied to `build/kasane_rpu_sync/src` with the patches of `eco/`, and the patched RTL synthesized with the frozen settings |
 | `make eco-final` | the ECO patch derived from the two syntheses and the release 1.0 layout, the four layout steps (placement, routing with held wires, splice, fill and checks), the slew rounds, GDS, picture and a close view of the new cells |
 | `make check-abstract` | every shape of the release 1.1 layout, unbloated, with the metal of its signal vias, against the obstructions and pins of the release 1.0 LEF, and the size and pins of both compared (part of `make eco-checks`) |
@@ -226,7 +302,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
 | `make mutant-proofs` | proofs that two mutation survivors are equivalent to the frozen RTL: the line setup's pitch step compare (equivalence checker) and the mesh fraction bit (miter in tests/mutants/formal/ with SymbiYosys, and the mesh_start pacing that it assumes); `mutant-proofs-open` runs the proof of the video-timing constant, which ends inconclusive, and fails (runs/mutants_yosys.rst) |
 | `make check-fifo-gray` | proof by k-induction that the sensor-link FIFO's pointers cross as Gray codes and change at most one bit per edge of their own clock outside reset and clear (tests/formal/fifo_gray.sv) |
-| `make check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
+| `make check-sync-def-fault check-spare-fault check-macros-fault views-pessimism-fault check-lef-pins-fault check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
