@@ -229,8 +229,10 @@ macro places of release 1.0, scan shift with the chain order, four-state
 reset, the spare-cell check with its four planted faults, and the kept
 pin places. The three sign-offs passed their record checks, and make
 signoff took 61 minutes (3,668 s) at the pinned 8 threads. The release
-1.2 layout of R6 is bit-identical to that of the record run S13. `make handoff` then built all three hand-off sets in
-the same clone, the release 1.2 set with its spare-cell map; its pin order
+1.2 layout of R6 is bit-identical to that of the record run S13. Later
+commits change only documents, the tools list and one planted-fault
+target (check-sync-def-fault). `make handoff` then built all three
+hand-off sets in the same clone (29 minutes), the release 1.2 set with its spare-cell map; its pin order
 file has the checksum of release 1.1's, and its LEF the size, pins, order
 and shapes of the release 1.1 LEF with new obstructions and antenna
 values. Nothing of release 1.2 is open in the sign-off.
@@ -253,10 +255,12 @@ too, and these are its own:
   stretch of 17.6 um.
 - The spare cells take 0.54 mW of the 39.20 mW, mostly the internal power
   of the 140 spare flip-flops on their clocks, against the plan's 0.1 mW.
+- The cover gives 70 groups against the plan's 40 to 60, because each
+  channel of about 360 um needs two lines of groups (specification
+  section 16.3); it is a greedy choice, with no lower bound computed.
 - The domain rule of the spare flip-flops is applied at global placement
-  and judged on the final layout; the cover is a greedy choice, with no
-  lower bound on the number of groups computed. No metal-only change has
-  yet been made with the spares.
+  and judged on the final layout. No metal-only change has yet been made
+  with the spares.
 
 To rebuild the block and its hand-off sets from a clean checkout, make
 `build/` a link to an empty folder (or leave it absent) and run
