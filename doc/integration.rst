@@ -896,3 +896,55 @@ The items of sections 8 and 9.4 hold for release 1.2 as well. In addition:
   only as more pessimistic.
 - The spare cells are placed and connected for a later change, but no
   metal-only change has been made with them.
+
+
+11 Release 1.3
+==============
+
+Release 1.3 adds conformal-layer blanking, CTRL bit 4 conformal_off
+(Kasane-RPU Interface Specification, section 3.4), as a metal-only change
+on the release 1.2 layout made from its spare cells (Kasane-RPU Design
+Specification, section 17). Sections 1 to 10 hold for release 1.3 except
+where this section says otherwise.
+
+11.1 What changes
+-----------------
+
+==================  ==========================================================
+Item                Release 1.3
+==================  ==========================================================
+CTRL bit 4          conformal_off, reset 0 by pix_rst_n. The host commits
+                    it again after every pix_rst_n, with the rest of CTRL
+                    as it is meant to stay: write CTRL, then COMMIT. It is
+                    copied also when the rest of the staged set is rejected
+                    as illegal, and it has no readback. sns_rst_n leaves it
+                    as it is.
+Masks               Metal1 to Metal4 and Via1 to Via3 (with their fill) may
+                    change; the mask list of the hand-off set names the
+                    layers that differ from release 1.2.
+Timing models       A new set for each mode and corner, written from the
+                    release 1.3 layout and checked against flat timing.
+Spare-cell map      kasane_rpu_metal_map.tsv marks the spare cells that the
+                    change uses and states the reach of the unused ones for
+                    each clock domain, the provision left for the next
+                    change.
+==================  ==========================================================
+
+11.2 What does not change
+-------------------------
+
+The pins, their order, shapes and layers, the LEF, the outline, the
+keep-out, the macro places, the power grid and its supply pins, the scan
+chains and their order, the clock sinks, the start-up order and every
+cell and its place are those of release 1.2. The LEF, the pin order file,
+the chain order file and the SDC of the release 1.3 set are those of
+release 1.2, shown valid by checksum and, for the LEF, by the abstract fit
+of the release 1.3 layout.
+
+11.3 Hand-off set
+-----------------
+
+make metal-handoff writes the release 1.3 set into
+build/kasane_rpu_metal/handoff/ with the files of section 7.1, the change
+file, the spare-cell map with the used cells marked, and the mask list.
+make handoff builds the sets of all four releases.

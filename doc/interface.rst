@@ -221,6 +221,49 @@ Two examples, both with legal timing, follow.
   hsync_end below H_TOTAL, a change of hsync_low makes an edge at the
   frame start from the old idle level to the new one.
 
+3.4 Conformal-layer blanking (release 1.3)
+------------------------------------------
+
+Release 1.3 adds the CTRL bit conformal_off (section 5.1). With the active
+bit at 1, layer 0 (conformal) is removed from the picture and layer 1
+(screen-fixed) goes on: every layer-0 tap reads 0, so px_data =
+(max(0, val1) * 17) >> 8 (section 7.4). Layer 0 is visible on a line when
+seeded was 1 and the active conformal_off was 0 at that line's pose take.
+The syncs, px_de, the band fill of both layers and the pose fusion do not
+change, so clearing the bit shows layer 0 again from the first line of the
+next copied frame, with no refill.
+
+The bit is staged by a CTRL write, with the other CTRL bits, and copied by
+every COMMIT at its copy time: the first frame start after the COMMIT, or
+at once while the video timing is disabled (section 5.3). It is copied also
+when the legality rules reject the rest of the set (section 5.2), so a
+safety command is never lost to a bad timing set; the timing then stays as
+it was. A frame is either blanked in full or shown in full, as listed
+below.
+
+==========================  ===================================================
+Condition                   Layer 0 in px_data
+==========================  ===================================================
+pix_rst_n low, and after    shown where seeded (section 7.1): the reset
+its release                 clears conformal_off, and the host commits it
+                            again
+copy at a frame start       the new value from the first cycle with px_de = 1
+                            of line 0 of the frame that this frame start
+                            begins; every cycle before it follows the old
+                            value
+copy while disabled         copied within 96 pix_clk cycles of the acceptance
+                            of the COMMIT beat; px_de and px_data are 0 while
+                            disabled, and the new value applies from line 0
+                            of the first frame after the timing is enabled
+rejected copy (illegal      conformal_off copied as above; the timing and
+staged timing)              the other active registers unchanged
+sns_rst_n low               unchanged
+==========================  ===================================================
+
+The bit has no readback. A host that sets it after a fault writes CTRL with
+bit 4 at 1 and the other bits as they are meant to stay, then COMMIT, and
+writes it again after every pix_rst_n.
+
 4 Sensor Link
 =============
 
@@ -305,6 +348,8 @@ Address  Register      Bits     Reset      Function
                                            (release 1.1)
                        3        0          vsync_low, px_vsync active low
                                            (release 1.1)
+                       4        0          conformal_off, layer 0 removed
+                                           from the picture (release 1.3)
 0x01     H_TOTAL       11:0     1600       pixels per line
 0x02     V_ACTIVE      10:0     1024       active lines
 0x03     V_TOTAL       11:0     1100       lines per frame
@@ -323,7 +368,9 @@ Address  Register      Bits     Reset      Function
 
 A copy takes place only when the staged timing is legal, as listed below.
 Otherwise the copy is rejected whole, the active registers keep their
-values and the staged registers keep theirs.
+values and the staged registers keep theirs. In release 1.3 conformal_off
+is the one exception: it is copied at the copy time of every COMMIT, also
+when the rest of the set is rejected (section 3.4).
 
 - 1600 <= H_TOTAL <= 4095, so horizontal blanking is at least 320 cycles.
 - 16 <= V_ACTIVE <= 1024.
