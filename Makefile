@@ -1420,3 +1420,47 @@ check-lef-pins-fault:
 	@echo "check-lef-pins-fault: the check failed as it must"
 
 .PHONY: check-pin-places spare-place spare-final spare-picture check-spare check-spare-fault spare-map check-macros check-macros-fault spare-checks spare-handoff check-lef-pins-fault
+
+# =============================================================================
+# Release 1.3: conformal-layer blanking as a metal-only change
+# =============================================================================
+
+# The patches of eco_metal/ apply after those of eco/ to a copy of the
+# frozen sources under the change's build folder.
+METAL         := $(TOP)_metal
+METAL_BUILD   := build/$(METAL)
+METAL_SRC     := $(METAL_BUILD)/src
+METAL_DESIGN  := eco_metal/design.json
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco_metal/*.patch))
+METAL_RTL      = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_DESIGN))
+
+$(METAL_SRC)/inputs.sha: FORCE
+	$(call stamp,$(METAL_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv))
+
+$(METAL_SRC)/applied: $(METAL_SRC)/inputs.sha
+	@rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb $@
+	cp -r rtl model tb $(METAL_SRC)/
+	@for patch in $(METAL_PATCHES); do \
+	  patch -p1 -s -d $(METAL_SRC) < $$patch || { echo "metal: $$patch does not apply"; exit 1; }; \
+	  echo "metal: applied $$patch"; \
+	done
+	@touch $@
+
+metal-src: $(METAL_SRC)/applied
+
+# Synthesis of the patched copy with the frozen settings
+$(METAL_BUILD)/synth/inputs.sha: $(GRADE) $(METAL_SRC)/applied FORCE
+	$(call stamp,$(METAL_DESIGN) $(METAL_RTL) $(SYNTH_SCRIPT) $(SDC_FILES) $(GRADE_OUT),$(SYNTH_VERSION))
+
+$(METAL_BUILD)/synth/$(TOP).v: $(METAL_BUILD)/synth/inputs.sha
+	$(call synth_run,$(METAL_BUILD)/synth,$(MAIN_SDC),$(METAL_RTL)) > $(METAL_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -30 $(METAL_BUILD)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|area|clock)' $(METAL_BUILD)/synth/synth.log || true
+
+metal-synth: $(METAL_BUILD)/synth/$(TOP).v
+
+# The patched testbench, coverage and mutants on the patched RTL
+metal-function: $(METAL_SRC)/applied
+	signoff run signoff/$(METAL).toml --only $(CI_CHECKS) --out build/signoff/$(METAL)_function
+
+.PHONY: metal-src metal-synth metal-function
