@@ -1464,3 +1464,83 @@ metal-function: $(METAL_SRC)/applied
 	signoff run signoff/$(METAL).toml --only $(CI_CHECKS) --out build/signoff/$(METAL)_function
 
 .PHONY: metal-src metal-synth metal-function
+
+# Change file: each new function mapped to spare cells of the release 1.2
+# layout, each pin cut and joined, found by comparing the syntheses of
+# release 1.1 and release 1.3 with that layout
+METAL_ECO     := $(METAL_BUILD)/eco
+METAL_CHANGE  := $(METAL_ECO)/change.txt
+METAL_LEFS    := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+METAL_MACRO_LEFS := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                 $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+METAL_TRIES   := 1 2 3 4 5 6
+
+$(METAL_ECO)/change.sha: $(SPARE_BUILD)/final.odb $(METAL_BUILD)/synth/$(TOP).v $(SYNC_BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.v $(SPARE_MAP) $(METAL_BUILD)/synth/$(TOP).v \
+	  $(SYNC_BUILD)/synth/$(TOP).v scripts/eco_spare.py scripts/eco_patch.py scripts/eco_metal_def.py)
+
+$(METAL_CHANGE): $(METAL_ECO)/change.sha $(SPARE_MAP)
+	$(PYTHON) scripts/eco_spare.py --liberty $(SYNC_LIBS) --layout $(SPARE_BUILD)/final.v \
+	  --def $(SPARE_BUILD)/final.def --map $(SPARE_MAP) --synth $(METAL_BUILD)/synth/$(TOP).v \
+	  --base-synth $(SYNC_BUILD)/synth/$(TOP).v $(addprefix --lef ,$(METAL_LEFS) $(METAL_MACRO_LEFS)) \
+	  --change $@.new --report $(METAL_ECO)/change.rpt
+	@mv -f $@.new $@
+
+metal-change: $(METAL_CHANGE)
+
+# Layout: the change applied to the routed release 1.2 layout with only
+# stubs removed (scripts/eco_metal_def.py), the new branches routed with
+# every other wire held (flow/eco_metal_route.tcl) and put in
+# (scripts/eco_metal_splice.py), and the whole layout checked
+# (flow/eco_metal_finish.tcl). A branch end that the router cannot reach,
+# or that leaves a marker, is moved to the next node of its net's wire in
+# the next try.
+METAL_TRY_DIR := $(METAL_ECO)/tries
+
+$(METAL_BUILD)/final.sha: $(METAL_CHANGE) FORCE
+	$(call stamp,$(METAL_CHANGE) $(SPARE_BUILD)/final.def scripts/eco_metal_def.py scripts/eco_metal_splice.py \
+	  scripts/eco_metal_avoid.py flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/settings/eco_metal.tcl \
+	  flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
+
+$(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.sha
+	@rm -rf $(METAL_TRY_DIR) && mkdir -p $(METAL_TRY_DIR) && : > $(METAL_TRY_DIR)/avoid.tsv
+	@grep -i '^via ' $(PLATFORM)/lef/sg13g2_tech.lef | awk '{print $$2}' > $(METAL_TRY_DIR)/tech_vias.txt
+	@done=0; for try in $(METAL_TRIES); do \
+	  dir=$(METAL_TRY_DIR)/try$$try; mkdir -p $$dir; \
+	  $(PYTHON) scripts/eco_metal_def.py --def $(SPARE_BUILD)/final.def --change $(METAL_CHANGE) \
+	    $(addprefix --lef ,$(METAL_LEFS)) --avoid $(METAL_TRY_DIR)/avoid.tsv --out $$dir/connected.def \
+	    --taps $$dir/taps.tsv --nets $$dir/nets.txt > $$dir/connect.log || { cat $$dir/connect.log; exit 1; }; \
+	  if ! $(FLOW_ENV) FLOW_STAGE_DIR=$$dir FLOW_ECO_FROM=$$dir/connected.def FLOW_ECO_NETS=$$dir/nets.txt \
+	    FLOW_ECO_TAPS=$$dir/taps.tsv FLOW_ECO_TO=$$dir/routed.def \
+	    $(call pnr_run,flow/eco_metal_route.tcl,$$dir/route.log) > /dev/null 2>&1; then \
+	    $(PYTHON) scripts/eco_metal_avoid.py $$dir/route.log $$dir/taps.tsv $(METAL_TRY_DIR)/avoid.tsv \
+	      || { tail -20 $$dir/route.log; exit 1; }; \
+	    echo "metal: try $$try, a branch end out of the router's reach"; continue; fi; \
+	  grep -E '^eco_metal_route: [0-9]' $$dir/route.log; \
+	  $(PYTHON) scripts/eco_metal_splice.py $$dir/connected.def $$dir/routed.def $$dir/routed.def.nets \
+	    $(METAL_TRY_DIR)/tech_vias.txt $$dir/spliced.def || exit 1; \
+	  if ! $(FLOW_ENV) FLOW_STAGE_DIR=$$dir FLOW_ECO_FROM=$$dir/spliced.def FLOW_ECO_TO=$$dir/final \
+	    $(call pnr_run,flow/eco_metal_finish.tcl,$$dir/finish.log) > /dev/null 2>&1; then \
+	    grep -E '^eco_metal_finish:' $$dir/finish.log; \
+	    $(PYTHON) scripts/eco_metal_avoid.py $$dir/drc_check_metal.rpt $$dir/taps.tsv $(METAL_TRY_DIR)/avoid.tsv \
+	      || { tail -20 $$dir/finish.log; exit 1; }; \
+	    echo "metal: try $$try left router markers at branch ends"; continue; fi; \
+	  grep -E '^eco_metal_finish:' $$dir/finish.log; \
+	  grep -E '^eco_metal_def: [0-9]' $$dir/connect.log; \
+	  cp $$dir/connected.def.stubs $(METAL_ECO)/stubs.tsv; \
+	  cp $$dir/taps.tsv $(METAL_ECO)/taps.tsv; cp $$dir/nets.txt $(METAL_ECO)/nets.txt; \
+	  cp $$dir/final.def $(METAL_BUILD)/final.def; cp $$dir/final.v $(METAL_BUILD)/final.v; \
+	  cp $$dir/final.odb $(METAL_BUILD)/final.odb; \
+	  echo "metal: layout from try $$try"; done=1; break; \
+	done; test $$done = 1 || { echo "metal: no clean layout after $(words $(METAL_TRIES)) tries"; exit 1; }
+
+$(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$(METAL_BUILD)/final.def -rd output=$@.new -rd top=$(TOP) \
+	  -rd platform=$(PLATFORM) -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+	  > $(METAL_BUILD)/gds.log 2>&1 || { tail -20 $(METAL_BUILD)/gds.log; exit 1; }
+	@mv -f $@.new $@
+	@grep -E '^gds:' $(METAL_BUILD)/gds.log
+
+metal-final: $(METAL_BUILD)/final.gds
+
+.PHONY: metal-change metal-final
