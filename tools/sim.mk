@@ -100,3 +100,16 @@ check-reset-x-fault:
 	@$(PYTHON) tests/cases/reset_removed.py $(DESIGN_JSON) $(SIM_DIR)/reset_x_fault/rtl
 	$(call sim_expect_fail,reset_x,reset_x_tb,$(SIM_DIR)/reset_x_fault/rtl.log,$(SIM_MACROS) $(RTL_MODELS) $$(cat $(SIM_DIR)/reset_x_fault/rtl/files.txt) $(RESET_BENCH),,reset_x: FAIL. [0-9]+ unknown)
 	@echo "check-reset-x-fault: the check failed as it must"
+
+
+# =============================================================================
+# Testbench binary
+# =============================================================================
+
+BENCH_THREADS := 4
+
+# bench_binary DIR TOP FILES: the testbench built into DIR/bench with the
+# options that the sign-off builds it with
+bench_binary = $(SIM_TOOL) verilate --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+               -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique \
+               --x-assign unique --Mdir $(1) --top-module $(2) -o bench $(3)
