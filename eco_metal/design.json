@@ -66,7 +66,7 @@
       "+test=packets",
       "+test=fusion",
       "+test=timing",
-      "+test=imu_latency",
+      "+test=imu_latency,conformal_frames,conformal_illegal,conformal_resets,conformal_sustained",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
