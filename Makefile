@@ -349,6 +349,8 @@ ci: function
 	$(MAKE) eco-function eco-synth
 	$(MAKE) spare-place SPARE_PIN_PLACES=$(KEPT_PINS)
 	$(MAKE) check-spare check-spare-fault SPARE_STAGE=6_placed
+	$(MAKE) metal-function metal-synth
+	$(MAKE) metal-change-placed
 
 .PHONY: function ci
 
@@ -526,18 +528,31 @@ check-floorplan-final: $(FINAL)/final.odb
 # The project's own checks run after the command, and any failing fails
 # the target.
 
-# All three releases: release 1.0 rebuilt bit for bit and signed off, the
-# ECO of release 1.1 on its layout, also bit for bit, and the sign-off of
-# that, then the layout of release 1.2 with spare cells and its sign-off.
-# Each sign-off is followed by the own checks of its layout.
+# Releases 1.0, 1.1 and 1.2 rebuilt and held to the layouts of their
+# release runs, then the metal-only change of release 1.3 on the release
+# 1.2 layout with its sign-off and own checks. signoff-all signs off every
+# release in full, each followed by the own checks of its layout.
 SIGNOFF_FLAGS       ?=
 SYNC_SIGNOFF_FLAGS  ?=
 SPARE_SIGNOFF_FLAGS ?=
+METAL_SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.png $(SYNC_BUILD)/final.gds $(SYNC_BUILD)/final.png spare-final
+signoff: $(BUILD)/final.gds $(SYNC_BUILD)/final.gds spare-final
 	@status=0; \
 	$(MAKE) --no-print-directory check-release-def || status=1; \
 	$(MAKE) --no-print-directory check-sync-def || status=1; \
+	$(MAKE) --no-print-directory check-spare-def || status=1; \
+	$(MAKE) --no-print-directory metal-final || exit 1; \
+	signoff run signoff/$(METAL).toml $(METAL_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
+	exit $$status
+
+# Every release signed off in full, with the own checks of each layout
+signoff-all: $(BUILD)/final.gds $(BUILD)/final.png $(SYNC_BUILD)/final.gds $(SYNC_BUILD)/final.png spare-final
+	@status=0; \
+	$(MAKE) --no-print-directory check-release-def || status=1; \
+	$(MAKE) --no-print-directory check-sync-def || status=1; \
+	$(MAKE) --no-print-directory check-spare-def || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-clock check-floorplan-final check-scan check-reset-x; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
@@ -546,9 +561,12 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.png $(SYNC_BUILD)/final.gds $(SYNC_BU
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	signoff run signoff/$(TOP)_spare.toml $(SPARE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory spare-checks || status=1; \
+	$(MAKE) --no-print-directory metal-final || exit 1; \
+	signoff run signoff/$(METAL).toml $(METAL_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
 	exit $$status
 
-.PHONY: cts route final eco check-clock check-clock-fault clock-check-on check-floorplan-final signoff
+.PHONY: cts route final eco check-clock check-clock-fault clock-check-on check-floorplan-final signoff signoff-all
 
 # =============================================================================
 # Hand-off views
@@ -1221,6 +1239,24 @@ check-sync-def: $(SYNC_BUILD)/final.odb
 	  echo "check sync_def FAIL  $(SYNC_DEF) has sha256 $$sum, release 1.1 has $(SYNC_DEF_SHA256)"; exit 1; \
 	fi
 
+# The layout of release 1.2 must be that of its release run R6.
+SPARE_DEF        ?= $(SPARE_BUILD)/final.def
+SPARE_DEF_SHA256 := a5db3197e32b5d2495eb8793f9a038352aa5bf53dda8a498a552d635219846e6
+
+check-spare-def: spare-final
+	@sum=$$(sha256sum $(SPARE_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(SPARE_DEF_SHA256)" ]; then \
+	  echo "check spare_def PASS  $(SPARE_DEF) is the layout of release 1.2 (sha256 $$sum)"; \
+	else \
+	  echo "check spare_def FAIL  $(SPARE_DEF) has sha256 $$sum, release 1.2 has $(SPARE_DEF_SHA256)"; exit 1; \
+	fi
+
+# The check must fail on the layout of release 1.1.
+check-spare-def-fault: $(SYNC_BUILD)/final.odb
+	@if $(MAKE) --no-print-directory check-spare-def SPARE_DEF=$(SYNC_BUILD)/final.def; then \
+	  echo "check-spare-def-fault: the check passed another layout"; exit 1; fi
+	@echo "check-spare-def-fault: the check failed as it must"
+
 # The check must fail on the layout of release 1.0.
 check-sync-def-fault: $(BUILD)/final.odb
 	@if $(MAKE) --no-print-directory check-sync-def SYNC_DEF=$(BUILD)/final.def; then \
@@ -1233,7 +1269,7 @@ check-release-def-fault: $(SYNC_BUILD)/final.odb
 	  echo "check-release-def-fault: the check passed another layout"; exit 1; fi
 	@echo "check-release-def-fault: the check failed as it must"
 
-.PHONY: check-sync-def check-sync-def-fault eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-mutants eco-paths eco-handoff check-abstract check-abstract-fault check-splice-fault check-handoff-same-fault check-release-def check-release-def-fault
+.PHONY: check-sync-def check-sync-def-fault eco-src eco-synth eco-function eco-patch eco-layout eco-final eco-checks eco-mutants eco-paths eco-handoff check-abstract check-abstract-fault check-splice-fault check-handoff-same-fault check-release-def check-release-def-fault check-spare-def check-spare-def-fault
 
 # =============================================================================
 # Release 1.2: spare cells
@@ -1352,8 +1388,10 @@ spare-map: $(SPARE_MAP)
 # The macros of release 1.2 stand where those of release 1.0 stand.
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
+MACRO_LAYOUT ?= $(SPARE_BUILD)/final.def
+
 check-macros: $(BUILD)/final.odb
-	@$(PYTHON) scripts/macro_places.py $(BUILD)/final.def $(SPARE_BUILD)/final.def $(SRAM_MASTERS)
+	@$(PYTHON) scripts/macro_places.py $(BUILD)/final.def $(MACRO_LAYOUT) $(SRAM_MASTERS)
 
 # The check must fail on a layout with one macro moved by a site.
 check-macros-fault: $(BUILD)/final.odb
@@ -1465,6 +1503,54 @@ metal-function: $(METAL_SRC)/applied
 
 .PHONY: metal-src metal-synth metal-function
 
+
+# Hand mutants of the blanking logic, each of which the blanking runs of the
+# patched testbench must catch (tests/mutants/metal/)
+METAL_MUTANTS     := $(sort $(wildcard tests/mutants/metal/*.patch))
+METAL_MUTANT_WORK ?= $(METAL_BUILD)/mutants
+METAL_MUTANT_RUN  := +test=conformal_frames,conformal_illegal,conformal_resets,conformal_sustained
+METAL_BENCH        = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(METAL_DESIGN))
+METAL_PERIOD       = $(shell $(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(METAL_DESIGN))
+
+# The patched sources run first and must pass. A mutant is caught when the
+# run ends without BENCH PASS, or hangs.
+metal-mutants: $(METAL_SRC)/applied
+	@test -n "$(METAL_MUTANTS)" || { echo "metal-mutants: no patch in tests/mutants/metal"; exit 1; }
+	@status=0; caught=0; \
+	for patch in none $(METAL_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  copy=$(METAL_MUTANT_WORK)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  cp -r $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb $$copy/; \
+	  if [ $$name != none ] && ! patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $$copy < $$patch; then \
+	    echo "metal mutant $$name: does not apply to the patched sources"; status=1; continue; \
+	  fi; \
+	  if ! $(call bench_binary,$$copy/obj,kasane_rpu_tb,$(SIM_MACROS) $$copy/tb/models/sg13g2_slgcp_1.sv \
+	       $(patsubst $(METAL_SRC)/%,$$copy/%,$(METAL_RTL) $(METAL_BENCH))) > $$copy/build.log 2>&1; then \
+	    echo "metal mutant $$name: does not build, see $$copy/build.log"; status=1; continue; \
+	  fi; \
+	  timeout 600 $$copy/obj/bench $(METAL_MUTANT_RUN) +period_ns=$(METAL_PERIOD) > $$copy/run.log 2>&1; \
+	  if grep -q '^BENCH PASS$$' $$copy/run.log && ! grep -qE '^BENCH FAIL|%Error' $$copy/run.log; then \
+	    result=pass; \
+	  else \
+	    result=fail; \
+	  fi; \
+	  rm -rf $$copy/obj; \
+	  if [ $$name = none ]; then \
+	    test $$result = pass || { echo "metal mutants: the patched sources fail, see $$copy/run.log"; exit 1; }; \
+	    echo "metal mutants: the patched sources pass"; \
+	  elif [ $$result = fail ]; then \
+	    caught=$$((caught + 1)); \
+	    echo "metal mutant $$name: caught, $$(grep -m 1 -E '^BENCH (ERROR|MISMATCH)' $$copy/run.log | cut -c 1-160)"; \
+	  else \
+	    echo "metal mutant $$name: survived"; status=1; \
+	  fi; \
+	done; \
+	echo "metal mutants: $$caught of $(words $(METAL_MUTANTS)) caught"; \
+	exit $$status
+
+.PHONY: metal-mutants
+
 # Change file: each new function mapped to spare cells of the release 1.2
 # layout, each pin cut and joined, found by comparing the syntheses of
 # release 1.1 and release 1.3 with that layout
@@ -1474,14 +1560,27 @@ METAL_LEFS    := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.
 METAL_MACRO_LEFS := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 METAL_TRIES   := 1 2 3 4 5 6
+SPARE_LEF     := $(SPARE_BUILD)/views/$(TOP).lef
+METAL_SETTING  = $(shell echo 'source flow/settings/eco_metal.tcl; puts [join $$eco_metal($(1)) ,]' | tclsh)
+
+# Free areas of the release 1.2 abstract, which the new branches keep off
+# so that the release 1.2 LEF stays valid
+$(METAL_ECO)/gaps.sha: $(SPARE_BUILD)/final.odb FORCE
+	@$(MAKE) --no-print-directory $(SPARE_LEF) FINAL=$(SPARE_BUILD)
+	$(call stamp,$(SPARE_LEF) scripts/abstract_fit.py flow/settings/eco_metal.tcl)
+
+$(METAL_ECO)/gaps.tsv: $(METAL_ECO)/gaps.sha
+	$(KLAYOUT_PYTHON) scripts/abstract_fit.py gaps $(SPARE_LEF) $@.new \
+	  $(call METAL_SETTING,gap_layers) $(call METAL_SETTING,gap_margin)
+	@mv -f $@.new $@
 
 $(METAL_ECO)/change.sha: $(SPARE_BUILD)/final.odb $(METAL_BUILD)/synth/$(TOP).v $(SYNC_BUILD)/synth/$(TOP).v FORCE
 	$(call stamp,$(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.v $(SPARE_MAP) $(METAL_BUILD)/synth/$(TOP).v \
 	  $(SYNC_BUILD)/synth/$(TOP).v scripts/eco_spare.py scripts/eco_patch.py scripts/eco_metal_def.py)
 
-$(METAL_CHANGE): $(METAL_ECO)/change.sha $(SPARE_MAP)
+$(METAL_CHANGE): $(METAL_ECO)/change.sha $(SPARE_MAP) $(METAL_ECO)/gaps.tsv
 	$(PYTHON) scripts/eco_spare.py --liberty $(SYNC_LIBS) --layout $(SPARE_BUILD)/final.v \
-	  --def $(SPARE_BUILD)/final.def --map $(SPARE_MAP) --synth $(METAL_BUILD)/synth/$(TOP).v \
+	  --def $(SPARE_BUILD)/final.def --map $(SPARE_MAP) --gaps $(METAL_ECO)/gaps.tsv --synth $(METAL_BUILD)/synth/$(TOP).v \
 	  --base-synth $(SYNC_BUILD)/synth/$(TOP).v $(addprefix --lef ,$(METAL_LEFS) $(METAL_MACRO_LEFS)) \
 	  --change $@.new --report $(METAL_ECO)/change.rpt
 	@mv -f $@.new $@
@@ -1497,8 +1596,14 @@ metal-change: $(METAL_CHANGE)
 # the next try.
 METAL_TRY_DIR := $(METAL_ECO)/tries
 
-$(METAL_BUILD)/final.sha: $(METAL_CHANGE) FORCE
-	$(call stamp,$(METAL_CHANGE) $(SPARE_BUILD)/final.def scripts/eco_metal_def.py scripts/eco_metal_splice.py \
+# Route blockages: the free areas less a halo round every held wire
+$(METAL_ECO)/route_gaps.tsv: $(METAL_ECO)/gaps.tsv scripts/metal_gaps.py scripts/eco_metal_def.py
+	$(KLAYOUT_PYTHON) scripts/metal_gaps.py $(METAL_ECO)/gaps.tsv $(SPARE_BUILD)/final.def \
+	  $(call METAL_SETTING,blockage_spacing) $@.new $(addprefix --lef ,$(METAL_LEFS))
+	@mv -f $@.new $@
+
+$(METAL_BUILD)/final.sha: $(METAL_CHANGE) $(METAL_ECO)/route_gaps.tsv FORCE
+	$(call stamp,$(METAL_CHANGE) $(METAL_ECO)/route_gaps.tsv $(SPARE_BUILD)/final.def scripts/eco_metal_def.py scripts/eco_metal_splice.py \
 	  scripts/eco_metal_avoid.py flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/settings/eco_metal.tcl \
 	  flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
 
@@ -1511,7 +1616,7 @@ $(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.sha
 	    $(addprefix --lef ,$(METAL_LEFS)) --avoid $(METAL_TRY_DIR)/avoid.tsv --out $$dir/connected.def \
 	    --taps $$dir/taps.tsv --nets $$dir/nets.txt > $$dir/connect.log || { cat $$dir/connect.log; exit 1; }; \
 	  if ! $(FLOW_ENV) FLOW_STAGE_DIR=$$dir FLOW_ECO_FROM=$$dir/connected.def FLOW_ECO_NETS=$$dir/nets.txt \
-	    FLOW_ECO_TAPS=$$dir/taps.tsv FLOW_ECO_TO=$$dir/routed.def \
+	    FLOW_ECO_TAPS=$$dir/taps.tsv FLOW_ECO_GAPS=$(METAL_ECO)/route_gaps.tsv FLOW_ECO_TO=$$dir/routed.def \
 	    $(call pnr_run,flow/eco_metal_route.tcl,$$dir/route.log) > /dev/null 2>&1; then \
 	    $(PYTHON) scripts/eco_metal_avoid.py $$dir/route.log $$dir/taps.tsv $(METAL_TRY_DIR)/avoid.tsv \
 	      || { tail -20 $$dir/route.log; exit 1; }; \
@@ -1541,6 +1646,283 @@ $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb flow/gds.py
 	@mv -f $@.new $@
 	@grep -E '^gds:' $(METAL_BUILD)/gds.log
 
-metal-final: $(METAL_BUILD)/final.gds
+# The changed area: the used spare cells and the wires of every net of
+# the change, with the top straps hidden
+$(METAL_BUILD)/metal.png: $(METAL_BUILD)/final.odb flow/picture_metal.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(METAL_BUILD)/final.def FLOW_ECO_CHANGE=$(METAL_CHANGE) FLOW_PICTURE=$@ \
+	  FLOW_RESOLUTION=1.2 openroad -no_init -exit -log $(METAL_BUILD)/picture_metal.log flow/picture_metal.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(METAL_BUILD)/picture_metal.log; exit 1; }
+	@grep -E '^picture:' $(METAL_BUILD)/picture_metal.log
+
+metal-final: $(METAL_BUILD)/final.gds $(METAL_BUILD)/metal.png
 
 .PHONY: metal-change metal-final
+# =============================================================================
+# Release 1.3: spare-cell check
+# =============================================================================
+
+# The release 1.2 check on the metal-only layout, with its change file.
+# Every used spare is held to the file, every unused one to the release
+# 1.2 rules, and the reach is measured over the unused spares alone. The
+# chain order and the spare clock table are those of release 1.2, because
+# the change keeps both.
+
+METAL_DEF           = $(METAL_BUILD)/final.def
+METAL_DONT_TOUCH    = $(METAL_BUILD)/final_dont_touch.tsv
+METAL_MAP          := $(METAL_BUILD)/$(TOP)_metal_map.tsv
+METAL_CHECK_DIR    := $(METAL_BUILD)/checks
+METAL_FAULT_DIR    := $(METAL_BUILD)/fault/spare
+METAL_SPARE_CHECK   = $(PYTHON) scripts/check_spare.py check --scan-def $(SPARE_SCAN_DEF) --clocks $(SPARE_CLOCKS) \
+                      --dont-touch $(METAL_DONT_TOUCH) --settings flow/settings/spare.tcl $(addprefix --lef ,$(SPARE_LEFS))
+
+# dont_touch marks of the spare cells in the metal-only database
+$(METAL_DONT_TOUCH): $(METAL_BUILD)/final.odb flow/spare_report.tcl
+	FLOW_ODB=$< FLOW_SPARE_REPORT=$@.new \
+	  $(call pnr_run,flow/spare_report.tcl,$(METAL_BUILD)/spare_report_final.log) > /dev/null 2>&1 \
+	  || { tail -20 $(METAL_BUILD)/spare_report_final.log; exit 1; }
+	@mv -f $@.new $@
+	@grep -E '^spare:' $(METAL_BUILD)/spare_report_final.log
+
+check-metal-spare: $(METAL_DONT_TOUCH)
+	@mkdir -p $(METAL_CHECK_DIR)
+	@status=0; $(METAL_SPARE_CHECK) --def $(METAL_DEF) --change $(METAL_CHANGE) > $(METAL_CHECK_DIR)/check_spare.log 2>&1 \
+	  || status=$$?; \
+	cat $(METAL_CHECK_DIR)/check_spare.log; exit $$status
+
+# Each planted fault must fail its item: both flops of one group used
+# (design review M2), a used pin left on its tie net, and an unused gate
+# joined to a net of the change. The faults are built from the good
+# layout and change file, each case with a change file of its own. Other
+# items that a fault fails are listed.
+METAL_SPARE_FAULTS := both_flops:used_flops still_tied:used unused_joined:ties
+
+check-metal-spare-fault: $(METAL_DONT_TOUCH)
+	@mkdir -p $(METAL_FAULT_DIR)
+	@$(METAL_SPARE_CHECK) --def $(METAL_DEF) --change $(METAL_CHANGE) > $(METAL_FAULT_DIR)/good.log 2>&1 || true
+	@for fault in $(METAL_SPARE_FAULTS); do \
+	  item=$${fault##*:}; \
+	  grep -qE "^check $$item +PASS" $(METAL_FAULT_DIR)/good.log \
+	    || { cat $(METAL_FAULT_DIR)/good.log; echo "check-metal-spare-fault: the good layout does not pass $$item"; exit 1; }; \
+	done
+	$(PYTHON) tests/cases/spare_faults.py $(METAL_DEF) $(METAL_FAULT_DIR) --change $(METAL_CHANGE) \
+	  --settings flow/settings/spare.tcl $(addprefix --lef ,$(SPARE_LEFS))
+	@for fault in $(METAL_SPARE_FAULTS); do \
+	  case=$${fault%%:*}; item=$${fault##*:}; \
+	  if $(METAL_SPARE_CHECK) --def $(METAL_FAULT_DIR)/$$case.def --change $(METAL_FAULT_DIR)/$$case.txt \
+	    > $(METAL_FAULT_DIR)/$$case.log 2>&1; then \
+	    cat $(METAL_FAULT_DIR)/$$case.log; echo "check-metal-spare-fault: the check passed $$case"; exit 1; fi; \
+	  grep -E "^check $$item +FAIL" $(METAL_FAULT_DIR)/$$case.log \
+	    || { cat $(METAL_FAULT_DIR)/$$case.log; echo "check-metal-spare-fault: $$case did not fail $$item"; exit 1; }; \
+	  for other in $$(sed -n 's/^check \([a-z_]*\) *PASS.*/\1/p' $(METAL_FAULT_DIR)/good.log); do \
+	    if [ $$other != $$item ] && grep -qE "^check $$other +FAIL" $(METAL_FAULT_DIR)/$$case.log; then \
+	      echo "check-metal-spare-fault: $$case also fails $$other"; fi; \
+	  done; \
+	done
+	@echo "check-metal-spare-fault: the check failed each planted fault on its item, as it must"
+
+# Spare-cell map of the release 1.3 hand-off: the release 1.2 columns, the
+# function of each used cell, and the reach left for the next change
+$(METAL_MAP): $(METAL_DEF) $(METAL_CHANGE) scripts/check_spare.py flow/settings/spare.tcl
+	$(PYTHON) scripts/check_spare.py map --def $(METAL_DEF) --change $(METAL_CHANGE) --settings flow/settings/spare.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --out $@.new > $(METAL_BUILD)/spare_map.log 2>&1 \
+	  || { cat $(METAL_BUILD)/spare_map.log; exit 1; }
+	@mv -f $@.new $@
+	@cat $(METAL_BUILD)/spare_map.log
+
+metal-map: $(METAL_MAP)
+
+.PHONY: check-metal-spare check-metal-spare-fault metal-map
+
+# Wires kept by the change (design review M3): every shape of a touched
+# net but the stubs of its cut pins, and new shapes on Metal1 to Metal4
+# and Via1 to Via3 alone
+METAL_KEEP = $(PYTHON) scripts/check_metal_keep.py --start $(SPARE_BUILD)/final.def --stubs $(METAL_ECO)/stubs.tsv \
+             $(addprefix --lef ,$(METAL_LEFS))
+
+check-metal-keep: $(METAL_BUILD)/final.odb
+	@$(METAL_KEEP) --final $(METAL_BUILD)/final.def
+
+# A touched net with a Metal5 branch, and one without a Metal5 wire, must
+# each fail its item.
+check-metal-keep-fault: $(METAL_BUILD)/final.odb
+	@$(PYTHON) tests/cases/metal_keep_faults.py $(METAL_BUILD)/final.def u_pose_fusion.seeded $(METAL_BUILD)/fault/keep
+	@for fault in metal5_branch:layers metal5_lost:kept; do \
+	  case=$${fault%%:*}; item=$${fault##*:}; \
+	  if $(METAL_KEEP) --final $(METAL_BUILD)/fault/keep/$$case.def > $(METAL_BUILD)/fault/keep/$$case.log 2>&1; then \
+	    cat $(METAL_BUILD)/fault/keep/$$case.log; echo "check-metal-keep-fault: the check passed $$case"; exit 1; fi; \
+	  grep -E "^check $$item +FAIL" $(METAL_BUILD)/fault/keep/$$case.log \
+	    || { cat $(METAL_BUILD)/fault/keep/$$case.log; echo "check-metal-keep-fault: $$case did not fail $$item"; exit 1; }; \
+	done
+	@echo "check-metal-keep-fault: the check failed each planted fault on its item, as it must"
+
+.PHONY: check-metal-keep check-metal-keep-fault
+
+# Every shape of the release 1.3 layout, unbloated, with the metal of its
+# signal vias, against the abstract of release 1.2, which the release 1.3
+# set hands off unchanged
+METAL_ABSTRACT_RAW := $(METAL_ECO)/abstract_raw.lef $(METAL_ECO)/abstract_vias.tsv
+
+$(METAL_ECO)/abstract_raw.lef: $(METAL_BUILD)/final.odb flow/abstract_raw.tcl
+	$(FLOW_ENV) FLOW_STAGE_DIR=$(METAL_ECO) FLOW_ECO_FROM=$(METAL_BUILD)/final.odb FLOW_ABSTRACT_RAW=$@.new \
+	  FLOW_ABSTRACT_VIAS=$(METAL_ECO)/abstract_vias.tsv \
+	  $(call pnr_run,flow/abstract_raw.tcl,$(METAL_ECO)/abstract_raw.log) > /dev/null 2>&1 \
+	  || { tail -20 $(METAL_ECO)/abstract_raw.log; exit 1; }
+	@mv -f $@.new $@
+
+check-metal-abstract: $(METAL_ECO)/abstract_raw.lef $(METAL_ECO)/gaps.tsv
+	@$(KLAYOUT_PYTHON) scripts/abstract_fit.py check $(SPARE_LEF) $(METAL_ABSTRACT_RAW) \
+	  > $(METAL_ECO)/abstract_check.log 2>&1 || { cat $(METAL_ECO)/abstract_check.log; exit 1; }
+	@cat $(METAL_ECO)/abstract_check.log
+
+.PHONY: check-metal-abstract
+
+# The own checks on the layout of release 1.3: clock and trunk, floorplan
+# with the macro places of release 1.0, scan shift with the chain order of
+# release 1.2, the four-state reset check on the release 1.3 RTL and
+# netlist, the spare cells with the change file, the kept wires, the fit
+# in the release 1.2 abstract and the mask list, each with its faults
+METAL_SIM_DIR := build/simchecks_metal
+
+metal-checks: $(METAL_SRC)/applied
+	@test -f $(METAL_BUILD)/final.odb || { echo "metal-checks: no release 1.3 layout, run make metal-final"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock FINAL=$(METAL_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final FINAL=$(METAL_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-macros MACRO_LAYOUT=$(METAL_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-scan SIM_NETLIST=$(METAL_BUILD)/final.v STITCH_LOG=$(SPARE_BUILD)/5_stitch/5_stitch.log \
+	  SCAN_ORDER=$(SPARE_BUILD)/5_stitch_scan.def SIM_DIR=$(METAL_SIM_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-reset-x DESIGN_JSON=$(METAL_DESIGN) SIM_NETLIST=$(METAL_BUILD)/final.v \
+	  SIM_DIR=$(METAL_SIM_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-metal-spare check-metal-spare-fault || status=1; \
+	$(MAKE) --no-print-directory check-metal-keep check-metal-keep-fault || status=1; \
+	$(MAKE) --no-print-directory check-metal-abstract || status=1; \
+	$(MAKE) --no-print-directory check-masks check-masks-fault || status=1; \
+	exit $$status
+
+.PHONY: metal-checks
+
+# Layer-by-layer comparison of the release 1.2 and 1.3 GDS. Only Metal1 to
+# Metal4 and Via1 to Via3 may differ, and every cell instance, the top cell
+# and the die box must be those of release 1.2.
+MASK_LIST       := $(METAL_BUILD)/mask_list.tsv
+MASK_FAULT_DIR  ?= $(METAL_BUILD)/fault/mask
+MASK_FAULT_CELL := spare_g01_nand0
+MASK_CHECK       = $(KLAYOUT_PYTHON) scripts/mask_list.py
+
+check-masks:
+	@test -f $(SPARE_BUILD)/final.gds || { echo "check-masks: no release 1.2 GDS, run make spare-final"; exit 1; }
+	@test -f $(METAL_BUILD)/final.gds || { echo "check-masks: no release 1.3 GDS, run make metal-final"; exit 1; }
+	@status=0; $(MASK_CHECK) $(SPARE_BUILD)/final.gds $(METAL_BUILD)/final.gds --out $(MASK_LIST) \
+	  > $(METAL_BUILD)/mask_list.log 2>&1 || status=$$?; \
+	cat $(METAL_BUILD)/mask_list.log; exit $$status
+
+# The release 1.2 GDS with one spare cell moved by a site and one Metal5
+# path widened must fail, naming the cell, Metal5 and the base layers of
+# the cell. The release 1.2 GDS against itself must pass with no layer
+# changed, and with one Metal3 path widened it must pass with Metal3
+# alone listed.
+check-masks-fault:
+	@test -f $(SPARE_BUILD)/final.gds || { echo "check-masks-fault: no release 1.2 GDS, run make spare-final"; exit 1; }
+	@mkdir -p $(MASK_FAULT_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/mask_faults.py $(SPARE_BUILD)/final.gds $(MASK_FAULT_DIR) --cell $(MASK_FAULT_CELL)
+
+	@if $(MASK_CHECK) $(SPARE_BUILD)/final.gds $(MASK_FAULT_DIR)/moved_cell_metal5.gds --out $(MASK_FAULT_DIR)/moved_cell_metal5.tsv \
+	  > $(MASK_FAULT_DIR)/moved_cell_metal5.log 2>&1; then \
+	  cat $(MASK_FAULT_DIR)/moved_cell_metal5.log; echo "check-masks-fault: the check passed a moved cell and a wider Metal5 path"; exit 1; fi
+	@cat $(MASK_FAULT_DIR)/moved_cell_metal5.log
+	@grep -q '^check mask_list FAIL' $(MASK_FAULT_DIR)/moved_cell_metal5.log \
+	  || { echo "check-masks-fault: no FAIL verdict for the moved cell"; exit 1; }
+	@grep -qE '^problem +instance $(MASK_FAULT_CELL) .* moved' $(MASK_FAULT_DIR)/moved_cell_metal5.log \
+	  || { echo "check-masks-fault: the moved cell $(MASK_FAULT_CELL) is not named"; exit 1; }
+	@for layer in Metal5 Activ GatPoly Cont; do \
+	  grep -qE "^differs +$$layer\.drawing .* FROZEN" $(MASK_FAULT_DIR)/moved_cell_metal5.log \
+	    || { echo "check-masks-fault: $$layer is not named as changed"; exit 1; }; \
+	done
+
+	@$(MASK_CHECK) $(SPARE_BUILD)/final.gds $(SPARE_BUILD)/final.gds --out $(MASK_FAULT_DIR)/same.tsv \
+	  > $(MASK_FAULT_DIR)/same.log 2>&1 \
+	  || { cat $(MASK_FAULT_DIR)/same.log; echo "check-masks-fault: the release 1.2 GDS fails against itself"; exit 1; }
+	@cat $(MASK_FAULT_DIR)/same.log
+	@! grep -q '^differs' $(MASK_FAULT_DIR)/same.log \
+	  || { echo "check-masks-fault: the release 1.2 GDS differs from itself"; exit 1; }
+
+	@$(MASK_CHECK) $(SPARE_BUILD)/final.gds $(MASK_FAULT_DIR)/metal3.gds --out $(MASK_FAULT_DIR)/metal3.tsv \
+	  > $(MASK_FAULT_DIR)/metal3.log 2>&1 \
+	  || { cat $(MASK_FAULT_DIR)/metal3.log; echo "check-masks-fault: the check failed a Metal3 change"; exit 1; }
+	@cat $(MASK_FAULT_DIR)/metal3.log
+	@test "$$(grep -c '^differs' $(MASK_FAULT_DIR)/metal3.log)" = 1 \
+	  && grep -qE '^differs +Metal3\.drawing .* allowed' $(MASK_FAULT_DIR)/metal3.log \
+	  || { echo "check-masks-fault: the Metal3 change is not listed as the one changed mask"; exit 1; }
+	@echo "check-masks-fault: the check failed the moved cell and Metal5, and passed the same GDS and Metal3, as it must"
+
+.PHONY: check-masks check-masks-fault
+
+# Slack through every net that the change touched, release 1.2 against
+# release 1.3, from the views of each layout
+METAL_PATHS     := $(METAL_BUILD)/paths
+METAL_PATH_RUNS := func_aged:slow func_aged:fast func_fresh:fast shift_aged:slow shift_aged:fast
+
+metal-paths: $(METAL_BUILD)/final.odb
+	@mkdir -p $(METAL_PATHS)
+	@cut -f1 $(METAL_ECO)/nets.txt > $(METAL_PATHS)/nets.txt
+	@for release in 1.2:$(SPARE_BUILD) 1.3:$(METAL_BUILD); do \
+	  name=$${release%%:*}; dir=$${release#*:}; \
+	  $(MAKE) --no-print-directory FINAL=$$dir $$dir/views/$(TOP).v $$dir/views/$(TOP)_slow.spef $$dir/views/$(TOP)_fast.spef \
+	    $(foreach run,$(METAL_PATH_RUNS),$$dir/views/$(TOP)_$(subst :,_,$(run)).sdc) || exit 1; \
+	  for run in $(METAL_PATH_RUNS); do \
+	    mode=$${run%%:*}; corner=$${run#*:}; out=$(METAL_PATHS)/$${name}_$${mode}_$$corner; \
+	    FLOW_SETTINGS=flow/settings PATHS_CORNER=$$corner PATHS_NETLIST=$$dir/views/$(TOP).v \
+	      PATHS_SPEF=$$dir/views/$(TOP)_$$corner.spef PATHS_SDC=$$dir/views/$(TOP)_$${mode}_$$corner.sdc \
+	      PATHS_NETS=$(METAL_PATHS)/nets.txt PATHS_OUT=$$out.tsv \
+	      openroad -no_init -threads $(VIEWS_THREADS) -exit -log $$out.log scripts/metal_paths.tcl > /dev/null 2>&1 \
+	      || { tail -20 $$out.log; exit 1; }; \
+	  done; \
+	done
+	@$(PYTHON) scripts/metal_paths_table.py $(METAL_PATHS) $(METAL_PATH_RUNS) > $(METAL_PATHS)/paths.txt; \
+	  status=$$?; cat $(METAL_PATHS)/paths.txt; exit $$status
+
+.PHONY: metal-paths
+
+# Hand-off set of release 1.3. Its LEF, pin order and chain order are
+# those of release 1.2: the manifests show them by checksum, with the
+# constraints of every mode and corner, and check-metal-abstract shows that
+# every shape of the release 1.3 layout lies inside the release 1.2
+# abstract. The change file, the spare-cell map with the used cells and
+# the reach left, and the mask list go with it.
+METAL_SIGNOFF_REPORT ?= build/signoff/$(METAL)/report.json
+METAL_HANDOFF_SAME   := $(TOP).lef $(TOP)_pins.csv $(TOP)_scan_chains.def $(foreach run,$(ARCS_RUNS),$(TOP)_$(run).sdc)
+
+metal-handoff: $(METAL_MAP)
+	$(MAKE) --no-print-directory check-metal-abstract check-masks
+	$(MAKE) --no-print-directory handoff-set FINAL=$(METAL_BUILD) CHAIN_ORDER=$(SPARE_BUILD)/5_stitch_scan.def \
+	  CHAIN_ORDER_LOG=$(SPARE_BUILD)/5_stitch/5_stitch.log \
+	  HANDOFF_LEF=$(SPARE_LEF) HANDOFF_LEF_MAKER=scripts/abstract_fit.py HANDOFF_LEF_LOG=$(METAL_ECO)/abstract_check.log \
+	  SIGNOFF_REPORT=$(METAL_SIGNOFF_REPORT) \
+	  HANDOFF_EXTRA='$(METAL_CHANGE)|$(TOP)_metal_change.txt|scripts/eco_spare.py|$(METAL_ECO)/change.rpt \
+	    $(METAL_MAP)|$(TOP)_metal_map.tsv|scripts/check_spare.py|$(METAL_BUILD)/spare_map.log \
+	    $(METAL_BUILD)/mask_list.tsv|$(TOP)_mask_list.tsv|scripts/mask_list.py|$(METAL_BUILD)/mask_list.log'
+	@$(PYTHON) scripts/handoff_compare.py $(SPARE_BUILD)/handoff/MANIFEST.tsv $(METAL_BUILD)/handoff/MANIFEST.tsv \
+	  $(METAL_HANDOFF_SAME) > $(METAL_BUILD)/handoff_compare.txt || { cat $(METAL_BUILD)/handoff_compare.txt; exit 1; }
+	@cat $(METAL_BUILD)/handoff_compare.txt
+
+.PHONY: metal-handoff
+
+# The derivation on the placed release 1.2 layout, for the landing checks,
+# which build release 1.2 to placement only. It holds no routes, so the
+# check that a cut pin's tie wires leave it reachable passes every cell,
+# and the change can differ from that of the routed layout in which cell
+# of a group it takes.
+METAL_PLACED := $(METAL_BUILD)/eco_placed
+
+metal-change-placed: $(METAL_BUILD)/synth/$(TOP).v $(SYNC_BUILD)/synth/$(TOP).v
+	@test -f $(SPARE_BUILD)/6_placed.def || { echo "metal-change-placed: no placed release 1.2 layout"; exit 1; }
+	@mkdir -p $(METAL_PLACED)
+	$(PYTHON) scripts/check_spare.py map --def $(SPARE_BUILD)/6_placed.def --settings flow/settings/spare.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --out $(METAL_PLACED)/map.tsv > $(METAL_PLACED)/map.log 2>&1 \
+	  || { cat $(METAL_PLACED)/map.log; exit 1; }
+	$(PYTHON) scripts/eco_spare.py --liberty $(SYNC_LIBS) --layout $(SPARE_BUILD)/6_placed.v \
+	  --def $(SPARE_BUILD)/6_placed.def --map $(METAL_PLACED)/map.tsv --synth $(METAL_BUILD)/synth/$(TOP).v \
+	  --base-synth $(SYNC_BUILD)/synth/$(TOP).v $(addprefix --lef ,$(METAL_LEFS) $(METAL_MACRO_LEFS)) \
+	  --change $(METAL_PLACED)/change.txt --report $(METAL_PLACED)/change.rpt
+
+.PHONY: metal-change-placed

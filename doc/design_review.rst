@@ -512,3 +512,92 @@ clone.
        cells (section 16.4).
      - The specification's worked example; the next release's metal-only
        change is the test of the provision
+
+
+6 Review of Release 1.3
+=======================
+
+Release 1.3 adds conformal-layer blanking as the first metal-only change
+made from the spare cells of release 1.2 (Kasane-RPU Design Specification,
+section 17). Its plan was reviewed against the release 1.2 layout and the
+release 1.1 change flow before the change was written, and its layout
+work found one more case. All are listed below. Sections named in the
+table are those of the Kasane-RPU Design Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A rejected copy loses the safety command. With conformal_off copied
+       by the active clock gate like the rest of the set, a CTRL write with
+       conformal_off and a COMMIT that meet an illegal staged set (V_TOTAL
+       = 1025 with V_ACTIVE = 1024, left by an earlier packet) reach the
+       frame start with copy_due at 1 and timing_legal at 0.
+       commit_pending clears, the active bit stays 0 and layer 0 stays on
+       the screen, and the host has no readback to see it.
+     - high
+     - conformal_off is copied by every COMMIT at its copy time (copy_due),
+       also when the rest of the set is rejected. Its active register is an
+       enable flip-flop on copy_due on the free-running clock, in the RTL
+       and in the spare cells. pix_rst_n clears it and the host commits it
+       again after a reset (section 17.1 and the interface specification,
+       section 3.4).
+     - The testbench run conformal_illegal, with the timing running and
+       with it stopped, and the hand mutant that copies the bit on the
+       legal copy alone (make metal-mutants)
+   * - M2
+     - A used group leaves its area without a spare flip-flop. The groups
+       are a minimal cover, so taking both flip-flops of the group nearest
+       u_config leaves registers there more than 200 um from a pix_clk
+       spare flip-flop, and a reach figure that counts used flip-flops
+       would not show it. The plan also took every spare flip-flop for a
+       pix_clk one, which dff0 of the eight sns_clk groups is not.
+     - medium
+     - The two flip-flops come from two groups, one each, and only from
+       groups whose two flip-flops are both on pix_clk. The spare-cell
+       check reads the change file and measures the reach over the unused
+       spares alone for each domain, and the spare-cell map of the hand-off
+       set records it.
+     - The spare-cell check on the release 1.3 layout with its planted
+       faults (both flip-flops of one group used, a used pin left on its
+       tie, an unused gate joined to a net), and the hold slack through the
+       staged-to-active net between the two groups (make metal-paths)
+   * - M3
+     - A touched net loses its wire. The release 1.1 change steps remove
+       the whole wire of a net that loses a pin and route every touched net
+       again (in release 1.1, net13590 lost its only Metal5 shape).
+       seeded runs on Metal5 from its driver to ls_visible; cutting
+       ls_visible/D from it and routing it again under Metal4 would detour,
+       and changing its Metal5 shape would change a frozen mask.
+     - medium
+     - A touched net keeps every shape that it has. A cut pin loses only
+       its stub, the wire pieces and vias up to Via3 that serve it alone,
+       and only new branches are routed, at Metal4 or below, each ending
+       on a node of the net's kept wire (section 17.4).
+     - The kept-wire check with its planted touched net on Metal5 and its
+       planted lost Metal5 wire (make check-metal-keep-fault), the mask
+       list of the release 1.2 and 1.3 GDS with its planted fault (make
+       check-masks-fault), and the sign-off's frozen check of the layers
+       from Metal5 up
+   * - M4
+     - The configuration moved channels. The plan took u_config and
+       u_line_setup to stand in channel 2, as in releases 1.0 and 1.1, so
+       that no new net crosses a macro row. In the release 1.2 layout the
+       registers of u_config stand in channel 1 (commit_pending at
+       y = 1108 um) and ls_visible in channel 2 (y = 491 um), so the active
+       bit must reach the gate before ls_visible round rows B and C at
+       Metal4 or below, 2,670 um by the path round the macros.
+     - medium
+     - The change file drives that net through a chain of seven spare
+       buf_4, one from each group along the path, each stage at most
+       550 um by the path round the macros (section 17.3). The cost is
+       seven of the 70 spare buffers.
+     - The transition and setup checks of the sign-off on the release 1.3
+       layout, and the slack through each stage of the chain against
+       release 1.2 (make metal-paths)

@@ -3,8 +3,9 @@
 # -----------------------------------------------------------------------------
 # Reads the DEF in which scripts/eco_metal_splice.py put the new branches.
 # Cells, fill and every other wire are those of the start layout, so no
-# fill is placed and no repair runs: the whole layout is checked with the
-# router's rules and the antenna rules, and saved.
+# fill is placed and no buffer is added: antenna violations get metal
+# bridges, and the whole layout is checked with the router's rules and the
+# antenna rules, and saved.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/cts.tcl
@@ -33,8 +34,36 @@ if {$stray > 0} {
     error "eco_metal_finish: $stray trunk nets off the trunk layers or the rule"
 }
 
+# A DEF carries no dont_touch marks: the spare gates, ties and tie nets
+# get theirs again, as the spare stage gave them. Spare flip-flops stay
+# unmarked.
+source $flow_dir/settings/spare.tcl
+set marked 0
+foreach inst [[block] getInsts] {
+    if {[string match spare_g* [$inst getName]] && [[$inst getMaster] getName] ne $spare(flop_master)} {
+        $inst setDoNotTouch 1
+        incr marked
+    }
+}
+foreach net [[block] getNets] {
+    if {[string match spare_g*_lo* [$net getName]]} {
+        $net setDoNotTouch 1
+        incr marked
+    }
+}
+puts "eco_metal_finish: $marked spare cells and tie nets marked dont_touch"
+
 check_placement -verbose
 check_supplies
+
+# An antenna violation of a new branch is mended with a metal bridge, which
+# adds no cell; the kept-wire check and the mask list hold the bridge to
+# the branch's own net and to the layers up to Metal4.
+set antennas [check_antennas]
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+    puts "eco_metal_finish: $antennas antenna violations before the bridges"
+}
 
 detailed_route -check_only -output_drc $stage_dir/drc_check_metal.rpt
 set channel [open $stage_dir/drc_check_metal.rpt r]

@@ -82,8 +82,11 @@ close $channel
 # Held wires
 # =============================================================================
 
-# Shapes of a gaining net within the clearance of its tap are left out
-# here, because the tap stands on them; the splice keeps them.
+# The wire of a gaining net is held on its branch net, so that the router
+# takes it for the branch's own metal, but for the shapes on Metal1, which
+# touch the net's pins and stay with the net. Shapes within the clearance
+# of a tap are left out, because the tap stands on them; the splice keeps
+# them.
 proc near_tap {box layer tap} {
     lassign $tap tap_layer lx ly ux uy
     return [expr {$layer eq $tap_layer && [$box xMax] >= $lx && [$box xMin] <= $ux \
@@ -96,6 +99,16 @@ proc via_near_tap {via x y tap} {
         set layer [$box getTechLayer]
         if {$layer eq "NULL" || [$layer getName] ne $tap_layer} continue
         if {[$box xMax] + $x >= $lx && [$box xMin] + $x <= $ux && [$box yMax] + $y >= $ly && [$box yMin] + $y <= $uy} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc via_on_metal1 {via} {
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "Metal1"} {
             return 1
         }
     }
@@ -115,11 +128,11 @@ foreach net [[block] getNets] {
         continue
     }
     set tap [expr {[dict exists $tap_boxes [$net getName]] ? [dict get $tap_boxes [$net getName]] : ""}]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set branch_swire ""
     if {[dict exists $branch_of [$net getName]]} {
-        set swire [odb::dbSWire_create [[block] findNet [dict get $branch_of [$net getName]]] ROUTED]
+        set branch_swire [odb::dbSWire_create [[block] findNet [dict get $branch_of [$net getName]]] ROUTED]
         set tap ""
-    } else {
-        set swire [odb::dbSWire_create $net ROUTED]
     }
     $shape_itr begin $wire
     while {[$shape_itr next $shape]} {
@@ -133,14 +146,22 @@ foreach net [[block] getNets] {
                 incr left_out
                 continue
             }
-            odb::dbSBox_create $swire $via $x $y NONE
+            set target $swire
+            if {$branch_swire ne "" && ![via_on_metal1 $via]} {
+                set target $branch_swire
+            }
+            odb::dbSBox_create $target $via $x $y NONE
         } else {
             set box [$shape getBox]
             if {$tap ne "" && [near_tap $box [[$shape getTechLayer] getName] $tap]} {
                 incr left_out
                 continue
             }
-            odb::dbSBox_create $swire [$shape getTechLayer] \
+            set target $swire
+            if {$branch_swire ne "" && [[$shape getTechLayer] getName] ne "Metal1"} {
+                set target $branch_swire
+            }
+            odb::dbSBox_create $target [$shape getTechLayer] \
                 [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
         }
     }
@@ -151,12 +172,33 @@ foreach net [[block] getNets] {
 puts "eco_metal_route: $held nets held, $left_out shapes under taps left out"
 
 # =============================================================================
+# Blockages over the free areas of the release 1.2 abstract
+# =============================================================================
+
+set blockages {}
+set channel [open [flow_env FLOW_ECO_GAPS] r]
+foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] name x1 y1 x2 y2
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+        error "eco_metal_route: no layer $name in '$line'"
+    }
+    lappend blockages [odb::dbObstruction_create [block] $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+}
+close $channel
+puts "eco_metal_route: [llength $blockages] free areas of the release 1.2 abstract blocked"
+
+# =============================================================================
 # Routes
 # =============================================================================
 
+# Antenna violations of the branches are cured with metal bridges alone,
+# because the change may add no diode.
+
 set layers $eco_metal(route_bottom)-$eco_metal(route_top)
 set_routing_layers -signal $layers -clock $layers
-global_route -congestion_report_file $stage_dir/congestion_eco_metal.rpt
+global_route -allow_congestion -congestion_report_file $stage_dir/congestion_eco_metal.rpt
 
 detailed_route -output_drc $stage_dir/drc_eco_metal.rpt \
     -bottom_routing_layer $eco_metal(route_bottom) \
@@ -164,6 +206,7 @@ detailed_route -output_drc $stage_dir/drc_eco_metal.rpt \
     -or_seed $route(seed) \
     -droute_end_iter $route(end_iteration) \
     -droute_time_limit $route(time_limit) \
+    -bridge_antennas \
     -verbose 1
 
 set channel [open $stage_dir/drc_eco_metal.rpt r]
@@ -178,6 +221,9 @@ foreach name [dict keys $routed] {
 }
 
 # Only the routed nets are taken from this DEF.
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[dict exists $routed [$net getName]]} continue

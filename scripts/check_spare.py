@@ -409,6 +409,23 @@ class Spares:
             self.groups.setdefault(group, {})[match.group(2)] = name
             self.suffix[name] = (group, match.group(2))
         self.register_lists = None
+        self.used = {}
+        self.named = set()
+
+    # Cells that a metal-only change uses, and the pins of theirs that it
+    # cuts or joins
+    def apply(self, change):
+        self.used = dict(change.uses)
+        self.named = {(inst, pin) for _, inst, pin, _ in change.cuts + change.joins if inst in self.used}
+
+    def unused(self, kind=None):
+        for group, suffix, inst in self.members(kind):
+            if inst not in self.used:
+                yield group, suffix, inst
+
+    def tie_nets(self):
+        return {net for inst in self.suffix if self.layout.components[inst].master == self.settings.tie_master
+                for net in [self.layout.net(inst, self.settings.tie_pin)] if net}
 
     def members(self, kind=None):
         for group in sorted(self.groups):
@@ -506,6 +523,60 @@ def read_chains(path):
 
 
 # =============================================================================
+# Change file
+# =============================================================================
+
+# Fields of each statement; the function text of a use may hold spaces.
+CHANGE_FIELDS = {"use": 3, "net": 2, "cut": 4, "join": 4, "move": 5}
+
+
+class Change:
+    def __init__(self):
+        self.uses = {}
+        self.nets = []
+        self.cuts = []
+        self.joins = []
+        self.moves = []
+
+
+def read_change(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise Unreadable(f"cannot read change file {path}: {getattr(error, 'strerror', None) or error}")
+    change = Change()
+    stated = {}
+    for number, line in enumerate(lines, start=1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        verb = line.split(" ", 1)[0]
+        if verb not in CHANGE_FIELDS:
+            raise Unreadable(f"{path} line {number}: unknown statement '{verb}'")
+        fields = line.split(" ", CHANGE_FIELDS[verb] - 1)
+        if len(fields) != CHANGE_FIELDS[verb] or not all(fields) or (verb != "use" and " " in fields[-1]):
+            raise Unreadable(f"{path} line {number} is unreadable: '{line}'")
+        if verb == "use":
+            if fields[1] in change.uses:
+                raise Unreadable(f"{path} line {number}: {fields[1]} is used twice")
+            change.uses[fields[1]] = fields[2].strip()
+            continue
+        if verb == "net":
+            change.nets.append((number, fields[1]))
+            continue
+
+        # A pin is cut once and joined once at most
+        key = (verb == "cut", fields[1], fields[2])
+        if key in stated:
+            raise Unreadable(f"{path} line {number}: {fields[1]}/{fields[2]} is stated on line {stated[key]} already")
+        stated[key] = number
+        {"cut": change.cuts, "join": change.joins, "move": change.moves}[verb].append((number, *fields[1:]))
+    if not change.uses:
+        raise Unreadable(f"{path} uses no spare cell")
+    return change
+
+
+# =============================================================================
 # Check items
 # =============================================================================
 
@@ -545,6 +616,8 @@ def check_ties(spares):
     expected = {}
     for group, suffix, inst in spares.members():
         for pin in spares.tied_pins(suffix, inst):
+            if (inst, pin) in spares.named:
+                continue
             net = layout.net(inst, pin)
             if net is None:
                 errors.append(f"{inst}/{pin} is open")
@@ -568,7 +641,8 @@ def check_ties(spares):
         if strays:
             errors.append(f"tie net {net} of {driver} holds {' '.join(strays)} from another group or row")
         loads = [(inst, pin) for inst, pin in layout.nets[net] if (inst, pin) != drivers[0]]
-        others = [f"{inst}/{pin}" if inst != "PIN" else f"port {pin}" for inst, pin in loads if (inst, pin) not in tied]
+        others = [f"{inst}/{pin}" if inst != "PIN" else f"port {pin}" for inst, pin in loads
+                  if (inst, pin) not in tied and (inst, pin) not in spares.named]
         if others:
             errors.append(f"tie net {net} of {driver} also loads {' '.join(others[:REPORT_LIMIT])}")
         if len(loads) > settings.tie_fanout:
@@ -578,14 +652,16 @@ def check_ties(spares):
     if not expected and not errors:
         errors.append("no spare cell has a tied pin to judge")
     pins = sum(map(len, expected.values()))
-    return errors, f"{pins} tied pins on {tie_count} tie nets, at most {loads_most} loads a tie (limit {settings.tie_fanout})"
+    shown = f", {len(spares.named)} pins that the change cuts or joins left out" if spares.used else ""
+    return errors, (f"{pins} tied pins on {tie_count} tie nets, at most {loads_most} loads a tie "
+                    f"(limit {settings.tie_fanout}){shown}")
 
 
 def check_outputs(spares):
     layout = spares.layout
     errors = []
     outputs = 0
-    for group, suffix, inst in spares.members("gate"):
+    for group, suffix, inst in spares.unused("gate"):
         for pin, way in sorted(layout.master(inst).pins.items()):
             if way != "OUTPUT":
                 continue
@@ -596,7 +672,7 @@ def check_outputs(spares):
                 errors.append(f"{inst}/{pin} drives {net}: {' '.join(others[:REPORT_LIMIT])}")
     if not outputs:
         errors.append("no spare gate output to judge")
-    return errors, f"{outputs} spare gate outputs"
+    return errors, f"{outputs} {'unused ' if spares.used else ''}spare gate outputs"
 
 
 def check_scan_enable(spares):
@@ -785,6 +861,121 @@ def check_dont_touch(spares, table):
     return errors, f"{len(spare_names)} spare cells"
 
 
+def check_change(spares, change):
+    layout, settings = spares.layout, spares.settings
+    errors = []
+    for inst, function in sorted(change.uses.items()):
+        if inst not in spares.suffix:
+            errors.append(f"use {inst} ({function}): no spare cell of the layout")
+        elif settings.kind(spares.suffix[inst][1]) == "tie":
+            errors.append(f"use {inst} ({function}): a tie cell")
+
+    # New nets: one driver and a load
+    for number, net in change.nets:
+        if net not in layout.nets:
+            errors.append(f"line {number}: net {net} is not in the layout")
+            continue
+        drivers = layout.drivers(net)
+        if len(drivers) != 1:
+            errors.append(f"line {number}: net {net} has {len(drivers)} drivers, not one")
+        elif len(layout.nets[net]) < 2:
+            errors.append(f"line {number}: net {net} has no load")
+
+    # Spare pins only of used cells, and each cut from a tie of its group
+    tie_nets = spares.tie_nets()
+    for number, inst, pin, net in change.cuts + change.joins:
+        if inst in spares.suffix and inst not in change.uses:
+            errors.append(f"line {number}: {inst}/{pin} belongs to a spare cell that no use line names")
+    for number, inst, pin, tie_net in change.cuts:
+        driver = layout.drivers(tie_net) if tie_net in tie_nets else []
+        if inst not in spares.suffix:
+            errors.append(f"line {number}: cut {inst}/{pin} from {tie_net}, but {inst} is no spare cell")
+        elif not driver or spares.suffix[driver[0][0]][0] != spares.suffix[inst][0]:
+            errors.append(f"line {number}: cut {inst}/{pin} from {tie_net}, which is no tie net of "
+                          f"{spares.suffix[inst][0]}")
+
+    for number, inst, pin, net in change.joins:
+        found = layout.net(inst, pin)
+        if found != net:
+            errors.append(f"line {number}: {inst}/{pin} is on {found or 'no net'}, not on {net}")
+        elif inst in layout.components and layout.direction(inst, pin) == "OUTPUT" and len(layout.drivers(net)) > 1:
+            shown = " ".join(f"{cell}/{out}" for cell, out in layout.drivers(net))
+            errors.append(f"line {number}: {net} has more than one driver: {shown}")
+    for number, inst, pin, before, after in change.moves:
+        found = layout.net(inst, pin)
+        if inst in spares.suffix:
+            errors.append(f"line {number}: move of {inst}/{pin}, a spare cell's pin")
+        if found == before:
+            errors.append(f"line {number}: {inst}/{pin} is still on {before}, not moved to {after}")
+        elif found != after:
+            errors.append(f"line {number}: {inst}/{pin} is on {found or 'no net'}, not moved to {after}")
+    return errors, (f"{len(change.uses)} used cells, {len(change.nets)} new nets, {len(change.cuts)} cuts, "
+                    f"{len(change.joins)} joins, {len(change.moves)} moves")
+
+
+# Every pin of a used cell is on a net that the change states, or is an
+# input that the change leaves on its tie. The scan, clock and reset pins
+# of a used flop stay with the items that judge every spare flop.
+def check_used(spares, change):
+    layout, settings = spares.layout, spares.settings
+    errors = []
+    tie_nets = spares.tie_nets()
+    reported = set()
+    for number, inst, pin, tie_net in change.cuts:
+        if layout.net(inst, pin) == tie_net:
+            errors.append(f"line {number}: {inst}/{pin} is still on its tie net {tie_net}")
+            reported.add((inst, pin))
+
+    pins = 0
+    for inst in sorted(change.uses):
+        if inst not in spares.suffix:
+            continue
+        suffix = spares.suffix[inst][1]
+        tied = spares.tied_pins(suffix, inst)
+        for pin, way in sorted(layout.master(inst).pins.items()):
+            named = (inst, pin) in spares.named
+            if settings.kind(suffix) == "flop" and pin not in tied:
+                continue
+            pins += 1
+            net = layout.net(inst, pin)
+            if net in tie_nets:
+                if (named or pin not in tied) and (inst, pin) not in reported:
+                    errors.append(f"{inst}/{pin} is used and still on tie net {net}")
+                continue
+            if way == "OUTPUT":
+                connected = net is not None and any(other != (inst, pin) for other in layout.nets[net])
+            else:
+                connected = net is not None and bool(layout.drivers(net))
+            if not connected:
+                errors.append(f"{inst}/{pin} is left open")
+            elif not named:
+                errors.append(f"{inst}/{pin} is on {net}, which the change file does not state")
+    return errors, f"{len(change.uses)} used cells, {pins} of their pins judged"
+
+
+# A group gives one flop at most, and a group with a flop on another clock
+# gives none, so that every group keeps a pix_clk spare flop.
+def check_used_flops(spares, stated):
+    settings = spares.settings
+    errors = []
+    used = []
+    for group in sorted(spares.groups):
+        flops = [(suffix, inst) for suffix, inst in sorted(spares.groups[group].items())
+                 if settings.kind(suffix) == "flop"]
+        taken = [inst for _, inst in flops if inst in spares.used]
+        if not taken:
+            continue
+        used += taken
+        if len(taken) > 1:
+            errors.append(f"{group} gives {len(taken)} flops to the change: {' '.join(taken)}")
+        others = [f"{inst} on {clock or 'no clock'}" for _, inst in flops
+                  if (clock := spare_domain(spares, inst, stated)) != settings.pix_clock]
+        if others:
+            errors.append(f"{' '.join(taken)} is used from {group}, which has {', '.join(others)}")
+    shown = ", ".join(f"{inst} ({spares.suffix[inst][0]})" for inst in used) or "none"
+    return errors, f"{len(used)} used spare flops: {shown}"
+
+
 def nearest(point, targets):
     x, y = point
     best, name = None, None
@@ -811,40 +1002,60 @@ def functional_cells(layout):
             yield name
 
 
-def check_reach(spares):
+# With a change applied, reach is measured to the spares that it left
+# unused, and the cells that it uses need reach like functional cells.
+def measure_reach(spares):
     layout, settings = spares.layout, spares.settings
     errors = []
     limit = settings.reach * layout.dbu
-    centres = [(group, spares.centre(group)) for group in sorted(spares.groups)]
+    groups = [group for group in sorted(spares.groups)
+              if not spares.used or any(settings.kind(suffix) == "gate" and inst not in spares.used
+                                        for suffix, inst in spares.groups[group].items())]
+    centres = [(group, spares.centre(group)) for group in groups]
     centres = [(group, centre) for group, centre in centres if centre]
-    cells = list(functional_cells(layout))
+    used = sorted(inst for inst in spares.used if inst in spares.suffix)
+    cells = list(functional_cells(layout)) + used
     unplaced = [inst for inst in cells if not layout.placed(inst)]
     if unplaced:
         errors.append(f"{len(unplaced)} functional cells are not placed: {' '.join(unplaced[:REPORT_LIMIT])}")
     cells = [inst for inst in cells if layout.placed(inst)]
     if not centres or not cells:
-        return errors + [f"{len(centres)} placed groups and {len(cells)} placed functional cells to judge"], ""
+        return errors + [f"{len(centres)} placed groups and {len(cells)} placed functional cells to judge"], [], 0
 
     figures = []
     distance, inst, group = worst_distance(layout, cells, centres)
-    figures.append(f"worst {distance / layout.dbu:.1f} um from {inst} to {group}")
+    figures.append(("cells", distance / layout.dbu, inst, group))
     if distance > limit:
         errors.append(f"{inst} is {distance / layout.dbu:.1f} um from the nearest group centre ({group})")
 
     # Each domain from its registers to its own spare flops
     for clock in settings.clocks:
         registers = [inst for inst in spares.registers()[clock] if layout.placed(inst)]
-        flops = [(inst, layout.centre(inst)) for _, _, inst in spares.members("flop")
+        registers += [inst for inst in used if settings.kind(spares.suffix[inst][1]) == "flop"
+                      and layout.placed(inst) and spares.domain(inst, THROUGH_REPEATERS) == clock]
+        flops = [(inst, layout.centre(inst)) for _, _, inst in spares.unused("flop")
                  if layout.placed(inst) and spares.domain(inst, THROUGH_REPEATERS) == clock]
         if not registers or not flops:
             errors.append(f"{len(registers)} {clock} registers and {len(flops)} spare flops on {clock} to judge")
             continue
         distance, inst, flop = worst_distance(layout, registers, flops)
-        figures.append(f"{clock} {distance / layout.dbu:.1f} um from {inst} to {flop}")
+        figures.append((clock, distance / layout.dbu, inst, flop))
         if distance > limit:
             errors.append(f"{clock} register {inst} is {distance / layout.dbu:.1f} um from the nearest "
-                          f"spare flop on {clock} ({flop})")
-    return errors, f"{'; '.join(figures)}; limit {settings.reach:.1f} um over {len(cells)} cells"
+                          f"{'unused ' if spares.used else ''}spare flop on {clock} ({flop})")
+    return errors, figures, len(cells)
+
+
+def check_reach(spares):
+    errors, figures, count = measure_reach(spares)
+    if not figures:
+        return errors, ""
+    shown = [f"{'worst' if what == 'cells' else what} {distance:.1f} um from {inst} to {target}"
+             for what, distance, inst, target in figures]
+    if spares.used:
+        return errors, (f"left over unused spares: {'; '.join(shown)}; limit {spares.settings.reach:.1f} um "
+                        f"over {count} cells with {len(spares.used)} used spare cells")
+    return errors, f"{'; '.join(shown)}; limit {spares.settings.reach:.1f} um over {count} cells"
 
 
 # =============================================================================
@@ -853,7 +1064,7 @@ def check_reach(spares):
 
 def write_map(spares, path):
     layout, settings = spares.layout, spares.settings
-    lines = ["instance\tmaster\tgroup\tx_um\ty_um\torient\tclock\ttie_net"]
+    lines = ["instance\tmaster\tgroup\tx_um\ty_um\torient\tclock\ttie_net" + ("\tuse" if spares.used else "")]
     for group, suffix, inst in spares.members():
         component = layout.components[inst]
         if not layout.placed(inst):
@@ -866,16 +1077,30 @@ def write_map(spares, path):
         if settings.kind(suffix) == "tie":
             nets = [layout.net(inst, settings.tie_pin)]
         else:
-            nets = [layout.net(inst, pin) for pin in spares.tied_pins(suffix, inst)]
+            nets = [layout.net(inst, pin) for pin in spares.tied_pins(suffix, inst) if (inst, pin) not in spares.named]
         tie_net = ",".join(sorted({net for net in nets if net})) or "-"
+        use = f"\t{spares.used.get(inst, '-')}" if spares.used else ""
         lines.append(f"{inst}\t{component.master}\t{group}\t{component.x / layout.dbu:.3f}\t"
-                     f"{component.y / layout.dbu:.3f}\t{component.orient}\t{clock}\t{tie_net}")
+                     f"{component.y / layout.dbu:.3f}\t{component.orient}\t{clock}\t{tie_net}{use}")
     if len(lines) == 1:
         raise Unreadable(f"{layout.path} holds no spare cell")
+    cells = len(lines) - 1
+
+    # Reach left for the next change
+    if spares.used:
+        unknown = sorted(set(spares.used) - set(spares.suffix))
+        if unknown:
+            raise Unreadable(f"the change uses {' '.join(unknown[:REPORT_LIMIT])}, no spare cell of the layout")
+        errors, figures, count = measure_reach(spares)
+        if not figures:
+            raise Unreadable(errors[0])
+        lines.append(f"# reach left over the unused spares, limit {settings.reach:.1f} um over {count} cells")
+        for what, distance, inst, target in figures:
+            lines.append(f"# {what:<8} {distance:7.1f} um  {inst} to {target}")
     with open(path + ".new", "w") as table:
         table.write("\n".join(lines) + "\n")
     os.replace(path + ".new", path)
-    return len(lines) - 1
+    return cells
 
 
 # =============================================================================
@@ -899,6 +1124,7 @@ def main():
     parser.add_argument("--clocks")
     parser.add_argument("--dont-touch")
     parser.add_argument("--out")
+    parser.add_argument("--change")
     args = parser.parse_args()
     if args.mode == "map" and not args.out:
         parser.error("map needs --out")
@@ -910,34 +1136,48 @@ def main():
     masters, lef_error = attempt(read_lef, args.lef)
     layout, layout_error = attempt(Layout, args.layout, masters) if masters else (None, lef_error)
     spares = Spares(layout, settings) if layout and settings else None
+    change, change_error = attempt(read_change, args.change) if args.change else (None, None)
+    if spares and change:
+        spares.apply(change)
     print(f"spare: read {args.layout} in {time.time() - start:.1f} s")
 
     if args.mode == "map":
-        if not spares:
-            sys.exit(f"spare: FAIL, no map written: {settings_error or layout_error}")
+        if not spares or change_error:
+            sys.exit(f"spare: FAIL, no map written: {settings_error or layout_error or change_error}")
         try:
             count = write_map(spares, args.out)
         except Unreadable as error:
             sys.exit(f"spare: FAIL, no map written: {error}")
-        print(f"spare: map of {count} spare cells in {len(spares.groups)} groups written to {args.out}")
+        shown = f", {len(spares.used)} of them used by {args.change}" if change else ""
+        print(f"spare: map of {count} spare cells in {len(spares.groups)} groups{shown} written to {args.out}")
         return
 
     stated, clocks_error = attempt(read_clocks, args.clocks, settings) if settings else (None, settings_error)
     table, table_error = attempt(read_dont_touch, args.dont_touch)
     chains, chains_error = attempt(read_chains, args.scan_def)
     base_error = settings_error or layout_error
+    used_error = base_error or change_error
 
     items = (
         ("groups", lambda: check_groups(spares), base_error),
-        ("ties", lambda: check_ties(spares), base_error),
-        ("outputs", lambda: check_outputs(spares), base_error),
+        ("ties", lambda: check_ties(spares), used_error),
+        ("outputs", lambda: check_outputs(spares), used_error),
         ("scan_enable", lambda: check_scan_enable(spares), base_error),
         ("clocks", lambda: check_clocks(spares, stated), base_error or clocks_error),
         ("resets", lambda: check_resets(spares, stated or {}), base_error),
         ("chains", lambda: check_chains(spares, chains, stated or {}), base_error or chains_error),
         ("dont_touch", lambda: check_dont_touch(spares, table), base_error or table_error),
-        ("reach", lambda: check_reach(spares), base_error),
     )
+
+    # A metal-only change: the file against the layout, the used cells, the
+    # flops that it takes, and the reach that it leaves
+    if args.change:
+        items += (
+            ("change", lambda: check_change(spares, change), used_error),
+            ("used", lambda: check_used(spares, change), used_error),
+            ("used_flops", lambda: check_used_flops(spares, stated or {}), used_error),
+        )
+    items += (("reach", lambda: check_reach(spares), used_error),)
     failed = 0
     for item, run, error in items:
         if error:

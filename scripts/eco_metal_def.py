@@ -103,6 +103,8 @@ class Layout:
                 if section == "NETS":
                     self.nets_end = index
                 section = None
+            elif words[:1] == ["DIEAREA"]:
+                self.die = (int(words[2]), int(words[3]), int(words[6]), int(words[7]))
             elif words[:1] == ["TRACKS"]:
                 self.tracks.setdefault(words[-2], {})[words[1]] = (int(words[2]), int(words[6]))
             elif section == "VIAS" and words[:1] == ["-"]:
@@ -194,6 +196,8 @@ class Layout:
                 x, y = points[-1]
                 shapes.append((layer, (x + values[0], y + values[1], x + values[2], y + values[3])))
                 index += 7
+            elif token == "TAPER":
+                index += 1
             elif token in self.vias:
                 x, y = points[-1]
                 for via_layer, rect in self.vias[token]:

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# spare_faults.py : release 1.2 layouts with one spare-cell fault each
+# spare_faults.py : spare-cell layouts with one planted fault each
 # -----------------------------------------------------------------------------
-# python3 tests/cases/spare_faults.py GOOD_DEF OUT_DIR --lef LEF [--lef LEF ...]
+# python3 tests/cases/spare_faults.py GOOD_DEF OUT_DIR --lef LEF [--lef LEF ...] [--change CHANGE]
 
 import argparse
 import os
@@ -176,6 +176,80 @@ def out_of_reach(text, layout, spares):
 
 
 # =============================================================================
+# Faults of a metal-only change
+# =============================================================================
+
+# Each case returns the layout text and the lines that it adds to the
+# change file.
+def used_cells(spares, change, kind):
+    return [inst for inst in sorted(change.uses) if inst in spares.suffix
+            and spares.settings.kind(spares.suffix[inst][1]) == kind]
+
+
+# The other flop of a used flop's group is used as well, in parallel on
+# the same D net.
+def both_flops(text, layout, spares, change):
+    flops = used_cells(spares, change, "flop")
+    if not flops:
+        fail("the change uses no spare flop")
+    used = flops[0]
+    group = spares.suffix[used][0]
+    other = next((inst for suffix, inst in sorted(spares.groups[group].items())
+                  if spares.settings.kind(suffix) == "flop" and inst != used), None)
+    if other is None or other in change.uses:
+        fail(f"{group} has no unused second flop beside {used}")
+    pin = spares.settings.flop_tied[0]
+    tie_net, net = layout.net(other, pin), layout.net(used, pin)
+    if tie_net is None or net is None:
+        fail(f"{other}/{pin} or {used}/{pin} is open in the good layout")
+    text = remove_connection(text, layout, tie_net, other, pin)
+    text = add_connection(text, layout, net, other, pin)
+    lines = [f"use {other} copy of {change.uses[used]}", f"cut {other} {pin} {tie_net}", f"join {other} {pin} {net}"]
+    return text, lines, f"{other} used beside {used} of {group}, {pin} moved from {tie_net} to {net}"
+
+
+# A pin that the change cuts and joins to an existing net is left on its
+# tie net, as if the layout missed both statements.
+def still_tied(text, layout, spares, change):
+    new = {net for _, net in change.nets}
+    joins = {(inst, pin): net for _, inst, pin, net in change.joins}
+    cuts = [(inst, pin, tie) for _, inst, pin, tie in change.cuts if (inst, pin) in joins]
+
+    # Existing nets first, so that no new net loses its only load
+    cuts.sort(key=lambda cut: joins[cut[:2]] in new)
+    if not cuts:
+        fail("the change cuts no pin that it joins to a net")
+    inst, pin, tie_net = cuts[0]
+    net = joins[(inst, pin)]
+    if layout.net(inst, pin) != net:
+        fail(f"{inst}/{pin} is not on {net} in the good layout")
+    text = remove_connection(text, layout, net, inst, pin)
+    text = add_connection(text, layout, tie_net, inst, pin)
+    return text, [], f"{inst}/{pin} left on {tie_net} instead of {net}"
+
+
+# An unused gate beside a used one takes a tied input from the net that
+# the used gate drives, which the change file does not state.
+def unused_joined(text, layout, spares, change):
+    settings = spares.settings
+    for used in used_cells(spares, change, "gate"):
+        outputs = [net for pin, way in sorted(layout.master(used).pins.items())
+                   if way == "OUTPUT" and (net := layout.net(used, pin))]
+        group = spares.suffix[used][0]
+        for suffix, inst in sorted(spares.groups[group].items()):
+            if settings.kind(suffix) != "gate" or inst in change.uses or not outputs:
+                continue
+            pin = spares.tied_pins(suffix, inst)[0]
+            tie_net = layout.net(inst, pin)
+            if tie_net is None:
+                continue
+            text = remove_connection(text, layout, tie_net, inst, pin)
+            text = add_connection(text, layout, outputs[0], inst, pin)
+            return text, [], f"unused {inst}/{pin} moved from {tie_net} to {outputs[0]}, driven by {used}"
+    fail("no used spare gate drives a net beside an unused gate of its group")
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -185,11 +259,13 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", default=check_spare.DEFAULT_SETTINGS)
+    parser.add_argument("--change")
     args = parser.parse_args()
 
     try:
         settings = check_spare.read_settings(args.settings)
         layout = check_spare.Layout(args.good_def, check_spare.read_lef(args.lef))
+        change = check_spare.read_change(args.change) if args.change else None
     except check_spare.Unreadable as error:
         fail(str(error))
     spares = check_spare.Spares(layout, settings)
@@ -197,6 +273,24 @@ def main():
         text = handle.read()
 
     os.makedirs(args.out_dir, exist_ok=True)
+    if change:
+        with open(args.change) as handle:
+            change_text = handle.read().rstrip("\n") + "\n"
+        cases = (
+            ("both_flops", lambda: both_flops(text, layout, spares, change)),
+            ("still_tied", lambda: still_tied(text, layout, spares, change)),
+            ("unused_joined", lambda: unused_joined(text, layout, spares, change)),
+        )
+        for case, make in cases:
+            fault, lines, note = make()
+            path = os.path.join(args.out_dir, case)
+            for suffix, content in ((".def", fault), (".txt", change_text + "".join(f"{line}\n" for line in lines))):
+                with open(path + suffix + ".new", "w") as out:
+                    out.write(content)
+                os.replace(path + suffix + ".new", path + suffix)
+            print(f"spare_faults: {path}.def and {path}.txt: {note}")
+        return
+
     cases = (
         ("missing_cell", lambda: missing_cell(text, layout)),
         ("functional_input", lambda: functional_input(text, layout, spares)),
