@@ -337,6 +337,10 @@ check-fifo-gray-fault:
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
+# Release 1.3 in the landing checks: its testbench and coverage; its
+# mutants run in make signoff, for time.
+METAL_CI_CHECKS := lock,design,bench,coverage
+
 function:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS)
 
@@ -349,7 +353,7 @@ ci: function
 	$(MAKE) eco-function eco-synth
 	$(MAKE) spare-place SPARE_PIN_PLACES=$(KEPT_PINS)
 	$(MAKE) check-spare check-spare-fault SPARE_STAGE=6_placed
-	$(MAKE) metal-function metal-synth
+	$(MAKE) metal-function metal-synth CI_CHECKS=$(METAL_CI_CHECKS)
 	$(MAKE) metal-change-placed
 
 .PHONY: function ci
