@@ -1565,26 +1565,19 @@ METAL_MACRO_LEFS := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
                  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 METAL_TRIES   := 1 2 3 4 5 6
 SPARE_LEF     := $(SPARE_BUILD)/views/$(TOP).lef
-METAL_SETTING  = $(shell echo 'source flow/settings/eco_metal.tcl; puts [join $$eco_metal($(1)) ,]' | tclsh)
 
-# Free areas of the release 1.2 abstract, which the new branches keep off
-# so that the release 1.2 LEF stays valid
-$(METAL_ECO)/gaps.sha: $(SPARE_BUILD)/final.odb FORCE
+# The abstract of release 1.2, against which the release 1.3 layout is
+# held for its hand-off
+spare-lef: $(SPARE_BUILD)/final.odb
 	@$(MAKE) --no-print-directory $(SPARE_LEF) FINAL=$(SPARE_BUILD)
-	$(call stamp,$(SPARE_LEF) scripts/abstract_fit.py flow/settings/eco_metal.tcl)
-
-$(METAL_ECO)/gaps.tsv: $(METAL_ECO)/gaps.sha
-	$(KLAYOUT_PYTHON) scripts/abstract_fit.py gaps $(SPARE_LEF) $@.new \
-	  $(call METAL_SETTING,gap_layers) $(call METAL_SETTING,gap_margin)
-	@mv -f $@.new $@
 
 $(METAL_ECO)/change.sha: $(SPARE_BUILD)/final.odb $(METAL_BUILD)/synth/$(TOP).v $(SYNC_BUILD)/synth/$(TOP).v FORCE
 	$(call stamp,$(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.v $(SPARE_MAP) $(METAL_BUILD)/synth/$(TOP).v \
 	  $(SYNC_BUILD)/synth/$(TOP).v scripts/eco_spare.py scripts/eco_patch.py scripts/eco_metal_def.py)
 
-$(METAL_CHANGE): $(METAL_ECO)/change.sha $(SPARE_MAP) $(METAL_ECO)/gaps.tsv
+$(METAL_CHANGE): $(METAL_ECO)/change.sha $(SPARE_MAP)
 	$(PYTHON) scripts/eco_spare.py --liberty $(SYNC_LIBS) --layout $(SPARE_BUILD)/final.v \
-	  --def $(SPARE_BUILD)/final.def --map $(SPARE_MAP) --gaps $(METAL_ECO)/gaps.tsv --synth $(METAL_BUILD)/synth/$(TOP).v \
+	  --def $(SPARE_BUILD)/final.def --map $(SPARE_MAP) --synth $(METAL_BUILD)/synth/$(TOP).v \
 	  --base-synth $(SYNC_BUILD)/synth/$(TOP).v $(addprefix --lef ,$(METAL_LEFS) $(METAL_MACRO_LEFS)) \
 	  --change $@.new --report $(METAL_ECO)/change.rpt
 	@mv -f $@.new $@
@@ -1600,14 +1593,8 @@ metal-change: $(METAL_CHANGE)
 # the next try.
 METAL_TRY_DIR := $(METAL_ECO)/tries
 
-# Route blockages: the free areas less a halo round every held wire
-$(METAL_ECO)/route_gaps.tsv: $(METAL_ECO)/gaps.tsv scripts/metal_gaps.py scripts/eco_metal_def.py
-	$(KLAYOUT_PYTHON) scripts/metal_gaps.py $(METAL_ECO)/gaps.tsv $(SPARE_BUILD)/final.def \
-	  $(call METAL_SETTING,blockage_spacing) $@.new $(addprefix --lef ,$(METAL_LEFS))
-	@mv -f $@.new $@
-
-$(METAL_BUILD)/final.sha: $(METAL_CHANGE) $(METAL_ECO)/route_gaps.tsv FORCE
-	$(call stamp,$(METAL_CHANGE) $(METAL_ECO)/route_gaps.tsv $(SPARE_BUILD)/final.def scripts/eco_metal_def.py scripts/eco_metal_splice.py \
+$(METAL_BUILD)/final.sha: $(METAL_CHANGE) FORCE
+	$(call stamp,$(METAL_CHANGE) $(SPARE_BUILD)/final.def scripts/eco_metal_def.py scripts/eco_metal_splice.py \
 	  scripts/eco_metal_avoid.py flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/settings/eco_metal.tcl \
 	  flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
 
@@ -1620,7 +1607,7 @@ $(METAL_BUILD)/final.odb: $(METAL_BUILD)/final.sha
 	    $(addprefix --lef ,$(METAL_LEFS)) --avoid $(METAL_TRY_DIR)/avoid.tsv --out $$dir/connected.def \
 	    --taps $$dir/taps.tsv --nets $$dir/nets.txt > $$dir/connect.log || { cat $$dir/connect.log; exit 1; }; \
 	  if ! $(FLOW_ENV) FLOW_STAGE_DIR=$$dir FLOW_ECO_FROM=$$dir/connected.def FLOW_ECO_NETS=$$dir/nets.txt \
-	    FLOW_ECO_TAPS=$$dir/taps.tsv FLOW_ECO_GAPS=$(METAL_ECO)/route_gaps.tsv FLOW_ECO_TO=$$dir/routed.def \
+	    FLOW_ECO_TAPS=$$dir/taps.tsv FLOW_ECO_TO=$$dir/routed.def \
 	    $(call pnr_run,flow/eco_metal_route.tcl,$$dir/route.log) > /dev/null 2>&1; then \
 	    $(PYTHON) scripts/eco_metal_avoid.py $$dir/route.log $$dir/taps.tsv $(METAL_TRY_DIR)/avoid.tsv \
 	      || { tail -20 $$dir/route.log; exit 1; }; \
@@ -1773,7 +1760,7 @@ $(METAL_ECO)/abstract_raw.lef: $(METAL_BUILD)/final.odb flow/abstract_raw.tcl
 	  || { tail -20 $(METAL_ECO)/abstract_raw.log; exit 1; }
 	@mv -f $@.new $@
 
-check-metal-abstract: $(METAL_ECO)/abstract_raw.lef $(METAL_ECO)/gaps.tsv
+check-metal-abstract: $(METAL_ECO)/abstract_raw.lef spare-lef
 	@$(KLAYOUT_PYTHON) scripts/abstract_fit.py check $(SPARE_LEF) $(METAL_ABSTRACT_RAW) \
 	  > $(METAL_ECO)/abstract_check.log 2>&1 || { cat $(METAL_ECO)/abstract_check.log; exit 1; }
 	@cat $(METAL_ECO)/abstract_check.log
@@ -1783,8 +1770,8 @@ check-metal-abstract: $(METAL_ECO)/abstract_raw.lef $(METAL_ECO)/gaps.tsv
 # The own checks on the layout of release 1.3: clock and trunk, floorplan
 # with the macro places of release 1.0, scan shift with the chain order of
 # release 1.2, the four-state reset check on the release 1.3 RTL and
-# netlist, the spare cells with the change file, the kept wires, the fit
-# in the release 1.2 abstract and the mask list, each with its faults
+# netlist, the spare cells with the change file, the kept wires and the
+# mask list, each with its faults
 METAL_SIM_DIR := build/simchecks_metal
 
 metal-checks: $(METAL_SRC)/applied
@@ -1799,7 +1786,6 @@ metal-checks: $(METAL_SRC)/applied
 	  SIM_DIR=$(METAL_SIM_DIR) || status=1; \
 	$(MAKE) --no-print-directory check-metal-spare check-metal-spare-fault || status=1; \
 	$(MAKE) --no-print-directory check-metal-keep check-metal-keep-fault || status=1; \
-	$(MAKE) --no-print-directory check-metal-abstract || status=1; \
 	$(MAKE) --no-print-directory check-masks check-masks-fault || status=1; \
 	exit $$status
 

@@ -172,24 +172,6 @@ foreach net [[block] getNets] {
 puts "eco_metal_route: $held nets held, $left_out shapes under taps left out"
 
 # =============================================================================
-# Blockages over the free areas of the release 1.2 abstract
-# =============================================================================
-
-set blockages {}
-set channel [open [flow_env FLOW_ECO_GAPS] r]
-foreach line [split [read $channel] \n] {
-    if {$line eq ""} continue
-    lassign [split $line \t] name x1 y1 x2 y2
-    set layer [[ord::get_db_tech] findLayer $name]
-    if {$layer eq "NULL"} {
-        error "eco_metal_route: no layer $name in '$line'"
-    }
-    lappend blockages [odb::dbObstruction_create [block] $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-}
-close $channel
-puts "eco_metal_route: [llength $blockages] free areas of the release 1.2 abstract blocked"
-
-# =============================================================================
 # Routes
 # =============================================================================
 
@@ -198,7 +180,7 @@ puts "eco_metal_route: [llength $blockages] free areas of the release 1.2 abstra
 
 set layers $eco_metal(route_bottom)-$eco_metal(route_top)
 set_routing_layers -signal $layers -clock $layers
-global_route -allow_congestion -congestion_report_file $stage_dir/congestion_eco_metal.rpt
+global_route -congestion_report_file $stage_dir/congestion_eco_metal.rpt
 
 detailed_route -output_drc $stage_dir/drc_eco_metal.rpt \
     -bottom_routing_layer $eco_metal(route_bottom) \
@@ -221,9 +203,6 @@ foreach name [dict keys $routed] {
 }
 
 # Only the routed nets are taken from this DEF.
-foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-}
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[dict exists $routed [$net getName]]} continue

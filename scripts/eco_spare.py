@@ -163,13 +163,12 @@ def main():
     parser.add_argument("--map", required=True, help="spare-cell map of the layout")
     parser.add_argument("--synth", required=True, help="synthesis of the changed RTL")
     parser.add_argument("--base-synth", required=True, help="synthesis the layout was built from")
-    parser.add_argument("--long-net", type=float, default=750.0, help="um of wire that a spare buffer drives at most")
+    parser.add_argument("--long-net", type=float, default=550.0, help="um of wire that a spare buffer drives at most")
     parser.add_argument("--hop-cost", type=float, default=100.0, help="um added for each buffer of a chain")
     parser.add_argument("--gate-reach", type=float, default=200.0, help="um from a changed register to its gate's group")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the macro sizes")
     parser.add_argument("--halo", type=float, default=3.78)
     parser.add_argument("--keepout-share", type=float, default=0.2)
-    parser.add_argument("--gaps", help="free areas of the layout's abstract, which used pins keep out of")
     parser.add_argument("--change", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -430,42 +429,10 @@ def main():
 
     wires = eco_metal_def.Layout(args.def_file, *eco_metal_def.read_lef(args.lef))
 
-    # Free areas of the layout's abstract on Metal2, in 50 um buckets: a
-    # pin whose via would stand in one would make the abstract wrong.
-    free = {}
-    if args.gaps:
-        with open(args.gaps) as handle:
-            for line in handle:
-                words = line.split("\t")
-                if words[0] != "Metal2":
-                    continue
-                box = tuple(round(float(v) * 1000) for v in words[1:5])
-                for bx in range(box[0] // 50000, box[2] // 50000 + 1):
-                    for by in range(box[1] // 50000, box[3] // 50000 + 1):
-                        free.setdefault((bx, by), []).append(box)
-
-    def in_free_area(box):
-        grown = (box[0] - 400, box[1] - 400, box[2] + 400, box[3] + 400)
-        near = []
-        for bx in range(grown[0] // 50000, grown[2] // 50000 + 1):
-            for by in range(grown[1] // 50000, grown[3] // 50000 + 1):
-                near.extend(free.get((bx, by), []))
-        for gap in near:
-            if gap[0] < grown[2] and grown[0] < gap[2] and gap[1] < grown[3] and grown[1] < gap[3]:
-                return True
-        return False
-
     def reachable(inst):
-        """Every signal pin of the cell can be cut and reached: no wire of
-        its tie nets stays over a cut pin once the pin's stub is gone, and
-        no pin lies in a free area of the layout's abstract"""
+        """Every input of the cell can be cut and reached: no wire of its
+        tie nets stays over a cut pin once the pin's stub is gone"""
         master = layout.instances[inst][0]
-        for pin in list(cells[master]["inputs"]) + list(cells[master]["outputs"]):
-            if pin in ("CLK", "RESET_B", "SCD", "SCE"):
-                continue
-            for _, pin_box in wires.pin_shapes(inst, pin):
-                if in_free_area(pin_box):
-                    return False
         saved = {}
         blocked = False
         cut_pins = []

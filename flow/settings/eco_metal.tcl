@@ -15,12 +15,3 @@ set eco_metal(route_top)       Metal4
 # scratch session, so that the router can reach the tap.
 set eco_metal(tap_clearance)   0.3
 
-# The branches stay inside the obstructions of the release 1.2 abstract on
-# the layers they may use. A negative margin grows the blocked areas by
-# as much, so that via enclosures and line ends keep inside too.
-set eco_metal(gap_layers)      {Metal1 Metal2 Metal3 Metal4}
-set eco_metal(gap_margin)      -0.2
-
-# The blockages keep this far (um) from every held wire, the least metal
-# spacing, so that none overlaps a wire and the router can close.
-set eco_metal(blockage_spacing) 0.21
