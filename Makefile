@@ -866,12 +866,13 @@ handoff-set: views
 	$(MAKE) --no-print-directory check-clock
 	@$(PYTHON) scripts/handoff.py $(HANDOFF_DIR) $(foreach entry,$(HANDOFF),'$(entry)')
 
-# The hand-off sets of releases 1.0, 1.1 (eco-handoff) and 1.2
-# (spare-handoff)
+# The hand-off sets of releases 1.0, 1.1 (eco-handoff), 1.2
+# (spare-handoff) and 1.3 (metal-handoff)
 handoff:
 	$(MAKE) --no-print-directory handoff-set
 	$(MAKE) --no-print-directory eco-handoff
 	$(MAKE) --no-print-directory spare-handoff
+	$(MAKE) --no-print-directory metal-handoff
 
 .PHONY: handoff handoff-set
 
@@ -1873,27 +1874,54 @@ metal-paths: $(METAL_BUILD)/final.odb
 
 .PHONY: metal-paths
 
-# Hand-off set of release 1.3. Its LEF, pin order and chain order are
-# those of release 1.2: the manifests show them by checksum, with the
-# constraints of every mode and corner, and check-metal-abstract shows that
-# every shape of the release 1.3 layout lies inside the release 1.2
-# abstract. The change file, the spare-cell map with the used cells and
-# the reach left, and the mask list go with it.
+# Hand-off set of release 1.3. Its pin order and chain order are those of
+# release 1.2, and its constraints of every mode and corner too, which the
+# manifests show by checksum. Its LEF is that of release 1.2 where every
+# shape of the release 1.3 layout lies inside that abstract
+# (check-metal-abstract). Otherwise the set takes the release 1.2 LEF with
+# the obstructions of the abstract written from the new layout, which the
+# new layout must fit, the manifest names it as changed with the reason,
+# and the change of its obstructions is reported layer by layer. The change
+# file, the spare-cell map with the used cells and the reach left, and the
+# mask list go with it.
 METAL_SIGNOFF_REPORT ?= build/signoff/$(METAL)/report.json
-METAL_HANDOFF_SAME   := $(TOP).lef $(TOP)_pins.csv $(TOP)_scan_chains.def $(foreach run,$(ARCS_RUNS),$(TOP)_$(run).sdc)
+METAL_HANDOFF_SAME   := $(TOP)_pins.csv $(TOP)_scan_chains.def $(foreach run,$(ARCS_RUNS),$(TOP)_$(run).sdc)
+METAL_NOTES          := $(METAL_BUILD)/handoff_notes.tsv
+METAL_LEF            := $(METAL_BUILD)/handoff_lef/$(TOP).lef
+METAL_HANDOFF_EXTRA   = $(METAL_CHANGE)|$(TOP)_metal_change.txt|scripts/eco_spare.py|$(METAL_ECO)/change.rpt \
+                        $(METAL_MAP)|$(TOP)_metal_map.tsv|scripts/check_spare.py|$(METAL_BUILD)/spare_map.log \
+                        $(METAL_BUILD)/mask_list.tsv|$(TOP)_mask_list.tsv|scripts/mask_list.py|$(METAL_BUILD)/mask_list.log
 
 metal-handoff: $(METAL_MAP)
-	$(MAKE) --no-print-directory check-metal-abstract check-masks
-	$(MAKE) --no-print-directory handoff-set FINAL=$(METAL_BUILD) CHAIN_ORDER=$(SPARE_BUILD)/5_stitch_scan.def \
-	  CHAIN_ORDER_LOG=$(SPARE_BUILD)/5_stitch/5_stitch.log \
-	  HANDOFF_LEF=$(SPARE_LEF) HANDOFF_LEF_MAKER=scripts/abstract_fit.py HANDOFF_LEF_LOG=$(METAL_ECO)/abstract_check.log \
-	  SIGNOFF_REPORT=$(METAL_SIGNOFF_REPORT) \
-	  HANDOFF_EXTRA='$(METAL_CHANGE)|$(TOP)_metal_change.txt|scripts/eco_spare.py|$(METAL_ECO)/change.rpt \
-	    $(METAL_MAP)|$(TOP)_metal_map.tsv|scripts/check_spare.py|$(METAL_BUILD)/spare_map.log \
-	    $(METAL_BUILD)/mask_list.tsv|$(TOP)_mask_list.tsv|scripts/mask_list.py|$(METAL_BUILD)/mask_list.log'
-	@$(PYTHON) scripts/handoff_compare.py $(SPARE_BUILD)/handoff/MANIFEST.tsv $(METAL_BUILD)/handoff/MANIFEST.tsv \
-	  $(METAL_HANDOFF_SAME) > $(METAL_BUILD)/handoff_compare.txt || { cat $(METAL_BUILD)/handoff_compare.txt; exit 1; }
-	@cat $(METAL_BUILD)/handoff_compare.txt
+	$(MAKE) --no-print-directory check-masks
+	@if $(MAKE) --no-print-directory check-metal-abstract; then \
+	  : > $(METAL_NOTES); \
+	  $(MAKE) --no-print-directory handoff-set FINAL=$(METAL_BUILD) CHAIN_ORDER=$(SPARE_BUILD)/5_stitch_scan.def \
+	    CHAIN_ORDER_LOG=$(SPARE_BUILD)/5_stitch/5_stitch.log \
+	    HANDOFF_LEF=$(SPARE_LEF) HANDOFF_LEF_MAKER=scripts/abstract_fit.py HANDOFF_LEF_LOG=$(METAL_ECO)/abstract_check.log \
+	    SIGNOFF_REPORT=$(METAL_SIGNOFF_REPORT) HANDOFF_EXTRA='$(METAL_HANDOFF_EXTRA)' || exit 1; \
+	  same="$(TOP).lef"; \
+	else \
+	  printf '%s\t%s\n' $(TOP).lef "new obstructions: branches of the change lie outside those of the release 1.2 LEF on $$(sed -n 's/^\(Metal[0-9]\) *\([1-9][0-9]*\) shapes outside.*/\1/p' $(METAL_ECO)/abstract_check.log | paste -sd, -) (see $(TOP)_lef_change.txt); the release 1.2 LEF with the obstructions of the new layout, so its size, pins, pin order and pin shapes are those of release 1.2" \
+	    > $(METAL_NOTES); mkdir -p $(dir $(METAL_LEF)); \
+	  $(MAKE) --no-print-directory $(METAL_BUILD)/views/$(TOP).lef FINAL=$(METAL_BUILD) || exit 1; \
+	  { cat $(METAL_ECO)/abstract_check.log; \
+	    $(PYTHON) scripts/lef_obs_splice.py $(SPARE_LEF) $(METAL_BUILD)/views/$(TOP).lef $(METAL_LEF) || exit 1; \
+	    $(PYTHON) scripts/lef_pins.py $(SPARE_LEF) $(METAL_LEF) || exit 1; \
+	    $(KLAYOUT_PYTHON) scripts/abstract_fit.py check $(METAL_LEF) $(METAL_ABSTRACT_RAW) || exit 1; \
+	    $(KLAYOUT_PYTHON) scripts/abstract_fit.py compare $(SPARE_LEF) $(METAL_LEF) || exit 1; \
+	  } > $(METAL_BUILD)/lef_change.txt || { cat $(METAL_BUILD)/lef_change.txt; exit 1; }; \
+	  HANDOFF_NOTES=$(METAL_NOTES) $(MAKE) --no-print-directory handoff-set FINAL=$(METAL_BUILD) \
+	    CHAIN_ORDER=$(SPARE_BUILD)/5_stitch_scan.def CHAIN_ORDER_LOG=$(SPARE_BUILD)/5_stitch/5_stitch.log \
+	    HANDOFF_LEF=$(METAL_LEF) HANDOFF_LEF_MAKER=scripts/lef_obs_splice.py HANDOFF_LEF_LOG=$(METAL_BUILD)/lef_change.txt \
+	    SIGNOFF_REPORT=$(METAL_SIGNOFF_REPORT) \
+	    HANDOFF_EXTRA='$(METAL_HANDOFF_EXTRA) $(METAL_BUILD)/lef_change.txt|$(TOP)_lef_change.txt|scripts/abstract_fit.py|$(METAL_ECO)/abstract_check.log' \
+	    || exit 1; \
+	  same=""; \
+	fi; \
+	$(PYTHON) scripts/handoff_compare.py $(SPARE_BUILD)/handoff/MANIFEST.tsv $(METAL_BUILD)/handoff/MANIFEST.tsv \
+	  $(METAL_HANDOFF_SAME) $$same > $(METAL_BUILD)/handoff_compare.txt || { cat $(METAL_BUILD)/handoff_compare.txt; exit 1; }; \
+	cat $(METAL_BUILD)/handoff_compare.txt; grep '^# changed' $(METAL_BUILD)/handoff/MANIFEST.tsv || true
 
 .PHONY: metal-handoff
 

@@ -69,11 +69,26 @@ for source, name, maker, log in entries:
     shutil.copyfile(source, target)
     rows.append((name, os.path.getsize(target), digest(target), source, maker, log, stamp(log)))
 
+# Files that differ from the set of the release before, each with the
+# reason, from a file of FILE<TAB>REASON lines named by HANDOFF_NOTES
+notes = []
+if os.environ.get("HANDOFF_NOTES"):
+    with open(os.environ["HANDOFF_NOTES"]) as channel:
+        for line in channel:
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or fields[0] not in names:
+                sys.exit(f"handoff: cannot read note {line.strip()!r}")
+            notes.append(fields)
+
 manifest = os.path.join(out_dir, "MANIFEST.tsv")
 with open(manifest, "w") as channel:
     channel.write(f"# commit\t{commit}\n")
     channel.write(f"# describe\t{describe}\n")
     channel.write(f"# written\t{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M:%S UTC}\n")
+    for name, reason in notes:
+        channel.write(f"# changed\t{name}\t{reason}\n")
     channel.write("file\tbytes\tsha256\tsource\tmade_by\trun_log\trun_ended\n")
     for row in rows:
         channel.write("\t".join(str(field) for field in row) + "\n")
