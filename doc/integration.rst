@@ -910,6 +910,8 @@ where this section says otherwise.
 11.1 What changes
 -----------------
 
+The changes that the chip sees are listed below.
+
 ==================  ==========================================================
 Item                Release 1.3
 ==================  ==========================================================
@@ -919,32 +921,58 @@ CTRL bit 4          conformal_off, reset 0 by pix_rst_n. The host commits
                     copied also when the rest of the staged set is rejected
                     as illegal, and it has no readback. sns_rst_n leaves it
                     as it is.
-Masks               Metal1 to Metal4 and Via1 to Via3 (with their fill) may
-                    change; the mask list of the hand-off set names the
-                    layers that differ from release 1.2.
+LEF obstructions    The release 1.2 LEF with the obstructions of the new
+                    layout. 35 shapes of the new branches (222 um2) lie
+                    outside the release 1.2 obstructions, so the new
+                    abstract obstructs 1,794 um2 more on Metal2, 1,102 um2
+                    more on Metal3 and 1,028 um2 more on Metal4 (and under
+                    10 um2 less on Metal2 and Metal3). The chip's routes
+                    over the block on Metal2 to Metal4 must be checked again
+                    against it. The manifest of the hand-off set names the
+                    file as changed with this reason, and
+                    kasane_rpu_lef_change.txt lists the places.
+Masks               Metal2, Metal3, Metal4, Via1, Via2 and Via3. Every base
+                    layer, Metal1, Metal5, TopMetal1, Via4 and TopVia1 are
+                    those of release 1.2 (kasane_rpu_mask_list.tsv).
 Timing models       A new set for each mode and corner, written from the
                     release 1.3 layout and checked against flat timing.
-Spare-cell map      kasane_rpu_metal_map.tsv marks the spare cells that the
-                    change uses and states the reach of the unused ones for
-                    each clock domain, the provision left for the next
-                    change.
+Spare-cell map      kasane_rpu_metal_map.tsv marks the 15 spare cells that
+                    the change uses and states the reach of the unused ones
+                    for each clock domain, the provision left for the next
+                    change: 193.2 um to a group centre, 192.4 um (pix_clk)
+                    and 188.5 um (sns_clk) to a spare flip-flop, as in
+                    release 1.2.
 ==================  ==========================================================
 
 11.2 What does not change
 -------------------------
 
-The pins, their order, shapes and layers, the LEF, the outline, the
-keep-out, the macro places, the power grid and its supply pins, the scan
-chains and their order, the clock sinks, the start-up order and every
-cell and its place are those of release 1.2. The LEF, the pin order file,
-the chain order file and the SDC of the release 1.3 set are those of
-release 1.2, shown valid by checksum and, for the LEF, by the abstract fit
-of the release 1.3 layout.
+The pins, their order, shapes and layers, the size of the abstract, the
+outline, the keep-out, the macro places, the power grid and its supply
+pins, the scan chains and their order, the clock sinks, the start-up order
+and every cell and its place are those of release 1.2. The pin order
+file, the chain order file and the constraints of every mode and corner
+in the release 1.3 set have the checksums of the release 1.2 files, and
+its LEF has the size, pins, pin order and pin shapes of the release 1.2
+LEF (make metal-handoff).
 
 11.3 Hand-off set
 -----------------
 
 make metal-handoff writes the release 1.3 set into
 build/kasane_rpu_metal/handoff/ with the files of section 7.1, the change
-file, the spare-cell map with the used cells marked, and the mask list.
-make handoff builds the sets of all four releases.
+file, the spare-cell map with the used cells marked, the mask list and
+the list of the LEF's new obstructions. It uses the release 1.2 LEF
+itself only where every shape of the release 1.3 layout lies inside it,
+and otherwise the release 1.2 LEF with the obstructions of the new
+layout, which the new layout must fit. make handoff builds the sets of all
+four releases.
+
+11.4 Not checked in release 1.3
+-------------------------------
+
+The items of sections 8, 9.4 and 10.4 hold for release 1.3 as well. In
+addition, the reset value of conformal_off cannot be seen at the ports,
+because the timing starts again after pix_rst_n only through a CTRL write
+and a COMMIT, which write the bit. The sign-off's equivalence and RTL
+checks hold the netlist to the reset value of the RTL.

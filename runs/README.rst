@@ -53,6 +53,13 @@ B3      5ffb0ff   4      global      39,532     +0.820    0.000     +0.071    2 
                          route
 S13     5ffb0ff   4      signed      39,525     +0.838    0.000     +0.087    n/a    0             697,746
 R6      e93c980   4      released    39,525     +0.838    0.000     +0.087    n/a    0             697,746
+M1      fad0da9   4      metal ECO   39,525     n/a       n/a       n/a       0      0             697,746
+S14     fad0da9   4      signed      39,525     +0.838    0.000     +0.087    n/a    0             697,746
+M5      595a017   4      metal ECO   39,525     n/a       n/a       n/a       0      0             697,746
+S15     595a017   4      electrical  39,525     n/a       n/a       n/a       n/a    not run       697,746
+                         fail
+M6      9abdcb9   4      metal ECO   39,525     n/a       n/a       n/a       0      0             697,746
+S16     9abdcb9   4      signed      39,525     +0.838    0.000     +0.087    n/a    0             697,746
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -90,6 +97,10 @@ The records below give the cause and effect of each decision.
 - views_v1.rst: the hand-off views with derates in every model arc, the
   model check against flat timing and the SDC check against the
   sign-off's slack (run V1).
+- metal_change.rst: the metal-only change of release 1.3 from the
+  release 1.2 spare cells, its six layouts (runs M1 to M6), the abstract
+  that could not hold it, its trial and record sign-offs (S14 to S16)
+  and the release run R7.
 
 Runs C1 and G1 are timed by the flow at its own estimates, with hold at
 the fast corner, aged, and overflow as the global router's count of edges

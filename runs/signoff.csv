@@ -14,6 +14,21 @@ kasane_rpu,setup_slack_ns,0.808528
 kasane_rpu,synth_cells,27816
 kasane_rpu,timed_endpoints,59660
 kasane_rpu,wire_length_um,2.42651e+06
+kasane_rpu_metal,bench_cycles,173131
+kasane_rpu_metal,bench_pixel_throughput_pct,100
+kasane_rpu_metal,cell_area_um2,697746
+kasane_rpu_metal,core_area_um2,3.58533e+06
+kasane_rpu_metal,die_area_um2,3.67028e+06
+kasane_rpu_metal,excepted_endpoints,4800
+kasane_rpu_metal,exceptions,19
+kasane_rpu_metal,hold_slack_ns,0.087349
+kasane_rpu_metal,max_delays_ns,8
+kasane_rpu_metal,period_ns,8.6088
+kasane_rpu_metal,power_mw,39.1991
+kasane_rpu_metal,setup_slack_ns,0.838094
+kasane_rpu_metal,synth_cells,27810
+kasane_rpu_metal,timed_endpoints,60546
+kasane_rpu_metal,wire_length_um,2.60911e+06
 kasane_rpu_spare,bench_cycles,173131
 kasane_rpu_spare,bench_pixel_throughput_pct,100
 kasane_rpu_spare,cell_area_um2,697746
