@@ -1875,8 +1875,11 @@ metal-paths: $(METAL_BUILD)/final.odb
 .PHONY: metal-paths
 
 # Hand-off set of release 1.3. Its pin order and chain order are those of
-# release 1.2, and its constraints of every mode and corner too, which the
-# manifests show by checksum. Its LEF is that of release 1.2 where every
+# release 1.2, which the manifests show by checksum. Its constraints of
+# each mode and corner differ from those of release 1.2 at most in the
+# reference pin of the port budgets, the register at the mean clock
+# arrival of each layout (scripts/sdc_reference.py), and the manifest
+# names each that does. Its LEF is that of release 1.2 where every
 # shape of the release 1.3 layout lies inside that abstract
 # (check-metal-abstract). Otherwise the set takes the release 1.2 LEF with
 # the obstructions of the abstract written from the new layout, which the
@@ -1885,7 +1888,7 @@ metal-paths: $(METAL_BUILD)/final.odb
 # file, the spare-cell map with the used cells and the reach left, and the
 # mask list go with it.
 METAL_SIGNOFF_REPORT ?= build/signoff/$(METAL)/report.json
-METAL_HANDOFF_SAME   := $(TOP)_pins.csv $(TOP)_scan_chains.def $(foreach run,$(ARCS_RUNS),$(TOP)_$(run).sdc)
+METAL_HANDOFF_SAME   := $(TOP)_pins.csv $(TOP)_scan_chains.def
 METAL_NOTES          := $(METAL_BUILD)/handoff_notes.tsv
 METAL_LEF            := $(METAL_BUILD)/handoff_lef/$(TOP).lef
 METAL_HANDOFF_EXTRA   = $(METAL_CHANGE)|$(TOP)_metal_change.txt|scripts/eco_spare.py|$(METAL_ECO)/change.rpt \
@@ -1894,17 +1897,20 @@ METAL_HANDOFF_EXTRA   = $(METAL_CHANGE)|$(TOP)_metal_change.txt|scripts/eco_spar
 
 metal-handoff: $(METAL_MAP)
 	$(MAKE) --no-print-directory check-masks
+	$(MAKE) --no-print-directory views FINAL=$(METAL_BUILD) SIGNOFF_REPORT=$(METAL_SIGNOFF_REPORT)
+	@test -f $(SPARE_BUILD)/handoff/MANIFEST.tsv || { echo "metal-handoff: no release 1.2 set, run make spare-handoff"; exit 1; }
+	$(PYTHON) scripts/sdc_reference.py $(SPARE_BUILD)/handoff $(METAL_BUILD)/views \
+	  $(foreach run,$(ARCS_RUNS),$(TOP)_$(run).sdc) > $(METAL_NOTES).sdc
 	@if $(MAKE) --no-print-directory check-metal-abstract; then \
-	  : > $(METAL_NOTES); \
-	  $(MAKE) --no-print-directory handoff-set FINAL=$(METAL_BUILD) CHAIN_ORDER=$(SPARE_BUILD)/5_stitch_scan.def \
-	    CHAIN_ORDER_LOG=$(SPARE_BUILD)/5_stitch/5_stitch.log \
+	  cp $(METAL_NOTES).sdc $(METAL_NOTES); \
+	  HANDOFF_NOTES=$(METAL_NOTES) $(MAKE) --no-print-directory handoff-set FINAL=$(METAL_BUILD) \
+	    CHAIN_ORDER=$(SPARE_BUILD)/5_stitch_scan.def CHAIN_ORDER_LOG=$(SPARE_BUILD)/5_stitch/5_stitch.log \
 	    HANDOFF_LEF=$(SPARE_LEF) HANDOFF_LEF_MAKER=scripts/abstract_fit.py HANDOFF_LEF_LOG=$(METAL_ECO)/abstract_check.log \
 	    SIGNOFF_REPORT=$(METAL_SIGNOFF_REPORT) HANDOFF_EXTRA='$(METAL_HANDOFF_EXTRA)' || exit 1; \
 	  same="$(TOP).lef"; \
 	else \
 	  printf '%s\t%s\n' $(TOP).lef "new obstructions: branches of the change lie outside those of the release 1.2 LEF on $$(sed -n 's/^\(Metal[0-9]\) *\([1-9][0-9]*\) shapes outside.*/\1/p' $(METAL_ECO)/abstract_check.log | paste -sd, -) (see $(TOP)_lef_change.txt); the release 1.2 LEF with the obstructions of the new layout, so its size, pins, pin order and pin shapes are those of release 1.2" \
-	    > $(METAL_NOTES); mkdir -p $(dir $(METAL_LEF)); \
-	  $(MAKE) --no-print-directory $(METAL_BUILD)/views/$(TOP).lef FINAL=$(METAL_BUILD) || exit 1; \
+	    | cat - $(METAL_NOTES).sdc > $(METAL_NOTES); mkdir -p $(dir $(METAL_LEF)); \
 	  { cat $(METAL_ECO)/abstract_check.log; \
 	    $(PYTHON) scripts/lef_obs_splice.py $(SPARE_LEF) $(METAL_BUILD)/views/$(TOP).lef $(METAL_LEF) || exit 1; \
 	    $(PYTHON) scripts/lef_pins.py $(SPARE_LEF) $(METAL_LEF) || exit 1; \
@@ -1922,8 +1928,23 @@ metal-handoff: $(METAL_MAP)
 	$(PYTHON) scripts/handoff_compare.py $(SPARE_BUILD)/handoff/MANIFEST.tsv $(METAL_BUILD)/handoff/MANIFEST.tsv \
 	  $(METAL_HANDOFF_SAME) $$same > $(METAL_BUILD)/handoff_compare.txt || { cat $(METAL_BUILD)/handoff_compare.txt; exit 1; }; \
 	cat $(METAL_BUILD)/handoff_compare.txt; grep '^# changed' $(METAL_BUILD)/handoff/MANIFEST.tsv || true
+	$(MAKE) --no-print-directory check-sdc-reference-fault
 
-.PHONY: metal-handoff
+# The comparison must fail on a release 1.3 constraint file with one
+# input delay changed.
+check-sdc-reference-fault:
+	@mkdir -p $(METAL_BUILD)/fault/sdc
+	@sed '0,/-max -add_delay/s/3\.900000 -clock/3.950000 -clock/' $(METAL_BUILD)/views/$(TOP)_func_aged_slow.sdc \
+	  > $(METAL_BUILD)/fault/sdc/$(TOP)_func_aged_slow.sdc
+	@cmp -s $(METAL_BUILD)/views/$(TOP)_func_aged_slow.sdc $(METAL_BUILD)/fault/sdc/$(TOP)_func_aged_slow.sdc \
+	  && { echo "check-sdc-reference-fault: no delay changed"; exit 1; } || true
+	@if $(PYTHON) scripts/sdc_reference.py $(SPARE_BUILD)/handoff $(METAL_BUILD)/fault/sdc $(TOP)_func_aged_slow.sdc \
+	  > $(METAL_BUILD)/fault/sdc/check.log 2>&1; then \
+	  cat $(METAL_BUILD)/fault/sdc/check.log; echo "check-sdc-reference-fault: the check passed a changed delay"; exit 1; fi
+	@cat $(METAL_BUILD)/fault/sdc/check.log
+	@echo "check-sdc-reference-fault: the check failed as it must"
+
+.PHONY: metal-handoff check-sdc-reference-fault
 
 # The derivation on the placed release 1.2 layout, for the landing checks,
 # which build release 1.2 to placement only. It holds no routes, so the

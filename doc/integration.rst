@@ -951,10 +951,13 @@ The pins, their order, shapes and layers, the size of the abstract, the
 outline, the keep-out, the macro places, the power grid and its supply
 pins, the scan chains and their order, the clock sinks, the start-up order
 and every cell and its place are those of release 1.2. The pin order
-file, the chain order file and the constraints of every mode and corner
-in the release 1.3 set have the checksums of the release 1.2 files, and
-its LEF has the size, pins, pin order and pin shapes of the release 1.2
-LEF (make metal-handoff).
+file and the chain order file of the release 1.3 set have the checksums
+of the release 1.2 files, and its LEF has the size, pins, pin order and
+pin shapes of the release 1.2 LEF (make metal-handoff). The constraints
+of each mode and corner differ from those of release 1.2 only in the
+reference pin of the port budgets. It is the register at the mean clock
+arrival of each layout, and the small change of the arrivals picked
+another register in each of the 12 files, which the manifest names.
 
 11.3 Hand-off set
 -----------------
