@@ -1572,7 +1572,7 @@ SPARE_LEF     := $(SPARE_BUILD)/views/$(TOP).lef
 spare-lef: $(SPARE_BUILD)/final.odb
 	@$(MAKE) --no-print-directory $(SPARE_LEF) FINAL=$(SPARE_BUILD)
 
-$(METAL_ECO)/change.sha: $(SPARE_BUILD)/final.odb $(METAL_BUILD)/synth/$(TOP).v $(SYNC_BUILD)/synth/$(TOP).v FORCE
+$(METAL_ECO)/change.sha: $(SPARE_BUILD)/final.odb $(SPARE_MAP) $(METAL_BUILD)/synth/$(TOP).v $(SYNC_BUILD)/synth/$(TOP).v FORCE
 	$(call stamp,$(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.v $(SPARE_MAP) $(METAL_BUILD)/synth/$(TOP).v \
 	  $(SYNC_BUILD)/synth/$(TOP).v scripts/eco_spare.py scripts/eco_patch.py scripts/eco_metal_def.py)
 
