@@ -60,6 +60,8 @@ S15     595a017   4      electrical  39,525     n/a       n/a       n/a       n/
                          fail
 M6      9abdcb9   4      metal ECO   39,525     n/a       n/a       n/a       0      0             697,746
 S16     9abdcb9   4      signed      39,525     +0.838    0.000     +0.087    n/a    0             697,746
+R7      118e27f   4      released    39,525     +0.838    0.000     +0.087    n/a    0             697,746
+R7A     118e27f   4      released    39,525     +0.838    0.000     +0.087    n/a    0             697,746
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -100,7 +102,7 @@ The records below give the cause and effect of each decision.
 - metal_change.rst: the metal-only change of release 1.3 from the
   release 1.2 spare cells, its six layouts (runs M1 to M6), the abstract
   that could not hold it, its trial and record sign-offs (S14 to S16)
-  and the release run R7.
+  and the release runs R7 and R7A.
 
 Runs C1 and G1 are timed by the flow at its own estimates, with hold at
 the fast corner, aged, and overflow as the global router's count of edges
@@ -152,3 +154,9 @@ leaf sizing of the release 1.2 clock settings; their rows give the flow's
 figures at global route. S13 is the whole sign-off of the B3 layout that
 recorded the figures of release 1.2, and R6 is the release run of all
 three releases in a fresh clone, whose row gives its release 1.2 figures.
+M1 to M6 are the layouts of the release 1.3 change on the release 1.2
+layout; their timing columns are left to the sign-offs. S14 and S16 are
+the whole sign-offs of M1 and M6, S16 the one that recorded the figures
+of release 1.3, and S15 the trial of M5 that failed its transition
+check. R7 is the release run of release 1.3 and R7A that of all four
+releases, both in fresh clones.

@@ -208,7 +208,35 @@ The sign-off's workload run leaves conformal_off at 0, so its power is
 that of release 1.2 with the used spares clocked as before; a workload
 with layer 0 blanked was not run for power.
 
-7 Not checked and weaknesses
+7 Release run
+=============
+
+Run R7 is make signoff METAL_SIGNOFF_FLAGS=--release in a fresh clone of
+commit 118e27f with an empty build folder. It rebuilt releases 1.0, 1.1
+and 1.2 and held their final DEFs to those of runs R3, R5 and R6, built
+the release 1.3 layout bit-identical to that of S16 (final DEF sha256
+9b58be5c...), and gave SIGNOFF PASS with the release bars, 30 checks and
+its record check (17 of 17 figures equal to S16). make metal-checks
+passed every own check and every planted fault on the same layout. The
+target took 2,183 s. A first clone of commit 8f364aa stopped at the
+change file, whose stamp read the release 1.2 spare-cell map before any
+rule had made it in an empty build, and commit 118e27f adds that
+prerequisite.
+
+make handoff in the same clone first stopped at the release 1.0 set,
+whose constraint check reads that release's sign-off report, which the
+new make signoff no longer writes. After slack-only sign-offs of releases
+1.0 to 1.2 (228 s), make handoff built all four sets in 3,043 s: 51, 51,
+52 and 55 files. The release 1.3 set passed its model check (12 models,
+24 arcs pessimistic within their listed bound) and SDC check, holds the
+pin order and chain order of release 1.2 by checksum, and names in its
+manifest the LEF and the 12 mode SDC as changed with their reasons.
+
+Run R7A is make signoff-all with --release for every release in another
+fresh clone of commit 118e27f. It gave SIGNOFF PASS for all four releases
+and passed the own checks of each layout in 5,784 s.
+
+8 Not checked and weaknesses
 ============================
 
 - The worst data transition, 0.748 ns at spare_g53_mux0/S, leaves 0.052

@@ -13,12 +13,13 @@ life.
 
 The picture is the routed layout of release 1.0, which release 1.1 keeps;
 that of release 1.2 is runs/routed_release_1_2.png, and its spare-cell
-groups are shown in runs/spare_groups.png.
+groups are shown in runs/spare_groups.png. The spare cells and wires of
+the release 1.3 change are shown in runs/metal_change.png.
 
 ## Targets and results
 
 The table below holds the statement of work's targets against the results
-of the three releases. Release 1.0 is run R3: `make signoff
+of the four releases. Release 1.0 is run R3: `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone at commit 9c2081a with an empty
 build folder, from synthesis to GDS with the slew ECO, then the whole
 sign-off command with its release bars and the project's own checks.
@@ -27,35 +28,41 @@ releases described below, whose release 1.1 figures equal those of the
 record run S12. Release 1.2 (the release 1.1 function with spare cells) is
 run R6, the release run of all three releases, whose release 1.2 layout is
 bit-identical to that of the record run S13 and whose figures equal it.
-Timing is at the slow corner (1.08 V, 125 C) with end-of-life derates
+Release 1.3 (conformal-layer blanking as a metal-only change on the spare
+cells of release 1.2) is run R7, its release run from a clean checkout,
+whose layout is bit-identical to that of the record run S16 and whose
+figures equal it. Timing is at the slow corner (1.08 V, 125 C) with end-of-life derates
 unless the row says otherwise.
 
-| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Release 1.2 (run R6) | Met |
-|---|---|---|---|---|---|
-| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | yes |
-| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | +0.091 ns fresh, +0.087 ns aged | yes |
-| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | 0.732 ns worst, 0 pins over | yes |
-| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | 0.249 ns worst (own check) | yes |
-| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check) | yes |
-| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | yes |
-| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | all 447 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | yes |
-| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | as specified | yes |
-| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | yes |
-| Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
-| Pixel throughput, sustained workload | 100 % | 100 % | 100 % | 100 % | yes |
-| Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | 10 cycles | yes |
-| IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | imu_latency run passes | yes |
-| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | unchanged (frozen check against release 1.1) | yes |
-| Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | yes |
-| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout, and the views check on its LEF | yes |
-| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | n/a: release 1.2 has a new LEF with the size, pins, pin order and shapes of the release 1.1 LEF (make spare-handoff) | yes |
-| Release 1.2 pins and pin order (the release's own target) | those of release 1.1 | n/a | n/a | pin order file the same as release 1.1's by checksum; LEF with the size, pins, order and shapes of the release 1.1 LEF, new obstructions and antenna values (make spare-handoff); frozen pins and pin_order check passes | yes |
-| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2 | yes |
-| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | 0 markers on the release deck, and on all 862 rules (run S13); LVS passes | yes |
-| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | 27,862 synthesized (26,920 in the size check's count), as release 1.1, and 1,330 spare and tie cells; 39,525 in the final layout (run S13) | estimate |
-| Spare cells, apart from the logic (release 1.2's own target) | groups within 200 um of every functional cell and of each domain's registers (plan of release 1.2) | n/a | n/a | 70 groups of 15 spare cells and 4 ties: 1,050 spare cells (140 flip-flops) and 280 ties, 20,321 um2, 0.57 % of the core; worst reach 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop of the domain (make check-spare) | yes |
-| Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | yes |
-| Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | 86.7 % and 100 % on the patched RTL | yes |
+| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Release 1.2 (run R6) | Release 1.3 (run R7) | Met |
+|---|---|---|---|---|---|---|
+| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | yes |
+| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.091 ns fresh, +0.087 ns aged | yes |
+| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | 0.732 ns worst, 0 pins over | 0.748 ns worst (spare_g53_mux0/S, a branch of the change), 0 pins over | yes |
+| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | 0.249 ns worst (own check) | 0.249 ns worst (own check) | yes |
+| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check) | 0.444 ns pix_clk, 0.207 ns sns_clk (own check) | yes |
+| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | yes |
+| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | all 447 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 447 trunk nets, held by the change (trunk check, frozen clock tree) | yes |
+| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | as specified | as release 1.2 | yes |
+| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | yes |
+| Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
+| Pixel throughput, sustained workload | 100 % | 100 % | 100 % | 100 % | 100 %, and 100 % with layer 0 blanked (conformal_sustained run) | yes |
+| Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | yes |
+| IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | imu_latency run passes | imu_latency run passes | yes |
+| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | unchanged (frozen check against release 1.1) | unchanged (frozen check against release 1.2) | yes |
+| Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | yes |
+| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout | yes |
+| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | n/a: release 1.2 has a new LEF with the size, pins, pin order and shapes of the release 1.1 LEF (make spare-handoff) | n/a | yes |
+| Release 1.2 pins and pin order (the release's own target) | those of release 1.1 | n/a | n/a | pin order file the same as release 1.1's by checksum; LEF with the size, pins, order and shapes of the release 1.1 LEF, new obstructions and antenna values (make spare-handoff); frozen pins and pin_order check passes | those of release 1.2: frozen pins and pin_order check passes, pin order file the same by checksum | yes |
+| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2; the change on Metal2 to Metal4 | yes |
+| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | 0 markers on the release deck, and on all 862 rules (run S13); LVS passes | 0 markers on all 862 rules (run S16); LVS passes | yes |
+| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | 27,862 synthesized (26,920 in the size check's count), as release 1.1, and 1,330 spare and tie cells; 39,525 in the final layout (run S13) | 39,525, as release 1.2: the change adds no cell (frozen goals) | estimate |
+| Spare cells, apart from the logic (release 1.2's own target) | groups within 200 um of every functional cell and of each domain's registers (plan of release 1.2) | n/a | n/a | 70 groups of 15 spare cells and 4 ties: 1,050 spare cells (140 flip-flops) and 280 ties, 20,321 um2, 0.57 % of the core; worst reach 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop of the domain (make check-spare) | 15 used from 9 groups; reach over the unused spares 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop, as release 1.2 (make check-metal-spare) | yes |
+| Release 1.3 metal-only rule (the change's own target) | no cell added, removed, moved or resized; base layers, clock tree and the layers from Metal5 up kept; at most 40 nets rerouted | n/a | n/a | n/a | frozen check against release 1.2 passes for ports, pins, pin order, outline, base layers, clock tree, Metal5, TopMetal1, Via4 and TopVia1; cells added, removed, moved and resized 0, nets rerouted 33; every shape of a touched net kept but the stubs of its cut pins (make check-metal-keep) | yes |
+| Release 1.3 masks (the change's own target) | Metal1 to Metal4 and Via1 to Via3 alone | n/a | n/a | n/a | Metal2, Metal3, Metal4, Via1, Via2 and Via3 changed; every base layer, Metal1, Metal5, TopMetal1, Via4, TopVia1 and every cell instance the same (make check-masks) | yes |
+| Release 1.3 hand-off LEF, pin order, chain order and SDC (the change's own target) | those of release 1.2, or each that changes named with its reason | n/a | n/a | n/a | pin order and chain order files the same by checksum; LEF with the size, pins, order and pin shapes of release 1.2 and new obstructions (1,794, 1,102 and 1,028 um2 more on Metal2, Metal3 and Metal4), and the 12 mode SDC with the reference pin of the port budgets moved, each named in the manifest with its reason (make metal-handoff) | changed, named |
+| Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | yes |
+| Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | 86.7 % and 100 % on the patched RTL | 86.7 % and 100 % on the patched RTL; 7 of 7 hand mutants of the new logic caught (make metal-mutants) | yes |
 
 
 ## Release 1.0
@@ -259,23 +266,130 @@ too, and these are its own:
   channel of about 360 um needs two lines of groups (specification
   section 16.3); it is a greedy choice, with no lower bound computed.
 - The domain rule of the spare flip-flops is applied at global placement
-  and judged on the final layout. No metal-only change has yet been made
-  with the spares.
+  and judged on the final layout. Release 1.3 is the first metal-only
+  change made with the spares.
+
+- Counted from the earliest early arrival, as for release 1.0 (0.601 ns),
+  the pix_clk spread is 0.632 ns in the own clock check of the release
+  1.2 layout at the slow corner, aged (make spare-checks on the layout of
+  runs S13 and R6), over 0.6 ns on that count. The earliest early arrival is the clock pin of
+  the bank SRAM u_bank_l0_r1_w1 near the root of its tree, and the latest
+  late one the flip-flop u_band_fill.render_pose[36] at the end of a
+  long leaf; the skew that the limit judges, late arrival against late
+  arrival, is 0.443 ns, and the early derate of the aged corner adds the
+  rest. The 140 spare flip-flops and the leaf rule of release 1.2
+  lengthened that leaf (insertion 1.826 ns against 1.649 ns).
+
+## Release 1.3
+
+Release 1.3 adds conformal-layer blanking, CTRL bit 4 conformal_off
+(interface specification section 3.4), a safety control that removes
+layer 0 from the picture while layer 1 goes on, as a metal-only change on
+the routed release 1.2 layout made from its spare cells (specification
+section 17). The RTL, model and testbench changes are a second set of
+patches in `eco_metal/`, applied after those of `eco/` to a copy of the
+frozen sources. A script derives the change file from the syntheses of
+release 1.1 and of the release 1.3 patched RTL and from the release 1.2
+layout (scripts/eco_spare.py): the two new registers on two spare
+flip-flops of two pix_clk-only groups with a spare mux2 each as hold
+multiplexer, copy_due built from an inverter and a NOR, the gate before
+ls_visible from an inverter and a NOR near it, and the active bit carried
+round the macro rows through seven spare buf_4, because the release 1.2
+layout put u_config in channel 1 and ls_visible in channel 2. The layout
+stage cuts only the stubs of the cut pins, routes only the new branches
+at Metal4 or below with every other wire held, would mend an antenna
+violation with a metal bridge (the final layout needed none) and checks
+the whole layout (runs/metal_change.rst). Its
+own sign-off configuration, `signoff/kasane_rpu_metal.toml`, has the same
+limits and a frozen table with the release 1.2 layout as its start,
+keeping ports, pins, pin order, outline, base layers, clock tree and the
+layers Metal5, TopMetal1, Via4 and TopVia1, with the goals cells_added,
+cells_removed, cells_moved and cells_resized at 0 and nets_rerouted at
+most 40.
+
+Release 1.3 is commit 118e27f. Its figures come from run R7, `make
+signoff METAL_SIGNOFF_FLAGS=--release` in a fresh clone with an empty
+build folder: releases 1.0, 1.1 and 1.2 rebuilt and held to the final
+DEFs of runs R3, R5 and R6 (make check-release-def, check-sync-def and
+check-spare-def), then release 1.3 built and signed off with SIGNOFF PASS,
+its frozen check and goals among its checks (no cell added, removed,
+moved or resized, 33 nets rerouted), and every own check on its layout
+(make metal-checks): clock and trunk, floorplan with the macro places of
+release 1.0, scan shift with the release 1.2 chain order, four-state
+reset, the spare-cell check with the change file and its three planted
+faults, the kept-wire check and its two, and the mask list and its
+planted fault. The sign-off passed its record check (17 of 17 figures
+equal to those of the record run S16), the release 1.3 layout of R7 is
+bit-identical to that of S16, and make signoff took 36 minutes (2,183 s)
+from an empty build folder at the pinned 8 threads. Later commits change
+only documents and the tools list. In the same clone, after slack-only
+sign-offs of releases 1.0 to 1.2 for their hand-off checks, `make
+handoff` built all four hand-off sets in 51 minutes (51, 51, 52 and 55
+files), their model and SDC checks passing. The release 1.3 set has the
+pin order and chain order files of release 1.2 by checksum, and its
+manifest names the LEF (new obstructions) and the 12 mode SDC (new
+reference pins) as changed, with the reason.
+
+Closed for release 1.3: every check of the sign-off with its release bars,
+the equivalence of the layout with the synthesis of the release 1.3 RTL
+and the RTL match, with the spare flip-flops standing for the two new
+registers and no entry for them; the frozen check and goals against
+release 1.2; the own checks above; the masks; the patched testbench with
+four blanking runs, coverage and mutants, and seven hand mutants of the
+new logic (make metal-mutants). The weaknesses of releases 1.0 to 1.2
+hold for it too, and these are its own:
+
+- The release 1.2 abstract could not hold the change. Inside its
+  obstructions the active bit's only route ran 4 mm, 1,570 um of it in
+  the gap between rows B and C where no spare buffer stands, and reached
+  1.266 ns of transition (run M5). The hand-off LEF is therefore the
+  release 1.2 LEF with new obstructions on Metal2 to Metal4, and the
+  chip's routes over the block on those layers must be checked again.
+- The worst data transition is 0.748 ns at spare_g53_mux0/S, the branch
+  of the CTRL write strobe, 0.052 ns under the limit.
+- The active bit passes seven spare buf_4 on 2,670 um round the macros;
+  seven of the 70 spare buffers are used.
+- The reset value of conformal_off cannot be seen at the ports, because
+  the timing starts again after pix_rst_n only through a CTRL write and a
+  COMMIT, which write the bit; its hand mutant survives and is not
+  committed. The equivalence and RTL checks hold the netlist to the RTL's
+  reset value. A copy rejected while the timing is stopped is seen only
+  through the timing staying stopped.
+- The mode SDC of the hand-off set changed in their reference pins only,
+  because the register at the mean clock arrival differs in the new
+  layout; the sign-off's power run leaves conformal_off at 0.
+- Counted from the earliest early arrival, the pix_clk spread of release
+  1.3 is 0.633 ns, as release 1.2's (0.632 ns) with the same cause, over
+  0.6 ns on that count; the skew that the limit judges is 0.444 ns.
 
 To rebuild the block and its hand-off sets from a clean checkout, make
 `build/` a link to an empty folder (or leave it absent) and run
 
-    make signoff SIGNOFF_FLAGS=--release SYNC_SIGNOFF_FLAGS=--release SPARE_SIGNOFF_FLAGS=--release
+    make signoff METAL_SIGNOFF_FLAGS=--release
+    for name in kasane_rpu kasane_rpu_sync kasane_rpu_spare; do signoff run signoff/$name.toml --only slack; done
     make handoff
 
-`make handoff` writes every view of release 1.0 into
-`build/kasane_rpu/handoff`, then (through `make eco-handoff`) those of
-release 1.1 into `build/kasane_rpu_sync/handoff` and (through `make
-spare-handoff`) those of release 1.2 into `build/kasane_rpu_spare/handoff`,
+`make signoff` rebuilds releases 1.0 to 1.2, holds them to the layouts of
+their release runs and signs off release 1.3. The hand-off set of each
+release checks its constraints against the slack of that release's
+sign-off report, so the earlier releases need at least a slack-only
+sign-off before `make handoff`, as above, or `make signoff-all`. `make signoff-all`
+(`SIGNOFF_FLAGS`, `SYNC_SIGNOFF_FLAGS`, `SPARE_SIGNOFF_FLAGS` and
+`METAL_SIGNOFF_FLAGS` for --release) signs off all four releases in full
+with the own checks of each layout; in run R7A, a fresh clone of commit
+118e27f with an empty build folder and --release for every release, it
+gave SIGNOFF PASS for all four and passed every own check in 96 minutes
+(5,784 s). `make handoff` writes
+every view of release 1.0 into `build/kasane_rpu/handoff`, then (through
+`make eco-handoff`) those of release 1.1 into
+`build/kasane_rpu_sync/handoff`, (through `make spare-handoff`) those of
+release 1.2 into `build/kasane_rpu_spare/handoff` and (through `make
+metal-handoff`) those of release 1.3 into `build/kasane_rpu_metal/handoff`,
 each with a manifest of sizes, checksums and the commit; none of these
 files is committed. The excerpts under runs/ come from runs R1, R2, R3,
-V1, V2, S11, R4, E5, S12, R5, B1 to B3 and S13. The runs
-table and the records behind every decision are in
+V1, V2, S11, R4, E5, S12, R5, B1 to B3, S13, M1 to M6, S14 to S16, R7
+and R7A.
+The runs table and the records behind every decision are in
 [runs/](runs/README.rst).
 
 
@@ -288,13 +402,17 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults, and for release 1.1 the patched testbench, coverage and mutants and the synthesis of the patched RTL, and for release 1.2 the flow to detailed placement with the spare-cell check and its four planted faults on the placed layout. CI reads the release 1.2 pin places from their kept copy (flow/settings/pin_places_1_1.tsv), because it builds no release 1.1 layout; `make check-pin-places` holds that copy to the layout. The ECO's layout stages, the release 1.2 routing, both sign-offs, their own checks and the hand mutants are left out of CI for time; `make signoff` runs them but the hand mutants. |
+| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults, and for release 1.1 the patched testbench, coverage and mutants and the synthesis of the patched RTL, and for release 1.2 the flow to detailed placement with the spare-cell check and its four planted faults on the placed layout, and for release 1.3 the patched testbench and coverage, the synthesis of the patched RTL and the change file derived from the placed release 1.2 layout (make metal-change-placed). CI reads the release 1.2 pin places from their kept copy (flow/settings/pin_places_1_1.tsv), because it builds no release 1.1 layout; `make check-pin-places` holds that copy to the layout. The ECO's layout stages, the release 1.2 routing, the release 1.3 layout, the sign-offs, their own checks, the mutants of release 1.3 and the hand mutants are left out of CI for time; `make signoff` and `make signoff-all` run them but the hand mutants, which `make eco-mutants` and `make metal-mutants` run. The change file of the routed release 1.2 layout can differ from that of the placed one in which cell of a group it takes, because the placed layout has no tie wires over the spare pins. |
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
 | `make views` | hand-off views (GDS, LEF, netlists, pin order, SPEF per RC corner, SDC and Liberty per mode and corner, timing reports) and their checks: every model arc against flat timing, and each SDC alone against the sign-off's slack (`SIGNOFF_REPORT`, by default `build/signoff/kasane_rpu/report.json`) |
-| `make handoff` | the three hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff` and `make spare-handoff` |
-| `make signoff` | all three releases: everything up to `make final`, the check that the final DEF is that of release run R3, the whole `signoff run` and the own clock, trunk, floorplan, scan and reset checks; then `make eco-final`, the whole `signoff run` of release 1.1 (`SYNC_SIGNOFF_FLAGS`) and the same own checks with the abstract fit on its layout (`make eco-checks`), the check that both final DEFs are those of R3 and R5; then `make spare-final`, the whole `signoff run` of release 1.2 (`SPARE_SIGNOFF_FLAGS`) and `make spare-checks`. In run R6 it took 61 minutes from an empty build folder. |
+| `make handoff` | the four hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff`, `make spare-handoff` and `make metal-handoff`; each set needs the sign-off report of its release (`build/signoff/NAME/report.json`), at least from `signoff run ... --only slack` |
+| `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt and held to the final DEFs of runs R3, R5 and R6 (`make check-release-def check-sync-def check-spare-def`), then `make metal-final`, the whole `signoff run` of release 1.3 (`METAL_SIGNOFF_FLAGS`) and `make metal-checks`. In run R7 it took 36 minutes from an empty build folder. |
+| `make signoff-all` | all four releases signed off in full: what `make signoff` did before release 1.3 (release 1.0 with its own checks, `make eco-checks`, `make spare-checks`, each sign-off with its flags), then release 1.3 as in `make signoff`. In run R7A it took 96 minutes from an empty build folder. |
+| `make metal-src metal-synth metal-function metal-mutants` | release 1.3's sources with the patches of `eco/` and `eco_metal/` in `build/kasane_rpu_metal/src`, their synthesis, the patched testbench, coverage and mutants, and the hand mutants of the new logic |
+| `make metal-change metal-final` | the change file from the two syntheses and the release 1.2 layout, then the release 1.3 layout: stubs cut, branches routed with every other wire held, splice, bridges and checks, GDS and the picture of the changed area |
+| `make metal-checks metal-paths metal-handoff` | the own checks of release 1.3 (clock and trunk, floorplan, macro places, scan shift with the release 1.2 chain order, four-state reset, spare cells with the change file, kept wires, mask list, each with its faults); the slack through every touched net in releases 1.2 and 1.3; the release 1.3 hand-off set with its change file, spare-cell map and mask list, its LEF and constraints held to those of release 1.2 with each change named in the manifest |
 | `make spare-place spare-final` | release 1.2: the release 1.1 synthesis laid out with its pins at their release 1.1 places, the spare-cell groups and the spare clocks and resets, to placement or to GDS and picture, in `build/kasane_rpu_spare` |
 | `make spare-checks spare-handoff` | the own checks of release 1.2 (clock and trunk, floorplan, macro places against release 1.0, scan shift, four-state reset, spare-cell check and its faults, kept pin places); its hand-off set with the spare-cell map, its pin order and LEF pins compared with release 1.1 and the obstructions with release 1.1's LEF |
 | `make check-spare spare-map spare-picture` | the spare-cell check on the final layout (`SPARE_STAGE=6_placed` for the placed one), the spare-cell map, and the picture of the groups among the macros |
@@ -306,7 +424,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
 | `make mutant-proofs` | proofs that two mutation survivors are equivalent to the frozen RTL: the line setup's pitch step compare (equivalence checker) and the mesh fraction bit (miter in tests/mutants/formal/ with SymbiYosys, and the mesh_start pacing that it assumes); `mutant-proofs-open` runs the proof of the video-timing constant, which ends inconclusive, and fails (runs/mutants_yosys.rst) |
 | `make check-fifo-gray` | proof by k-induction that the sensor-link FIFO's pointers cross as Gray codes and change at most one bit per edge of their own clock outside reset and clear (tests/formal/fifo_gray.sv) |
-| `make check-sync-def-fault check-spare-fault check-macros-fault views-pessimism-fault check-lef-pins-fault check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
+| `make check-spare-def-fault check-metal-spare-fault check-metal-keep-fault check-masks-fault check-sdc-reference-fault check-sync-def-fault check-spare-fault check-macros-fault views-pessimism-fault check-lef-pins-fault check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
