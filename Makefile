@@ -1554,7 +1554,15 @@ metal-mutants: $(METAL_SRC)/applied
 	echo "metal mutants: $$caught of $(words $(METAL_MUTANTS)) caught"; \
 	exit $$status
 
-.PHONY: metal-mutants
+# The active bit reset to 1: the ports cannot show it, because after
+# pix_rst_n the timing starts again only through a CTRL write and a
+# COMMIT, which write the bit first. No run can catch it, so this target
+# fails while it survives, as a listed miss.
+metal-mutants-open:
+	$(MAKE) --no-print-directory metal-mutants METAL_MUTANTS="$(sort $(wildcard tests/mutants/metal_open/*.patch))" \
+	  METAL_MUTANT_WORK=$(METAL_BUILD)/mutants_open
+
+.PHONY: metal-mutants metal-mutants-open
 
 # Change file: each new function mapped to spare cells of the release 1.2
 # layout, each pin cut and joined, found by comparing the syntheses of

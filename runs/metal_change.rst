@@ -248,9 +248,10 @@ and passed the own checks of each layout in 5,784 s.
   routes over the block on Metal2 to Metal4 must be checked again.
 - The reset value of both registers cannot be seen at the ports: after
   pix_rst_n the timing is stopped, and only a CTRL write and a COMMIT,
-  which write both bits, start it again. Its hand mutant survives and is
-  not among the committed ones; the sign-off's equivalence and RTL checks
-  hold the netlist to the RTL's reset values.
+  which write both bits, start it again. Its hand mutant
+  (tests/mutants/metal_open) survives, and make metal-mutants-open fails
+  on it; the sign-off's equivalence and RTL checks hold the netlist to the
+  RTL's reset values.
 - A copy rejected while the timing is stopped is seen only through the
   timing staying stopped, because the later enabling copy writes the bit
   again.

@@ -351,8 +351,8 @@ hold for it too, and these are its own:
   seven of the 70 spare buffers are used.
 - The reset value of conformal_off cannot be seen at the ports, because
   the timing starts again after pix_rst_n only through a CTRL write and a
-  COMMIT, which write the bit; its hand mutant survives and is not
-  committed. The equivalence and RTL checks hold the netlist to the RTL's
+  COMMIT, which write the bit; its hand mutant survives, and `make
+  metal-mutants-open` fails on it. The equivalence and RTL checks hold the netlist to the RTL's
   reset value. A copy rejected while the timing is stopped is seen only
   through the timing staying stopped.
 - The mode SDC of the hand-off set changed in their reference pins only,
@@ -410,7 +410,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make handoff` | the four hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff`, `make spare-handoff` and `make metal-handoff`; each set needs the sign-off report of its release (`build/signoff/NAME/report.json`), at least from `signoff run ... --only slack` |
 | `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt and held to the final DEFs of runs R3, R5 and R6 (`make check-release-def check-sync-def check-spare-def`), then `make metal-final`, the whole `signoff run` of release 1.3 (`METAL_SIGNOFF_FLAGS`) and `make metal-checks`. In run R7 it took 36 minutes from an empty build folder. |
 | `make signoff-all` | all four releases signed off in full: what `make signoff` did before release 1.3 (release 1.0 with its own checks, `make eco-checks`, `make spare-checks`, each sign-off with its flags), then release 1.3 as in `make signoff`. In run R7A it took 96 minutes from an empty build folder. |
-| `make metal-src metal-synth metal-function metal-mutants` | release 1.3's sources with the patches of `eco/` and `eco_metal/` in `build/kasane_rpu_metal/src`, their synthesis, the patched testbench, coverage and mutants, and the hand mutants of the new logic |
+| `make metal-src metal-synth metal-function metal-mutants` | release 1.3's sources with the patches of `eco/` and `eco_metal/` in `build/kasane_rpu_metal/src`, their synthesis, the patched testbench, coverage and mutants, and the hand mutants of the new logic; `make metal-mutants-open` runs the one that no run can catch (the active bit reset to 1) and fails |
 | `make metal-change metal-final` | the change file from the two syntheses and the release 1.2 layout, then the release 1.3 layout: stubs cut, branches routed with every other wire held, splice, bridges and checks, GDS and the picture of the changed area |
 | `make metal-checks metal-paths metal-handoff` | the own checks of release 1.3 (clock and trunk, floorplan, macro places, scan shift with the release 1.2 chain order, four-state reset, spare cells with the change file, kept wires, mask list, each with its faults); the slack through every touched net in releases 1.2 and 1.3; the release 1.3 hand-off set with its change file, spare-cell map and mask list, its LEF and constraints held to those of release 1.2 with each change named in the manifest |
 | `make spare-place spare-final` | release 1.2: the release 1.1 synthesis laid out with its pins at their release 1.1 places, the spare-cell groups and the spare clocks and resets, to placement or to GDS and picture, in `build/kasane_rpu_spare` |
