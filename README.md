@@ -322,7 +322,8 @@ planted fault. The sign-off passed its record check (17 of 17 figures
 equal to those of the record run S16), the release 1.3 layout of R7 is
 bit-identical to that of S16, and make signoff took 36 minutes (2,183 s)
 from an empty build folder at the pinned 8 threads. Later commits change
-only documents and the tools list. In the same clone, after slack-only
+only documents, the tools list and one listed-miss target with its
+mutant (make metal-mutants-open). In the same clone, after slack-only
 sign-offs of releases 1.0 to 1.2 for their hand-off checks, `make
 handoff` built all four hand-off sets in 51 minutes (51, 51, 52 and 55
 files), their model and SDC checks passing. The release 1.3 set has the
