@@ -232,6 +232,25 @@ new make signoff no longer writes. After slack-only sign-offs of releases
 pin order and chain order of release 1.2 by checksum, and names in its
 manifest the LEF and the 12 mode SDC as changed with their reasons.
 
+The lines of the release 1.3 sign-off in R7 that bear on the change
+were these.
+
+::
+
+   PASS  electrical   37 of 37 items passed, 109 s
+   PASS  slack        72 of 72 items passed, 115 s
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  frozen       10 of 10 items passed, 188 s
+   PASS  lvs          11 of 11 items passed, 621 s
+   PASS  rtl          7 of 7 items passed, 682 s
+   PASS  drc          3 of 3 items passed, 756 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kasane_rpu_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check is not applicable in a fresh clone outside the project's
+own folder, where the lock file it compares against is not found.
+
 Run R7A is make signoff-all with --release for every release in another
 fresh clone of commit 118e27f. It gave SIGNOFF PASS for all four releases
 and passed the own checks of each layout in 5,784 s.
