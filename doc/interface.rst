@@ -264,6 +264,16 @@ The bit has no readback. A host that sets it after a fault writes CTRL with
 bit 4 at 1 and the other bits as they are meant to stay, then COMMIT, and
 writes it again after every pix_rst_n.
 
+3.5 Band-read gating (release 1.4)
+----------------------------------
+
+Release 1.4 reads a band macro only when the word it needs is not already
+held on the macro's outputs (Kasane-RPU Design Specification, section 18).
+No port, register, reset value, latency or port timing changes: every port
+behaves in every cycle as in release 1.3, as this document states it, and
+the release 1.3 testbench and reference model hold for release 1.4. The
+only difference that a user can see is the block's power.
+
 4 Sensor Link
 =============
 
