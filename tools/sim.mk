@@ -113,3 +113,17 @@ BENCH_THREADS := 4
 bench_binary = $(SIM_TOOL) verilate --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
                -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique \
                --x-assign unique --Mdir $(1) --top-module $(2) -o bench $(3)
+
+# =============================================================================
+# Band bank checks
+# =============================================================================
+
+# bench_with_monitors DIR FILES: as bench_binary, but every module that
+# nothing instantiates is a top, so that a monitor can sit beside the bench
+bench_with_monitors = $(SIM_TOOL) verilate --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+                      -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP --x-initial unique \
+                      --x-assign unique --Mdir $(1) -o bench $(2)
+
+# random_start SEED: run options that start every register and memory word
+# at a random value
+random_start = +verilator+rand+reset+2 +verilator+seed+$(1)
