@@ -7,6 +7,9 @@ source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/grade.tcl
 source $flow_dir/settings/eco.tcl
+if {[info exists env(FLOW_ECO_SETTINGS)] && $env(FLOW_ECO_SETTINGS) ne ""} {
+    source $env(FLOW_ECO_SETTINGS)
+}
 
 # =============================================================================
 # Layout and its extraction
@@ -64,6 +67,33 @@ foreach line $lines {
 puts [format "eco: round %d: %d nets over %.2f ns, %d pins over %.2f ns, worst %.3f ns %s" \
     $eco_round [llength $eco_nets] $eco(aim) $over_limit $grade(max_transition_data) $worst $worst_pin]
 
+# Macro inputs have their own, lower limit in the macro's Liberty, which
+# the aim above leaves without margin. Where a release sets a macro aim,
+# the nets of macro input pins over it are repaired too.
+set macro_pins [dict create]
+if {[info exists eco(macro_aim)]} {
+    set_max_transition $eco(macro_aim) [current_design]
+    report_check_types -max_slew -violators > $stage_dir/macro_slew_round$eco_round.rpt
+    set_max_transition $eco(aim) [current_design]
+    set channel [open $stage_dir/macro_slew_round$eco_round.rpt r]
+    set macro_lines [split [read $channel] \n]
+    close $channel
+    set macro_nets 0
+    foreach line $macro_lines {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [lindex $line 0]
+        if {![string match */* $pin]} continue
+        if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] ni $sram_masters} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+        dict lappend macro_pins $net $pin
+        if {$net ni $eco_nets} {
+            lappend eco_nets $net
+            incr macro_nets
+        }
+    }
+    puts [format "eco: round %d: %d more nets over %.2f ns at macro inputs" $eco_round $macro_nets $eco(macro_aim)]
+}
+
 proc save_round {} {
     write_db $::eco_to.odb
     write_def $::eco_to.def
@@ -106,6 +136,21 @@ foreach net $eco_nets {
         continue
     }
     set master [[$driver getMaster] getName]
+
+    # A macro input whose net has the strongest driver already gets a
+    # buffer of its own in front of the pin, because the wire to the pin
+    # and not the driver sets its transition.
+    if {$master eq $eco(buffer) && [dict exists $macro_pins $net]} {
+        foreach pin [dict get $macro_pins $net] {
+            lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+            set name eco${eco_round}_macro_[$driver getId]_[llength $eco_insts]
+            set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $eco(macro_buffer) \
+                -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net]
+            lappend eco_insts [sta::sta_to_db_inst $buffer]
+            incr inserted
+        }
+        continue
+    }
     if {$master eq $eco(buffer)} {
         puts "eco: [$net getName] is driven by $eco(buffer) already, left as it is"
         continue

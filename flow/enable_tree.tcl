@@ -59,7 +59,7 @@ foreach port $scan(enable_ports) {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)_\d+$} $master - kind] && ![string match _* [$inst getName]]} {
+            if {[regexp {^sg13g2_(buf|inv)_\d+$} $master - kind] && (![string match _* [$inst getName]] || $parity)} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend front [list [$output getNet] [expr {$kind eq "inv" ? !$parity : $parity}]]
@@ -71,10 +71,11 @@ foreach port $scan(enable_ports) {
             }
         }
     }
+    set inverse {}
     foreach leaf $leaves {
         lassign $leaf iterm parity
         if {$parity} {
-            error "scan: [[$iterm getInst] getName] sees $port inverted through its buffer tree"
+            lappend inverse $iterm
         }
     }
     foreach inst $removed {
@@ -107,6 +108,47 @@ foreach port $scan(enable_ports) {
         }
     }
     puts "scan: $port tree of [llength $removed] buffers taken out, [llength $leaves] loads back on [$net getName]"
+
+    # Loads that take the port inverted, through a synthesized inverter
+    # that the repair folded into its tree, go on one inverter of the
+    # port. It stands on the load nearest their centre, so that it lands
+    # in a row, and joins the tap of its region.
+    if {[llength $inverse] > 0} {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $inverse {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $inverse]}]
+        set centre_y [expr {$sum_y / [llength $inverse]}]
+        set nearest ""
+        foreach iterm $inverse {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest [list $x $y]
+                set best $distance
+            }
+        }
+        set inverter [odb::dbInst_create [block] [[ord::get_db] findMaster $scan(enable_inverse)] ${port}_inverter]
+        $inverter setLocation {*}$nearest
+        $inverter setPlacementStatus PLACED
+        set inverse_net [odb::dbNet_create [block] ${port}_inverse]
+        foreach iterm $inverse {
+            $iterm disconnect
+            $iterm connect $inverse_net
+        }
+        foreach iterm [$inverter getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $net
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $inverse_net
+            }
+        }
+        puts "scan: $port inverted for [llength $inverse] loads by ${port}_inverter"
+    }
 
     # Loads by region
     array unset region

@@ -66,8 +66,22 @@ proc strengthen_drivers {names} {
         if {$driver eq ""} continue
         lassign [$driver getLocation] x y
         set buffer strong_[$driver getId]
-        insert_buffer -net [get_nets $name] -buffer_cell $::route(strong_buffer) \
-            -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+
+        # A port buffer is dont_touch, so the strong buffer takes its
+        # loads instead of its output.
+        if {[$driver isDoNotTouch]} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            insert_buffer -load_pins [get_pins $loads] -buffer_cell $::route(strong_buffer) \
+                -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+        } else {
+            insert_buffer -net [get_nets $name] -buffer_cell $::route(strong_buffer) \
+                -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+        }
         lappend done $name
     }
     return $done

@@ -31,6 +31,7 @@ set scan(enable_ports)        {scan_en test_mode}
 set scan(enable_root)         sg13g2_buf_16
 set scan(enable_tap)          sg13g2_buf_16
 set scan(enable_tap_offset)   60.0
+set scan(enable_inverse)      sg13g2_inv_4
 
 # Band height of the serpentine that orders each chain, and the buffer at
 # each scan output
