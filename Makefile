@@ -47,7 +47,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-FLOW_ENV = FLOW_TOP=$(TOP) FLOW_SDC=$(MAIN_SDC) FLOW_OUTLINE=$(OUTLINE) FLOW_HOOKS=$(PNR_HOOKS) FLOW_PIN_PLACES=$(PIN_PLACES) FLOW_CTS_SETTINGS=$(CTS_SETTINGS)
+FLOW_ENV = FLOW_TOP=$(TOP) FLOW_SDC=$(MAIN_SDC) FLOW_OUTLINE=$(OUTLINE) FLOW_HOOKS=$(PNR_HOOKS) FLOW_PIN_PLACES=$(PIN_PLACES) FLOW_CTS_SETTINGS=$(CTS_SETTINGS) \
+           FLOW_ECO_SETTINGS=$(ECO_SETTINGS)
 
 # =============================================================================
 # Grade
@@ -404,8 +405,10 @@ $(BUILD)/10_filled.odb: $(BUILD)/10_filled.sha
 ECO_DIR    = $(BUILD)/eco
 ECO_ROUNDS = 1 2 3 4 5 6
 
+ECO_SETTINGS ?=
+
 $(BUILD)/final.sha: $(BUILD)/10_filled.odb FORCE
-	$(call stamp,$(BUILD)/10_filled.def flow/extract.tcl flow/eco.tcl flow/settings/eco.tcl flow/trunk_wire.tcl $(ROUTE_COMMON),$(PNR_VERSION))
+	$(call stamp,$(BUILD)/10_filled.def flow/extract.tcl flow/eco.tcl flow/settings/eco.tcl flow/trunk_wire.tcl $(ROUTE_COMMON) $(ECO_SETTINGS),$(PNR_VERSION))
 
 $(BUILD)/final.odb: $(BUILD)/final.sha
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
@@ -532,14 +535,15 @@ check-floorplan-final: $(FINAL)/final.odb
 # The project's own checks run after the command, and any failing fails
 # the target.
 
-# Releases 1.0, 1.1 and 1.2 rebuilt and held to the layouts of their
-# release runs, then the metal-only change of release 1.3 on the release
-# 1.2 layout with its sign-off and own checks. signoff-all signs off every
-# release in full, each followed by the own checks of its layout.
+# Releases 1.0 to 1.3 rebuilt and held to the layouts of their release
+# runs, then the new layout of release 1.4 with its sign-off and own
+# checks. signoff-all signs off every release in full, each followed by
+# the own checks of its layout.
 SIGNOFF_FLAGS       ?=
 SYNC_SIGNOFF_FLAGS  ?=
 SPARE_SIGNOFF_FLAGS ?=
 METAL_SIGNOFF_FLAGS ?=
+POWER_SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.gds $(SYNC_BUILD)/final.gds spare-final
 	@status=0; \
@@ -547,8 +551,10 @@ signoff: $(BUILD)/final.gds $(SYNC_BUILD)/final.gds spare-final
 	$(MAKE) --no-print-directory check-sync-def || status=1; \
 	$(MAKE) --no-print-directory check-spare-def || status=1; \
 	$(MAKE) --no-print-directory metal-final || exit 1; \
-	signoff run signoff/$(METAL).toml $(METAL_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory metal-checks || status=1; \
+	$(MAKE) --no-print-directory check-metal-def || status=1; \
+	$(MAKE) --no-print-directory power-final || exit 1; \
+	signoff run signoff/$(POWER).toml $(POWER_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory power-checks || status=1; \
 	exit $$status
 
 # Every release signed off in full, with the own checks of each layout
@@ -568,6 +574,10 @@ signoff-all: $(BUILD)/final.gds $(BUILD)/final.png $(SYNC_BUILD)/final.gds $(SYN
 	$(MAKE) --no-print-directory metal-final || exit 1; \
 	signoff run signoff/$(METAL).toml $(METAL_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
+	$(MAKE) --no-print-directory check-metal-def || status=1; \
+	$(MAKE) --no-print-directory power-final || exit 1; \
+	signoff run signoff/$(POWER).toml $(POWER_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory power-checks || status=1; \
 	exit $$status
 
 .PHONY: cts route final eco check-clock check-clock-fault clock-check-on check-floorplan-final signoff signoff-all
@@ -867,12 +877,13 @@ handoff-set: views
 	@$(PYTHON) scripts/handoff.py $(HANDOFF_DIR) $(foreach entry,$(HANDOFF),'$(entry)')
 
 # The hand-off sets of releases 1.0, 1.1 (eco-handoff), 1.2
-# (spare-handoff) and 1.3 (metal-handoff)
+# (spare-handoff), 1.3 (metal-handoff) and 1.4 (power-handoff)
 handoff:
 	$(MAKE) --no-print-directory handoff-set
 	$(MAKE) --no-print-directory eco-handoff
 	$(MAKE) --no-print-directory spare-handoff
 	$(MAKE) --no-print-directory metal-handoff
+	$(MAKE) --no-print-directory power-handoff
 
 .PHONY: handoff handoff-set
 
@@ -1255,6 +1266,27 @@ check-spare-def: spare-final
 	else \
 	  echo "check spare_def FAIL  $(SPARE_DEF) has sha256 $$sum, release 1.2 has $(SPARE_DEF_SHA256)"; exit 1; \
 	fi
+
+# The layout of release 1.3 must be that of its release run R7.
+METAL_DEF        ?= $(METAL_BUILD)/final.def
+METAL_DEF_SHA256 := 9b58be5cf7b1edbd0f1abde06dbbae054c513140af783cf61aeb0c15e047b2f1
+
+check-metal-def:
+	@test -f $(METAL_DEF) || { echo "check metal_def FAIL  no layout $(METAL_DEF), run make metal-final"; exit 1; }
+	@sum=$$(sha256sum $(METAL_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(METAL_DEF_SHA256)" ]; then \
+	  echo "check metal_def PASS  $(METAL_DEF) is the layout of release 1.3 (sha256 $$sum)"; \
+	else \
+	  echo "check metal_def FAIL  $(METAL_DEF) has sha256 $$sum, release 1.3 has $(METAL_DEF_SHA256)"; exit 1; \
+	fi
+
+# The check must fail on the layout of release 1.2.
+check-metal-def-fault:
+	@if $(MAKE) --no-print-directory check-metal-def METAL_DEF=$(SPARE_BUILD)/final.def; then \
+	  echo "check-metal-def-fault: the check passed another layout"; exit 1; fi
+	@echo "check-metal-def-fault: the check failed as it must"
+
+.PHONY: check-metal-def check-metal-def-fault
 
 # The check must fail on the layout of release 1.1.
 check-spare-def-fault: $(SYNC_BUILD)/final.odb
@@ -1973,3 +2005,382 @@ metal-change-placed: $(METAL_BUILD)/synth/$(TOP).v $(SYNC_BUILD)/synth/$(TOP).v
 	  --change $(METAL_PLACED)/change.txt --report $(METAL_PLACED)/change.rpt
 
 .PHONY: metal-change-placed
+
+# =============================================================================
+# Release 1.4: band-read gating, a new layout of the release 1.3 function
+# =============================================================================
+
+# The patches of eco_power/ apply after those of eco/ and eco_metal/ to a
+# copy of the frozen sources under the release's build folder.
+POWER         := $(TOP)_power
+POWER_BUILD   := build/$(POWER)
+POWER_SRC     := $(POWER_BUILD)/src
+POWER_DESIGN  := eco_power/design.json
+POWER_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco_power/*.patch))
+POWER_RTL      = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(POWER_DESIGN))
+POWER_BENCH    = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(POWER_DESIGN))
+
+$(POWER_SRC)/inputs.sha: FORCE
+	$(call stamp,$(POWER_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv))
+
+$(POWER_SRC)/applied: $(POWER_SRC)/inputs.sha
+	@rm -rf $(POWER_SRC)/rtl $(POWER_SRC)/model $(POWER_SRC)/tb $@
+	cp -r rtl model tb $(POWER_SRC)/
+	@for patch in $(POWER_PATCHES); do \
+	  patch -p1 -s -d $(POWER_SRC) < $$patch || { echo "power: $$patch does not apply"; exit 1; }; \
+	  echo "power: applied $$patch"; \
+	done
+	@touch $@
+
+power-src: $(POWER_SRC)/applied
+
+# Synthesis of the patched copy with the frozen settings. The layout's own
+# make call sees the same rule under BUILD, with the release's design file.
+ifneq ($(BUILD),$(POWER_BUILD))
+$(POWER_BUILD)/synth/inputs.sha: $(GRADE) $(POWER_SRC)/applied FORCE
+	$(call stamp,$(POWER_DESIGN) $(POWER_RTL) $(SYNTH_SCRIPT) $(SDC_FILES) $(GRADE_OUT),$(SYNTH_VERSION))
+
+$(POWER_BUILD)/synth/$(TOP).v: $(POWER_BUILD)/synth/inputs.sha
+	$(call synth_run,$(POWER_BUILD)/synth,$(MAIN_SDC),$(POWER_RTL)) > $(POWER_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -30 $(POWER_BUILD)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|area|clock)' $(POWER_BUILD)/synth/synth.log || true
+endif
+
+power-synth: $(POWER_BUILD)/synth/$(TOP).v
+
+# The locked testbench with the release 1.4 additions, coverage and the
+# sign-off's mutants on the patched RTL
+power-function: $(POWER_SRC)/applied
+	signoff run signoff/$(POWER).toml --only $(CI_CHECKS) --out build/signoff/$(POWER)_function
+
+.PHONY: power-src power-synth power-function
+
+# Layout: the release 1.2 stages with the release 1.4 netlist, and the
+# signal pins at their places in the release 1.3 layout
+POWER_PINS  := $(POWER_BUILD)/pin_places.tsv
+POWER_PIN_PLACES ?= $(POWER_PINS)
+
+POWER_MAKE   = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) NETLIST_DIR=$(POWER_BUILD)/synth DESIGN_JSON=$(POWER_DESIGN) \
+               FROM_2_grid=1a_pins FROM_4_global=3a_spare FROM_5_stitch=4a_spare_clock PIN_PLACES=$(POWER_PIN_PLACES) \
+               CTS_SETTINGS=flow/settings/cts_release_1_2.tcl ECO_SETTINGS=flow/settings/eco_release_1_4.tcl
+
+$(POWER_PINS): $(METAL_BUILD)/final.odb scripts/pin_places.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/pin_places.py $(METAL_BUILD)/final.def $@.new
+	@mv -f $@.new $@
+
+power-place: $(POWER_PIN_PLACES) power-synth
+	$(POWER_MAKE) place
+
+power-final: $(POWER_PIN_PLACES) power-synth
+	$(POWER_MAKE) final
+
+.PHONY: power-place power-final
+
+# =============================================================================
+# Release 1.4: bank check of the read gating, read rate of the workload
+# =============================================================================
+
+BANK_CHECK    := build/bank_check
+BANK_BENCH    := tests/bank/bank_compare_tb.sv
+BANK_MONITOR  := tests/bank/read_rate_monitor.sv
+BANK_SEED     ?= 1
+POWER_PERIOD   = $(shell $(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(POWER_DESIGN))
+
+# bank_run NAME PATCH: the release 1.4 bank (PATCH applied when given)
+# against the release 1.3 bank, renamed rpu_band_bank_r13, on one stream.
+# Both sit behind the same wrapper file, which the two releases share.
+define bank_run
+	@rm -rf $(BANK_CHECK)/$(1) && mkdir -p $(BANK_CHECK)/$(1)/rtl
+	@cmp -s rtl/rpu_sram_512x64.sv $(POWER_SRC)/rtl/rpu_sram_512x64.sv || { echo "bank_check: the macro wrapper differs between the releases"; exit 1; }
+	@cp $(POWER_SRC)/rtl/rpu_band_bank.sv $(BANK_CHECK)/$(1)/rtl/
+	@sed 's/^module rpu_band_bank (/module rpu_band_bank_r13 (/' rtl/rpu_band_bank.sv > $(BANK_CHECK)/$(1)/rpu_band_bank_r13.sv
+	@grep -q '^module rpu_band_bank_r13 (' $(BANK_CHECK)/$(1)/rpu_band_bank_r13.sv || { echo "bank_check: the release 1.3 bank was not renamed"; exit 1; }
+	$(if $(2),@patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(BANK_CHECK)/$(1) < $(2) || { echo "bank_check: $(2) does not apply"; exit 1; })
+	@$(call bench_binary,$(BANK_CHECK)/$(1)/obj,bank_compare_tb,$(SIM_MACROS) $(POWER_SRC)/rtl/rpu_sram_512x64.sv \
+	  $(BANK_CHECK)/$(1)/rtl/rpu_band_bank.sv $(BANK_CHECK)/$(1)/rpu_band_bank_r13.sv $(BANK_BENCH)) > $(BANK_CHECK)/$(1)/build.log 2>&1 \
+	  || { tail -5 $(BANK_CHECK)/$(1)/build.log; echo "bank_check: $(1) does not build, see $(BANK_CHECK)/$(1)/build.log"; exit 1; }
+	@start=$$(date +%s); \
+	timeout 300 $(BANK_CHECK)/$(1)/obj/bench +seed=$(BANK_SEED) $(call random_start,$(BANK_SEED)) > $(BANK_CHECK)/$(1)/run.log 2>&1; \
+	echo $$? > $(BANK_CHECK)/$(1)/status; \
+	grep '^bank_check:' $(BANK_CHECK)/$(1)/run.log | head -20; \
+	echo "bank_check: $(1) exit $$(cat $(BANK_CHECK)/$(1)/status) after $$(( $$(date +%s) - start )) s, log $(BANK_CHECK)/$(1)/run.log"
+endef
+
+check-bank: $(POWER_SRC)/applied
+	$(call bank_run,bank_gated,)
+	@test "$$(cat $(BANK_CHECK)/bank_gated/status)" = 0 && grep -q '^bank_check: PASS$$' $(BANK_CHECK)/bank_gated/run.log
+
+# The gate forced open keeps the function and must fail on the read share
+# alone. A write that leaves the held flag set must fail on mismatches.
+check-bank-fault: $(POWER_SRC)/applied
+	$(call bank_run,bank_gate_open,tests/cases/power_gate_open.patch)
+	$(call bank_run,bank_write_clear_lost,tests/cases/power_write_clear_lost.patch)
+	@status=0; \
+	log=$(BANK_CHECK)/bank_gate_open/run.log; \
+	if [ "$$(cat $(BANK_CHECK)/bank_gate_open/status)" = 0 ] || grep -q '^bank_check: PASS' $$log; then \
+	  echo "check-bank-fault: the gate forced open passed"; status=1; \
+	elif ! grep -q '^bank_check: FAIL.* above the bound' $$log || ! grep -q '^bank_check: mismatches 0$$' $$log; then \
+	  echo "check-bank-fault: the gate forced open failed, but not on the read share alone"; status=1; \
+	else \
+	  echo "check-bank-fault: the gate forced open fails the read-share bound, as it must"; \
+	fi; \
+	log=$(BANK_CHECK)/bank_write_clear_lost/run.log; \
+	if [ "$$(cat $(BANK_CHECK)/bank_write_clear_lost/status)" = 0 ] || grep -q '^bank_check: PASS' $$log; then \
+	  echo "check-bank-fault: the lost write clear passed"; status=1; \
+	elif ! grep -Eq '^bank_check: FAIL.* [1-9][0-9]* mismatches;' $$log; then \
+	  echo "check-bank-fault: the lost write clear failed, but not on mismatches"; status=1; \
+	else \
+	  echo "check-bank-fault: the lost write clear fails the compare, as it must"; \
+	fi; \
+	exit $$status
+
+.PHONY: check-bank check-bank-fault
+
+# The power goal of 27.0 mW against 39.20 mW in release 1.3 must come out
+# of the 20.6 mW of band reads, which leaves them at most 41 % of their
+# release 1.3 figure. The limit below keeps a point of margin on that.
+READ_RATE_MAX_RATIO := 0.40
+
+# workload_rate NAME SRC RTL BENCH PERIOD TSV: the workload run of a patched
+# source copy with the read-rate monitor beside the testbench
+define workload_rate
+	@rm -rf $(BANK_CHECK)/$(1) $(6) && mkdir -p $(BANK_CHECK)/$(1)
+	@$(call bench_with_monitors,$(BANK_CHECK)/$(1)/obj,$(SIM_MACROS) $(2)/tb/models/sg13g2_slgcp_1.sv $(3) $(4) $(BANK_MONITOR)) \
+	  > $(BANK_CHECK)/$(1)/build.log 2>&1 \
+	  || { tail -5 $(BANK_CHECK)/$(1)/build.log; echo "read_rate: $(1) does not build, see $(BANK_CHECK)/$(1)/build.log"; exit 1; }
+	@start=$$(date +%s); \
+	timeout 900 $(BANK_CHECK)/$(1)/obj/bench +test=workload +period_ns=$(5) +read_rate_tsv=$(6) > $(BANK_CHECK)/$(1)/run.log 2>&1; \
+	echo "read_rate: $(1) workload run exit $$? after $$(( $$(date +%s) - start )) s, log $(BANK_CHECK)/$(1)/run.log"
+endef
+
+READ_RATE_TSV      := $(POWER_BUILD)/read_rate.tsv
+READ_RATE_BASE_TSV := $(BANK_CHECK)/rate_release13/read_rate.tsv
+
+read-rate: $(POWER_SRC)/applied $(METAL_SRC)/applied
+	$(call workload_rate,rate_release14,$(POWER_SRC),$(POWER_RTL),$(POWER_BENCH),$(POWER_PERIOD),$(READ_RATE_TSV))
+	$(call workload_rate,rate_release13,$(METAL_SRC),$(METAL_RTL),$(METAL_BENCH),$(METAL_PERIOD),$(READ_RATE_BASE_TSV))
+	$(PYTHON) scripts/read_rate.py --tsv $(READ_RATE_TSV) --log $(BANK_CHECK)/rate_release14/run.log \
+	  --base-tsv $(READ_RATE_BASE_TSV) --base-log $(BANK_CHECK)/rate_release13/run.log --max-ratio $(READ_RATE_MAX_RATIO)
+
+# The release 1.4 sources with the gate forced open must miss the read
+# limit on every bank
+GATE_OPEN_SRC := $(BANK_CHECK)/gate_open_src
+
+read-rate-fault: $(POWER_SRC)/applied $(METAL_SRC)/applied
+	@rm -rf $(GATE_OPEN_SRC) && mkdir -p $(GATE_OPEN_SRC)
+	@cp -r $(POWER_SRC)/rtl $(POWER_SRC)/model $(POWER_SRC)/tb $(GATE_OPEN_SRC)/
+	@patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(GATE_OPEN_SRC) < tests/cases/power_gate_open.patch
+	$(call workload_rate,rate_gate_open,$(GATE_OPEN_SRC),$(patsubst $(POWER_SRC)/%,$(GATE_OPEN_SRC)/%,$(POWER_RTL)),$(patsubst $(POWER_SRC)/%,$(GATE_OPEN_SRC)/%,$(POWER_BENCH)),$(POWER_PERIOD),$(BANK_CHECK)/rate_gate_open/read_rate.tsv)
+	$(call workload_rate,rate_release13,$(METAL_SRC),$(METAL_RTL),$(METAL_BENCH),$(METAL_PERIOD),$(READ_RATE_BASE_TSV))
+	@$(PYTHON) scripts/read_rate.py --tsv $(BANK_CHECK)/rate_gate_open/read_rate.tsv --log $(BANK_CHECK)/rate_gate_open/run.log \
+	  --base-tsv $(READ_RATE_BASE_TSV) --base-log $(BANK_CHECK)/rate_release13/run.log --max-ratio $(READ_RATE_MAX_RATIO) \
+	  > $(BANK_CHECK)/rate_gate_open/compare.log 2>&1; status=$$?; \
+	cat $(BANK_CHECK)/rate_gate_open/compare.log; \
+	if [ $$status -eq 0 ]; then echo "read-rate-fault: the gate forced open passed"; exit 1; fi; \
+	if [ $$(grep -c 'issued reads, above' $(BANK_CHECK)/rate_gate_open/compare.log) -ne 8 ]; then \
+	  echo "read-rate-fault: the gate forced open failed, but not on the read limit of every bank"; exit 1; fi; \
+	echo "read-rate-fault: the gate forced open misses the read limit, as it must"
+
+.PHONY: read-rate read-rate-fault
+
+# =============================================================================
+# Release 1.4: a build with the read gate forced open
+# =============================================================================
+
+# The release 1.4 sources with tests/cases/power_gate_open.patch, laid out
+# with the same flow. Its power run must miss the power goal of release
+# 1.4, because the sign-off's power counts the reads at the macro pins.
+OPEN_BUILD   := build/$(TOP)_power_open
+OPEN_SRC     := $(OPEN_BUILD)/src
+OPEN_DESIGN  := $(OPEN_BUILD)/design.json
+OPEN_CONFIG  := $(OPEN_BUILD)/$(TOP)_power_open.toml
+OPEN_SIGNOFF := build/signoff/$(TOP)_power_open
+
+$(OPEN_SRC)/applied: $(POWER_SRC)/applied tests/cases/power_gate_open.patch
+	@rm -rf $(OPEN_SRC) && mkdir -p $(OPEN_SRC)
+	cp -r $(POWER_SRC)/rtl $(POWER_SRC)/model $(POWER_SRC)/tb $(OPEN_SRC)/
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(OPEN_SRC) < tests/cases/power_gate_open.patch
+	@touch $@
+
+# Design file and sign-off configuration of the copy, from those of
+# release 1.4 with the paths moved
+$(OPEN_DESIGN) $(OPEN_CONFIG) &: $(OPEN_SRC)/applied $(POWER_DESIGN) signoff/$(POWER).toml
+	sed 's#$(POWER_BUILD)/src/#$(OPEN_SRC)/#g' $(POWER_DESIGN) > $(OPEN_DESIGN)
+	sed -e 's#^design *=.*#design  = "$(OPEN_DESIGN)"#' -e 's#$(POWER_BUILD)/#$(OPEN_BUILD)/#g' \
+	  signoff/$(POWER).toml > $(OPEN_CONFIG)
+	@! grep -n '$(POWER_BUILD)/' $(OPEN_DESIGN) $(OPEN_CONFIG)
+
+OPEN_MAKE = $(MAKE) --no-print-directory BUILD=$(OPEN_BUILD) NETLIST_DIR=$(OPEN_BUILD)/synth DESIGN_JSON=$(OPEN_DESIGN) \
+            FROM_2_grid=1a_pins FROM_4_global=3a_spare FROM_5_stitch=4a_spare_clock PIN_PLACES=$(POWER_PIN_PLACES) \
+            CTS_SETTINGS=flow/settings/cts_release_1_2.tcl ECO_SETTINGS=flow/settings/eco_release_1_4.tcl
+
+power-open-final: $(OPEN_DESIGN) $(POWER_PIN_PLACES)
+	$(OPEN_MAKE) $(OPEN_BUILD)/synth/$(TOP).v
+	$(OPEN_MAKE) final
+
+# The power run of the copy must exceed the goal
+power-open-power: $(OPEN_CONFIG)
+	@test -f $(OPEN_BUILD)/final.def || { echo "power-open-power: no gate-open layout, run make power-open-final"; exit 1; }
+	@status=0; signoff run $(OPEN_CONFIG) --only power --out $(OPEN_SIGNOFF) > $(OPEN_BUILD)/power_run.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|figures)' $(OPEN_BUILD)/power_run.log; \
+	$(PYTHON) -c 'import json,sys; f=json.load(open(sys.argv[1]))["figures"]["power_mw"]; print(f"power-open-power: {f:.2f} mW with the gate forced open, goal 27.0 mW"); sys.exit(0 if f > 27.0 else 1)' \
+	  $(OPEN_SIGNOFF)/report.json || { echo "power-open-power: the gate-open build meets the power goal"; exit 1; }
+
+.PHONY: power-open-final power-open-power
+
+# =============================================================================
+# Cover abstract
+# =============================================================================
+
+# The hand-off LEF of release 1.4 obstructs Metal1 to TopMetal1 and their
+# vias over the whole block, but for the pins and the keep-out square.
+# Its pins must stay those of the release 1.3 hand-off LEF (COVER_PINS).
+COVER_DIR     = $(FINAL)/handoff_lef
+COVER_LEF     = $(COVER_DIR)/$(TOP)_cover.lef
+COVER_SOURCE ?= $(VIEWS_DIR)/$(TOP).lef
+COVER_PINS   ?= $(METAL_LEF)
+COVER_ORDER  ?= $(COVER_PINS)
+COVER_LAYOUT ?= $(FINAL)/final.gds
+COVER_TECH   := $(PLATFORM)/lef/sg13g2_tech.lef
+COVER_FAULT   = $(FINAL)/fault/cover
+
+# Keep-out from the floorplan settings, with its lower corner taken down
+# onto the manufacturing grid as the floorplan does, in um
+COVER_GRID     = $(shell awk '$$1 == "MANUFACTURINGGRID" { print $$2 * 1000 }' $(COVER_TECH))
+COVER_KEEPOUT  = $(shell echo 'source flow/settings/floorplan.tcl; source $(OUTLINE); \
+  set ux [expr {$$floorplan(margin_x) + $$outline(core_width)}]; \
+  set uy [expr {$$floorplan(margin_y) + $$outline(core_height)}]; \
+  set side [expr {$$floorplan(keepout_share) * $$outline(core_height)}]; \
+  puts [format %.3f,%.3f,%.3f,%.3f \
+    [expr {round(($$ux - $$side) * 1000) / $(COVER_GRID) * $(COVER_GRID) / 1000.0}] \
+    [expr {round(($$uy - $$side) * 1000) / $(COVER_GRID) * $(COVER_GRID) / 1000.0}] \
+    [expr {$$ux + $$floorplan(margin_x)}] [expr {$$uy + $$floorplan(margin_y)}]]' | tclsh)
+
+# The kit's cells draw NWell 0.24 um past their outline. The rows end at
+# the last whole site west of the keep-out, so the wells of the edge cells
+# reach about 0.1 um into it, which the check allows up to this margin.
+COVER_WELL_MARGIN := 0.24
+
+COVER_CHECK = $(KLAYOUT_PYTHON) scripts/check_cover.py --tech-lef $(COVER_TECH) --reader openroad --reader $(PNR_TOOL) \
+              --well-margin $(COVER_WELL_MARGIN)
+
+# The source abstract is not a prerequisite, because its rule would take
+# the release's layout through the flow again. The cover is rewritten on
+# every call instead, which takes under a second.
+$(COVER_LEF): scripts/lef_cover.py FORCE
+	@test -f $(COVER_SOURCE) || { echo "cover-lef: no abstract $(COVER_SOURCE), make it with make FINAL=$(FINAL) $(COVER_SOURCE)"; exit 1; }
+	@test -n "$(COVER_KEEPOUT)" || { echo "cover-lef: no keep-out from the floorplan settings"; exit 1; }
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) scripts/lef_cover.py $(COVER_SOURCE) $@ --keepout $(COVER_KEEPOUT) $(if $(COVER_ORDER),--pin-order $(COVER_ORDER)) \
+	  > $(COVER_DIR)/$(TOP)_cover.log 2>&1 \
+	  || { cat $(COVER_DIR)/$(TOP)_cover.log; exit 1; }
+	@cat $(COVER_DIR)/$(TOP)_cover.log
+
+cover-lef: $(COVER_LEF)
+
+# The keep-out of the settings must be the routing blockage of the layout.
+check-cover: $(COVER_LEF)
+	@test -f $(COVER_LAYOUT) || { echo "check-cover: no layout $(COVER_LAYOUT)"; exit 1; }
+	@test -f $(COVER_PINS) || { echo "check-cover: no reference abstract $(COVER_PINS)"; exit 1; }
+	@blockage=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^END BLOCKAGES/ { exit } \
+	  $$2 == "LAYER" && $$3 == "TopMetal1" && $$4 == "RECT" \
+	    { printf "%.3f,%.3f,%.3f,%.3f\n", $$6 / unit, $$7 / unit, $$10 / unit, $$11 / unit }' $(FINAL)/final.def); \
+	  test -n "$(COVER_KEEPOUT)" -a "$$blockage" = "$(COVER_KEEPOUT)" \
+	  || { echo "check-cover: keep-out '$(COVER_KEEPOUT)' in the settings, '$$blockage' in $(FINAL)/final.def"; exit 1; }
+	@$(COVER_CHECK) $(COVER_LEF) $(COVER_LAYOUT) $(COVER_KEEPOUT) --pins-from $(COVER_PINS) \
+	  > $(COVER_DIR)/$(TOP)_cover_check.log 2>&1 || { cat $(COVER_DIR)/$(TOP)_cover_check.log; exit 1; }
+	@cat $(COVER_DIR)/$(TOP)_cover_check.log
+
+# Each planted fault must fail the check on its own item. The unfaulted
+# cover, with itself as the pin reference, must pass first.
+COVER_CASES = hole.lef,-,cover obs_in_keepout.lef,-,keepout -,shape_in_keepout.gds,keepout \
+              pins_swapped.lef,-,pins topmetal2.lef,-,toplayer unknown_layer.lef,-,reader
+
+check-cover-fault: $(COVER_LEF)
+	@test -f $(COVER_LAYOUT) || { echo "check-cover-fault: no layout $(COVER_LAYOUT)"; exit 1; }
+	@mkdir -p $(COVER_FAULT)
+	$(KLAYOUT_PYTHON) tests/cases/cover_faults.py $(COVER_LEF) $(COVER_LAYOUT) $(COVER_KEEPOUT) $(COVER_FAULT)
+	@$(COVER_CHECK) $(COVER_LEF) $(COVER_LAYOUT) $(COVER_KEEPOUT) --pins-from $(COVER_LEF) \
+	  > $(COVER_FAULT)/unfaulted.log 2>&1 || { cat $(COVER_FAULT)/unfaulted.log; echo "check-cover-fault: the unfaulted cover fails"; exit 1; }
+	@for case in $(COVER_CASES); do \
+	  set -- $$(echo $$case | tr , ' '); \
+	  lef=$(COVER_LEF); [ $$1 = - ] || lef=$(COVER_FAULT)/$$1; \
+	  layout=$(COVER_LAYOUT); [ $$2 = - ] || layout=$(COVER_FAULT)/$$2; \
+	  log=$(COVER_FAULT)/$$(basename $$lef .lef)_$$(basename $$layout .gds).log; \
+	  if $(COVER_CHECK) $$lef $$layout $(COVER_KEEPOUT) --pins-from $(COVER_LEF) > $$log 2>&1; then \
+	    cat $$log; echo "check-cover-fault: the check passed the case $$case"; exit 1; fi; \
+	  grep -E "^check $$3 +FAIL" $$log || { cat $$log; echo "check-cover-fault: the case $$case failed, but not on $$3"; exit 1; }; \
+	done
+	@echo "check-cover-fault: the check failed on every planted fault as it must"
+
+.PHONY: cover-lef check-cover check-cover-fault
+
+# =============================================================================
+# Release 1.4: own checks of the layout
+# =============================================================================
+
+# Clock and trunk, floorplan with the macro places of release 1.0, scan
+# shift with the chain order of the new stitch, the four-state reset check
+# on the patched RTL and the final netlist, the spare cells with their
+# planted faults, and the pins at their release 1.3 places
+POWER_SIM_DIR    := build/simchecks_power
+POWER_FINAL_PINS := $(POWER_BUILD)/final_pin_places.tsv
+
+power-checks: $(POWER_SRC)/applied
+	@test -f $(POWER_BUILD)/final.odb || { echo "power-checks: no release 1.4 layout, run make power-final"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock FINAL=$(POWER_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final FINAL=$(POWER_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-macros MACRO_LAYOUT=$(POWER_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-scan SIM_NETLIST=$(POWER_BUILD)/final.v STITCH_LOG=$(POWER_BUILD)/5_stitch/5_stitch.log \
+	  SCAN_ORDER=$(POWER_BUILD)/5_stitch_scan.def SIM_DIR=$(POWER_SIM_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-reset-x DESIGN_JSON=$(POWER_DESIGN) SIM_NETLIST=$(POWER_BUILD)/final.v \
+	  SIM_DIR=$(POWER_SIM_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-spare SPARE_BUILD=$(POWER_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-spare-fault SPARE_BUILD=$(POWER_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-macros-fault SPARE_BUILD=$(POWER_BUILD) || status=1; \
+	$(PYTHON) scripts/pin_places.py $(POWER_BUILD)/final.def $(POWER_FINAL_PINS) > /dev/null \
+	  && $(PYTHON) scripts/pin_places.py --compare $(POWER_FINAL_PINS) $(POWER_PINS) || status=1; \
+	exit $$status
+
+.PHONY: power-checks
+
+# =============================================================================
+# Release 1.4: hand-off set
+# =============================================================================
+
+# The set of the release 1.4 layout with its spare-cell map and a cover
+# abstract as its LEF: Metal1 to TopMetal1 and their vias obstructed over
+# the whole block but for the pins and the keep-out, with the pins, their
+# antenna values and their order taken from the abstract of the new
+# layout, in the pin order of the release 1.3 LEF. The pin order file
+# must be that of release 1.3; the manifest names the files that change
+# against release 1.3 with their reasons.
+POWER_SIGNOFF_REPORT ?= build/signoff/$(POWER)/report.json
+POWER_MAP            := $(POWER_BUILD)/$(TOP)_spare_map.tsv
+POWER_NOTES          := $(POWER_BUILD)/handoff_notes.tsv
+POWER_COVER          := $(POWER_BUILD)/handoff_lef/$(TOP)_cover.lef
+
+power-handoff: $(POWER_SRC)/applied
+	@test -f $(POWER_BUILD)/final.odb || { echo "power-handoff: no release 1.4 layout, run make power-final"; exit 1; }
+	@test -f $(METAL_BUILD)/handoff/MANIFEST.tsv || { echo "power-handoff: no release 1.3 set, run make metal-handoff"; exit 1; }
+	$(MAKE) --no-print-directory spare-map SPARE_BUILD=$(POWER_BUILD)
+	$(MAKE) --no-print-directory views FINAL=$(POWER_BUILD) SIGNOFF_REPORT=$(POWER_SIGNOFF_REPORT)
+	$(MAKE) --no-print-directory check-cover check-cover-fault FINAL=$(POWER_BUILD) COVER_PINS=$(METAL_BUILD)/handoff/$(TOP).lef
+	@printf '%s\t%s\n' \
+	  $(TOP).lef "cover abstract: Metal1 to TopMetal1 and Via1 to TopVia1 obstructed over the whole block but for the pins and the north-east keep-out; the chip routes over the block on TopMetal2 alone (size, pins, pin order and pin shapes those of release 1.3)" \
+	  $(TOP)_scan_chains.def "new layout: chains stitched again by location" \
+	  > $(POWER_NOTES)
+	HANDOFF_NOTES=$(POWER_NOTES) $(MAKE) --no-print-directory handoff-set FINAL=$(POWER_BUILD) \
+	  CHAIN_ORDER=$(POWER_BUILD)/5_stitch_scan.def CHAIN_ORDER_LOG=$(POWER_BUILD)/5_stitch/5_stitch.log \
+	  HANDOFF_LEF=$(POWER_COVER) HANDOFF_LEF_MAKER=scripts/lef_cover.py \
+	  HANDOFF_LEF_LOG=$(POWER_BUILD)/handoff_lef/$(TOP)_cover_check.log SIGNOFF_REPORT=$(POWER_SIGNOFF_REPORT) \
+	  HANDOFF_EXTRA='$(POWER_MAP)|$(TOP)_spare_map.tsv|scripts/check_spare.py|$(POWER_BUILD)/spare_map.log'
+	@$(PYTHON) scripts/handoff_compare.py $(METAL_BUILD)/handoff/MANIFEST.tsv $(POWER_BUILD)/handoff/MANIFEST.tsv \
+	  $(TOP)_pins.csv > $(POWER_BUILD)/handoff_compare.txt || { cat $(POWER_BUILD)/handoff_compare.txt; exit 1; }
+	@$(PYTHON) scripts/lef_pins.py $(METAL_BUILD)/handoff/$(TOP).lef $(POWER_BUILD)/handoff/$(TOP).lef >> $(POWER_BUILD)/handoff_compare.txt \
+	  || { cat $(POWER_BUILD)/handoff_compare.txt; exit 1; }
+	@cat $(POWER_BUILD)/handoff_compare.txt; grep '^# changed' $(POWER_BUILD)/handoff/MANIFEST.tsv || true
+
+.PHONY: power-handoff
