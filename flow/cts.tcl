@@ -50,6 +50,7 @@ foreach clock [all_clocks] {
     }
 }
 set buffered {}
+set lone_ports {}
 foreach bterm [[block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
@@ -59,7 +60,10 @@ foreach bterm [[block] getBTerms] {
         set cell [lindex [get_lib_cells -quiet */[[[[lindex $pins 0] getInst] getMaster] getName]] 0]
         set lone_buffer [expr {$cell ne "" && [get_property $cell is_buffer]}]
     }
-    if {$lone_buffer} continue
+    if {$lone_buffer} {
+        lappend lone_ports [$bterm getName]
+        continue
+    }
     set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
     lassign [$bterm getFirstPinLocation] found x y
     set cell [expr {[$bterm getName] in $clock_ports ? $cts(clock_port_buffer) : $cts(port_buffer)}]
@@ -191,6 +195,27 @@ foreach mode {func_aged func_fresh shift_aged} {
 # Slew and load once more after the repairs, with the margin that the
 # routes and sign-off's extraction need; routed nets are no longer cut.
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
+
+# A port whose lone buffer the repairs took out gets its port buffer now.
+set late {}
+foreach port $lone_ports {
+    set bterm [[block] findBTerm $port]
+    set net [$bterm getNet]
+    set pins [$net getITerms]
+    if {[llength $pins] == 1} {
+        set cell [lindex [get_lib_cells -quiet */[[[[lindex $pins 0] getInst] getMaster] getName]] 0]
+        if {$cell ne "" && [get_property $cell is_buffer]} continue
+    }
+    set name port_buffer_[regsub -all {[^A-Za-z0-9]} $port _]
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $cts(port_buffer) \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $buffer
+    lappend late $port
+}
+if {[llength $late] > 0} {
+    puts "cts: port buffers after the repairs on [llength $late] ports: $late"
+}
 
 detailed_placement -max_displacement $place(max_displacement)
 check_placement -verbose
