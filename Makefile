@@ -338,8 +338,8 @@ check-fifo-gray-fault:
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# Release 1.3 in the landing checks: its testbench and coverage; its
-# mutants run in make signoff, for time.
+# Releases 1.3 and 1.4 in the landing checks: their testbenches and
+# coverage; their mutants run in make signoff, for time.
 METAL_CI_CHECKS := lock,design,bench,coverage
 
 function:
@@ -356,6 +356,8 @@ ci: function
 	$(MAKE) check-spare check-spare-fault SPARE_STAGE=6_placed
 	$(MAKE) metal-function metal-synth CI_CHECKS=$(METAL_CI_CHECKS)
 	$(MAKE) metal-change-placed
+	$(MAKE) power-function power-synth CI_CHECKS=$(METAL_CI_CHECKS)
+	$(MAKE) check-bank check-bank-fault read-rate read-rate-fault check-tb-patch check-tb-patch-fault
 
 .PHONY: function ci
 
@@ -555,6 +557,7 @@ signoff: $(BUILD)/final.gds $(SYNC_BUILD)/final.gds spare-final
 	$(MAKE) --no-print-directory power-final || exit 1; \
 	signoff run signoff/$(POWER).toml $(POWER_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory power-checks || status=1; \
+	$(MAKE) --no-print-directory power-function-checks || status=1; \
 	exit $$status
 
 # Every release signed off in full, with the own checks of each layout
@@ -578,6 +581,7 @@ signoff-all: $(BUILD)/final.gds $(BUILD)/final.png $(SYNC_BUILD)/final.gds $(SYN
 	$(MAKE) --no-print-directory power-final || exit 1; \
 	signoff run signoff/$(POWER).toml $(POWER_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory power-checks || status=1; \
+	$(MAKE) --no-print-directory power-function-checks || status=1; \
 	exit $$status
 
 .PHONY: cts route final eco check-clock check-clock-fault clock-check-on check-floorplan-final signoff signoff-all
@@ -2384,3 +2388,111 @@ power-handoff: $(POWER_SRC)/applied
 	@cat $(POWER_BUILD)/handoff_compare.txt; grep '^# changed' $(POWER_BUILD)/handoff/MANIFEST.tsv || true
 
 .PHONY: power-handoff
+
+# Hand mutants of the band-read gating, each of which some run of the
+# release 1.4 testbench must catch (tests/mutants/power/). Every run of the
+# bench is made, so the log names each run that caught a mutant.
+POWER_MUTANTS     := $(sort $(wildcard tests/mutants/power/*.patch))
+POWER_MUTANT_WORK ?= $(POWER_BUILD)/mutants
+POWER_RUN_LIST    := $(POWER_MUTANT_WORK)/runs.txt
+
+# The patched sources run first and must pass every run. A run catches a
+# mutant when it ends without BENCH PASS, or hangs.
+power-mutants: $(POWER_SRC)/applied
+	@test -n "$(POWER_MUTANTS)" || { echo "power-mutants: no patch in tests/mutants/power"; exit 1; }
+	@mkdir -p $(POWER_MUTANT_WORK)
+	@$(PYTHON) -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(POWER_DESIGN) > $(POWER_RUN_LIST)
+	@test -s $(POWER_RUN_LIST) || { echo "power-mutants: no bench runs in $(POWER_DESIGN)"; exit 1; }
+	@test -n "$(POWER_PERIOD)" || { echo "power-mutants: no pix_clk period in $(POWER_DESIGN)"; exit 1; }
+	@status=0; caught=0; \
+	for patch in none $(POWER_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  copy=$(POWER_MUTANT_WORK)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  cp -r $(POWER_SRC)/rtl $(POWER_SRC)/model $(POWER_SRC)/tb $$copy/; \
+	  if [ $$name != none ] && ! patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $$copy < $$patch; then \
+	    echo "power mutant $$name: does not apply to the patched sources"; status=1; continue; \
+	  fi; \
+	  if ! $(call bench_binary,$$copy/obj,kasane_rpu_tb,$(SIM_MACROS) $$copy/tb/models/sg13g2_slgcp_1.sv \
+	       $(patsubst $(POWER_SRC)/%,$$copy/%,$(POWER_RTL) $(POWER_BENCH))) > $$copy/build.log 2>&1; then \
+	    echo "power mutant $$name: does not build, see $$copy/build.log"; status=1; continue; \
+	  fi; \
+	  run=0; catchers=""; first=""; mismatch=""; \
+	  while read -r args; do \
+	    run=$$((run + 1)); \
+	    timeout 600 $$copy/obj/bench $$args +period_ns=$(POWER_PERIOD) < /dev/null > $$copy/run$$run.log 2>&1; \
+	    if ! grep -q '^BENCH PASS$$' $$copy/run$$run.log || grep -qE '^BENCH FAIL|%Error' $$copy/run$$run.log; then \
+	      catchers="$$catchers $$run"; \
+	      test -n "$$first" || { first="$$args"; mismatch=$$(grep -m 1 -E '^BENCH (ERROR|MISMATCH)' $$copy/run$$run.log | cut -c 1-120); }; \
+	    fi; \
+	  done < $(POWER_RUN_LIST); \
+	  rm -rf $$copy/obj; \
+	  if [ $$name = none ]; then \
+	    test -z "$$catchers" || { echo "power mutants: the patched sources fail in runs$$catchers, see $$copy"; exit 1; }; \
+	    echo "power mutants: the patched sources pass all $$run runs"; \
+	  elif [ -n "$$catchers" ]; then \
+	    caught=$$((caught + 1)); \
+	    echo "power mutant $$name: caught by run$$catchers (of $$run), first by $$first"; \
+	    echo "  $$mismatch"; \
+	  else \
+	    echo "power mutant $$name: survived all $$run runs"; status=1; \
+	  fi; \
+	done; \
+	echo "power mutants: $$caught of $(words $(POWER_MUTANTS)) caught"; \
+	exit $$status
+
+# Listed misses, covered by the bank-level check. Mutants that only add
+# reads (held stuck at 0, read_held stuck at 0) make the bank read the held
+# word again and return it, so no port can show them. The lost scan_en
+# clear shows only when scan_en rises outside reset, and in the final
+# netlist that shifts every scan chain, so no run of the bench may do it.
+# This target fails while they survive.
+power-mutants-open:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-mutants POWER_MUTANTS="$(sort $(wildcard tests/mutants/power_open/*.patch))" \
+	  POWER_MUTANT_WORK=$(POWER_BUILD)/mutants_open
+
+# A mutant that no run catches must fail the target
+power-mutants-fault:
+	@mkdir -p $(POWER_BUILD)/fault
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-mutants POWER_MUTANTS=tests/mutants/power_open/held_stuck_0.patch \
+	    POWER_MUTANT_WORK=$(POWER_BUILD)/mutants_fault > $(POWER_BUILD)/fault/power_mutants.log 2>&1; then \
+	  cat $(POWER_BUILD)/fault/power_mutants.log; echo "power-mutants-fault: the check passed a surviving mutant"; exit 1; fi
+	@grep -E '^power mutant held_stuck_0: survived' $(POWER_BUILD)/fault/power_mutants.log
+	@echo "power-mutants-fault: the check failed as it must"
+
+.PHONY: power-mutants power-mutants-open power-mutants-fault
+
+# The release 1.4 testbench patch may only add lines to the locked bench
+TB_PATCH       := eco_power/tb.patch
+TB_PATCH_FAULT := tests/cases/tb_patch_removes.patch
+
+check-tb-patch:
+	$(PYTHON) scripts/patch_adds_only.py $(TB_PATCH)
+
+# A copy of the patch with one line of the locked bench changed
+check-tb-patch-fault:
+	@mkdir -p $(POWER_BUILD)/fault
+	@if $(PYTHON) scripts/patch_adds_only.py $(TB_PATCH_FAULT) > $(POWER_BUILD)/fault/tb_patch.log 2>&1; then \
+	  cat $(POWER_BUILD)/fault/tb_patch.log; echo "check-tb-patch-fault: the check passed a patch that changes a line"; exit 1; fi
+	@grep -E '^check patch_adds_only FAIL' $(POWER_BUILD)/fault/tb_patch.log
+	@echo "check-tb-patch-fault: the check failed as it must"
+
+.PHONY: check-tb-patch check-tb-patch-fault
+
+# =============================================================================
+# Release 1.4: checks of the function and the gating
+# =============================================================================
+
+# The bank check and the read rate with their planted faults, the check
+# that the testbench patch only adds lines, the hand mutants of the gating,
+# and the power run of the gate-open build against the goal
+power-function-checks: $(POWER_SRC)/applied
+	@status=0; \
+	for check in check-bank check-bank-fault read-rate read-rate-fault check-tb-patch check-tb-patch-fault \
+	             power-mutants power-mutants-fault; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory power-open-final && $(MAKE) --no-print-directory power-open-power || status=1; \
+	exit $$status
+
+.PHONY: power-function-checks
