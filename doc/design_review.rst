@@ -601,3 +601,82 @@ table are those of the Kasane-RPU Design Specification.
      - The transition and setup checks of the sign-off on the release 1.3
        layout, and the slack through each stage of the chain against
        release 1.2 (make metal-paths)
+
+
+7 Review of Release 1.4
+=======================
+
+Release 1.4 gates the band reads in a new layout of the release 1.3
+function (Kasane-RPU Design Specification, section 18). Its plan was
+reviewed against the RTL of the band banks, sampler, fill and macro
+wrapper, the macro's datasheet, model and Liberty, and the sign-off's
+power and mutation checks before the change was written. The gating was
+found to return the right word at line starts, fills, frame starts,
+window moves, masked taps, blanked frames, resets and scan_en, with a
+whole cycle for its compare. The cases that changed the plan are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The cover abstract hides the keep-out and the chip's routes. An
+       obstruction of Metal1 to TopMetal1 over the whole block takes in
+       the north-east keep-out, where the chip places its aging-monitor
+       ring oscillators and which the integration notes promise free of
+       any LEF shape. The chip's routes over the block below TopMetal2,
+       for which the earlier abstracts left room, would also become
+       violations without notice.
+     - high
+     - The cover leaves the keep-out square free on every layer and the
+       pins open, and the integration notes state the change of contract:
+       the chip routes over the block on TopMetal2 alone, and its earlier
+       routes below TopMetal2 must move (Kasane-RPU Integration Notes,
+       section 12).
+     - The cover check on the release 1.4 LEF and layout (make
+       check-cover: every layout shape inside an obstruction or a pin, no
+       free area on Metal1 to TopMetal1 outside the keep-out and the pins,
+       nothing in the keep-out, pins as in release 1.3) with its planted
+       hole and its planted shape in the keep-out (make check-cover-fault)
+   * - P2
+     - The power run squares the read rate. The plan drove A_REN for the
+       issued reads alone. The sign-off's power run takes the macro's read
+       energy (55.88 pJ when A_MEN, NOT A_WEN and A_REN) from the duties of
+       the three pins as if they were independent, so with A_REN following
+       A_MEN it reports about the square of the read rate: a build with
+       the gate forced open would report about 27 mW with no read saved,
+       and a working gate about 0.03 mW of reads against about 1.3 mW.
+     - high
+     - A_REN stays NOT pin_write, as in release 1.3, so the product of the
+       duties follows the read rate. The idle energy of A_REN high, 0.50 pJ
+       a cycle, is kept and reported (specification, section 18.1).
+     - The power run of a build with the gate forced open, which must miss
+       the power goal (make power-open-final power-open-power), and the
+       read rate of each bank on the workload run beside the reported
+       macro power (make read-rate read-rate-fault)
+   * - P3
+     - A drawn mutant in the gating survives. The full draw stands at 26
+       of 30, the bar, with four survivors that no short run catches, and
+       the draw takes one mutant from rpu_band_bank. If it lands on the
+       gating (a lost write clear, the held flag stuck, the compare
+       wrong), the locked testbench may not see it, the mutant runs
+       simulate no assertion, and a bench of its own does not count, so
+       the draw falls to 25 of 30.
+     - high
+     - The sign-off's mutants run on the patched RTL before any layout.
+       A mutant that leaves a held word stale gets a top-level test in a
+       testbench patch that only adds lines. A mutant that only adds reads
+       gets a bank-level check with the kit's model and stays a listed
+       miss. The draw and the design are not changed for it.
+     - The sign-off's mutants on the patched RTL with each drawn mutant of
+       the gating listed with its verdict (runs/power_change.rst), the hand
+       mutants of the gating (make power-mutants), the bank check with its
+       planted faults (make check-bank check-bank-fault), and the check that
+       the testbench patch removes and changes no line, with its planted
+       patch (make check-tb-patch check-tb-patch-fault)
