@@ -196,7 +196,8 @@ foreach mode {func_aged func_fresh shift_aged} {
 # routes and sign-off's extraction need; routed nets are no longer cut.
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 
-# A port whose lone buffer the repairs took out gets its port buffer now.
+# A port whose lone buffer the repairs took out, leaving no buffer or
+# inverter in its place, gets its port buffer now.
 set late {}
 foreach port $lone_ports {
     set bterm [[block] findBTerm $port]
@@ -204,7 +205,7 @@ foreach port $lone_ports {
     set pins [$net getITerms]
     if {[llength $pins] == 1} {
         set cell [lindex [get_lib_cells -quiet */[[[[lindex $pins 0] getInst] getMaster] getName]] 0]
-        if {$cell ne "" && [get_property $cell is_buffer]} continue
+        if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
     }
     set name port_buffer_[regsub -all {[^A-Za-z0-9]} $port _]
     lassign [$bterm getFirstPinLocation] found x y
