@@ -100,10 +100,19 @@ proc save_round {} {
     write_verilog $::eco_to.v
 }
 
+# A round with no net over the aim still routes again the trunk nets that
+# detailed routing left off their layers or rule, if any, with the
+# reroute and trunk repair of an edited round.
+source $flow_dir/trunk_wire.tcl
+set trunk_strays {}
 if {[llength $eco_nets] == 0} {
-    save_round
-    puts "eco: clean after round $eco_round"
-    exit
+    set trunk_strays [stray_trunk_nets]
+    if {[llength $trunk_strays] == 0} {
+        save_round
+        puts "eco: clean after round $eco_round"
+        exit
+    }
+    puts "eco: round $eco_round: no net over the aim, [llength $trunk_strays] trunk nets off the trunk layers or the rule routed again"
 }
 
 # =============================================================================
@@ -169,7 +178,7 @@ foreach net $eco_nets {
     incr inserted
 }
 puts "eco: round $eco_round: $resized drivers resized, $inserted buffers inserted"
-if {[llength $eco_insts] == 0} {
+if {[llength $eco_insts] == 0 && [llength $trunk_strays] == 0} {
     error "eco: round $eco_round found nets over the aim but could change none of them"
 }
 
@@ -196,7 +205,7 @@ foreach inst $locked {
 # Routes of the touched nets
 # =============================================================================
 
-set touched {}
+set touched $trunk_strays
 foreach inst $eco_insts {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
