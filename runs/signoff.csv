@@ -29,6 +29,21 @@ kasane_rpu_metal,setup_slack_ns,0.838094
 kasane_rpu_metal,synth_cells,27810
 kasane_rpu_metal,timed_endpoints,60546
 kasane_rpu_metal,wire_length_um,2.60911e+06
+kasane_rpu_power,bench_cycles,173131
+kasane_rpu_power,bench_pixel_throughput_pct,100
+kasane_rpu_power,cell_area_um2,708389
+kasane_rpu_power,core_area_um2,3.58533e+06
+kasane_rpu_power,die_area_um2,3.67028e+06
+kasane_rpu_power,excepted_endpoints,4800
+kasane_rpu_power,exceptions,19
+kasane_rpu_power,hold_slack_ns,0.044493
+kasane_rpu_power,max_delays_ns,8
+kasane_rpu_power,period_ns,8.6088
+kasane_rpu_power,power_mw,21.6697
+kasane_rpu_power,setup_slack_ns,0.475256
+kasane_rpu_power,synth_cells,28086
+kasane_rpu_power,timed_endpoints,61342
+kasane_rpu_power,wire_length_um,2.53911e+06
 kasane_rpu_spare,bench_cycles,173131
 kasane_rpu_spare,bench_pixel_throughput_pct,100
 kasane_rpu_spare,cell_area_um2,697746
