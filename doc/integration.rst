@@ -979,3 +979,95 @@ addition, the reset value of conformal_off cannot be seen at the ports,
 because the timing starts again after pix_rst_n only through a CTRL write
 and a COMMIT, which write the bit. The sign-off's equivalence and RTL
 checks hold the netlist to the reset value of the RTL.
+
+
+12 Release 1.4
+==============
+
+Release 1.4 reads a band macro only when its word is not already held on
+the macro's outputs, which cuts the block's power, in a new layout of the
+release 1.3 function (Kasane-RPU Design Specification, section 18). No
+port, register or port timing changes (Kasane-RPU Interface
+Specification, section 3.5). Sections 1 to 11 hold for release 1.4 except
+where this section says otherwise.
+
+12.1 What changes
+-----------------
+
+The changes that the chip sees are listed below.
+
+==================  ==========================================================
+Item                Release 1.4
+==================  ==========================================================
+Power               21.67 mW on the workload run (release 1.3: 39.20 mW),
+                    2.60 mW of it in the eight band macros, and 0.849 mV
+                    of static drop (run R8); the chip's supply budget of
+                    section 3 falls accordingly.
+LEF                 A cover abstract. Metal1 to TopMetal1 and Via1 to
+                    TopVia1 are obstructed over the whole block, but for the
+                    pin shapes and the north-east keep-out square, which
+                    stays free on every layer. The chip routes over the
+                    block on TopMetal2 alone. Its routes below TopMetal2,
+                    for which the abstracts of releases 1.0 to 1.3 left
+                    room, must move. A later metal-only change leaves this
+                    LEF as it is.
+Scan chains         Chain 0 holds 293 flip-flops and chains 1 to 7 hold 820
+                    each, 6,033 in all, the 80 registers of the gating and
+                    the 140 spare flip-flops among them, stitched again by
+                    location. The chain order file replaces that of
+                    release 1.3.
+Clock sinks         The 80 registers of the gating join the pix_clk tree.
+                    pix_clk insertion and skew at the slow corner, aged,
+                    are 1.885 ns and 0.407 ns, and sns_clk 1.396 ns and
+                    0.226 ns (own clock check on the layout of run R8).
+Timing models       A new set for each mode and corner, each written in a
+                    session of its own with one corner loaded from the
+                    release 1.4 layout, and checked against flat timing.
+Mode SDC            New files for each mode and corner, written from the
+                    release 1.4 layout; the budgets are those of section 4.3.
+Spare-cell map      kasane_rpu_spare_map.tsv of the new layout: 70 groups
+                    placed by the rule of release 1.2, none used.
+==================  ==========================================================
+
+12.2 What does not change
+-------------------------
+
+The function, cycle for cycle at every port, the registers and their reset
+values, the clocks, the start-up order, the pins, their order, shapes and
+layers, the outline, the keep-out, the macro places and the power grid
+with its supply pins are those of release 1.3. The pin order file of the
+release 1.4 set has the SHA-256 of the release 1.3 file, and the LEF has
+the size, pins, pin order and pin shapes of the release 1.3 LEF (make
+power-handoff). The sign-off's frozen check passed against the release
+1.3 layout for ports, pins, pin order and outline.
+
+12.3 Hand-off set
+-----------------
+
+make power-handoff writes the release 1.4 set into
+build/kasane_rpu_power/handoff/ with the files of section 7.1 and the
+spare-cell map. Its LEF is written from the abstract of the new layout by
+scripts/lef_cover.py, which keeps the pins with their antenna values in
+the pin order of the release 1.3 LEF and replaces the obstructions by the
+cover. make check-cover holds it to the layout: every shape of the GDS on
+Metal1 to TopMetal1 and their vias lies inside an obstruction or a pin of
+its layer, the obstructions, pins and keep-out together leave no free
+area on those layers, nothing of the LEF or the layout lies in the
+keep-out, and the pins are those of the release 1.3 LEF. make
+check-cover-fault plants a hole in the cover and a shape in the keep-out,
+among others, and each fails its own item. The manifest names the LEF and
+the chain order as changed, with the reason. make handoff builds the sets
+of all five releases.
+
+12.4 Not checked in release 1.4
+-------------------------------
+
+The items of sections 8, 9.4, 10.4 and 11.4 that concern the function
+hold for release 1.4 as well. In addition:
+
+- The edge cells of the rows west of the keep-out draw NWell 0.1 um into
+  the keep-out square (the kit's cells draw NWell 0.24 um past their
+  outline), as in every earlier release. The cover check allows NWell up
+  to 0.24 um there, and no metal, via or other layer.
+- The cover's obstructions touch the pin shapes with no gap. The chip
+  router's access to the pins through the cover was not tried.
