@@ -62,6 +62,12 @@ M6      9abdcb9   4      metal ECO   39,525     n/a       n/a       n/a       0 
 S16     9abdcb9   4      signed      39,525     +0.838    0.000     +0.087    n/a    0             697,746
 R7      118e27f   4      released    39,525     +0.838    0.000     +0.087    n/a    0             697,746
 R7A     118e27f   4      released    39,525     +0.838    0.000     +0.087    n/a    0             697,746
+S17     none      4      electrical  n/a        n/a       n/a       n/a       n/a    not run       n/a
+                         fail
+S18     none      4      trial       n/a        +0.641    0.000     +0.055    n/a    0             709,150
+S20     6eaeaea   4      signed      39,883     +0.475    0.000     +0.044    n/a    0             708,389
+R8      46705a5   4      released    39,888     +0.479    0.000     +0.045    n/a    0             708,416
+R8A     46705a5   4      released    39,888     +0.479    0.000     +0.045    n/a    0             708,416
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 The records below give the cause and effect of each decision.
@@ -103,6 +109,11 @@ The records below give the cause and effect of each decision.
   release 1.2 spare cells, its six layouts (runs M1 to M6), the abstract
   that could not hold it, its trial and record sign-offs (S14 to S16)
   and the release runs R7 and R7A.
+- power_change.rst: the band-read gating of release 1.4, its mutants on
+  the patched RTL before layout (runs U1 and U2), the bank check and the
+  read rate of each bank, the gate-open build (O1), its six layouts (L1
+  to L6), the trial and record sign-offs (S17 to S20) and the release
+  runs R8 and R8A.
 
 Runs C1 and G1 are timed by the flow at its own estimates, with hold at
 the fast corner, aged, and overflow as the global router's count of edges
@@ -160,3 +171,12 @@ the whole sign-offs of M1 and M6, S16 the one that recorded the figures
 of release 1.3, and S15 the trial of M5 that failed its transition
 check. R7 is the release run of release 1.3 and R7A that of all four
 releases, both in fresh clones.
+
+Runs S17 to S20 and R8 are layouts of release 1.4 (runs L1 to L6 of
+power_change.rst). S17 and S18 are trial sign-offs of L1 and L2 from the
+working build, with uncommitted flow changes; S18's row gives the figures
+line of its sign-off, which has no instance count. S20 is the whole
+sign-off of L4 that recorded the figures of release 1.4, with the
+testbench additions then uncommitted and committed in b77c7d3. R8 is the
+release run of release 1.4 in a fresh clone, on layout L6, and R8A that
+of all five releases.

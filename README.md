@@ -14,7 +14,8 @@ life.
 The picture is the routed layout of release 1.0, which release 1.1 keeps;
 that of release 1.2 is runs/routed_release_1_2.png, and its spare-cell
 groups are shown in runs/spare_groups.png. The spare cells and wires of
-the release 1.3 change are shown in runs/metal_change.png.
+the release 1.3 change are shown in runs/metal_change.png, and the routed
+layout of release 1.4 in runs/routed_release_1_4.png.
 
 ## Targets and results
 
@@ -31,38 +32,43 @@ bit-identical to that of the record run S13 and whose figures equal it.
 Release 1.3 (conformal-layer blanking as a metal-only change on the spare
 cells of release 1.2) is run R7, its release run from a clean checkout,
 whose layout is bit-identical to that of the record run S16 and whose
-figures equal it. Timing is at the slow corner (1.08 V, 125 C) with end-of-life derates
+figures equal it. Release 1.4 (band-read gating in a new layout of the
+release 1.3 function) is run R8, its release run from a clean checkout.
+Timing is at the slow corner (1.08 V, 125 C) with end-of-life derates
 unless the row says otherwise.
 
-| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Release 1.2 (run R6) | Release 1.3 (run R7) | Met |
-|---|---|---|---|---|---|---|
-| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | yes |
-| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.091 ns fresh, +0.087 ns aged | yes |
-| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | 0.732 ns worst, 0 pins over | 0.748 ns worst (spare_g53_mux0/S, a branch of the change), 0 pins over | yes |
-| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | 0.249 ns worst (own check) | 0.249 ns worst (own check) | yes |
-| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check) | 0.444 ns pix_clk, 0.207 ns sns_clk (own check) | yes |
-| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | yes |
-| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | all 447 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 447 trunk nets, held by the change (trunk check, frozen clock tree) | yes |
-| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | as specified | as release 1.2 | yes |
-| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | yes |
-| Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
-| Pixel throughput, sustained workload | 100 % | 100 % | 100 % | 100 % | 100 %, and 100 % with layer 0 blanked (conformal_sustained run) | yes |
-| Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | yes |
-| IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | imu_latency run passes | imu_latency run passes | yes |
-| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | unchanged (frozen check against release 1.1) | unchanged (frozen check against release 1.2) | yes |
-| Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | yes |
-| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout | yes |
-| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | n/a: release 1.2 has a new LEF with the size, pins, pin order and shapes of the release 1.1 LEF (make spare-handoff) | n/a | yes |
-| Release 1.2 pins and pin order (the release's own target) | those of release 1.1 | n/a | n/a | pin order file the same as release 1.1's by checksum; LEF with the size, pins, order and shapes of the release 1.1 LEF, new obstructions and antenna values (make spare-handoff); frozen pins and pin_order check passes | those of release 1.2: frozen pins and pin_order check passes, pin order file the same by checksum | yes |
-| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2; the change on Metal2 to Metal4 | yes |
-| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | 0 markers on the release deck, and on all 862 rules (run S13); LVS passes | 0 markers on all 862 rules (run S16); LVS passes | yes |
-| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | 27,862 synthesized (26,920 in the size check's count), as release 1.1, and 1,330 spare and tie cells; 39,525 in the final layout (run S13) | 39,525, as release 1.2: the change adds no cell (frozen goals) | estimate |
-| Spare cells, apart from the logic (release 1.2's own target) | groups within 200 um of every functional cell and of each domain's registers (plan of release 1.2) | n/a | n/a | 70 groups of 15 spare cells and 4 ties: 1,050 spare cells (140 flip-flops) and 280 ties, 20,321 um2, 0.57 % of the core; worst reach 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop of the domain (make check-spare) | 15 used from 9 groups; reach over the unused spares 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop, as release 1.2 (make check-metal-spare) | yes |
-| Release 1.3 metal-only rule (the change's own target) | no cell added, removed, moved or resized; base layers, clock tree and the layers from Metal5 up kept; at most 40 nets rerouted | n/a | n/a | n/a | frozen check against release 1.2 passes for ports, pins, pin order, outline, base layers, clock tree, Metal5, TopMetal1, Via4 and TopVia1; cells added, removed, moved and resized 0, nets rerouted 33; every shape of a touched net kept but the stubs of its cut pins (make check-metal-keep) | yes |
-| Release 1.3 masks (the change's own target) | Metal1 to Metal4 and Via1 to Via3 alone | n/a | n/a | n/a | Metal2, Metal3, Metal4, Via1, Via2 and Via3 changed; every base layer, Metal1, Metal5, TopMetal1, Via4, TopVia1 and every cell instance the same (make check-masks) | yes |
-| Release 1.3 hand-off LEF, pin order, chain order and SDC (the change's own target) | those of release 1.2, or each that changes named with its reason | n/a | n/a | n/a | pin order and chain order files the same by checksum; LEF with the size, pins, order and pin shapes of release 1.2 and new obstructions (1,794, 1,102 and 1,028 um2 more on Metal2, Metal3 and Metal4), and the 12 mode SDC with the reference pin of the port budgets moved, each named in the manifest with its reason (make metal-handoff) | changed, named |
-| Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | yes |
-| Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | 86.7 % and 100 % on the patched RTL | 86.7 % and 100 % on the patched RTL; 7 of 7 hand mutants of the new logic caught (make metal-mutants) | yes |
+| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Release 1.2 (run R6) | Release 1.3 (run R7) | Release 1.4 (run R8) | Met |
+|---|---|---|---|---|---|---|---|
+| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.479 ns worst slack (func_aged) | yes |
+| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.048 ns fresh, +0.045 ns aged | yes |
+| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | 0.732 ns worst, 0 pins over | 0.748 ns worst (spare_g53_mux0/S, a branch of the change), 0 pins over | 0.675 ns worst, 0 pins over | yes |
+| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | 0.249 ns worst (own check) | 0.249 ns worst (own check) | 0.313 ns worst (own check) | yes |
+| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check, run R8A) | 0.407 ns pix_clk, 0.226 ns sns_clk (own check) | yes |
+| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.885 ns pix_clk, 1.396 ns sns_clk (own check) | yes |
+| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | all 447 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 447 trunk nets, held by the change (trunk check, frozen clock tree) | all 478 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | yes |
+| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | as specified | as release 1.2 | as specified | yes |
+| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.849 mV (0.079 %) VDD, at 21.67 mW | yes |
+| Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
+| Pixel throughput, sustained workload | 100 % | 100 % | 100 % | 100 % | 100 %, and 100 % with layer 0 blanked (conformal_sustained run) | 100 % | yes |
+| Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles (no register added) | yes |
+| IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | imu_latency run passes | imu_latency run passes | imu_latency run passes | yes |
+| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | unchanged (frozen check against release 1.1) | unchanged (frozen check against release 1.2) | unchanged (frozen check against release 1.3) | yes |
+| Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | yes |
+| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout | floorplan check passes on the routed layout, and the cover check on its LEF (make check-cover) | yes |
+| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | n/a: release 1.2 has a new LEF with the size, pins, pin order and shapes of the release 1.1 LEF (make spare-handoff) | n/a | n/a | yes |
+| Release 1.2 pins and pin order (the release's own target) | those of release 1.1 | n/a | n/a | pin order file the same as release 1.1's by checksum; LEF with the size, pins, order and shapes of the release 1.1 LEF, new obstructions and antenna values (make spare-handoff); frozen pins and pin_order check passes | those of release 1.2: frozen pins and pin_order check passes, pin order file the same by checksum | those of release 1.3: frozen pins and pin_order check passes, pin order file the same by checksum | yes |
+| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2; the change on Metal2 to Metal4 | nothing on TopMetal2 | yes |
+| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | 0 markers on the release deck, and on all 862 rules (run S13); LVS passes | 0 markers on all 862 rules (run S16); LVS passes | 0 markers on the release deck of 590 rules, and on all 862 rules on layout L4 (run S20); LVS passes | yes |
+| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | 27,862 synthesized (26,920 in the size check's count), as release 1.1, and 1,330 spare and tie cells; 39,525 in the final layout (run S13) | 39,525, as release 1.2: the change adds no cell (frozen goals) | 28,086 synthesized (27,187 in the size check's count), the 80 registers of the gating among them, and 1,330 spare and tie cells; 39,888 in the final layout | estimate |
+| Spare cells, apart from the logic (release 1.2's own target) | groups within 200 um of every functional cell and of each domain's registers (plan of release 1.2) | n/a | n/a | 70 groups of 15 spare cells and 4 ties: 1,050 spare cells (140 flip-flops) and 280 ties, 20,321 um2, 0.57 % of the core; worst reach 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop of the domain (make check-spare) | 15 used from 9 groups; reach over the unused spares 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop, as release 1.2 (make check-metal-spare) | 70 groups as release 1.2, none used; worst reach 193.2 um to a group, 191.8 um (pix_clk) and 186.4 um (sns_clk) to a spare flip-flop (make check-spare) | yes |
+| Release 1.3 metal-only rule (the change's own target) | no cell added, removed, moved or resized; base layers, clock tree and the layers from Metal5 up kept; at most 40 nets rerouted | n/a | n/a | n/a | frozen check against release 1.2 passes for ports, pins, pin order, outline, base layers, clock tree, Metal5, TopMetal1, Via4 and TopVia1; cells added, removed, moved and resized 0, nets rerouted 33; every shape of a touched net kept but the stubs of its cut pins (make check-metal-keep) | n/a: a new layout | yes |
+| Release 1.3 masks (the change's own target) | Metal1 to Metal4 and Via1 to Via3 alone | n/a | n/a | n/a | Metal2, Metal3, Metal4, Via1, Via2 and Via3 changed; every base layer, Metal1, Metal5, TopMetal1, Via4, TopVia1 and every cell instance the same (make check-masks) | n/a: a new layout | yes |
+| Release 1.3 hand-off LEF, pin order, chain order and SDC (the change's own target) | those of release 1.2, or each that changes named with its reason | n/a | n/a | n/a | pin order and chain order files the same by checksum; LEF with the size, pins, order and pin shapes of release 1.2 and new obstructions (1,794, 1,102 and 1,028 um2 more on Metal2, Metal3 and Metal4), and the 12 mode SDC with the reference pin of the port budgets moved, each named in the manifest with its reason (make metal-handoff) | n/a: pin order file the same as release 1.3's by checksum; chain order, SDC and models new | changed, named |
+| Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | yes |
+| Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | 86.7 % and 100 % on the patched RTL | 86.7 % and 100 % on the patched RTL; 7 of 7 hand mutants of the new logic caught (make metal-mutants) | 86.7 % and 100 % on the patched RTL, the drawn mutant of the gating caught by the testbench additions; 6 of 6 hand mutants of the gating caught (make power-mutants), 3 listed misses | yes |
+| Power on the workload run, slow corner (release 1.4's own target: at most 27.0 mW) | release 1.4 at most 27.0 mW | 37.96 mW (run R3) | 37.97 mW (run R5) | 39.20 mW (run R6) | 39.20 mW (run R7) | 21.67 mW (run R8): band macros 2.60 mW against 20.39 mW in release 1.3 (scripts/power_groups.py); 39.02 mW with the gate forced open (run O1) | yes |
+| Band reads, workload run (release 1.4's own target) | a bank read only when its word is not held | n/a | n/a | n/a | 515,739 reads in 173,131 cycles, every requested read issued | 33,071 reads, 6.4 % of the requested, 93.6 % saved (make read-rate); a gate forced open gives 39.02 mW (run O1) | yes |
+| Release 1.4 hand-off LEF (the release's own target) | a cover abstract: Metal1 to TopMetal1 obstructed outside the pins and the keep-out, the keep-out free on every layer | n/a | n/a | n/a | n/a | Metal1 to TopMetal1 and Via1 to TopVia1 obstructed outside the pins and the keep-out; every layout shape inside an obstruction or pin, no free area, nothing in the keep-out, pins, order and shapes as release 1.3 (make check-cover, with its planted hole and shape in the keep-out failing) | yes |
 
 
 ## Release 1.0
@@ -361,38 +367,137 @@ hold for it too, and these are its own:
   layout; the sign-off's power run leaves conformal_off at 0.
 - Counted from the earliest early arrival, the pix_clk spread of release
   1.3 is 0.633 ns, as release 1.2's (0.632 ns) with the same cause, over
-  0.6 ns on that count; the skew that the limit judges is 0.444 ns.
+  0.6 ns on that count; the skew that the limit judges is 0.443 ns (own
+  clock check, func_aged at the slow corner, in run R8A on the layout of
+  S16 and R7).
 
 To rebuild the block and its hand-off sets from a clean checkout, make
 `build/` a link to an empty folder (or leave it absent) and run
 
-    make signoff METAL_SIGNOFF_FLAGS=--release
-    for name in kasane_rpu kasane_rpu_sync kasane_rpu_spare; do signoff run signoff/$name.toml --only slack; done
+    make signoff POWER_SIGNOFF_FLAGS=--release
+    for name in kasane_rpu kasane_rpu_sync kasane_rpu_spare kasane_rpu_metal; do signoff run signoff/$name.toml --only slack; done
     make handoff
 
-`make signoff` rebuilds releases 1.0 to 1.2, holds them to the layouts of
-their release runs and signs off release 1.3. The hand-off set of each
+`make signoff` rebuilds releases 1.0 to 1.3, holds them to the layouts of
+their release runs and signs off release 1.4. The hand-off set of each
 release checks its constraints against the slack of that release's
 sign-off report, so the earlier releases need at least a slack-only
 sign-off before `make handoff`, as above, or `make signoff-all`. `make signoff-all`
-(`SIGNOFF_FLAGS`, `SYNC_SIGNOFF_FLAGS`, `SPARE_SIGNOFF_FLAGS` and
-`METAL_SIGNOFF_FLAGS` for --release) signs off all four releases in full
-with the own checks of each layout; in run R7A, a fresh clone of commit
-118e27f with an empty build folder and --release for every release, it
-gave SIGNOFF PASS for all four and passed every own check in 96 minutes
-(5,784 s). `make handoff` writes
-every view of release 1.0 into `build/kasane_rpu/handoff`, then (through
-`make eco-handoff`) those of release 1.1 into
-`build/kasane_rpu_sync/handoff`, (through `make spare-handoff`) those of
-release 1.2 into `build/kasane_rpu_spare/handoff` and (through `make
-metal-handoff`) those of release 1.3 into `build/kasane_rpu_metal/handoff`,
-each with a manifest of sizes, checksums and the commit; none of these
-files is committed. The excerpts under runs/ come from runs R1, R2, R3,
-V1, V2, S11, R4, E5, S12, R5, B1 to B3, S13, M1 to M6, S14 to S16, R7
-and R7A.
+(`SIGNOFF_FLAGS`, `SYNC_SIGNOFF_FLAGS`, `SPARE_SIGNOFF_FLAGS`,
+`METAL_SIGNOFF_FLAGS` and `POWER_SIGNOFF_FLAGS` for --release) signs off
+all five releases in full with the own checks of each layout. In run
+R7A, a fresh clone of commit 118e27f, it signed off the four releases of
+then in 96 minutes; in run R8A, a fresh clone of commit 46705a5 with an
+empty build folder and --release for every release, it gave SIGNOFF PASS
+for all five and passed every own check in 137 minutes (8,232 s), beside
+run R8 on the same machine.
+`make handoff` writes every view of release 1.0 into
+`build/kasane_rpu/handoff`, then (through `make eco-handoff`) those of
+release 1.1 into `build/kasane_rpu_sync/handoff`, (through `make
+spare-handoff`) those of release 1.2 into `build/kasane_rpu_spare/handoff`,
+(through `make metal-handoff`) those of release 1.3 into
+`build/kasane_rpu_metal/handoff` and (through `make power-handoff`) those
+of release 1.4 into `build/kasane_rpu_power/handoff`, each with a manifest
+of sizes, checksums and the commit; none of these files is committed.
+The excerpts under runs/ come from runs R1, R2, R3, V1, V2, S11, R4, E5,
+S12, R5, B1 to B3, S13, M1 to M6, S14 to S16, R7, R7A, U1, U2, O1, L1 to
+L6, S17 to S20, R8 and R8A.
 The runs table and the records behind every decision are in
 [runs/](runs/README.rst).
 
+
+## Release 1.4
+
+Release 1.4 reads a band macro only when its word is not already held on
+the macro's outputs (specification section 18). Each band bank keeps the
+address of its last read and a held flag; a read of the held address is
+not issued, A_MEN stays low, and the idle macro keeps the word on A_DOUT,
+which the capture register loads again. A write of the fill, scan_en and
+pix_rst_n clear the flag. A_REN stays NOT write, because the sign-off's
+power run takes the read energy from the pin duties as if they were
+independent (design review, case P2). The function is that of release 1.3,
+cycle for cycle at every port, with the same pins, pin order and outline,
+in a new layout; the interface specification changes in no port,
+register or timing (section 3.5). The RTL patch is `eco_power/rtl.patch`,
+applied after those of `eco/` and `eco_metal/`; the locked testbench and
+model of release 1.3 run on it with `eco_power/tb.patch`, which only adds
+lines (make check-tb-patch). The layout is the flow of release 1.2 with
+the release 1.4 synthesis, the pins at their release 1.3 places and the
+spare-cell groups (make power-final). Its own sign-off configuration,
+`signoff/kasane_rpu_power.toml`, has the same limits, a frozen table with
+the release 1.3 layout as its start keeping ports, pins, pin order and
+outline, and the goal power_mw at most 27.0.
+
+The sign-off's mutants ran on the patched RTL before the layout: the
+draw's one mutant in rpu_band_bank fell on the gating (a write dropped
+when it meets the held address) and survived the locked testbench, 25 of
+30. The testbench additions in the run +test=edges +full catch it with a
+mesh that ends each line's layer-1 reads on the row that the fill replaces
+next, and the draw stands at 26 of 30 (runs/power_change.rst, section 1).
+Six hand mutants of the gating are caught (make power-mutants); three stay
+listed misses (make power-mutants-open fails on them): two only add reads,
+which no port can show, and one needs scan_en outside reset. The bank
+check (make check-bank) compares the gated bank with the release 1.3 bank
+with the kit's macro model on 1.1 million cycles of a random request
+stream, and fails its planted gate forced open and lost write clear.
+
+Release 1.4 is commit 46705a5. Its figures come from run R8, `make
+signoff POWER_SIGNOFF_FLAGS=--release` in a fresh clone with an empty
+build folder: releases 1.0 to 1.3 rebuilt and held to the final DEFs of
+runs R3, R5, R6 and R7 (make check-release-def, check-sync-def,
+check-spare-def and check-metal-def), then release 1.4 built and signed
+off with SIGNOFF PASS and the release bars, its frozen check against the
+release 1.3 layout (ports, pins, pin order, outline), its goal (power
+21.67 mW against at most 27.0 mW) and its record (17 of 17 figures within
+2 % of the record run S20) among its 30 checks, then every own check on
+its layout (make power-checks) and the function checks of the gating
+(make power-function-checks): the bank check, the read rate and the
+testbench-patch check with their planted faults, the six hand mutants,
+and the gate-open build, whose power run missed the goal. In R8, make signoff took 60 minutes (3,629 s) from an
+empty build folder at the pinned 8 threads, beside other runs on the same
+machine, and the gate-open build gave 39.02 mW. In the same clone, after
+slack-only sign-offs of releases 1.0 to 1.3 (254 s), `make handoff` built
+all five hand-off sets in 61 minutes (51, 51, 52, 55 and 52 files), their
+model and SDC checks passing. The release 1.4 set has the pin order file
+of release 1.3 by checksum, the cover abstract (its check and planted
+faults passing), and a manifest that names the LEF and the chain order as
+changed, with the reason. Later commits change only documents and the
+tools list. `make signoff-all` in another fresh clone of the same commit
+(run R8A, --release for every release) gave SIGNOFF PASS for all five
+releases and passed every own check in 137 minutes (8,232 s).
+
+Closed for release 1.4: every check of the sign-off with its release
+bars, the frozen check and the power goal, the full draw of mutants on
+the patched RTL at 26 of 30, the own checks of the layout, the bank
+check, the read rate, the gate-open power run, and the hand-off set with
+the cover abstract and its check. Open: the three listed hand-mutant
+misses below (make power-mutants-open fails on them).
+
+The weaknesses of releases 1.0 to 1.3 that concern the function hold for
+release 1.4 too, and these are its own:
+
+- The hand mutants that only add reads (held flag or read_held stuck at
+  0) and the lost scan_en clear cannot be seen at the ports; the bank
+  check finds them (read-rate bound and compare).
+- The drawn mutant and three stale-word hand mutants are caught by the
+  run +test=edges +full alone, because the poses and the mesh of its
+  additions fix the geometry that shows them.
+- The cover abstract changes the contract: the chip routes over the block
+  on TopMetal2 alone, and its routes below TopMetal2 must move
+  (integration notes, section 12). The obstructions touch the pin shapes
+  with no gap, and the chip router's access to the pins through the cover
+  was not tried. The edge cells west of the keep-out draw NWell 0.1 um into
+  it, as in every release, which the cover check allows.
+- The sign-off's power run takes each macro energy from the pin duties as
+  if independent: for release 1.4 it counts the reads at 0.034 of the
+  cycles of a bank against the 0.024 that the macro pins show, and the
+  writes nearly not at all (specification section 18.4).
+- Counted from the earliest early arrival, the pix_clk spread is 0.612 ns,
+  over 0.6 ns on that count, with the cause of releases 1.2 and 1.3; the
+  skew that the limit judges is 0.407 ns.
+- The record row of release 1.4 comes from run S20 on a layout whose
+  detailed routing left three trunk nets off their layers; the slew ECO
+  now routes them again, and the released layout is that of R8.
 
 ## Use
 
@@ -403,14 +508,18 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults, and for release 1.1 the patched testbench, coverage and mutants and the synthesis of the patched RTL, and for release 1.2 the flow to detailed placement with the spare-cell check and its four planted faults on the placed layout, and for release 1.3 the patched testbench and coverage, the synthesis of the patched RTL and the change file derived from the placed release 1.2 layout (make metal-change-placed). CI reads the release 1.2 pin places from their kept copy (flow/settings/pin_places_1_1.tsv), because it builds no release 1.1 layout; `make check-pin-places` holds that copy to the layout. The ECO's layout stages, the release 1.2 routing, the release 1.3 layout, the sign-offs, their own checks, the mutants of release 1.3 and the hand mutants are left out of CI for time; `make signoff` and `make signoff-all` run them but the hand mutants, which `make eco-mutants` and `make metal-mutants` run. The change file of the routed release 1.2 layout can differ from that of the placed one in which cell of a group it takes, because the placed layout has no tie wires over the spare pins. |
+| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults, and for release 1.1 the patched testbench, coverage and mutants and the synthesis of the patched RTL, and for release 1.2 the flow to detailed placement with the spare-cell check and its four planted faults on the placed layout, and for release 1.3 the patched testbench and coverage, the synthesis of the patched RTL and the change file derived from the placed release 1.2 layout (make metal-change-placed), and for release 1.4 the locked testbench with its additions and coverage on the patched RTL, the synthesis of the patched RTL, the bank check and the read rate with their planted faults, and the check that the testbench patch only adds lines with its planted patch. CI reads the release 1.2 pin places from their kept copy (flow/settings/pin_places_1_1.tsv), because it builds no release 1.1 layout; `make check-pin-places` holds that copy to the layout. The ECO's layout stages, the release 1.2 routing, the release 1.3 and 1.4 layouts, the sign-offs, their own checks, the mutants of releases 1.3 and 1.4, the hand mutants and the gate-open build are left out of CI for time; `make signoff` and `make signoff-all` run them, the release 1.4 hand mutants and gate-open build among them, but the hand mutants of releases 1.1 and 1.3, which `make eco-mutants` and `make metal-mutants` run. The change file of the routed release 1.2 layout can differ from that of the placed one in which cell of a group it takes, because the placed layout has no tie wires over the spare pins. |
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
 | `make views` | hand-off views (GDS, LEF, netlists, pin order, SPEF per RC corner, SDC and Liberty per mode and corner, timing reports) and their checks: every model arc against flat timing, and each SDC alone against the sign-off's slack (`SIGNOFF_REPORT`, by default `build/signoff/kasane_rpu/report.json`) |
-| `make handoff` | the four hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff`, `make spare-handoff` and `make metal-handoff`; each set needs the sign-off report of its release (`build/signoff/NAME/report.json`), at least from `signoff run ... --only slack` |
-| `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt and held to the final DEFs of runs R3, R5 and R6 (`make check-release-def check-sync-def check-spare-def`), then `make metal-final`, the whole `signoff run` of release 1.3 (`METAL_SIGNOFF_FLAGS`) and `make metal-checks`. In run R7 it took 36 minutes from an empty build folder. |
-| `make signoff-all` | all four releases signed off in full: what `make signoff` did before release 1.3 (release 1.0 with its own checks, `make eco-checks`, `make spare-checks`, each sign-off with its flags), then release 1.3 as in `make signoff`. In run R7A it took 96 minutes from an empty build folder. |
+| `make handoff` | the five hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff`, `make spare-handoff`, `make metal-handoff` and `make power-handoff`; each set needs the sign-off report of its release (`build/signoff/NAME/report.json`), at least from `signoff run ... --only slack` |
+| `make signoff` | releases 1.0 to 1.3 rebuilt and held to the final DEFs of runs R3, R5, R6 and R7 (`make check-release-def check-sync-def check-spare-def check-metal-def`), then `make power-final`, the whole `signoff run` of release 1.4 (`POWER_SIGNOFF_FLAGS`), `make power-checks` and `make power-function-checks`. In run R8 it took 60 minutes from an empty build folder. |
+| `make signoff-all` | all five releases signed off in full: release 1.0 with its own checks, `make eco-checks`, `make spare-checks`, `make metal-checks`, each sign-off with its flags, then release 1.4 as in `make signoff`. In run R8A it took 137 minutes from an empty build folder. |
+| `make power-src power-synth power-function power-mutants` | release 1.4's sources with the patches of `eco/`, `eco_metal/` and `eco_power/` in `build/kasane_rpu_power/src`, their synthesis, the sign-off's function checks on them (`CI_CHECKS`), and the hand mutants of the gating against all 12 runs (`make power-mutants-open` runs the listed misses and fails on them) |
+| `make power-final power-checks power-function-checks power-handoff` | the release 1.4 layout with the stages of release 1.2 and the pins at their release 1.3 places; its own checks (clock and trunk, floorplan, macro places, scan shift with the new chain order, four-state reset, spare cells with their planted faults, pin places); the bank check, read rate, testbench-patch check, hand mutants and the gate-open build's power run; the hand-off set with the cover abstract |
+| `make check-bank read-rate check-tb-patch check-cover` | the gated bank against the release 1.3 bank with the kit's macro model; the reads of each bank at the macro pins in the workload run of releases 1.3 and 1.4; the testbench patch removes and changes no line; the cover abstract against the layout (with `FINAL`) |
+| `make power-open-final power-open-power` | the release 1.4 sources with the read gate forced open, laid out, and their power run, which must miss the goal of 27.0 mW |
 | `make metal-src metal-synth metal-function metal-mutants` | release 1.3's sources with the patches of `eco/` and `eco_metal/` in `build/kasane_rpu_metal/src`, their synthesis, the patched testbench, coverage and mutants, and the hand mutants of the new logic; `make metal-mutants-open` runs the one that no run can catch (the active bit reset to 1) and fails |
 | `make metal-change metal-final` | the change file from the two syntheses and the release 1.2 layout, then the release 1.3 layout: stubs cut, branches routed with every other wire held, splice, bridges and checks, GDS and the picture of the changed area |
 | `make metal-checks metal-paths metal-handoff` | the own checks of release 1.3 (clock and trunk, floorplan, macro places, scan shift with the release 1.2 chain order, four-state reset, spare cells with the change file, kept wires, mask list, each with its faults); the slack through every touched net in releases 1.2 and 1.3; the release 1.3 hand-off set with its change file, spare-cell map and mask list, its LEF and constraints held to those of release 1.2 with each change named in the manifest |
@@ -425,7 +534,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
 | `make mutant-proofs` | proofs that two mutation survivors are equivalent to the frozen RTL: the line setup's pitch step compare (equivalence checker) and the mesh fraction bit (miter in tests/mutants/formal/ with SymbiYosys, and the mesh_start pacing that it assumes); `mutant-proofs-open` runs the proof of the video-timing constant, which ends inconclusive, and fails (runs/mutants_yosys.rst) |
 | `make check-fifo-gray` | proof by k-induction that the sensor-link FIFO's pointers cross as Gray codes and change at most one bit per edge of their own clock outside reset and clear (tests/formal/fifo_gray.sv) |
-| `make check-spare-def-fault check-metal-spare-fault check-metal-keep-fault check-masks-fault check-sdc-reference-fault check-sync-def-fault check-spare-fault check-macros-fault views-pessimism-fault check-lef-pins-fault check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
+| `make check-bank-fault read-rate-fault check-tb-patch-fault check-cover-fault power-mutants-fault check-metal-def-fault check-spare-def-fault check-metal-spare-fault check-metal-keep-fault check-masks-fault check-sdc-reference-fault check-sync-def-fault check-spare-fault check-macros-fault views-pessimism-fault check-lef-pins-fault check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
