@@ -2496,3 +2496,82 @@ power-function-checks: $(POWER_SRC)/applied
 	exit $$status
 
 .PHONY: power-function-checks
+
+# =============================================================================
+# Chip-level pin-access trial
+# =============================================================================
+
+# Runs outside CI, on any hand-off LEF and model of the block
+CHIP_BLOCK     ?= $(TOP)
+CHIP_LEF       ?= build/kasane_rpu_power/handoff/$(CHIP_BLOCK).lef
+CHIP_LIB       ?= $(dir $(CHIP_LEF))$(CHIP_BLOCK)_func_aged_slow.lib
+CHIP_RUN       ?= $(notdir $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(CHIP_LEF))))))
+CHIP_DIR       ?= build/chip_trial/$(CHIP_RUN)
+CHIP_TECH      := $(PLATFORM)/lef/sg13g2_tech.lef
+CHIP_THREADS   := 4
+CHIP_FAULT_DIR  = $(CHIP_DIR)/fault
+CHIP_FAULT_PIN ?= fs_tdata[0]
+
+CHIP_CHECK = $(PYTHON) scripts/check_chip_route.py --tech-lef $(CHIP_TECH)
+
+chip-trial chip-trial-fault: PNR_THREADS = $(CHIP_THREADS)
+
+# The router's final count and its rule report must both be read and both
+# be zero. A missing report or count fails the trial.
+chip-trial:
+	@test -f $(CHIP_LEF) || { echo "chip-trial: no abstract $(CHIP_LEF)"; exit 1; }
+	@test -f $(CHIP_LIB) || { echo "chip-trial: no timing model $(CHIP_LIB)"; exit 1; }
+	@rm -rf $(CHIP_DIR)/route && mkdir -p $(CHIP_DIR)/route
+	$(PYTHON) chip/top.py $(CHIP_LEF) $(CHIP_DIR)/route/top.v --block $(CHIP_BLOCK)
+	@start=$$(date +%s%N); \
+	  CHIP_DIR=$(CHIP_DIR)/route CHIP_BLOCK=$(CHIP_BLOCK) CHIP_LEF=$(CHIP_LEF) CHIP_LIB=$(CHIP_LIB) \
+	  CHIP_NETLIST=$(CHIP_DIR)/route/top.v $(call pnr_run,chip/trial.tcl,$(CHIP_DIR)/route/trial.log) > /dev/null 2>&1 \
+	  || { tail -20 $(CHIP_DIR)/route/trial.log; echo "chip-trial: the layout run failed"; exit 1; }; \
+	  echo "chip-trial: layout run $$(( ($$(date +%s%N) - start) / 1000000 )) ms wall time on $(PNR_THREADS) threads" | tee $(CHIP_DIR)/route/time.txt
+	@test -f $(CHIP_DIR)/route/routed.def || { echo "chip-trial: no routed DEF"; exit 1; }
+	@test -f $(CHIP_DIR)/route/route_drc.rpt || { echo "chip-trial: no rule report from the router"; exit 1; }
+	@grep -i 'access' $(CHIP_DIR)/route/trial.log > $(CHIP_DIR)/route/access_messages.txt || true
+	@echo "chip-trial: $$(wc -l < $(CHIP_DIR)/route/access_messages.txt) lines on pin access in the router's log"
+	@final=$$(awk '/Number of violations = [0-9]+\.?$$/ { count = $$NF; sub(/\.$$/, "", count) } END { print count }' $(CHIP_DIR)/route/trial.log); \
+	  listed=$$(grep -c '^violation type:' $(CHIP_DIR)/route/route_drc.rpt || true); \
+	  test -n "$$final" || { echo "chip-trial: no final violation count in $(CHIP_DIR)/route/trial.log"; exit 1; }; \
+	  echo "chip-trial: $$final violations at the end of the route, $$listed in the rule report"; \
+	  if [ "$$final" != 0 ] || [ "$$listed" != 0 ]; then head -40 $(CHIP_DIR)/route/route_drc.rpt; echo "chip-trial FAIL  routing violations"; exit 1; fi
+	@$(CHIP_CHECK) $(CHIP_DIR)/route/routed.def --lef $(CHIP_LEF) --access $(CHIP_DIR)/route/access.tsv \
+	  > $(CHIP_DIR)/route/check.log 2>&1 || { cat $(CHIP_DIR)/route/check.log; echo "chip-trial FAIL  open pins"; exit 1; }
+	@cat $(CHIP_DIR)/route/check.log
+	@echo "chip-trial PASS  $(CHIP_LEF)"
+
+# The open-pin check must fail on each cut of a routed net, and the whole
+# trial must fail on each planted abstract, naming the closed pin.
+CHIP_CUTS    = end,misses middle,pieces unrouted,no.wire
+CHIP_CLOSED  = wall cap
+
+chip-trial-fault: chip-trial
+	@rm -rf $(CHIP_FAULT_DIR) && mkdir -p $(CHIP_FAULT_DIR)
+	@for case in $(CHIP_CUTS); do \
+	  set -- $$(echo $$case | tr , ' '); \
+	  $(PYTHON) tests/cases/chip_route_cut.py $(CHIP_DIR)/route/routed.def $(CHIP_FAULT_DIR)/cut_$$1.def --cut $$1 \
+	    > $(CHIP_FAULT_DIR)/cut_$$1.txt || exit 1; \
+	  cat $(CHIP_FAULT_DIR)/cut_$$1.txt; \
+	  net=$$(awk '{ sub(/,$$/, "", $$3); print $$3 }' $(CHIP_FAULT_DIR)/cut_$$1.txt); \
+	  if $(CHIP_CHECK) $(CHIP_FAULT_DIR)/cut_$$1.def --lef $(CHIP_LEF) > $(CHIP_FAULT_DIR)/cut_$$1.log 2>&1; then \
+	    cat $(CHIP_FAULT_DIR)/cut_$$1.log; echo "chip-trial-fault: the check passed the $$1 cut"; exit 1; fi; \
+	  grep -F "fault   $$net: " $(CHIP_FAULT_DIR)/cut_$$1.log | grep -E "$$2" \
+	    || { cat $(CHIP_FAULT_DIR)/cut_$$1.log; echo "chip-trial-fault: the $$1 cut failed, but not on $$net ($$2)"; exit 1; }; \
+	done
+	@for mode in $(CHIP_CLOSED); do \
+	  $(PYTHON) tests/cases/cover_closed_pin.py $(CHIP_LEF) $(CHIP_FAULT_DIR)/$$mode.lef --pin '$(CHIP_FAULT_PIN)' --mode $$mode || exit 1; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) chip-trial CHIP_LEF=$(CHIP_FAULT_DIR)/$$mode.lef \
+	       CHIP_LIB=$(CHIP_LIB) CHIP_BLOCK=$(CHIP_BLOCK) CHIP_DIR=$(CHIP_FAULT_DIR)/$$mode > $(CHIP_FAULT_DIR)/$$mode.log 2>&1; then \
+	    cat $(CHIP_FAULT_DIR)/$$mode.log; echo "chip-trial-fault: the trial passed the $$mode abstract"; exit 1; fi; \
+	  grep -E '^chip-trial: (layout run|[0-9]+ violations)|^chip-trial FAIL' $(CHIP_FAULT_DIR)/$$mode.log; \
+	  for side in left right; do \
+	    cat $(CHIP_FAULT_DIR)/$$mode/route/route_drc.rpt $(CHIP_FAULT_DIR)/$$mode/route/check.log 2>/dev/null \
+	      | grep -F -w -e "net:$${side}_$(CHIP_FAULT_PIN)" -e "fault   $${side}_$(CHIP_FAULT_PIN):" | sort -u | head -3 | grep . \
+	      || { cat $(CHIP_FAULT_DIR)/$$mode.log; echo "chip-trial-fault: the $$mode abstract failed, but not on $${side}_$(CHIP_FAULT_PIN)"; exit 1; }; \
+	  done; \
+	done
+	@echo "chip-trial-fault: the check failed on every cut and the trial on every closed pin, as they must"
+
+.PHONY: chip-trial chip-trial-fault

@@ -85,6 +85,30 @@ south edge of the square (in R0), so the ring oscillators take their supply
 from the chip's TopMetal2 grid and are reached over the two die edges that
 the square touches.
 
+One layer of the block does reach into the square in releases 1.0 to 1.4.
+The rows west of it end on its west edge, and the kit's cells draw NWell
+0.24 um beyond their outline, so the NWell of those rows crosses the edge
+by 0.10 um. The LEF cannot show a well, so the shapes are listed below as
+read from the final GDS of each release (identical in all five).
+
+=========  ===========================================  ====================
+Layer      Extent in the die box, R0                    Net
+=========  ===========================================  ====================
+NWell      29 shapes, x = 2105.90 to 2106.00 um,        VDD, through the
+(31/0)     y = 1208.84 to 1315.83 um (the square's      cells' well ties on
+           west edge, from its south-west corner up     the rows
+           106.99 um)
+=========  ===========================================  ====================
+
+Nothing else of the block lies in the square on any layer. The chip must
+keep its own layout in the square clear of these shapes by the kit's well
+rules: NWell of another net at least 1.80 um away (NW.b1), that is east of
+x = 2107.80 um over the span above; NWell of VDD at least 0.62 um away
+(NW.b) or merged with it; N+ active outside NWell at least 0.31 um away
+(NW.d) and P+ substrate ties at least 0.24 um away (NW.f). In the mirrored
+orientations of section 2.1 the strip mirrors with the square. Release 2.0
+ends its rows 0.24 um short of the square and draws nothing in it.
+
 3 Power Connection
 ==================
 
@@ -1067,7 +1091,12 @@ hold for release 1.4 as well. In addition:
 
 - The edge cells of the rows west of the keep-out draw NWell 0.1 um into
   the keep-out square (the kit's cells draw NWell 0.24 um past their
-  outline), as in every earlier release. The cover check allows NWell up
-  to 0.24 um there, and no metal, via or other layer.
-- The cover's obstructions touch the pin shapes with no gap. The chip
-  router's access to the pins through the cover was not tried.
+  outline), as in every earlier release (section 2.2 lists the shapes).
+  The cover check allows NWell up to 0.24 um there, and no metal, via or
+  other layer.
+- The cover's obstructions touch the pin shapes with no gap. A chip-level
+  trial with two copies of the block (R0 and MY) routed all 272 pins with
+  no violation and no open pin (make chip-trial, run A1 in
+  runs/chip_trial.rst), each pin entered straight along its layer at the
+  pin's width. A wider wire, a jog or a via inside a pin would meet the
+  obstruction. The abstract is kept as it is.
