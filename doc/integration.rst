@@ -1100,3 +1100,82 @@ hold for release 1.4 as well. In addition:
   runs/chip_trial.rst), each pin entered straight along its layer at the
   pin's width. A wider wire, a jog or a via inside a pin would meet the
   obstruction. The abstract is kept as it is.
+
+13 Release 2.0
+==============
+
+Release 2.0 is a derivative part: the release 1.4 block, with its function,
+ports, pin order and timing budgets, in a compact outline of 22.5 % less die
+(Kasane-RPU Design Specification, section 19). It is a hard macro of its
+own, with its own LEF and slot, and not a drop-in for the slot of releases
+1.0 to 1.4, which stay released. Sections 1 to 12 hold for release 2.0
+except where this section says otherwise.
+
+13.1 Slot and keep-out
+----------------------
+
+The slot and the keep-out are listed below in the block's own die box, R0.
+
+======================  ====================================================
+Figure                  Release 2.0
+======================  ====================================================
+Die                     2124.96 x 1338.12 um, 2,843,451 um2 (base block
+                        2415.36 x 1519.56 um, 3,670,284 um2)
+Core                    2104.80 x 1315.44 um, from (10.08, 11.34)
+Keep-out                (1851.79, 1063.69) to (2124.96, 1338.12), free on
+                        every layer, the wells included
+Layers used             Metal1 to TopMetal1, nothing on TopMetal2
+======================  ====================================================
+
+The four orientations of section 2.1 are allowed, for the same reason. The
+keep-out lies in the placed die box as listed below.
+
+===========  ===========  =================================================
+Orientation  Corner       Keep-out in the placed die box (um)
+===========  ===========  =================================================
+R0 (N)       north-east   (1851.79, 1063.69) to (2124.96, 1338.12)
+MY (FN)      north-west   (0, 1063.69) to (273.17, 1338.12)
+MX (FS)      south-east   (1851.79, 0) to (2124.96, 274.43)
+R180 (S)     south-west   (0, 0) to (273.17, 274.43)
+===========  ===========  =================================================
+
+The rows of release 2.0 end at least 0.24 um west and south of the square,
+so no NWell or other shape of the block lies in it, and the chip's own
+layout there keeps only the kit's spacings to the block's edge.
+
+13.2 Pins
+---------
+
+The 136 signal pins are those of release 1.4 on the same edges, in the same
+order along each edge and on the same layers, at new places. Each pin is
+0.72 um deep and 0.20 um wide. Their spans in R0 are listed below.
+
+=====  ========  =====  =================================  ===========================
+Edge   Layer     Pins   Ports                              Span (um, die box)
+=====  ========  =====  =================================  ===========================
+West   Metal3    35     sns_tdata[31:0], sns_tvalid,       y = 242.34 to 385.14
+                        sns_tlast, sns_tready
+West   Metal3    68     fs_tdata[63:0], fs_tvalid,         y = 471.66 to 1035.30
+                        fs_tlast, fs_tuser, fs_tready
+East   Metal3    11     px_data[7:0], px_de, px_hsync,     y = 386.82 to 450.66
+                        px_vsync
+South  Metal2    22     pix_clk, sns_clk, pix_rst_n,       x = 1699.68 to 2094.24
+                        sns_rst_n, scan_en, test_mode,
+                        scan_in[7:0], scan_out[7:0]
+=====  ========  =====  =================================  ===========================
+
+The sign-off's frozen check holds the ports and their edge and order to the
+release 1.4 layout, and make check-pin-order does the same on the layouts
+(a pair of traded pins fails it).
+
+13.3 Power connection
+---------------------
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, VSS at x =
+23.68 + k x 75.6 um and VDD at x = 61.48 + k x 75.6 um, k = 0 to 27, those
+in the keep-out's columns stopping at its south edge. The IR figure assumes
+the chip's TopMetal2 straps of section 3.1 on the new die: horizontal, each
+net at a 200 um pitch, VDD from y = 61.34 um and VSS from y = 161.34 um,
+with a via array at each of the 188 VDD and 165 VSS crossings. Another
+offset of the chip's straps moves the feed points along the block's straps,
+and that drop has not been computed.
