@@ -48,7 +48,7 @@ define stamp
 endef
 
 FLOW_ENV = FLOW_TOP=$(TOP) FLOW_SDC=$(MAIN_SDC) FLOW_OUTLINE=$(OUTLINE) FLOW_HOOKS=$(PNR_HOOKS) FLOW_PIN_PLACES=$(PIN_PLACES) FLOW_CTS_SETTINGS=$(CTS_SETTINGS) \
-           FLOW_ECO_SETTINGS=$(ECO_SETTINGS)
+           FLOW_ECO_SETTINGS=$(ECO_SETTINGS) FLOW_RELEASE_SETTINGS=$(RELEASE_SETTINGS)
 
 # =============================================================================
 # Grade
@@ -107,13 +107,19 @@ endef
 # Every stage reads the constraints, the grade, the kit's views and its
 # hooks, so each stamp holds them with the stage's own script and input.
 HOOK_FILES   = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
-STAGE_COMMON = $(FLOW_COMMON) $(SDC_FILES) $(GRADE_OUT) $(KIT_VIEWS) $(HOOK_FILES)
+STAGE_COMMON = $(FLOW_COMMON) $(SDC_FILES) $(GRADE_OUT) $(KIT_VIEWS) $(HOOK_FILES) $(RELEASE_SETTINGS)
+
+# A release with a floorplan of its own names its floorplan script and
+# the settings that override flow/settings for every stage.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+RELEASE_SETTINGS ?=
+PIN_ORDER        ?=
 
 $(BUILD)/1_floorplan.sha: $(BUILD)/outline.txt FORCE
-	$(call stamp,$(NETLIST_DIR)/$(TOP).v $(BUILD)/outline.txt $(OUTLINE) flow/floorplan.tcl $(STAGE_COMMON),$(PNR_VERSION))
+	$(call stamp,$(NETLIST_DIR)/$(TOP).v $(BUILD)/outline.txt $(OUTLINE) $(FLOORPLAN_SCRIPT) $(PIN_ORDER) $(STAGE_COMMON),$(PNR_VERSION))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sha
-	$(call layout_stage,1_floorplan,flow/floorplan.tcl)
+	$(call layout_stage,1_floorplan,$(FLOORPLAN_SCRIPT))
 
 FROM_2_grid   ?=
 FROM_4_global ?=
@@ -189,7 +195,7 @@ place: $(BUILD)/reports/timing.rpt
 CHECK_FLOORPLAN = openroad -no_init -exit -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/6_placed.odb
-	FLOW_TOP=$(TOP) FLOW_DEF=$(BUILD)/6_placed.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings \
+	FLOW_TOP=$(TOP) FLOW_DEF=$(BUILD)/6_placed.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings FLOW_RELEASE_SETTINGS=$(RELEASE_SETTINGS) \
 	  $(CHECK_FLOORPLAN) > /dev/null 2>&1 || { grep -E '^check' $(BUILD)/check_floorplan.log; exit 1; }
 	@grep -E '^check' $(BUILD)/check_floorplan.log
 
@@ -199,7 +205,7 @@ check-floorplan-fault: $(BUILD)/6_placed.odb
 	FLOW_DEF=$(BUILD)/6_placed.def FAULT_DEF=$(BUILD)/fault/pin_in_keepout.def \
 	  openroad -no_init -exit -log $(BUILD)/fault/make_fault.log tests/cases/pin_in_keepout.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(BUILD)/fault/make_fault.log; exit 1; }
-	@if FLOW_TOP=$(TOP) FLOW_DEF=$(BUILD)/fault/pin_in_keepout.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings \
+	@if FLOW_TOP=$(TOP) FLOW_DEF=$(BUILD)/fault/pin_in_keepout.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings FLOW_RELEASE_SETTINGS=$(RELEASE_SETTINGS) \
 	  openroad -no_init -exit -log $(BUILD)/fault/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
 	  echo "check-floorplan-fault: the check passed a pin in the keep-out"; exit 1; fi
 	@grep -E '^check.*FAIL' $(BUILD)/fault/check_floorplan.log
@@ -358,6 +364,9 @@ ci: function
 	$(MAKE) metal-change-placed
 	$(MAKE) power-function power-synth CI_CHECKS=$(METAL_CI_CHECKS)
 	$(MAKE) check-bank check-bank-fault read-rate read-rate-fault check-tb-patch check-tb-patch-fault
+	$(MAKE) compact-place
+	$(COMPACT_MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) check-regions check-regions-fault
 
 .PHONY: function ci
 
@@ -468,7 +477,7 @@ eco: $(BUILD)/final.odb
 # default, the ECO's for release 1.1
 FINAL        ?= $(BUILD)
 
-CLOCK_CHECK   = FLOW_TOP=$(TOP) FLOW_SETTINGS=flow/settings FLOW_GRADE=$(GRADE_DIR)
+CLOCK_CHECK   = FLOW_TOP=$(TOP) FLOW_SETTINGS=flow/settings FLOW_GRADE=$(GRADE_DIR) FLOW_CTS_SETTINGS=$(CTS_SETTINGS)
 CLOCK_CORNERS = slow typical fast
 
 # clock_check_run DEF LOG_DIR: trunk and clock checks on one DEF, every corner
@@ -529,7 +538,7 @@ clock-check-on:
 
 # The floorplan check again, on the routed layout
 check-floorplan-final: $(FINAL)/final.odb
-	FLOW_TOP=$(TOP) FLOW_DEF=$(FINAL)/final.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings \
+	FLOW_TOP=$(TOP) FLOW_DEF=$(FINAL)/final.def FLOW_OUTLINE=$(OUTLINE) FLOW_SETTINGS=flow/settings FLOW_RELEASE_SETTINGS=$(RELEASE_SETTINGS) \
 	  openroad -no_init -exit -log $(FINAL)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null 2>&1 \
 	  || { grep -E '^check' $(FINAL)/check_floorplan_final.log; exit 1; }
 	@grep -E '^check' $(FINAL)/check_floorplan_final.log
@@ -546,6 +555,7 @@ SYNC_SIGNOFF_FLAGS  ?=
 SPARE_SIGNOFF_FLAGS ?=
 METAL_SIGNOFF_FLAGS ?=
 POWER_SIGNOFF_FLAGS ?=
+COMPACT_SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.gds $(SYNC_BUILD)/final.gds spare-final
 	@status=0; \
@@ -555,8 +565,10 @@ signoff: $(BUILD)/final.gds $(SYNC_BUILD)/final.gds spare-final
 	$(MAKE) --no-print-directory metal-final || exit 1; \
 	$(MAKE) --no-print-directory check-metal-def || status=1; \
 	$(MAKE) --no-print-directory power-final || exit 1; \
-	signoff run signoff/$(POWER).toml $(POWER_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory power-checks || status=1; \
+	$(MAKE) --no-print-directory check-power-def || status=1; \
+	$(MAKE) --no-print-directory compact-final || exit 1; \
+	signoff run signoff/$(COMPACT).toml $(COMPACT_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
 	$(MAKE) --no-print-directory power-function-checks || status=1; \
 	exit $$status
 
@@ -582,6 +594,10 @@ signoff-all: $(BUILD)/final.gds $(BUILD)/final.png $(SYNC_BUILD)/final.gds $(SYN
 	signoff run signoff/$(POWER).toml $(POWER_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory power-checks || status=1; \
 	$(MAKE) --no-print-directory power-function-checks || status=1; \
+	$(MAKE) --no-print-directory check-power-def || status=1; \
+	$(MAKE) --no-print-directory compact-final || exit 1; \
+	signoff run signoff/$(COMPACT).toml $(COMPACT_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
 	exit $$status
 
 .PHONY: cts route final eco check-clock check-clock-fault clock-check-on check-floorplan-final signoff signoff-all
@@ -881,13 +897,15 @@ handoff-set: views
 	@$(PYTHON) scripts/handoff.py $(HANDOFF_DIR) $(foreach entry,$(HANDOFF),'$(entry)')
 
 # The hand-off sets of releases 1.0, 1.1 (eco-handoff), 1.2
-# (spare-handoff), 1.3 (metal-handoff) and 1.4 (power-handoff)
+# (spare-handoff), 1.3 (metal-handoff), 1.4 (power-handoff) and 2.0
+# (compact-handoff)
 handoff:
 	$(MAKE) --no-print-directory handoff-set
 	$(MAKE) --no-print-directory eco-handoff
 	$(MAKE) --no-print-directory spare-handoff
 	$(MAKE) --no-print-directory metal-handoff
 	$(MAKE) --no-print-directory power-handoff
+	$(MAKE) --no-print-directory compact-handoff
 
 .PHONY: handoff handoff-set
 
@@ -1291,6 +1309,27 @@ check-metal-def-fault:
 	@echo "check-metal-def-fault: the check failed as it must"
 
 .PHONY: check-metal-def check-metal-def-fault
+
+# Release 1.4 must rebuild to the final DEF of its release run R8.
+POWER_DEF        ?= $(POWER_BUILD)/final.def
+POWER_DEF_SHA256 := 874bce8618706d0f8903659ecc5ecb8a422864e8fc0c4d21008b887b6758d68d
+
+check-power-def:
+	@test -f $(POWER_DEF) || { echo "check power_def FAIL  no layout $(POWER_DEF), run make power-final"; exit 1; }
+	@sum=$$(sha256sum $(POWER_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(POWER_DEF_SHA256)" ]; then \
+	  echo "check power_def PASS  $(POWER_DEF) is the layout of release 1.4 (sha256 $$sum)"; \
+	else \
+	  echo "check power_def FAIL  $(POWER_DEF) has sha256 $$sum, release 1.4 has $(POWER_DEF_SHA256)"; exit 1; \
+	fi
+
+# The check must fail on the layout of release 1.3.
+check-power-def-fault:
+	@if $(MAKE) --no-print-directory check-power-def POWER_DEF=$(METAL_BUILD)/final.def; then \
+	  echo "check-power-def-fault: the check passed another layout"; exit 1; fi
+	@echo "check-power-def-fault: the check failed as it must"
+
+.PHONY: check-power-def check-power-def-fault
 
 # The check must fail on the layout of release 1.1.
 check-spare-def-fault: $(SYNC_BUILD)/final.odb
@@ -2264,7 +2303,7 @@ COVER_KEEPOUT  = $(shell echo 'source flow/settings/floorplan.tcl; source $(OUTL
 # The kit's cells draw NWell 0.24 um past their outline. The rows end at
 # the last whole site west of the keep-out, so the wells of the edge cells
 # reach about 0.1 um into it, which the check allows up to this margin.
-COVER_WELL_MARGIN := 0.24
+COVER_WELL_MARGIN ?= 0.24
 
 COVER_CHECK = $(KLAYOUT_PYTHON) scripts/check_cover.py --tech-lef $(COVER_TECH) --reader openroad --reader $(PNR_TOOL) \
               --well-margin $(COVER_WELL_MARGIN)
@@ -2299,7 +2338,8 @@ check-cover: $(COVER_LEF)
 # Each planted fault must fail the check on its own item. The unfaulted
 # cover, with itself as the pin reference, must pass first.
 COVER_CASES = hole.lef,-,cover obs_in_keepout.lef,-,keepout -,shape_in_keepout.gds,keepout \
-              pins_swapped.lef,-,pins topmetal2.lef,-,toplayer unknown_layer.lef,-,reader
+              pins_swapped.lef,-,pins topmetal2.lef,-,toplayer unknown_layer.lef,-,reader $(COVER_EXTRA_CASES)
+COVER_EXTRA_CASES ?=
 
 check-cover-fault: $(COVER_LEF)
 	@test -f $(COVER_LAYOUT) || { echo "check-cover-fault: no layout $(COVER_LAYOUT)"; exit 1; }
@@ -2498,6 +2538,153 @@ power-function-checks: $(POWER_SRC)/applied
 .PHONY: power-function-checks
 
 # =============================================================================
+# Release 2.0: the release 1.4 block in a compact outline
+# =============================================================================
+
+# The release 1.4 netlist, unchanged, laid out in its own build folder with
+# its own outline, floorplan script and settings. Pins take the edges and
+# order of release 1.4, read from the kept table of its pin places.
+COMPACT          := $(TOP)_compact
+COMPACT_BUILD    := build/$(COMPACT)
+COMPACT_PINS     := flow/settings/pin_places_1_1.tsv
+COMPACT_SETTINGS := flow/settings/compact.tcl
+COMPACT_OUTLINE  := flow/settings/outline_compact.tcl
+
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) NETLIST_DIR=$(POWER_BUILD)/synth DESIGN_JSON=$(POWER_DESIGN) \
+               OUTLINE=$(COMPACT_OUTLINE) FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl RELEASE_SETTINGS=$(COMPACT_SETTINGS) \
+               PIN_PLACES=$(COMPACT_PINS) PIN_ORDER=$(COMPACT_PINS) FROM_4_global=3a_spare FROM_5_stitch=4a_spare_clock \
+               CTS_SETTINGS=flow/settings/cts_release_2_0.tcl ECO_SETTINGS=flow/settings/eco_release_1_4.tcl
+
+compact-global: power-synth
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/4a_spare_clock.odb
+
+compact-place: power-synth
+	$(COMPACT_MAKE) place
+
+# Feed points of the IR check on the grid of the compact outline, for the
+# [power] table of signoff/kasane_rpu_compact.toml
+compact-sources: power-synth
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/2_grid.odb
+	FLOW_DEF=$(COMPACT_BUILD)/2_grid.def FLOW_OUT=$(COMPACT_BUILD)/power_sources.txt \
+	  openroad -no_init -exit -log $(COMPACT_BUILD)/power_sources.log scripts/power_sources.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(COMPACT_BUILD)/power_sources.log; exit 1; }
+	@grep -c TopMetal1 $(COMPACT_BUILD)/power_sources.txt
+
+compact-groute: power-synth
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/8_groute.odb
+
+compact-final: power-synth
+	$(COMPACT_MAKE) final
+
+.PHONY: compact-global compact-place compact-sources compact-groute compact-final
+
+# =============================================================================
+# Release 2.0: own checks of the layout
+# =============================================================================
+
+# Clock and trunk with the spread from the earliest early arrival judged,
+# floorplan with the planned macro places, the density of each placement
+# region, the keep-out on every layer with the wells, scan shift with the
+# chain order of the new stitch, the four-state reset check, the spare
+# cells, and the pins on the edges and in the order of release 1.4. Each
+# check that the release adds is seen to fail on its planted fault.
+COMPACT_SIM_DIR  := build/simchecks_compact
+COMPACT_REGIONS  := flow/settings/regions_compact.tcl
+COMPACT_CHECKS    = CTS_SETTINGS=flow/settings/cts_release_2_0.tcl OUTLINE=$(COMPACT_OUTLINE) RELEASE_SETTINGS=$(COMPACT_SETTINGS)
+COMPACT_COVER     = FINAL=$(COMPACT_BUILD) $(COMPACT_CHECKS) COVER_PINS=$(COMPACT_BUILD)/views/$(TOP).lef COVER_WELL_MARGIN=0 \
+                    COVER_EXTRA_CASES=-,nwell_in_keepout.gds,keepout
+
+compact-checks: $(POWER_SRC)/applied
+	@test -f $(COMPACT_BUILD)/final.odb || { echo "compact-checks: no release 2.0 layout, run make compact-final"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock FINAL=$(COMPACT_BUILD) $(COMPACT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final FINAL=$(COMPACT_BUILD) $(COMPACT_CHECKS) || status=1; \
+	$(COMPACT_MAKE) check-floorplan-fault || status=1; \
+	$(MAKE) --no-print-directory check-macro-places-fault || status=1; \
+	$(MAKE) --no-print-directory check-regions REGIONS_DEF=$(COMPACT_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-regions-fault REGIONS_DEF=$(COMPACT_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory FINAL=$(COMPACT_BUILD) $(COMPACT_CHECKS) $(COMPACT_BUILD)/views/$(TOP).lef || status=1; \
+	$(MAKE) --no-print-directory check-cover check-cover-fault $(COMPACT_COVER) || status=1; \
+	$(MAKE) --no-print-directory check-scan SIM_NETLIST=$(COMPACT_BUILD)/final.v STITCH_LOG=$(COMPACT_BUILD)/5_stitch/5_stitch.log \
+	  SCAN_ORDER=$(COMPACT_BUILD)/5_stitch_scan.def SIM_DIR=$(COMPACT_SIM_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-reset-x DESIGN_JSON=$(POWER_DESIGN) SIM_NETLIST=$(COMPACT_BUILD)/final.v \
+	  SIM_DIR=$(COMPACT_SIM_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-spare SPARE_BUILD=$(COMPACT_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-spare-fault SPARE_BUILD=$(COMPACT_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-pin-order check-pin-order-fault || status=1; \
+	$(MAKE) --no-print-directory compact-density || status=1; \
+	exit $$status
+
+# The floorplan check must fail on the even mesh macro moved 9.60 um west,
+# off its planned place and off the east core edge.
+check-macro-places-fault:
+	@mkdir -p $(COMPACT_BUILD)/fault
+	@$(PYTHON) tests/cases/macro_shift.py $(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/fault/macro_shifted.def u_mesh.u_sram_even.u_macro 9.6
+	@if FLOW_TOP=$(TOP) FLOW_DEF=$(COMPACT_BUILD)/fault/macro_shifted.def FLOW_OUTLINE=$(COMPACT_OUTLINE) FLOW_SETTINGS=flow/settings \
+	  FLOW_RELEASE_SETTINGS=$(COMPACT_SETTINGS) openroad -no_init -exit -log $(COMPACT_BUILD)/fault/macro_places.log \
+	  scripts/check_floorplan.tcl > /dev/null 2>&1; then \
+	  echo "check-macro-places-fault: the check passed a moved macro"; exit 1; fi
+	@grep -E '^check macros +FAIL' $(COMPACT_BUILD)/fault/macro_places.log
+	@echo "check-macro-places-fault: the check failed as it must"
+
+# Pins of the release 2.0 layout on the edges, layers and in the order of
+# the release 1.4 layout; two pins of one edge traded must fail it.
+check-pin-order:
+	@$(PYTHON) scripts/pin_places.py --order $(COMPACT_BUILD)/final.def $(POWER_BUILD)/final.def
+
+check-pin-order-fault:
+	@mkdir -p $(COMPACT_BUILD)/fault
+	@$(PYTHON) tests/cases/pin_swap.py $(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/fault/pins_swapped.def 'fs_tdata[0]' 'fs_tdata[5]'
+	@if $(PYTHON) scripts/pin_places.py --order $(COMPACT_BUILD)/fault/pins_swapped.def $(POWER_BUILD)/final.def \
+	  > $(COMPACT_BUILD)/fault/pin_order.log 2>&1; then \
+	  cat $(COMPACT_BUILD)/fault/pin_order.log; echo "check-pin-order-fault: the check passed two pins traded"; exit 1; fi
+	@cat $(COMPACT_BUILD)/fault/pin_order.log
+	@echo "check-pin-order-fault: the check failed as it must"
+
+# Starting utilization and region densities at each stage of the layout,
+# stated for the record
+compact-density:
+	@for stage in 6_placed 8_groute final; do \
+	  echo "compact-density: $$stage"; \
+	  $(MAKE) --no-print-directory check-regions REGIONS_DEF=$(COMPACT_BUILD)/$$stage.def \
+	    REGIONS_OUT=$(COMPACT_BUILD)/regions/$$stage > $(COMPACT_BUILD)/regions_$$stage.log 2>&1; status=$$?; \
+	  grep -E '^check' $(COMPACT_BUILD)/regions_$$stage.log; \
+	  [ $$status -eq 0 ] || { tail -3 $(COMPACT_BUILD)/regions_$$stage.log; exit 1; }; \
+	done
+
+.PHONY: compact-checks check-macro-places-fault check-pin-order check-pin-order-fault compact-density
+
+# =============================================================================
+# Release 2.0: hand-off set
+# =============================================================================
+
+# A full set of the compact layout with its own cover abstract (its pins
+# those of its own layout, the keep-out free of every layer, the wells
+# included), the spare-cell map, and the chip-level trial of the cover
+# with two copies of the block.
+COMPACT_SIGNOFF_REPORT ?= build/signoff/$(COMPACT)/report.json
+COMPACT_MAP            := $(COMPACT_BUILD)/$(TOP)_spare_map.tsv
+COMPACT_NOTES          := $(COMPACT_BUILD)/handoff_notes.tsv
+COMPACT_COVER_LEF      := $(COMPACT_BUILD)/handoff_lef/$(TOP)_cover.lef
+
+compact-handoff: $(POWER_SRC)/applied
+	@test -f $(COMPACT_BUILD)/final.odb || { echo "compact-handoff: no release 2.0 layout, run make compact-final"; exit 1; }
+	$(MAKE) --no-print-directory spare-map SPARE_BUILD=$(COMPACT_BUILD)
+	$(MAKE) --no-print-directory views FINAL=$(COMPACT_BUILD) $(COMPACT_CHECKS) SIGNOFF_REPORT=$(COMPACT_SIGNOFF_REPORT)
+	$(MAKE) --no-print-directory check-cover check-cover-fault $(COMPACT_COVER)
+	@printf '%s\t%s\n' \
+	  $(TOP).lef "compact derivative: a new outline of 2124.96 x 1338.12 um with its own pin places; cover abstract as in release 1.4, with the keep-out free of every layer, the wells included" \
+	  $(TOP)_scan_chains.def "new layout: chains stitched again by location" \
+	  > $(COMPACT_NOTES)
+	HANDOFF_NOTES=$(COMPACT_NOTES) $(MAKE) --no-print-directory handoff-set FINAL=$(COMPACT_BUILD) $(COMPACT_CHECKS) \
+	  CHAIN_ORDER=$(COMPACT_BUILD)/5_stitch_scan.def CHAIN_ORDER_LOG=$(COMPACT_BUILD)/5_stitch/5_stitch.log \
+	  HANDOFF_LEF=$(COMPACT_COVER_LEF) HANDOFF_LEF_MAKER=scripts/lef_cover.py \
+	  HANDOFF_LEF_LOG=$(COMPACT_BUILD)/handoff_lef/$(TOP)_cover_check.log SIGNOFF_REPORT=$(COMPACT_SIGNOFF_REPORT) \
+	  HANDOFF_EXTRA='$(COMPACT_MAP)|$(TOP)_spare_map.tsv|scripts/check_spare.py|$(COMPACT_BUILD)/spare_map.log'
+	$(MAKE) --no-print-directory chip-trial chip-trial-fault CHIP_LEF=$(COMPACT_BUILD)/handoff/$(TOP).lef
+
+.PHONY: compact-handoff
+# =============================================================================
 # Chip-level pin-access trial
 # =============================================================================
 
@@ -2575,3 +2762,51 @@ chip-trial-fault: chip-trial
 	@echo "chip-trial-fault: the check failed on every cut and the trial on every closed pin, as they must"
 
 .PHONY: chip-trial chip-trial-fault
+# =============================================================================
+# Release 2.0: placement-region density
+# =============================================================================
+
+REGIONS_DEF      ?= $(COMPACT_BUILD)/6_placed.def
+REGIONS_LIMITS   ?= $(COMPACT_REGIONS)
+REGIONS_COUNTS   ?= $(POWER_BUILD)/synth/counts.txt
+REGIONS_SETTINGS ?= $(COMPACT_SETTINGS)
+REGIONS_OUT      ?= $(COMPACT_BUILD)/regions
+
+REGIONS_ENV   = FLOW_SETTINGS=flow/settings FLOW_RELEASE_SETTINGS=$(REGIONS_SETTINGS) \
+                FLOW_REGIONS=$(REGIONS_LIMITS) FLOW_COUNTS=$(REGIONS_COUNTS)
+REGIONS_LINES = '^(check|info|fault|Error)'
+
+# The layout is never a prerequisite, so that no target here can start a
+# layout stage. A missing input stops the target instead.
+define regions_inputs
+	@for file in $(REGIONS_DEF) $(REGIONS_LIMITS) $(REGIONS_COUNTS) $(REGIONS_SETTINGS); do \
+	  test -r $$file || { echo "$@: cannot read $$file"; exit 1; }; \
+	done
+	@mkdir -p $(REGIONS_OUT)/fault
+endef
+
+.PHONY: check-regions check-regions-fault
+
+# Starting utilization and the standard-cell density of each placement region
+check-regions:
+	$(regions_inputs)
+	@$(REGIONS_ENV) FLOW_DEF=$(REGIONS_DEF) openroad -no_init -exit scripts/region_density.tcl \
+	  > $(REGIONS_OUT)/region_density.log 2>&1 \
+	  || { grep -E $(REGIONS_LINES) $(REGIONS_OUT)/region_density.log; exit 1; }
+	@grep -E $(REGIONS_LINES) $(REGIONS_OUT)/region_density.log
+
+# The check must fail on channel 1 filled ten points over its limit, and
+# name that region as over its limit.
+check-regions-fault:
+	$(regions_inputs)
+	@$(REGIONS_ENV) FLOW_DEF=$(REGIONS_DEF) FAULT_DEF=$(REGIONS_OUT)/fault/region_overfull.def \
+	  openroad -no_init -exit tests/cases/region_overfull.tcl > $(REGIONS_OUT)/fault/make_fault.log 2>&1 \
+	  || { grep -E $(REGIONS_LINES) $(REGIONS_OUT)/fault/make_fault.log; exit 1; }
+	@grep -E '^fault:' $(REGIONS_OUT)/fault/make_fault.log
+	@if $(REGIONS_ENV) FLOW_DEF=$(REGIONS_OUT)/fault/region_overfull.def openroad -no_init -exit scripts/region_density.tcl \
+	  > $(REGIONS_OUT)/fault/region_density.log 2>&1; then \
+	  echo "$@: the check passed channel 1 over its limit"; exit 1; fi
+	@grep -E '^check channel_1 +FAIL .*over its limit' $(REGIONS_OUT)/fault/region_density.log \
+	  || { echo "$@: the check failed, but not on channel 1 over its limit"; \
+	       grep -E $(REGIONS_LINES) $(REGIONS_OUT)/fault/region_density.log; exit 1; }
+	@echo "$@: the check failed as it must"

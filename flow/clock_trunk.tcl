@@ -65,7 +65,9 @@ proc place_tap {name pins x y} {
 # a tap at the mouth of channel 1, the rest on one at the mouth of channel
 # 2, straight north of the pin. The channel 1 tap is fed through a
 # repeater east of the mesh macros, so that the trunk climbs in the spine
-# and never crosses a macro row.
+# and never crosses a macro row. Where the mesh macros reach the east
+# core edge, the climb_offset setting puts the repeater and the channel 1
+# tap that far east of the pin, and the trunk climbs over rows C and B.
 proc split_trunk {port offset} {
     lassign [clock_root $port] root net
     set pin_x [microns [[$root getBBox] xMin]]
@@ -82,9 +84,13 @@ proc split_trunk {port offset} {
     set name trunk_[regsub -all {[^A-Za-z0-9]} $port _]
     set channel_1_y [expr {$::channel_1_middle + $offset}]
     set channel_2_y [expr {$::channel_2_middle + $offset}]
+    set climb_x $::spine_x
+    if {[info exists ::cts(climb_offset)]} {
+        set climb_x [expr {$pin_x + $::cts(climb_offset)}]
+    }
     if {[llength $north]} {
-        set tap [place_tap ${name}_north $north $::spine_x $channel_1_y]
-        place_tap ${name}_spine [list [$tap getName]/A] $::spine_x $channel_2_y
+        set tap [place_tap ${name}_north $north $climb_x $channel_1_y]
+        place_tap ${name}_spine [list [$tap getName]/A] $climb_x $channel_2_y
     }
     if {[llength $south]} {
         place_tap ${name}_south $south $pin_x $channel_2_y

@@ -6,6 +6,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
 
+# A release with a floorplan of its own overrides the settings above
+if {[info exists ::env(FLOW_RELEASE_SETTINGS)] && $::env(FLOW_RELEASE_SETTINGS) ne ""} {
+    source $::env(FLOW_RELEASE_SETTINGS)
+}
+
 proc flow_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "flow: $name is not set"

@@ -122,7 +122,11 @@ if {[llength $eco_nets] == 0} {
 remove_fillers
 set_routing_layers -signal $floorplan(route_bottom)-$floorplan(route_top) \
     -clock [lindex $grade(trunk_layers) 0]-[lindex $grade(trunk_layers) end]
-foreach {layer adjustment} $route(adjustment) {
+set adjustments $route(adjustment)
+if {[info exists route(release_adjustment)]} {
+    lappend adjustments {*}$route(release_adjustment)
+}
+foreach {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental

@@ -24,6 +24,10 @@ foreach port $scan(enable_ports) {
         error "scan: no port $port"
     }
     set net [$bterm getNet]
+    if {[info exists scan(enable_tap_from_pin)] && $scan(enable_tap_from_pin)} {
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set tap_x [expr {[$pin_box xMin] + [dbu $scan(enable_tap_offset)]}]
+    }
 
     # Past the port buffer
     while {1} {

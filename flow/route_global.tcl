@@ -128,7 +128,11 @@ puts "route: [llength $strengthened] nets across the back-to-back rows got a str
 # trunk layers; every other net takes the signal range.
 set_routing_layers -signal $floorplan(route_bottom)-$floorplan(route_top) \
     -clock [lindex $grade(trunk_layers) 0]-[lindex $grade(trunk_layers) end]
-foreach {layer adjustment} $route(adjustment) {
+set adjustments $route(adjustment)
+if {[info exists route(release_adjustment)]} {
+    lappend adjustments {*}$route(release_adjustment)
+}
+foreach {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -68,6 +68,11 @@ foreach mode {func_aged func_fresh shift_aged shift_fresh} {
             [format "%s %s %s: %.3f ns over %d sinks against %.2f ns, from %s to %s; %.3f ns from the earliest early arrival" \
                 $mode $corner $clock_name $skew [llength $sinks($clock_name)] $cts(skew_target) \
                 $first_pin $late_pin [expr {$late - $early}]]
+        if {[info exists cts(early_spread_target)]} {
+            result spread [expr {$late - $early <= $cts(early_spread_target)}] \
+                [format "%s %s %s: %.3f ns from the earliest early arrival against %.2f ns" \
+                    $mode $corner $clock_name [expr {$late - $early}] $cts(early_spread_target)]
+        }
         result insertion [expr {$late <= $cts(insertion_target)}] \
             [format "%s %s %s: %.3f ns at %s against %.2f ns" $mode $corner $clock_name $late $late_pin $cts(insertion_target)]
 

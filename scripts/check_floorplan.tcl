@@ -16,6 +16,9 @@ foreach file [list $env(FLOW_DEF) $env(FLOW_OUTLINE) $env(FLOW_SETTINGS)/floorpl
 }
 source $env(FLOW_SETTINGS)/floorplan.tcl
 source $env(FLOW_SETTINGS)/place.tcl
+if {[info exists env(FLOW_RELEASE_SETTINGS)] && $env(FLOW_RELEASE_SETTINGS) ne ""} {
+    source $env(FLOW_RELEASE_SETTINGS)
+}
 source $env(FLOW_OUTLINE)
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -98,9 +101,17 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
-result utilization [expr {$utilization <= $floorplan(max_placed_utilization) && $unplaced == 0}] \
-    [format "%.1f %% placed, at most %.0f %%; %d unplaced" [expr {100 * $utilization}] \
-        [expr {100 * $floorplan(max_placed_utilization)}] $unplaced]
+if {[info exists floorplan(row_x)]} {
+    # A release with its own rows bounds each placement region instead
+    # (scripts/region_density.tcl), so the whole-core figure is not judged.
+    result utilization [expr {$unplaced == 0}] \
+        [format "%.1f %% placed, not judged: the region density check bounds each region; %d unplaced" \
+            [expr {100 * $utilization}] $unplaced]
+} else {
+    result utilization [expr {$utilization <= $floorplan(max_placed_utilization) && $unplaced == 0}] \
+        [format "%.1f %% placed, at most %.0f %%; %d unplaced" [expr {100 * $utilization}] \
+            [expr {100 * $floorplan(max_placed_utilization)}] $unplaced]
+}
 
 # =============================================================================
 # Keep-out
@@ -246,6 +257,29 @@ foreach {row orientation patterns} $floorplan(rows) {
             lappend faults "[$inst getName] out of row $row"
         }
         set row_y $y
+        lappend row_boxes($row) [box_of [$inst getBBox]]
+    }
+
+    # Rows of a release with its own floorplan: the west edge, the gaps
+    # between the macros and the rows that end on the east core edge
+    if {[info exists floorplan(row_x)] && [info exists row_boxes($row)]} {
+        set x [expr {[$core xMin] + round([dict get $floorplan(row_x) $row] * $unit)}]
+        set gaps {}
+        if {[dict exists $floorplan(row_gaps) $row]} {
+            set gaps [dict get $floorplan(row_gaps) $row]
+        }
+        while {[llength $gaps] < [llength $row_boxes($row)]} {
+            lappend gaps 0
+        }
+        foreach box $row_boxes($row) gap $gaps {
+            if {[lindex $box 0] != $x} {
+                lappend faults "row $row: a macro at x [um [lindex $box 0]], planned at [um $x]"
+            }
+            set x [expr {[lindex $box 2] + round($gap * $unit)}]
+        }
+        if {$row in $floorplan(rows_to_east_edge) && [lindex $row_boxes($row) end 2] != [$core xMax]} {
+            lappend faults "row $row ends at [um [lindex $row_boxes($row) end 2]], not on the east core edge"
+        }
     }
     if {$previous_y ne "" && $row_y ne "" && $row_y >= $previous_y} {
         lappend faults "row $row is not south of the row before"

@@ -16,6 +16,9 @@ foreach file [list $env(FLOW_DEF) $env(FLOW_SETTINGS)/floorplan.tcl $env(FLOW_SE
 source $env(FLOW_SETTINGS)/floorplan.tcl
 source $env(FLOW_SETTINGS)/grade.tcl
 source $env(FLOW_SETTINGS)/cts.tcl
+if {[info exists env(FLOW_CTS_SETTINGS)] && $env(FLOW_CTS_SETTINGS) ne ""} {
+    source $env(FLOW_CTS_SETTINGS)
+}
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -6,6 +6,9 @@
 #   writes one line a signal pin: name, direction, layer and box in DBU
 # python3 scripts/pin_places.py --compare A B
 #   fails unless both tables hold the same pins at the same places
+# python3 scripts/pin_places.py --order A.def B.def
+#   fails unless both layouts hold the same pins on the same edges and
+#   layers, in the same order along each edge
 
 import re
 import sys
@@ -95,8 +98,50 @@ if len(sys.argv) == 4 and sys.argv[1] == "--compare":
     print(f"pin_places: PASS {len(first)} pins at the same places in {sys.argv[2]} and {sys.argv[3]}")
     sys.exit(0)
 
+def die_area(path):
+    text = open(path).read()
+    match = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not match:
+        fail(f"{path} has no rectangular DIEAREA")
+    return [int(value) for value in match.groups()]
+
+
+def edges(path):
+    die_x1, die_y1, die_x2, die_y2 = die_area(path)
+    sides = {}
+    for name, _, layer, x1, y1, x2, y2, _ in read_def(path):
+        if x1 <= die_x1:
+            side, along = "west", (y1 + y2) / 2
+        elif x2 >= die_x2:
+            side, along = "east", (y1 + y2) / 2
+        elif y1 <= die_y1:
+            side, along = "south", (x1 + x2) / 2
+        elif y2 >= die_y2:
+            side, along = "north", (x1 + x2) / 2
+        else:
+            fail(f"pin {name} of {path} lies on no edge")
+        sides.setdefault(side, []).append((along, name, layer))
+    return {side: [(name, layer) for _, name, layer in sorted(pins)] for side, pins in sides.items()}
+
+
+if len(sys.argv) == 4 and sys.argv[1] == "--order":
+    first, second = edges(sys.argv[2]), edges(sys.argv[3])
+    faults = []
+    for side in sorted(first.keys() | second.keys()):
+        mine, theirs = first.get(side, []), second.get(side, [])
+        if mine != theirs:
+            index = next((i for i, (a, b) in enumerate(zip(mine, theirs)) if a != b), min(len(mine), len(theirs)))
+            faults.append(f"{side} edge: {len(mine)} and {len(theirs)} pins, first difference at position {index + 1}: "
+                          f"{mine[index] if index < len(mine) else 'none'} against "
+                          f"{theirs[index] if index < len(theirs) else 'none'}")
+    if faults:
+        fail("; ".join(faults))
+    counts = ", ".join(f"{side} {len(pins)}" for side, pins in sorted(first.items()))
+    print(f"pin_places: PASS the same pins, edges, layers and order along each edge in {sys.argv[2]} and {sys.argv[3]} ({counts})")
+    sys.exit(0)
+
 if len(sys.argv) != 3:
-    sys.exit("usage: pin_places.py DEF OUT | --compare A B")
+    sys.exit("usage: pin_places.py DEF OUT | --compare A B | --order A.def B.def")
 pins = read_def(sys.argv[1])
 with open(sys.argv[2], "w") as out:
     out.write(f"# Signal pins of {sys.argv[1]}, written by scripts/pin_places.py\n")

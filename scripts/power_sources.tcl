@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 # Prints the [power] sources of signoff/kasane_rpu.toml from the grid stage.
 # Run: openroad -no_init -exit scripts/power_sources.tcl, which writes
-# build/kasane_rpu/power_sources.txt.
+# build/kasane_rpu/power_sources.txt, or FLOW_OUT from FLOW_DEF if set.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -11,7 +11,13 @@ read_lef $platform/sg13g2_tech.lef
 read_lef $platform/sg13g2_stdcell.lef
 read_lef $platform/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-read_def build/kasane_rpu/2_grid.def
+set grid_def build/kasane_rpu/2_grid.def
+set sources_out build/kasane_rpu/power_sources.txt
+if {[info exists ::env(FLOW_DEF)]} {
+    set grid_def $::env(FLOW_DEF)
+    set sources_out $::env(FLOW_OUT)
+}
+read_def $grid_def
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -23,7 +29,7 @@ set chip_pitch 200.0
 set chip_first(VDD) 50.0
 set chip_first(VSS) 150.0
 
-set out [open build/kasane_rpu/power_sources.txt w]
+set out [open $sources_out w]
 foreach net {VDD VSS} {
     set points {}
     foreach swire [[$block findNet $net] getSWires] {

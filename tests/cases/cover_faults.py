@@ -127,6 +127,17 @@ def main():
     path = os.path.join(args.out, "shape_in_keepout.gds")
     layout.write(path)
     print(f"cover_faults: {os.path.basename(path)}, Metal4 shape at ({um(square.left)}, {um(square.bottom)})")
+
+    # NWell of an edge cell 0.1 um into the keep-out's west edge, as in the
+    # base block's layouts, which only a check without a well margin fails
+    layout = kdb.Layout()
+    layout.read(args.gds)
+    cell = layout.top_cells()[0]
+    well = kdb.Box(keepout.left - 140, keepout.bottom + 10000, keepout.left + 100, keepout.bottom + 13780)
+    cell.shapes(layout.layer(31, 0)).insert(well)
+    path = os.path.join(args.out, "nwell_in_keepout.gds")
+    layout.write(path)
+    print(f"cover_faults: {os.path.basename(path)}, NWell 0.1 um into the keep-out at ({um(well.right)}, {um(well.bottom)})")
     return 0
 
 
