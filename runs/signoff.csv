@@ -14,6 +14,21 @@ kasane_rpu,setup_slack_ns,0.808528
 kasane_rpu,synth_cells,27816
 kasane_rpu,timed_endpoints,59660
 kasane_rpu,wire_length_um,2.42651e+06
+kasane_rpu_compact,bench_cycles,173131
+kasane_rpu_compact,bench_pixel_throughput_pct,100
+kasane_rpu_compact,cell_area_um2,707572
+kasane_rpu_compact,core_area_um2,2.76874e+06
+kasane_rpu_compact,die_area_um2,2.84345e+06
+kasane_rpu_compact,excepted_endpoints,4804
+kasane_rpu_compact,exceptions,19
+kasane_rpu_compact,hold_slack_ns,0.071075
+kasane_rpu_compact,max_delays_ns,8
+kasane_rpu_compact,period_ns,8.6088
+kasane_rpu_compact,power_mw,21.1324
+kasane_rpu_compact,setup_slack_ns,0.63066
+kasane_rpu_compact,synth_cells,28086
+kasane_rpu_compact,timed_endpoints,61068
+kasane_rpu_compact,wire_length_um,2.48465e+06
 kasane_rpu_metal,bench_cycles,173131
 kasane_rpu_metal,bench_pixel_throughput_pct,100
 kasane_rpu_metal,cell_area_um2,697746
