@@ -67,7 +67,12 @@ set views(model_tolerance_ns)   0.020
 # sns_clk sinks of the new layout spread over 0.18 ns. The model asks the
 # chip for that much more setup time at the port, of its 10 ns budget,
 # and never less.
-set views(model_pessimism)      {setup sns_tvalid 0.150}
+# In release 2.0 the writer gives the hold of fs_tvalid 0.025 ns more than
+# flat timing at the slow corner (-0.250 against -0.275 ns; the data reach
+# u_band_fill through 11 cells from the west edge). The cause in the
+# writer was not traced. The model asks the chip for that much more hold
+# at the port, and never less.
+set views(model_pessimism)      {setup sns_tvalid 0.150 hold fs_tvalid 0.040}
 
 # The hand-off SDC must give the sign-off's worst slack within this share
 set views(signoff_tolerance_pct) 2.0
