@@ -3,6 +3,12 @@
 include = ["signoff/kasane_rpu.limits.toml", "signoff/kasane_rpu_compact.limits.toml"]
 design  = "eco_power/design.json"
 
+# The gate-level run +test=edges +full of the release 1.4 testbench took
+# 885 s of its 1,200 s time-out on a quiet machine (run S22) and ran out
+# of time beside other release runs (run R9), so every tool gets twice
+# the time.
+patience = 2
+
 [files]
 synth = "build/kasane_rpu_power/synth/kasane_rpu.v"
 def   = "build/kasane_rpu_compact/final.def"
