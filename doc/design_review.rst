@@ -680,3 +680,98 @@ below.
        planted faults (make check-bank check-bank-fault), and the check that
        the testbench patch removes and changes no line, with its planted
        patch (make check-tb-patch check-tb-patch-fault)
+
+8 Review of Release 2.0
+=======================
+
+Release 2.0 lays out the release 1.4 block in a compact outline
+(Kasane-RPU Design Specification, section 19). Its plan was reviewed
+against the landed floorplan, clock and power sections of the
+specification, the integration notes, the outline and floorplan scripts,
+the cover-abstract check and the macro LEFs before the layout. The cases
+that changed the plan are listed below, C1 to C5 from that review and C6
+from the first layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The outline row. At the statement of work's 52 % the same content
+       needs the base block's outline, so the whole saving comes from
+       departing from that row, and the outline script's frozen check
+       (2.0 points around 52 %) would stop the build.
+     - high
+     - The base block (releases 1.0 to 1.4) keeps the statement of work's
+       outline and stays released. Release 2.0 departs from the outline
+       row alone, towards more density, with outline settings of its own
+       (target 68.08 %), and the README says so in its column.
+     - The release 2.0 column of the README's targets table, and make
+       signoff holding releases 1.0 to 1.4 to the final DEFs of their
+       release runs (check-release-def to check-power-def)
+   * - C2
+     - The rounding rule of the outline script gives 349 rows at 68 % and
+       2,859,213 um2 of die, over the 2,850,000 um2 goal.
+     - medium
+     - The outline is given as 348 rows and 4385 sites in
+       flow/settings/outline_compact.tcl, and the floorplan stage stops if
+       the rows and sites it makes differ.
+     - The sign-off's die_area_um2 goal and the outline item of the
+       floorplan check (make compact-checks)
+   * - C3
+     - The floorplan check bounds placed utilization, macros included, at
+       0.70, which the compact core exceeds at the first placement.
+     - high
+     - Each placement region's standard-cell density is bounded at 0.70
+       instead (scripts/region_density.tcl, limits in
+       flow/settings/regions_compact.tcl). The plan to hold the channels
+       near 60 % by putting the units without macro pins in the corridor
+       and east of rows A and D failed at global route in both forms tried
+       (runs D3 and D4), and is withdrawn; the channels stay under 0.70.
+     - make check-regions with its planted over-full channel
+       (check-regions-fault), make compact-density at placement, global
+       route and the final layout, and the congestion of runs D1 to D7
+       (runs/compact.rst)
+   * - C4
+     - The cover abstract touches each pin on both sides, so a chip
+       router's access was in doubt, and cutting the cover back would
+       change the released release 1.4 set.
+     - high
+     - The chip-level trial runs first on the release 1.4 abstract. It
+       routed every pin of two copies with no violation and no open pin,
+       so no clearance is added and no release 1.4.1 is issued. The
+       release 2.0 abstract passes the same trial.
+     - make chip-trial and chip-trial-fault on the release 1.4 abstract
+       (run A1, runs/chip_trial.rst) and in make compact-handoff on the
+       release 2.0 abstract (run A4)
+   * - C5
+     - Row A cannot hold a mesh macro, row D with one leaves too little
+       south edge, and a strip east of mesh macros in rows B and C would
+       lie beyond the spare-cell reach, with the spine gone.
+     - medium
+     - The mesh macros stand at the east ends of rows B and C against the
+       east core edge, and the pix_clk trunk climbs over rows C and B on
+       TopMetal1. Rows B and C start 59.60 um from the west core edge
+       instead of the plan's 119.20 um (case C6).
+     - The trunk and clock checks on the release 2.0 layout, and the
+       spare-cell check's reach for each domain (make compact-checks)
+   * - C6
+     - Found in the first layouts: with no spine, about 420 nets between
+       the channels cross rows B and C on TopMetal1 or in the corridor.
+       TopMetal1 wires take 3.28 um on a 2.28 um track pitch, and
+       detailed routing stalled at 3,000 to 3,500 violations over those
+       rows (run D2).
+     - high
+     - Rows B and C share their free 119.20 um between a corridor of 59.60
+       um and a crossing gap of 59.60 um between the second band macro and
+       the mesh macro, with no rows, and the global router counts 0.70 of
+       the TopMetal1 tracks. The die margin east of rows B and C is closed
+       below TopMetal1 (run D1).
+     - Runs D5 to D7 (runs/compact.rst), the floorplan check's macro
+       places with the gap, and the router's count of 0 violations in
+       the release runs

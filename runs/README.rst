@@ -68,7 +68,36 @@ S18     none      4      trial       n/a        +0.641    0.000     +0.055    n/
 S20     6eaeaea   4      signed      39,883     +0.475    0.000     +0.044    n/a    0             708,389
 R8      46705a5   4      released    39,888     +0.479    0.000     +0.045    n/a    0             708,416
 R8A     46705a5   4      released    39,888     +0.479    0.000     +0.045    n/a    0             708,416
+A1      c99acf0   4      chip trial  2 blocks   n/a       n/a       n/a       0      0 (router)    n/a
+A4      6b1020e   4      chip trial  2 blocks   n/a       n/a       n/a       0      0 (router)    n/a
+D1      none      4      global      39,733     +0.486    0.000     +0.021    63     not routed    703,153
+                         route
+D2      none      4      routing     39,940     +0.239    0.000     +0.047    9      3,546         708,059
+                         stopped                                                   (router)
+D3      none      4      global      40,759     -0.551    -1.267    +0.056    261    not routed    717,299
+                         route
+D4      none      4      global      42,020     -0.957    -24.216   +0.005    1,449  not routed    734,562
+                         route
+D5      none      4      global      40,269     -0.313    -1.436    +0.028    2,805  not routed    712,687
+                         route
+D6      none      4      global      39,379     +0.530    0.000     +0.048    1,940  not routed    700,489
+                         route
+D7      none      4      routed      39,849     +0.593    0.000     +0.064    1,616  0 (router)    705,493
+S21     none      4      stopped     n/a        n/a       n/a       n/a       n/a    not run       n/a
+T2      none      4      routed      40,169     n/a       n/a       n/a       n/a    0 (router)    707,572
+S22     none      4      signed      40,169     +0.631    0.000     +0.071    n/a    0             707,572
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
+
+A1 and A4 are the chip-level pin-access trials of the release 1.4 and
+release 2.0 cover abstracts (runs/chip_trial.rst): two copies of the
+block, 272 nets, routed with no violation and no open pin; A4 ran in
+make compact-handoff in the working build. D1 to D7 are the floorplan trials of release
+2.0 and T2 its final layout (runs/compact.rst), made from the working
+build with the flow then uncommitted and committed in 9d44629. D1 to D7
+give timing and overflow after the repairs on global routes, before the
+clock tree's final timing, and D2 was stopped in detailed routing. S21 is
+the whole sign-off of D7, stopped after 28 passing checks, and S22 the
+whole sign-off of T2 that recorded the figures of release 2.0.
 
 The records below give the cause and effect of each decision.
 
@@ -114,6 +143,11 @@ The records below give the cause and effect of each decision.
   read rate of each bank, the gate-open build (O1), its six layouts (L1
   to L6), the trial and record sign-offs (S17 to S20) and the release
   runs R8 and R8A.
+- chip_trial.rst: the chip-level pin-access trial of the release 1.4
+  cover abstract (A1) with its planted faults (A2, A3), and of the
+  release 2.0 abstract (A4).
+- compact.rst: the floorplan trials of release 2.0 (D1 to D7), its final
+  layout T2, its sign-offs S21 and S22, and the release runs.
 
 Runs C1 and G1 are timed by the flow at its own estimates, with hold at
 the fast corner, aged, and overflow as the global router's count of edges

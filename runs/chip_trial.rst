@@ -1,11 +1,11 @@
 .. ============================================================================
 .. runs/chip_trial.rst
-.. Chip-level pin access of the release 1.4 abstract
+.. Chip-level pin access of the cover abstracts
 .. ============================================================================
 
-=========================================================================
-Run Record: Chip-Level Pin Access of the Release 1.4 Abstract (A1 to A3)
-=========================================================================
+===================================================================
+Run Record: Chip-Level Pin Access of the Cover Abstracts (A1 to A4)
+===================================================================
 
 1 Trial
 =======
@@ -171,7 +171,24 @@ therefore also fails any routed shape that overlaps an obstruction, and
 that item alone fails A3. The same faults on scan_en (a south pin) and on
 px_data[3] (a pin that faces the other copy) failed in the same way.
 
-5 Not Checked
+5 Result on the Release 2.0 Abstract (A4)
+=========================================
+
+make compact-handoff runs the same trial on the cover abstract of release
+2.0 (2124.96 x 1338.12 um), built by the same rule, with the keep-out free
+of every layer. Run A4 routed all 272 nets with no violation and no open
+pin, each pin entered straight along its layer as in A1, and the planted
+cuts and closed-pin abstracts failed as they must. The lines below are
+from the target's output.
+
+.. code-block:: text
+
+   chip-trial: 0 violations at the end of the route, 0 in the rule report
+   check chip_route PASS  272 nets, each one piece touching all its pins
+   chip-trial PASS  build/kasane_rpu_compact/handoff/kasane_rpu.lef
+   chip-trial-fault: the check failed on every cut and the trial on every closed pin, as they must
+
+6 Not Checked
 =============
 
 - No DRC of a merged GDS of the top. The rule checks above work on the
@@ -180,7 +197,6 @@ px_data[3] (a pin that faces the other copy) failed in the same way.
 - No supply grid at the top, and so no chip TopMetal2 straps over the
   blocks.
 - The orientations MX and R180 were not placed.
-- The release 2.0 abstract, which is not yet built.
 - The open-pin check reads only what this router writes. It fails on a
   VIAS section, a non-default rule, a mask, a rotated via or a polygon
   instead of reading them.
