@@ -86,6 +86,11 @@ D7      none      4      routed      39,849     +0.593    0.000     +0.064    1,
 S21     none      4      stopped     n/a        n/a       n/a       n/a       n/a    not run       n/a
 T2      none      4      routed      40,169     n/a       n/a       n/a       n/a    0 (router)    707,572
 S22     none      4      signed      40,169     +0.631    0.000     +0.071    n/a    0             707,572
+R9      5a2c2cd   4      gatesim     40,169     +0.631    0.000     +0.071    n/a    0             707,572
+                         time-out
+R9B     2d4b833   4      released    40,169     +0.631    0.000     +0.071    n/a    0             707,572
+R10     2d4b833   4      released    40,169     +0.631    0.000     +0.071    n/a    0             707,572
+R9A     2d4b833   4      released    40,169     +0.631    0.000     +0.071    n/a    0             707,572
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 A1 and A4 are the chip-level pin-access trials of the release 1.4 and
@@ -97,7 +102,15 @@ build with the flow then uncommitted and committed in 9d44629. D1 to D7
 give timing and overflow after the repairs on global routes, before the
 clock tree's final timing, and D2 was stopped in detailed routing. S21 is
 the whole sign-off of D7, stopped after 28 passing checks, and S22 the
-whole sign-off of T2 that recorded the figures of release 2.0.
+whole sign-off of T2 that recorded the figures of release 2.0. R9 is
+the first release run of release 2.0 (make signoff in a fresh clone),
+whose sign-off failed only its gate-level check by a time-out. R9B is the
+whole sign-off with --release in the same clone at 2d4b833, which gives
+the tools twice their time, and R10 the release run of 2d4b833 in a
+fresh clone. R9A is make signoff-all of all six releases in a fresh clone
+of 5a2c2cd brought to 2d4b833 before its release 2.0 steps. R9, R9B, R10
+and R9A ran beside the lock, and their release 2.0 layout is that of S22
+bit for bit.
 
 The records below give the cause and effect of each decision.
 

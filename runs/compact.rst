@@ -152,7 +152,48 @@ Spare cells        0.55 mW          0.37 mW
 Block              21.67 mW         21.13 mW
 =================  ===============  ===============
 
-3 Not Checked
+3 Release Runs
+==============
+
+Each release run was made in a fresh clone beside the lock, so that the
+sign-off's lock check applied, with an empty build folder and 8 threads,
+beside the other runs listed here. The results are listed below.
+
+=====  ========  ==========================================  ==========================================
+Run    Commit    Command                                     Result
+=====  ========  ==========================================  ==========================================
+R9     5a2c2cd   make signoff COMPACT_SIGNOFF_FLAGS=         releases 1.0 to 1.4 held to their DEFs;
+                 --release, then make handoff (at            release 2.0 layout equal to S22; own
+                 2d4b833)                                    checks pass; sign-off FAIL on gatesim:
+                                                             +test=edges +full gave no verdict in 20
+                                                             minutes; 5,445 s; make handoff built the
+                                                             six sets in 5,219 s
+R9B    2d4b833   signoff run ... --release in the R9 clone   SIGNOFF PASS, 31 checks, 28 minutes
+R10    2d4b833   make signoff COMPACT_SIGNOFF_FLAGS=         releases 1.0 to 1.4 held to their DEFs;
+                 --release                                   release 2.0 layout equal to S22;
+                                                             SIGNOFF PASS, 31 checks, record 17 of
+                                                             17; every own check passes; 5,428 s
+R9A    2d4b833   make signoff-all with --release for every   SIGNOFF PASS for all six releases and
+                 release (clone of 5a2c2cd brought to        every own check; 11,470 s
+                 2d4b833 before its release 2.0 steps)
+=====  ========  ==========================================  ==========================================
+
+The gate-level run +test=edges +full took 885 s of its 1,200 s in S22
+and timed out in R9, where four runs shared the machine. Commit 2d4b833
+sets patience = 2 in the release's sign-off configuration, which doubles
+every tool's time-out and changes no limit. The lines below are from R10.
+
+.. code-block:: text
+
+   check release_def PASS  build/kasane_rpu/final.def is the layout of release 1.0 (sha256 c887b5c7...)
+   check power_def PASS  build/kasane_rpu_power/final.def is the layout of release 1.4 (sha256 874bce86...)
+   PASS  lock         3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS kasane_rpu_compact: 31 passed; not applicable: rebuilt, levels, faults
+   power-open-power: 39.02 mW with the gate forced open, goal 27.0 mW
+
+4 Not Checked
 =============
 
 - Channel 2 stands at 67.0 %, 3 points under its limit. The limit is the

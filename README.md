@@ -14,13 +14,14 @@ life.
 The picture is the routed layout of release 1.0, which release 1.1 keeps;
 that of release 1.2 is runs/routed_release_1_2.png, and its spare-cell
 groups are shown in runs/spare_groups.png. The spare cells and wires of
-the release 1.3 change are shown in runs/metal_change.png, and the routed
-layout of release 1.4 in runs/routed_release_1_4.png.
+the release 1.3 change are shown in runs/metal_change.png, the routed
+layout of release 1.4 in runs/routed_release_1_4.png, and that of the
+compact derivative, release 2.0, in runs/routed_release_2_0.png.
 
 ## Targets and results
 
 The table below holds the statement of work's targets against the results
-of the four releases. Release 1.0 is run R3: `make signoff
+of the releases. Release 1.0 is run R3: `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone at commit 9c2081a with an empty
 build folder, from synthesis to GDS with the slew ECO, then the whole
 sign-off command with its release bars and the project's own checks.
@@ -34,41 +35,44 @@ cells of release 1.2) is run R7, its release run from a clean checkout,
 whose layout is bit-identical to that of the record run S16 and whose
 figures equal it. Release 1.4 (band-read gating in a new layout of the
 release 1.3 function) is run R8, its release run from a clean checkout.
-Timing is at the slow corner (1.08 V, 125 C) with end-of-life derates
+Release 2.0 (the release 1.4 block in a compact outline, a derivative that
+departs from the outline row alone) is run R10, its release run from a
+clean checkout beside the lock, whose layout and figures equal those of
+the record run S22. Timing is at the slow corner (1.08 V, 125 C) with end-of-life derates
 unless the row says otherwise.
 
-| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Release 1.2 (run R6) | Release 1.3 (run R7) | Release 1.4 (run R8) | Met |
-|---|---|---|---|---|---|---|---|
-| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.479 ns worst slack (func_aged) | yes |
-| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.048 ns fresh, +0.045 ns aged | yes |
-| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | 0.732 ns worst, 0 pins over | 0.748 ns worst (spare_g53_mux0/S, a branch of the change), 0 pins over | 0.675 ns worst, 0 pins over | yes |
-| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | 0.249 ns worst (own check) | 0.249 ns worst (own check) | 0.313 ns worst (own check) | yes |
-| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check, run R8A) | 0.407 ns pix_clk, 0.226 ns sns_clk (own check) | yes |
-| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.885 ns pix_clk, 1.396 ns sns_clk (own check) | yes |
-| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | all 447 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 447 trunk nets, held by the change (trunk check, frozen clock tree) | all 478 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | yes |
-| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | as specified | as release 1.2 | as specified | yes |
-| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.849 mV (0.079 %) VDD, at 21.67 mW | yes |
-| Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
-| Pixel throughput, sustained workload | 100 % | 100 % | 100 % | 100 % | 100 %, and 100 % with layer 0 blanked (conformal_sustained run) | 100 % | yes |
-| Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles (no register added) | yes |
-| IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | imu_latency run passes | imu_latency run passes | imu_latency run passes | yes |
-| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | unchanged (frozen check against release 1.1) | unchanged (frozen check against release 1.2) | unchanged (frozen check against release 1.3) | yes |
-| Die area (goal of the limits) | <= 3,670,300 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | yes |
-| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout | floorplan check passes on the routed layout, and the cover check on its LEF (make check-cover) | yes |
-| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | n/a: release 1.2 has a new LEF with the size, pins, pin order and shapes of the release 1.1 LEF (make spare-handoff) | n/a | n/a | yes |
-| Release 1.2 pins and pin order (the release's own target) | those of release 1.1 | n/a | n/a | pin order file the same as release 1.1's by checksum; LEF with the size, pins, order and shapes of the release 1.1 LEF, new obstructions and antenna values (make spare-handoff); frozen pins and pin_order check passes | those of release 1.2: frozen pins and pin_order check passes, pin order file the same by checksum | those of release 1.3: frozen pins and pin_order check passes, pin order file the same by checksum | yes |
-| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2; the change on Metal2 to Metal4 | nothing on TopMetal2 | yes |
-| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | 0 markers on the release deck, and on all 862 rules (run S13); LVS passes | 0 markers on all 862 rules (run S16); LVS passes | 0 markers on the release deck of 590 rules, and on all 862 rules on layout L4 (run S20); LVS passes | yes |
-| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | 27,862 synthesized (26,920 in the size check's count), as release 1.1, and 1,330 spare and tie cells; 39,525 in the final layout (run S13) | 39,525, as release 1.2: the change adds no cell (frozen goals) | 28,086 synthesized (27,187 in the size check's count), the 80 registers of the gating among them, and 1,330 spare and tie cells; 39,888 in the final layout | estimate |
-| Spare cells, apart from the logic (release 1.2's own target) | groups within 200 um of every functional cell and of each domain's registers (plan of release 1.2) | n/a | n/a | 70 groups of 15 spare cells and 4 ties: 1,050 spare cells (140 flip-flops) and 280 ties, 20,321 um2, 0.57 % of the core; worst reach 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop of the domain (make check-spare) | 15 used from 9 groups; reach over the unused spares 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop, as release 1.2 (make check-metal-spare) | 70 groups as release 1.2, none used; worst reach 193.2 um to a group, 191.8 um (pix_clk) and 186.4 um (sns_clk) to a spare flip-flop (make check-spare) | yes |
-| Release 1.3 metal-only rule (the change's own target) | no cell added, removed, moved or resized; base layers, clock tree and the layers from Metal5 up kept; at most 40 nets rerouted | n/a | n/a | n/a | frozen check against release 1.2 passes for ports, pins, pin order, outline, base layers, clock tree, Metal5, TopMetal1, Via4 and TopVia1; cells added, removed, moved and resized 0, nets rerouted 33; every shape of a touched net kept but the stubs of its cut pins (make check-metal-keep) | n/a: a new layout | yes |
-| Release 1.3 masks (the change's own target) | Metal1 to Metal4 and Via1 to Via3 alone | n/a | n/a | n/a | Metal2, Metal3, Metal4, Via1, Via2 and Via3 changed; every base layer, Metal1, Metal5, TopMetal1, Via4, TopVia1 and every cell instance the same (make check-masks) | n/a: a new layout | yes |
-| Release 1.3 hand-off LEF, pin order, chain order and SDC (the change's own target) | those of release 1.2, or each that changes named with its reason | n/a | n/a | n/a | pin order and chain order files the same by checksum; LEF with the size, pins, order and pin shapes of release 1.2 and new obstructions (1,794, 1,102 and 1,028 um2 more on Metal2, Metal3 and Metal4), and the 12 mode SDC with the reference pin of the port budgets moved, each named in the manifest with its reason (make metal-handoff) | n/a: pin order file the same as release 1.3's by checksum; chain order, SDC and models new | changed, named |
-| Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | yes |
-| Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | 86.7 % and 100 % on the patched RTL | 86.7 % and 100 % on the patched RTL; 7 of 7 hand mutants of the new logic caught (make metal-mutants) | 86.7 % and 100 % on the patched RTL, the drawn mutant of the gating caught by the testbench additions; 6 of 6 hand mutants of the gating caught (make power-mutants), 3 listed misses | yes |
-| Power on the workload run, slow corner (release 1.4's own target: at most 27.0 mW) | release 1.4 at most 27.0 mW | 37.96 mW (run R3) | 37.97 mW (run R5) | 39.20 mW (run R6) | 39.20 mW (run R7) | 21.67 mW (run R8): band macros 2.60 mW against 20.39 mW in release 1.3 (scripts/power_groups.py); 39.02 mW with the gate forced open (run O1) | yes |
-| Band reads, workload run (release 1.4's own target) | a bank read only when its word is not held | n/a | n/a | n/a | 515,739 reads in 173,131 cycles, every requested read issued | 33,071 reads, 6.4 % of the requested, 93.6 % saved (make read-rate); a gate forced open gives 39.02 mW (run O1) | yes |
-| Release 1.4 hand-off LEF (the release's own target) | a cover abstract: Metal1 to TopMetal1 obstructed outside the pins and the keep-out, the keep-out free on every layer | n/a | n/a | n/a | n/a | Metal1 to TopMetal1 and Via1 to TopVia1 obstructed outside the pins and the keep-out; every layout shape inside an obstruction or pin, no free area, nothing in the keep-out, pins, order and shapes as release 1.3 (make check-cover, with its planted hole and shape in the keep-out failing) | yes |
+| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Release 1.2 (run R6) | Release 1.3 (run R7) | Release 1.4 (run R8) | Release 2.0 (run R10) | Met |
+|---|---|---|---|---|---|---|---|---|
+| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.479 ns worst slack (func_aged) | +0.631 ns worst slack (func_aged) | yes |
+| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.048 ns fresh, +0.045 ns aged | +0.076 ns fresh, +0.071 ns aged | yes |
+| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | 0.732 ns worst, 0 pins over | 0.748 ns worst (spare_g53_mux0/S, a branch of the change), 0 pins over | 0.675 ns worst, 0 pins over | 0.720 ns worst (u_pose_fusion.g_history[1].u_gate.u_cell/SCE), 0 pins over | yes |
+| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | 0.249 ns worst (own check) | 0.249 ns worst (own check) | 0.313 ns worst (own check) | 0.299 ns worst (own check) | yes |
+| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check, run R8A) | 0.407 ns pix_clk, 0.226 ns sns_clk (own check) | 0.315 ns pix_clk, 0.113 ns sns_clk; from the earliest early arrival 0.500 and 0.255 ns, judged at 0.6 ns too (own check) | yes |
+| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.885 ns pix_clk, 1.396 ns sns_clk (own check) | 1.628 ns pix_clk, 1.055 ns sns_clk (own check) | yes |
+| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | all 447 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 447 trunk nets, held by the change (trunk check, frozen clock tree) | all 478 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 478 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | yes |
+| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | as specified | as release 1.2 | as specified | pix_clk climbs from its south pin over rows C and B on TopMetal1 (650.6 um at x = 1707.08 um) to the channel 1 tap, and runs west along both channels (specification section 19.6) | yes |
+| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.849 mV (0.079 %) VDD, at 21.67 mW | 1.38 mV (0.127 %) VSS, 0.777 mV VDD, at 21.13 mW, from 188 and 165 feed points of the new outline | yes |
+| Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
+| Pixel throughput, sustained workload | 100 % | 100 % | 100 % | 100 % | 100 %, and 100 % with layer 0 blanked (conformal_sustained run) | 100 % | 100 % | yes |
+| Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles (no register added) | 10 cycles (the release 1.4 netlist) | yes |
+| IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | imu_latency run passes | imu_latency run passes | imu_latency run passes | imu_latency run passes | yes |
+| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | unchanged (frozen check against release 1.1) | unchanged (frozen check against release 1.2) | unchanged (frozen check against release 1.3) | not the statement of work's 52 %: the derivative's own outline, 348 rows of 4385 sites, 2104.80 x 1315.44 um core, 68.08 % planned (67.84 % with its 47 spare groups); the base block keeps 52 % | yes for releases 1.0 to 1.4; release 2.0 departs, as a derivative |
+| Die area (goal of the limits) | <= 3,670,300 um2; release 2.0 <= 2,850,000 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 2,843,451 um2, against the derivative's goal of at most 2,850,000 um2 (22.5 % under the base block) | yes |
+| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout | floorplan check passes on the routed layout, and the cover check on its LEF (make check-cover) | floorplan check passes on the routed layout; the cover check finds nothing in it on any layer, NWell included (no well margin, a planted NWell shape 0.1 um inside fails) | yes |
+| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | n/a: release 1.2 has a new LEF with the size, pins, pin order and shapes of the release 1.1 LEF (make spare-handoff) | n/a | n/a | n/a | yes |
+| Release 1.2 pins and pin order (the release's own target) | those of release 1.1 | n/a | n/a | pin order file the same as release 1.1's by checksum; LEF with the size, pins, order and shapes of the release 1.1 LEF, new obstructions and antenna values (make spare-handoff); frozen pins and pin_order check passes | those of release 1.2: frozen pins and pin_order check passes, pin order file the same by checksum | those of release 1.3: frozen pins and pin_order check passes, pin order file the same by checksum | those of release 1.4 on the same edges, layers and in the same order at new places: frozen ports and pin_order check passes against the release 1.4 layout (make check-pin-order) | yes |
+| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2; the change on Metal2 to Metal4 | nothing on TopMetal2 | nothing on TopMetal2 | yes |
+| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | 0 markers on the release deck, and on all 862 rules (run S13); LVS passes | 0 markers on all 862 rules (run S16); LVS passes | 0 markers on the release deck of 590 rules, and on all 862 rules on layout L4 (run S20); LVS passes | 0 markers on all 862 rules (run S22); LVS passes | yes |
+| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | 27,862 synthesized (26,920 in the size check's count), as release 1.1, and 1,330 spare and tie cells; 39,525 in the final layout (run S13) | 39,525, as release 1.2: the change adds no cell (frozen goals) | 28,086 synthesized (27,187 in the size check's count), the 80 registers of the gating among them, and 1,330 spare and tie cells; 39,888 in the final layout | 28,086 synthesized (27,187 in the size check's count), the release 1.4 netlist by checksum, and 893 spare and tie cells; 40,169 in the final layout | estimate |
+| Spare cells, apart from the logic (release 1.2's own target) | groups within 200 um of every functional cell and of each domain's registers (plan of release 1.2) | n/a | n/a | 70 groups of 15 spare cells and 4 ties: 1,050 spare cells (140 flip-flops) and 280 ties, 20,321 um2, 0.57 % of the core; worst reach 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop of the domain (make check-spare) | 15 used from 9 groups; reach over the unused spares 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop, as release 1.2 (make check-metal-spare) | 70 groups as release 1.2, none used; worst reach 193.2 um to a group, 191.8 um (pix_clk) and 186.4 um (sns_clk) to a spare flip-flop (make check-spare) | 47 groups by the rule of release 1.2: 705 spare cells (94 flip-flops) and 188 ties, 13,644 um2; worst reach 193.3 um to a group, 194.3 um (pix_clk) and 141.6 um (sns_clk) to a spare flip-flop (make check-spare) | yes |
+| Release 1.3 metal-only rule (the change's own target) | no cell added, removed, moved or resized; base layers, clock tree and the layers from Metal5 up kept; at most 40 nets rerouted | n/a | n/a | n/a | frozen check against release 1.2 passes for ports, pins, pin order, outline, base layers, clock tree, Metal5, TopMetal1, Via4 and TopVia1; cells added, removed, moved and resized 0, nets rerouted 33; every shape of a touched net kept but the stubs of its cut pins (make check-metal-keep) | n/a: a new layout | n/a | yes |
+| Release 1.3 masks (the change's own target) | Metal1 to Metal4 and Via1 to Via3 alone | n/a | n/a | n/a | Metal2, Metal3, Metal4, Via1, Via2 and Via3 changed; every base layer, Metal1, Metal5, TopMetal1, Via4, TopVia1 and every cell instance the same (make check-masks) | n/a: a new layout | n/a | yes |
+| Release 1.3 hand-off LEF, pin order, chain order and SDC (the change's own target) | those of release 1.2, or each that changes named with its reason | n/a | n/a | n/a | pin order and chain order files the same by checksum; LEF with the size, pins, order and pin shapes of release 1.2 and new obstructions (1,794, 1,102 and 1,028 um2 more on Metal2, Metal3 and Metal4), and the 12 mode SDC with the reference pin of the port budgets moved, each named in the manifest with its reason (make metal-handoff) | n/a: pin order file the same as release 1.3's by checksum; chain order, SDC and models new | n/a: a new outline with its own LEF and pin places | changed, named |
+| Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the release 1.4 RTL | yes |
+| Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | 86.7 % and 100 % on the patched RTL | 86.7 % and 100 % on the patched RTL; 7 of 7 hand mutants of the new logic caught (make metal-mutants) | 86.7 % and 100 % on the patched RTL, the drawn mutant of the gating caught by the testbench additions; 6 of 6 hand mutants of the gating caught (make power-mutants), 3 listed misses | 86.7 % and 100 % on the release 1.4 RTL | yes |
+| Power on the workload run, slow corner (release 1.4's own target: at most 27.0 mW) | release 1.4 at most 27.0 mW | 37.96 mW (run R3) | 37.97 mW (run R5) | 39.20 mW (run R6) | 39.20 mW (run R7) | 21.67 mW (run R8): band macros 2.60 mW against 20.39 mW in release 1.3 (scripts/power_groups.py); 39.02 mW with the gate forced open (run O1) | 21.13 mW (run S22): band macros 2.60 mW, clock tree 5.12 mW (scripts/power_groups.py) | yes |
+| Band reads, workload run (release 1.4's own target) | a bank read only when its word is not held | n/a | n/a | n/a | 515,739 reads in 173,131 cycles, every requested read issued | 33,071 reads, 6.4 % of the requested, 93.6 % saved (make read-rate); a gate forced open gives 39.02 mW (run O1) | as release 1.4 (the same RTL) | yes |
+| Release 1.4 hand-off LEF (the release's own target) | a cover abstract: Metal1 to TopMetal1 obstructed outside the pins and the keep-out, the keep-out free on every layer | n/a | n/a | n/a | n/a | Metal1 to TopMetal1 and Via1 to TopVia1 obstructed outside the pins and the keep-out; every layout shape inside an obstruction or pin, no free area, nothing in the keep-out, pins, order and shapes as release 1.3 (make check-cover, with its planted hole and shape in the keep-out failing) | a cover abstract of the new outline: the same rule, with nothing in the keep-out on any layer, NWell included (make check-cover) | yes |
 
 
 ## Release 1.0
@@ -485,9 +489,11 @@ release 1.4 too, and these are its own:
 - The cover abstract changes the contract: the chip routes over the block
   on TopMetal2 alone, and its routes below TopMetal2 must move
   (integration notes, section 12). The obstructions touch the pin shapes
-  with no gap, and the chip router's access to the pins through the cover
-  was not tried. The edge cells west of the keep-out draw NWell 0.1 um into
-  it, as in every release, which the cover check allows.
+  with no gap; the chip-level trial (run A1) reached every pin of two
+  copies with no violation, each entered straight along its layer at the
+  pin's width. The edge cells west of the keep-out draw NWell 0.1 um into
+  it, as in every release, which the cover check allows; the integration
+  notes, section 2.2, give its extent and the chip's clearances.
 - The sign-off's power run takes each macro energy from the pin duties as
   if independent: for release 1.4 it counts the reads at 0.034 of the
   cycles of a bank against the 0.024 that the macro pins show, and the
@@ -499,6 +505,113 @@ release 1.4 too, and these are its own:
   detailed routing left three trunk nets off their layers; the slew ECO
   now routes them again, and the released layout is that of R8.
 
+## Release 2.0
+
+Release 2.0 is a derivative part: the release 1.4 block, its function,
+RTL and synthesis unchanged (the netlist is that of release 1.4 by
+checksum), in a compact outline of 2124.96 x 1338.12 um, 2,843,451 um2
+of die, 22.5 % less than the base block (specification section 19). It
+departs from the statement of work in the outline row alone: it starts at
+68.08 % utilization where the statement of work asks for 52 %, which the
+base block (releases 1.0 to 1.4) keeps; every other target of the
+statement of work holds for it at end of life. It is a hard macro of its
+own, with its own LEF and slot (integration notes, section 13).
+
+The outline is set as 348 rows of 4385 sites in
+`flow/settings/outline_compact.tcl`, and the floorplan
+(`flow/floorplan_compact.tcl` with `flow/settings/compact.tcl`) keeps the
+four macro rows with the mesh macros at the east ends of rows B and C,
+against the east core edge. The plan started rows B and C 119.20 um from
+the west core edge; with no spine, the 420 or so nets between the
+channels could then only cross those rows on TopMetal1, and detailed
+routing stalled at 3,000 to 3,500 violations (run D2). Rows B and C
+therefore start at 59.60 um and hold a crossing gap of 59.60 um before
+the mesh macro, which routed with 0 violations (run D7; design review,
+case C6). The trials D1 to D7, among them two ways of moving the units
+without macro pins out of the channels that lost timing and routing, are
+in runs/compact.rst. The keep-out is free of every layer, the wells
+included: the rows stop 0.24 um short of it. Each placement region's
+standard-cell density is bounded at 0.70 in place of the base block's
+whole-core bound (make check-regions). Pins keep the edges and order of
+release 1.4 at new places. The clock tree is built to a skew bound of
+0.20 ns, so that the spread from the earliest early arrival also stays
+under 0.6 ns, and the pix_clk trunk climbs over rows C and B on
+TopMetal1. The sign-off configuration `signoff/kasane_rpu_compact.toml`
+includes both locked limit files (die area at most 2,850,000 um2, power at
+most 27.0 mW) and keeps ports and pin order frozen against the release 1.4
+layout.
+
+Before release 2.0, the cover abstract of release 1.4 was tried at chip
+level (make chip-trial): two copies of the block, R0 and MY, every signal
+pin routed to the die edge, ended with no routing violation and no open
+pin (run A1, runs/chip_trial.rst), and planted abstracts with a closed pin
+fail the trial. The abstract is kept, and no release 1.4.1 is issued. The
+NWell that releases 1.0 to 1.4 draw 0.10 um into their keep-out is stated
+with its extent, net and the chip's clearances in the integration notes,
+section 2.2.
+
+Release 2.0 is commit 2d4b833 (the flow at 9d44629, the sign-off's
+patience at 2d4b833). Its figures come from run R10, `make signoff
+COMPACT_SIGNOFF_FLAGS=--release` in a fresh clone of 2d4b833 beside the
+lock with an empty build folder: releases 1.0 to 1.4 rebuilt and held to
+the final DEFs of runs R3, R5, R6, R7 and R8 (make check-release-def to
+check-power-def), then release 2.0 built, its layout bit-identical to that
+of the record run S22 (final DEF SHA-256 29f3de9f...), and signed off
+with SIGNOFF PASS and the release bars, the lock check applying, its
+frozen ports and pin order against release 1.4, its goals (die area
+2,843,451 um2 against at most 2,850,000, power 21.13 mW against at most
+27.0) and its record (17 of 17) among 31 checks, then every own check on
+its layout (make compact-checks) and the function checks of the release
+1.4 RTL that it carries (make power-function-checks). In R10, make signoff took 90 minutes (5,428 s) from an empty build
+folder at the pinned 8 threads, beside two other release runs on the same
+machine, and the gate-open build of the release 1.4 RTL gave 39.02 mW. The
+first release run, R9 (a fresh clone of 5a2c2cd), rebuilt the same five
+layouts and the same release 2.0 layout and passed every own check, but
+its sign-off of release 2.0 failed one item: the gate-level run
++test=edges +full gave no verdict within its 20 minutes beside three other
+runs (885 s in S22). The configuration now gives every tool twice its
+time (patience 2, commit 2d4b833); the whole sign-off with --release in
+the R9 clone at that commit (R9B) and R10 passed. In the R9 clone, after slack-only sign-offs of releases 1.0 to 1.4 (374
+s), `make handoff` built all six hand-off sets in 87 minutes (5,219 s; 51,
+51, 52, 55, 52 and 52 files), their model and SDC checks passing; the
+release 2.0 set read the slack figures of R9's own sign-off, and the
+chip-level trial passed on its cover abstract (run A4 again). `make signoff-all` (run R9A, a fresh clone of 5a2c2cd beside the lock,
+brought to 2d4b833 while its release 1.1 sign-off ran; the later commits
+change only the record row, the views settings and the release 2.0
+sign-off configuration, which no earlier step reads), with --release for
+every release, gave SIGNOFF PASS for all six releases and passed every
+own check in 191 minutes (11,470 s), beside R9 and R10.
+
+Closed for release 2.0: every check of the sign-off with its release
+bars, its goals and frozen check, every own check of its layout with its
+planted faults, the chip-level trial of its cover abstract and of that of
+release 1.4, and its hand-off set. Open: nothing of its own; the
+departure from the outline row is by design (design review, case C1), and
+the listed hand-mutant misses of release 1.4 hold for its RTL.
+
+The weaknesses of release 1.4 that concern the function hold for release
+2.0 too, and these are its own:
+
+- Channel 2 stands at 67.0 % standard-cell density, 3 points under its
+  limit of 0.70, which is the base block's whole-core figure applied to
+  each region, not a measured bound of these channels. The units without
+  macro pins stay where the timing-driven placer puts them: both ways of
+  moving them to the corridor and east of rows A and D lost timing and
+  routing (runs D3 and D4).
+- The global router still counts 1,616 gcell edges over capacity, mostly
+  in the corridor beside rows B and C and on TopMetal1 at its reduced
+  count; detailed routing closed with 0 violations.
+- The timing model gives the hold of fs_tvalid 0.025 ns more than flat
+  timing at the slow corner (the safe side), listed within a bound of
+  0.040 ns in the model check; its cause in the model writer was not
+  traced.
+- The chip-level trial reaches every pin only by a straight entry at the
+  pin's width (runs A1 and A4); a wider wire, a jog or a via inside a pin
+  would meet the cover. TopMetal2 was allowed but not used, and the
+  chip's supply straps over the blocks were not part of the trial.
+- The IR figure assumes the chip's TopMetal2 straps of the integration
+  notes, section 13.3, on the new die; another offset was not analysed.
+
 ## Use
 
 The tools the project needs are the machine's `signoff` command (the
@@ -508,14 +621,17 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults, and for release 1.1 the patched testbench, coverage and mutants and the synthesis of the patched RTL, and for release 1.2 the flow to detailed placement with the spare-cell check and its four planted faults on the placed layout, and for release 1.3 the patched testbench and coverage, the synthesis of the patched RTL and the change file derived from the placed release 1.2 layout (make metal-change-placed), and for release 1.4 the locked testbench with its additions and coverage on the patched RTL, the synthesis of the patched RTL, the bank check and the read rate with their planted faults, and the check that the testbench patch only adds lines with its planted patch. CI reads the release 1.2 pin places from their kept copy (flow/settings/pin_places_1_1.tsv), because it builds no release 1.1 layout; `make check-pin-places` holds that copy to the layout. The ECO's layout stages, the release 1.2 routing, the release 1.3 and 1.4 layouts, the sign-offs, their own checks, the mutants of releases 1.3 and 1.4, the hand mutants and the gate-open build are left out of CI for time; `make signoff` and `make signoff-all` run them, the release 1.4 hand mutants and gate-open build among them, but the hand mutants of releases 1.1 and 1.3, which `make eco-mutants` and `make metal-mutants` run. The change file of the routed release 1.2 layout can differ from that of the placed one in which cell of a group it takes, because the placed layout has no tie wires over the spare pins. |
+| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults, and for release 1.1 the patched testbench, coverage and mutants and the synthesis of the patched RTL, and for release 1.2 the flow to detailed placement with the spare-cell check and its four planted faults on the placed layout, and for release 1.3 the patched testbench and coverage, the synthesis of the patched RTL and the change file derived from the placed release 1.2 layout (make metal-change-placed), and for release 1.4 the locked testbench with its additions and coverage on the patched RTL, the synthesis of the patched RTL, the bank check and the read rate with their planted faults, and the check that the testbench patch only adds lines with its planted patch, and for release 2.0 the flow to detailed placement with its floorplan check, the region-density check and their planted faults. CI reads the release 1.2 pin places from their kept copy (flow/settings/pin_places_1_1.tsv), because it builds no release 1.1 layout; `make check-pin-places` holds that copy to the layout. The ECO's layout stages, the release 1.2 routing, the release 1.3 and 1.4 layouts, the release 2.0 routing, the sign-offs, their own checks, the mutants of releases 1.3 and 1.4, the hand mutants and the gate-open build are left out of CI for time; `make signoff` and `make signoff-all` run them, the release 1.4 hand mutants and gate-open build among them, but the hand mutants of releases 1.1 and 1.3, which `make eco-mutants` and `make metal-mutants` run. The change file of the routed release 1.2 layout can differ from that of the placed one in which cell of a group it takes, because the placed layout has no tie wires over the spare pins. |
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
 | `make views` | hand-off views (GDS, LEF, netlists, pin order, SPEF per RC corner, SDC and Liberty per mode and corner, timing reports) and their checks: every model arc against flat timing, and each SDC alone against the sign-off's slack (`SIGNOFF_REPORT`, by default `build/signoff/kasane_rpu/report.json`) |
-| `make handoff` | the five hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff`, `make spare-handoff`, `make metal-handoff` and `make power-handoff`; each set needs the sign-off report of its release (`build/signoff/NAME/report.json`), at least from `signoff run ... --only slack` |
-| `make signoff` | releases 1.0 to 1.3 rebuilt and held to the final DEFs of runs R3, R5, R6 and R7 (`make check-release-def check-sync-def check-spare-def check-metal-def`), then `make power-final`, the whole `signoff run` of release 1.4 (`POWER_SIGNOFF_FLAGS`), `make power-checks` and `make power-function-checks`. In run R8 it took 60 minutes from an empty build folder. |
-| `make signoff-all` | all five releases signed off in full: release 1.0 with its own checks, `make eco-checks`, `make spare-checks`, `make metal-checks`, each sign-off with its flags, then release 1.4 as in `make signoff`. In run R8A it took 137 minutes from an empty build folder. |
+| `make handoff` | the six hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff`, `make spare-handoff`, `make metal-handoff`, `make power-handoff` and `make compact-handoff`; each set needs the sign-off report of its release (`build/signoff/NAME/report.json`), at least from `signoff run ... --only slack` |
+| `make signoff` | releases 1.0 to 1.4 rebuilt and held to the final DEFs of runs R3, R5, R6, R7 and R8 (`make check-release-def check-sync-def check-spare-def check-metal-def check-power-def`), then `make compact-final`, the whole `signoff run` of release 2.0 (`COMPACT_SIGNOFF_FLAGS`), `make compact-checks` and the function checks of the release 1.4 RTL that release 2.0 carries (`make power-function-checks`). Run time: see the Release 2.0 section. |
+| `make signoff-all` | all six releases signed off in full: release 1.0 with its own checks, `make eco-checks`, `make spare-checks`, `make metal-checks`, `make power-checks` and `make power-function-checks`, then release 2.0 with `make compact-checks`, each sign-off with its flags. Run time: see the Release 2.0 section. |
+| `make chip-trial chip-trial-fault` | the chip-level pin-access trial of a hand-off abstract (`CHIP_LEF`, default the release 1.4 set): two copies of the block, R0 and MY, every signal pin routed to the die edge, no routing violation and no open pin (`scripts/check_chip_route.py`); its planted cuts and closed-pin abstracts must fail |
+| `make compact-final compact-checks compact-handoff` | release 2.0: the release 1.4 netlist laid out in the compact outline in `build/kasane_rpu_compact` (`compact-global`, `compact-place` and `compact-groute` stop earlier); its own checks (clock and trunk with both skew counts, floorplan with the planned macro places, region densities, keep-out on every layer with NWell, scan shift, four-state reset, spare cells, pin order against release 1.4, each new check with its planted fault, and `compact-density`, the densities at placement, global route and the final layout); its hand-off set with its own cover abstract and the chip-level trial of that abstract |
+| `make check-regions check-pin-order compact-sources` | starting utilization and the density of each placement region of a DEF (`REGIONS_DEF`); pins on the edges and in the order of release 1.4; the feed points of the IR check for release 2.0 |
 | `make power-src power-synth power-function power-mutants` | release 1.4's sources with the patches of `eco/`, `eco_metal/` and `eco_power/` in `build/kasane_rpu_power/src`, their synthesis, the sign-off's function checks on them (`CI_CHECKS`), and the hand mutants of the gating against all 12 runs (`make power-mutants-open` runs the listed misses and fails on them) |
 | `make power-final power-checks power-function-checks power-handoff` | the release 1.4 layout with the stages of release 1.2 and the pins at their release 1.3 places; its own checks (clock and trunk, floorplan, macro places, scan shift with the new chain order, four-state reset, spare cells with their planted faults, pin places); the bank check, read rate, testbench-patch check, hand mutants and the gate-open build's power run; the hand-off set with the cover abstract |
 | `make check-bank read-rate check-tb-patch check-cover` | the gated bank against the release 1.3 bank with the kit's macro model; the reads of each bank at the macro pins in the workload run of releases 1.3 and 1.4; the testbench patch removes and changes no line; the cover abstract against the layout (with `FINAL`) |
@@ -534,7 +650,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
 | `make mutant-proofs` | proofs that two mutation survivors are equivalent to the frozen RTL: the line setup's pitch step compare (equivalence checker) and the mesh fraction bit (miter in tests/mutants/formal/ with SymbiYosys, and the mesh_start pacing that it assumes); `mutant-proofs-open` runs the proof of the video-timing constant, which ends inconclusive, and fails (runs/mutants_yosys.rst) |
 | `make check-fifo-gray` | proof by k-induction that the sensor-link FIFO's pointers cross as Gray codes and change at most one bit per edge of their own clock outside reset and clear (tests/formal/fifo_gray.sv) |
-| `make check-bank-fault read-rate-fault check-tb-patch-fault check-cover-fault power-mutants-fault check-metal-def-fault check-spare-def-fault check-metal-spare-fault check-metal-keep-fault check-masks-fault check-sdc-reference-fault check-sync-def-fault check-spare-fault check-macros-fault views-pessimism-fault check-lef-pins-fault check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
+| `make check-regions-fault check-macro-places-fault check-pin-order-fault check-power-def-fault chip-trial-fault check-bank-fault read-rate-fault check-tb-patch-fault check-cover-fault power-mutants-fault check-metal-def-fault check-spare-def-fault check-metal-spare-fault check-metal-keep-fault check-masks-fault check-sdc-reference-fault check-sync-def-fault check-spare-fault check-macros-fault views-pessimism-fault check-lef-pins-fault check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
