@@ -74,7 +74,9 @@ pix_rst_n   Every pixel-domain register takes its reset value: the
             flight is dropped and the parser returns to its start state.
             The mesh is not cleared, but an access in progress when the
             reset is asserted can write any node, so the mesh content is
-            not guaranteed after this reset and the host reloads it.
+            not guaranteed after this reset and the host reloads it. A
+            reset asserted while the video timing is disabled and no MESH
+            packet is in flight leaves the mesh as it is.
 sns_rst_n   The sensor-link FIFO is emptied, the packet in flight is
             dropped and the parser returns to its start state. The video
             timing, the configuration, the pose state, the band buffers and
@@ -320,7 +322,8 @@ before the length is reached) is dropped. A packet whose last beat by length
 lacks sns_tlast is dropped, and the beats after it are discarded up to and
 including the next beat with sns_tlast. MESH nodes are written as they
 arrive, so a MESH packet that ends early or runs long keeps the nodes
-written up to the error or up to its length.
+written up to the error or up to its length. The node on an early
+sns_tlast beat is written too.
 
 The parser accepts one beat per pix_clk cycle and never holds the FIFO for
 long, so sns_tready is high whenever the FIFO has room, except during a
@@ -346,8 +349,9 @@ at least 40 pix_clk cycles away from a tick boundary.
 A CONFIG packet writes one staged register. The staged registers are copied
 into the active registers, all together, at the first frame start after a
 write to COMMIT. While the video timing is disabled the copy takes place at
-once. A write to an unlisted address is ignored. The registers are listed
-below with their reset values.
+once. A write to an unlisted address is ignored, and data bits above a
+register's field are ignored. The registers are listed below with their
+reset values.
 
 =======  ============  =======  =========  ===================================
 Address  Register      Bits     Reset      Function
@@ -367,8 +371,10 @@ Address  Register      Bits     Reset      Function
                        23:12    1440       hsync_end
 0x05     VSYNC         11:0     1027       vsync_start
                        23:12    1030       vsync_end
-0x06     PX_SCALE      15:0     11520      pixels per binary angle, Q0.24
-0x07     LEAD          15:0     0          extrapolation in 1/256 IMU periods
+0x06     PX_SCALE      15:0     11520      pixels per binary angle, Q0.24,
+                                           unsigned
+0x07     LEAD          15:0     0          extrapolation in 1/256 IMU periods,
+                                           unsigned
 0x08     FUSION        3:0      3          correction shift K
 0x0F     COMMIT                            copy staged to active
 =======  ============  =======  =========  ===================================
@@ -378,9 +384,10 @@ Address  Register      Bits     Reset      Function
 
 A copy takes place only when the staged timing is legal, as listed below.
 Otherwise the copy is rejected whole, the active registers keep their
-values and the staged registers keep theirs. In release 1.3 conformal_off
-is the one exception: it is copied at the copy time of every COMMIT, also
-when the rest of the set is rejected (section 3.4).
+values and the staged registers keep theirs. The COMMIT is used up. In
+release 1.3 conformal_off is the one exception: it is copied at the copy
+time of every COMMIT, also when the rest of the set is rejected (section
+3.4).
 
 - 1600 <= H_TOTAL <= 4095, so horizontal blanking is at least 320 cycles.
 - 16 <= V_ACTIVE <= 1024.
@@ -394,8 +401,10 @@ when the rest of the set is rejected (section 3.4).
 A COMMIT whose last beat is accepted at least 64 pix_clk cycles before a
 frame start takes effect at that frame start. One accepted after a frame
 start takes effect at the next one. In between, either outcome can occur.
-Writes that arrive after COMMIT and before the frame start that copies are
-part of that copy. When the video timing is enabled by a copy made while it
+A write accepted after the COMMIT and at least 64 pix_clk cycles before the
+frame start that copies is part of that copy. One accepted after that frame
+start is not. In between either can occur, and the writes that join are
+the earliest ones. When the video timing is enabled by a copy made while it
 was disabled, the first frame start appears at the ports within 96 pix_clk
 cycles of the acceptance of the COMMIT beat. A copy that clears enable stops
 the video timing at that frame start.
@@ -489,9 +498,10 @@ The pose taken for a line (section 3.2) is
 
 The render pose R is carried by the frame header (section 8). The value
 received before the pose is taken for line 0 applies to every line of that
-frame, and R is 0 after reset. For line y the line setup takes
-D = signed24(P - R) on each axis and computes, with all products exact and
-all results as 32-bit two's complement values wrapping modulo 2^32:
+frame, and R is 0 after reset. A header is received with its second
+beat. For line y the line setup takes D = signed24(P - R) on each axis
+and computes, with all products exact and all results as 32-bit two's
+complement values wrapping modulo 2^32:
 
 ::
 
@@ -559,6 +569,8 @@ Beat   Bits             Content
 1      55:32            render pitch
 2      23:0             render roll
 =====  ===============  ==================================================
+
+Bits that the table does not name are ignored.
 
 Source row r is stored in slot r mod 24 of its layer. The header and rows 0
 to 12 arrive in the preload window of the vertical blanking, and row r for
