@@ -28,6 +28,9 @@ RTL_FILES   = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json,
 GRADE_DIR   := build/$(TOP)/grade
 MAIN_SDC    := constraints/modes/func_aged.sdc
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc constraints/modes/*.sdc))
+SDC_EXTRA   ?=
+MODE_SDC_DIR  ?= constraints/modes
+VIEWS_SDC_DIR ?= constraints/views
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_VIEWS   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
@@ -107,7 +110,7 @@ endef
 # Every stage reads the constraints, the grade, the kit's views and its
 # hooks, so each stamp holds them with the stage's own script and input.
 HOOK_FILES   = $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
-STAGE_COMMON = $(FLOW_COMMON) $(SDC_FILES) $(GRADE_OUT) $(KIT_VIEWS) $(HOOK_FILES) $(RELEASE_SETTINGS)
+STAGE_COMMON = $(FLOW_COMMON) $(SDC_FILES) $(SDC_EXTRA) $(GRADE_OUT) $(KIT_VIEWS) $(HOOK_FILES) $(RELEASE_SETTINGS)
 
 # A release with a floorplan of its own names its floorplan script and
 # the settings that override flow/settings for every stage.
@@ -367,6 +370,8 @@ ci: function
 	$(MAKE) compact-place
 	$(COMPACT_MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) check-regions check-regions-fault
+	$(MAKE) fix-function fix-synth CI_CHECKS=$(METAL_CI_CHECKS)
+	$(MAKE) check-tb-patch TB_PATCH=$(FIX_TB_PATCH)
 
 .PHONY: function ci
 
@@ -556,6 +561,7 @@ SPARE_SIGNOFF_FLAGS ?=
 METAL_SIGNOFF_FLAGS ?=
 POWER_SIGNOFF_FLAGS ?=
 COMPACT_SIGNOFF_FLAGS ?=
+FIX_SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.gds $(SYNC_BUILD)/final.gds spare-final
 	@status=0; \
@@ -567,8 +573,11 @@ signoff: $(BUILD)/final.gds $(SYNC_BUILD)/final.gds spare-final
 	$(MAKE) --no-print-directory power-final || exit 1; \
 	$(MAKE) --no-print-directory check-power-def || status=1; \
 	$(MAKE) --no-print-directory compact-final || exit 1; \
-	signoff run signoff/$(COMPACT).toml $(COMPACT_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory check-compact-def || status=1; \
+	$(MAKE) --no-print-directory fix-final || exit 1; \
+	signoff run signoff/$(FIX).toml $(FIX_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory fix-checks || status=1; \
+	$(MAKE) --no-print-directory fix-function-checks || status=1; \
 	$(MAKE) --no-print-directory power-function-checks || status=1; \
 	exit $$status
 
@@ -598,6 +607,11 @@ signoff-all: $(BUILD)/final.gds $(BUILD)/final.png $(SYNC_BUILD)/final.gds $(SYN
 	$(MAKE) --no-print-directory compact-final || exit 1; \
 	signoff run signoff/$(COMPACT).toml $(COMPACT_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory check-compact-def || status=1; \
+	$(MAKE) --no-print-directory fix-final || exit 1; \
+	signoff run signoff/$(FIX).toml $(FIX_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory fix-checks || status=1; \
+	$(MAKE) --no-print-directory fix-function-checks || status=1; \
 	exit $$status
 
 .PHONY: cts route final eco check-clock check-clock-fault clock-check-on check-floorplan-final signoff signoff-all
@@ -652,30 +666,30 @@ define views_timing
 	@grep -E '^views:' $(3)
 endef
 
-VIEWS_TIMING_INPUTS = flow/views_timing.tcl flow/settings/grade.tcl $(VIEWS_COMMON) $(SDC_FILES) $(GRADE_OUT)
+VIEWS_TIMING_INPUTS = flow/views_timing.tcl flow/settings/grade.tcl $(VIEWS_COMMON) $(SDC_FILES) $(SDC_EXTRA) $(GRADE_OUT)
 
 # Mode SDC as the chip reads it, written after the mode's own files, one
 # for each corner: the port budgets count from the mean clock arrival at
 # the port registers, whose reference pin the corner's session picks, as
 # the sign-off does at each corner.
 define views_sdc_rule
-$(VIEWS_DIR)/$(TOP)_%_$(1).sdc: $(VIEWS_DIR)/$(TOP)_$(1).spef constraints/modes/%.sdc $(VIEWS_TIMING_INPUTS)
-	$$(call views_timing,constraints/modes/$$*.sdc,$(1),$(VIEWS_RUN)/sdc_$$*_$(1).log)
+$(VIEWS_DIR)/$(TOP)_%_$(1).sdc: $(VIEWS_DIR)/$(TOP)_$(1).spef $(MODE_SDC_DIR)/%.sdc $(VIEWS_TIMING_INPUTS)
+	$$(call views_timing,$(MODE_SDC_DIR)/$$*.sdc,$(1),$(VIEWS_RUN)/sdc_$$*_$(1).log)
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(corner))))
 
 # Timing models from the constraints without port drivers
 define views_model_rule
-$(VIEWS_DIR)/$(TOP)_%_$(1).lib: $(VIEWS_DIR)/$(TOP)_$(1).spef constraints/views/%.sdc \
+$(VIEWS_DIR)/$(TOP)_%_$(1).lib: $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_SDC_DIR)/%.sdc \
                                 constraints/views/kasane_rpu_views.sdc $(VIEWS_TIMING_INPUTS)
-	$$(call views_timing,constraints/views/$$*.sdc,$(1),$(VIEWS_RUN)/lib_$$*_$(1).log)
+	$$(call views_timing,$(VIEWS_SDC_DIR)/$$*.sdc,$(1),$(VIEWS_RUN)/lib_$$*_$(1).log)
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_rule,$(corner))))
 
 # Timing reports of each mode and corner, from the mode's own constraints
 define views_report_rule
-$(VIEWS_DIR)/$(TOP)_%_$(1)_timing.rpt: $(VIEWS_DIR)/$(TOP)_$(1).spef constraints/modes/%.sdc $(VIEWS_TIMING_INPUTS)
-	$$(call views_timing,constraints/modes/$$*.sdc,$(1),$(VIEWS_RUN)/rpt_$$*_$(1).log)
+$(VIEWS_DIR)/$(TOP)_%_$(1)_timing.rpt: $(VIEWS_DIR)/$(TOP)_$(1).spef $(MODE_SDC_DIR)/%.sdc $(VIEWS_TIMING_INPUTS)
+	$$(call views_timing,$(MODE_SDC_DIR)/$$*.sdc,$(1),$(VIEWS_RUN)/rpt_$$*_$(1).log)
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_report_rule,$(corner))))
 
@@ -699,9 +713,9 @@ define model_arcs
 endef
 
 define arcs_rules
-$(ARCS_DIR)/flat_%_$(1).tsv: $(VIEWS_DIR)/$(TOP)_$(1).spef constraints/views/%.sdc constraints/views/kasane_rpu_views.sdc \
+$(ARCS_DIR)/flat_%_$(1).tsv: $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_SDC_DIR)/%.sdc constraints/views/kasane_rpu_views.sdc \
                              $(SDC_FILES) $(GRADE_OUT) $(ARCS_INPUTS)
-	$$(call model_arcs,flat,ARCS_MODE=$$* ARCS_CORNER=$(1) ARCS_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef ARCS_SDC=constraints/views/$$*.sdc)
+	$$(call model_arcs,flat,ARCS_MODE=$$* ARCS_CORNER=$(1) ARCS_SPEF=$(VIEWS_DIR)/$(TOP)_$(1).spef ARCS_SDC=$(VIEWS_SDC_DIR)/$$*.sdc)
 
 $(ARCS_DIR)/model_%_$(1).tsv: $(VIEWS_DIR)/$(TOP)_%_$(1).lib $(VIEWS_DIR)/$(TOP).lef $(SDC_FILES) $(ARCS_INPUTS)
 	$$(call model_arcs,model,ARCS_MODE=$$* ARCS_MODEL=$$< ARCS_ABSTRACT=$(VIEWS_DIR)/$(TOP).lef)
@@ -897,8 +911,8 @@ handoff-set: views
 	@$(PYTHON) scripts/handoff.py $(HANDOFF_DIR) $(foreach entry,$(HANDOFF),'$(entry)')
 
 # The hand-off sets of releases 1.0, 1.1 (eco-handoff), 1.2
-# (spare-handoff), 1.3 (metal-handoff), 1.4 (power-handoff) and 2.0
-# (compact-handoff)
+# (spare-handoff), 1.3 (metal-handoff), 1.4 (power-handoff), 2.0
+# (compact-handoff) and 2.1 (fix-handoff)
 handoff:
 	$(MAKE) --no-print-directory handoff-set
 	$(MAKE) --no-print-directory eco-handoff
@@ -906,6 +920,7 @@ handoff:
 	$(MAKE) --no-print-directory metal-handoff
 	$(MAKE) --no-print-directory power-handoff
 	$(MAKE) --no-print-directory compact-handoff
+	$(MAKE) --no-print-directory fix-handoff
 
 .PHONY: handoff handoff-set
 
@@ -2550,7 +2565,10 @@ COMPACT_PINS     := flow/settings/pin_places_1_1.tsv
 COMPACT_SETTINGS := flow/settings/compact.tcl
 COMPACT_OUTLINE  := flow/settings/outline_compact.tcl
 
-COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) NETLIST_DIR=$(POWER_BUILD)/synth DESIGN_JSON=$(POWER_DESIGN) \
+COMPACT_NETLIST  ?= $(POWER_BUILD)/synth
+COMPACT_DESIGN   ?= $(POWER_DESIGN)
+
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) NETLIST_DIR=$(COMPACT_NETLIST) DESIGN_JSON=$(COMPACT_DESIGN) \
                OUTLINE=$(COMPACT_OUTLINE) FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl RELEASE_SETTINGS=$(COMPACT_SETTINGS) \
                PIN_PLACES=$(COMPACT_PINS) PIN_ORDER=$(COMPACT_PINS) FROM_4_global=3a_spare FROM_5_stitch=4a_spare_clock \
                CTS_SETTINGS=flow/settings/cts_release_2_0.tcl ECO_SETTINGS=flow/settings/eco_release_1_4.tcl
@@ -2576,7 +2594,11 @@ compact-groute: power-synth
 compact-final: power-synth
 	$(COMPACT_MAKE) final
 
-.PHONY: compact-global compact-place compact-sources compact-groute compact-final
+# One stage of the compact layout for the netlist given by the caller
+compact-layout:
+	$(COMPACT_MAKE) $(COMPACT_TARGET)
+
+.PHONY: compact-global compact-place compact-sources compact-groute compact-final compact-layout
 
 # =============================================================================
 # Release 2.0: own checks of the layout
@@ -2607,7 +2629,7 @@ compact-checks: $(POWER_SRC)/applied
 	$(MAKE) --no-print-directory check-cover check-cover-fault $(COMPACT_COVER) || status=1; \
 	$(MAKE) --no-print-directory check-scan SIM_NETLIST=$(COMPACT_BUILD)/final.v STITCH_LOG=$(COMPACT_BUILD)/5_stitch/5_stitch.log \
 	  SCAN_ORDER=$(COMPACT_BUILD)/5_stitch_scan.def SIM_DIR=$(COMPACT_SIM_DIR) || status=1; \
-	$(MAKE) --no-print-directory check-reset-x DESIGN_JSON=$(POWER_DESIGN) SIM_NETLIST=$(COMPACT_BUILD)/final.v \
+	$(MAKE) --no-print-directory check-reset-x DESIGN_JSON=$(COMPACT_DESIGN) SIM_NETLIST=$(COMPACT_BUILD)/final.v \
 	  SIM_DIR=$(COMPACT_SIM_DIR) || status=1; \
 	$(MAKE) --no-print-directory check-spare SPARE_BUILD=$(COMPACT_BUILD) || status=1; \
 	$(MAKE) --no-print-directory check-spare-fault SPARE_BUILD=$(COMPACT_BUILD) || status=1; \
@@ -2629,13 +2651,15 @@ check-macro-places-fault:
 
 # Pins of the release 2.0 layout on the edges, layers and in the order of
 # the release 1.4 layout; two pins of one edge traded must fail it.
+PIN_ORDER_REF ?= $(POWER_BUILD)/final.def
+
 check-pin-order:
-	@$(PYTHON) scripts/pin_places.py --order $(COMPACT_BUILD)/final.def $(POWER_BUILD)/final.def
+	@$(PYTHON) scripts/pin_places.py --order $(COMPACT_BUILD)/final.def $(PIN_ORDER_REF)
 
 check-pin-order-fault:
 	@mkdir -p $(COMPACT_BUILD)/fault
 	@$(PYTHON) tests/cases/pin_swap.py $(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/fault/pins_swapped.def 'fs_tdata[0]' 'fs_tdata[5]'
-	@if $(PYTHON) scripts/pin_places.py --order $(COMPACT_BUILD)/fault/pins_swapped.def $(POWER_BUILD)/final.def \
+	@if $(PYTHON) scripts/pin_places.py --order $(COMPACT_BUILD)/fault/pins_swapped.def $(PIN_ORDER_REF) \
 	  > $(COMPACT_BUILD)/fault/pin_order.log 2>&1; then \
 	  cat $(COMPACT_BUILD)/fault/pin_order.log; echo "check-pin-order-fault: the check passed two pins traded"; exit 1; fi
 	@cat $(COMPACT_BUILD)/fault/pin_order.log
@@ -2666,6 +2690,7 @@ COMPACT_SIGNOFF_REPORT ?= build/signoff/$(COMPACT)/report.json
 COMPACT_MAP            := $(COMPACT_BUILD)/$(TOP)_spare_map.tsv
 COMPACT_NOTES          := $(COMPACT_BUILD)/handoff_notes.tsv
 COMPACT_COVER_LEF      := $(COMPACT_BUILD)/handoff_lef/$(TOP)_cover.lef
+COMPACT_LEF_NOTE       ?= compact derivative: a new outline of 2124.96 x 1338.12 um with its own pin places; cover abstract as in release 1.4, with the keep-out free of every layer, the wells included
 
 compact-handoff: $(POWER_SRC)/applied
 	@test -f $(COMPACT_BUILD)/final.odb || { echo "compact-handoff: no release 2.0 layout, run make compact-final"; exit 1; }
@@ -2673,7 +2698,7 @@ compact-handoff: $(POWER_SRC)/applied
 	$(MAKE) --no-print-directory views FINAL=$(COMPACT_BUILD) $(COMPACT_CHECKS) SIGNOFF_REPORT=$(COMPACT_SIGNOFF_REPORT)
 	$(MAKE) --no-print-directory check-cover check-cover-fault $(COMPACT_COVER)
 	@printf '%s\t%s\n' \
-	  $(TOP).lef "compact derivative: a new outline of 2124.96 x 1338.12 um with its own pin places; cover abstract as in release 1.4, with the keep-out free of every layer, the wells included" \
+	  $(TOP).lef "$(COMPACT_LEF_NOTE)" \
 	  $(TOP)_scan_chains.def "new layout: chains stitched again by location" \
 	  > $(COMPACT_NOTES)
 	HANDOFF_NOTES=$(COMPACT_NOTES) $(MAKE) --no-print-directory handoff-set FINAL=$(COMPACT_BUILD) $(COMPACT_CHECKS) \
@@ -2684,6 +2709,196 @@ compact-handoff: $(POWER_SRC)/applied
 	$(MAKE) --no-print-directory chip-trial chip-trial-fault CHIP_LEF=$(COMPACT_BUILD)/handoff/$(TOP).lef
 
 .PHONY: compact-handoff
+# =============================================================================
+# Release 2.1: tracker fixes held at the sensor-link port
+# =============================================================================
+
+# The patches of eco_fix/ apply after those of release 1.4 to a copy of the
+# frozen sources. The layout is that of release 2.0 with the new netlist.
+FIX         := $(TOP)_fix
+FIX_BUILD   := build/$(FIX)
+FIX_SRC     := $(FIX_BUILD)/src
+FIX_DESIGN  := eco_fix/design.json
+FIX_PATCHES := $(POWER_PATCHES) $(sort $(wildcard eco_fix/*.patch))
+FIX_SDC      := constraints/release_2_1/func_aged.sdc
+FIX_SDC_ALL  := $(sort $(wildcard constraints/release_2_1/*.sdc))
+FIX_TB_PATCH := eco_fix/tb.patch
+FIX_RTL      = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FIX_DESIGN))
+FIX_PINS     := $(FIX_BUILD)/pin_places.tsv
+FIX_LAYOUT   = COMPACT_BUILD=$(FIX_BUILD) COMPACT_NETLIST=$(FIX_BUILD)/synth COMPACT_DESIGN=$(FIX_DESIGN) \
+               COMPACT_SIM_DIR=build/simchecks_fix MAIN_SDC=$(FIX_SDC) SDC_EXTRA="$(FIX_SDC_ALL)" \
+               COMPACT_PINS=$(FIX_PINS) FROM_2_grid=1a_pins MODE_SDC_DIR=constraints/release_2_1 \
+               VIEWS_SDC_DIR=constraints/release_2_1/views
+
+$(FIX_SRC)/inputs.sha: FORCE
+	$(call stamp,$(FIX_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv))
+
+$(FIX_SRC)/applied: $(FIX_SRC)/inputs.sha
+	@rm -rf $(FIX_SRC)/rtl $(FIX_SRC)/model $(FIX_SRC)/tb $@
+	cp -r rtl model tb $(FIX_SRC)/
+	@for patch in $(FIX_PATCHES); do \
+	  patch -p1 -s -d $(FIX_SRC) < $$patch || { echo "fix: $$patch does not apply"; exit 1; }; \
+	  echo "fix: applied $$patch"; \
+	done
+	@touch $@
+
+fix-src: $(FIX_SRC)/applied
+
+ifneq ($(BUILD),$(FIX_BUILD))
+$(FIX_BUILD)/synth/inputs.sha: $(GRADE) $(FIX_SRC)/applied FORCE
+	$(call stamp,$(FIX_DESIGN) $(FIX_RTL) $(SYNTH_SCRIPT) $(SDC_FILES) $(FIX_SDC_ALL) $(GRADE_OUT),$(SYNTH_VERSION))
+
+$(FIX_BUILD)/synth/$(TOP).v: $(FIX_BUILD)/synth/inputs.sha
+	$(call synth_run,$(FIX_BUILD)/synth,$(FIX_SDC),$(FIX_RTL)) > $(FIX_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -30 $(FIX_BUILD)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|area|clock)' $(FIX_BUILD)/synth/synth.log || true
+endif
+
+fix-synth: $(FIX_BUILD)/synth/$(TOP).v
+
+# The locked testbench with the additions of releases 1.4 and 2.1, coverage
+# and the sign-off's mutants on the patched RTL
+fix-function: $(FIX_SRC)/applied
+	signoff run signoff/$(FIX).toml --only $(CI_CHECKS) --out build/signoff/$(FIX)_function
+
+# Signal pins at their places in the release 2.0 layout, so that release
+# 2.1 takes the slot of release 2.0 with the same abstract pins
+$(FIX_PINS): $(COMPACT_BUILD)/final.odb scripts/pin_places.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/pin_places.py $(COMPACT_BUILD)/final.def $@.new
+	@mv -f $@.new $@
+
+fix-global: $(FIX_PINS) fix-synth
+	$(MAKE) --no-print-directory compact-layout COMPACT_TARGET=$(FIX_BUILD)/4a_spare_clock.odb $(FIX_LAYOUT)
+
+fix-place: $(FIX_PINS) fix-synth
+	$(MAKE) --no-print-directory compact-layout COMPACT_TARGET=place $(FIX_LAYOUT)
+
+fix-groute: $(FIX_PINS) fix-synth
+	$(MAKE) --no-print-directory compact-layout COMPACT_TARGET=$(FIX_BUILD)/8_groute.odb $(FIX_LAYOUT)
+
+fix-final: $(FIX_PINS) fix-synth
+	$(MAKE) --no-print-directory compact-layout COMPACT_TARGET=final $(FIX_LAYOUT)
+
+# The own checks of the release 2.0 layout, on the release 2.1 layout,
+# with the pins in the order of release 2.0
+fix-checks: $(FIX_SRC)/applied
+	$(MAKE) --no-print-directory compact-checks $(FIX_LAYOUT) PIN_ORDER_REF=$(COMPACT_BUILD)/final.def
+
+.PHONY: fix-src fix-synth fix-function fix-global fix-place fix-groute fix-final fix-checks
+
+# Hand mutants of the flow control, each of which some run of the release
+# 2.1 testbench must catch (tests/mutants/fix/). The mutants run side by
+# side, each through every run of the bench.
+FIX_MUTANT_DIR  ?= tests/mutants/fix
+FIX_MUTANTS      = $(sort $(wildcard $(FIX_MUTANT_DIR)/*.patch))
+FIX_MUTANT_WORK ?= $(FIX_BUILD)/mutants
+FIX_MUTANT_JOBS := 4
+FIX_RUN_LIST     = $(FIX_MUTANT_WORK)/runs.txt
+FIX_BENCH        = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(FIX_DESIGN))
+
+fix-mutants: $(FIX_SRC)/applied
+	@test -n "$(FIX_MUTANTS)" || { echo "fix-mutants: no patch in $(FIX_MUTANT_DIR)"; exit 1; }
+	@rm -rf $(FIX_MUTANT_WORK) && mkdir -p $(FIX_MUTANT_WORK)
+	@$(PYTHON) -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(FIX_DESIGN) > $(FIX_RUN_LIST)
+	@test -s $(FIX_RUN_LIST) || { echo "fix-mutants: no bench runs in $(FIX_DESIGN)"; exit 1; }
+	@$(MAKE) --no-print-directory -j $(FIX_MUTANT_JOBS) $(foreach m,none $(notdir $(FIX_MUTANTS:.patch=)),$(FIX_MUTANT_WORK)/$(m).result) || true
+	@status=0; caught=0; \
+	for name in none $(notdir $(FIX_MUTANTS:.patch=)); do \
+	  result=$(FIX_MUTANT_WORK)/$$name.result; \
+	  test -s $$result || { echo "fix mutant $$name: no result"; status=1; continue; }; \
+	  cat $$result; \
+	  if [ $$name = none ]; then grep -q 'pass all' $$result || exit 1; \
+	  elif grep -q 'caught by' $$result; then caught=$$((caught + 1)); else status=1; fi; \
+	done; \
+	echo "fix mutants: $$caught of $(words $(FIX_MUTANTS)) caught"; \
+	exit $$status
+
+# One mutant: copy, patch, build and every run. A run catches the mutant
+# when it ends without BENCH PASS, or hangs.
+$(FIX_MUTANT_WORK)/%.result: FORCE
+	@copy=$(FIX_MUTANT_WORK)/$*; rm -rf $$copy; mkdir -p $$copy; \
+	cp -r $(FIX_SRC)/rtl $(FIX_SRC)/model $(FIX_SRC)/tb $$copy/; \
+	if [ $* != none ] && ! patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $$copy < $(FIX_MUTANT_DIR)/$*.patch; then \
+	  echo "fix mutant $*: does not apply to the patched sources" > $@; exit 0; fi; \
+	if ! $(call bench_binary,$$copy/obj,kasane_rpu_tb,$(SIM_MACROS) $$copy/tb/models/sg13g2_slgcp_1.sv \
+	     $(patsubst $(FIX_SRC)/%,$$copy/%,$(FIX_RTL) $(FIX_BENCH))) > $$copy/build.log 2>&1; then \
+	  echo "fix mutant $*: does not build, see $$copy/build.log" > $@; exit 0; fi; \
+	run=0; catchers=""; first=""; mismatch=""; \
+	while read -r args; do \
+	  run=$$((run + 1)); \
+	  timeout 600 $$copy/obj/bench $$args +period_ns=$(POWER_PERIOD) < /dev/null > $$copy/run$$run.log 2>&1; \
+	  if ! grep -q '^BENCH PASS$$' $$copy/run$$run.log || grep -qE '^BENCH FAIL|%Error' $$copy/run$$run.log; then \
+	    catchers="$$catchers $$run"; \
+	    test -n "$$first" || { first="$$args"; mismatch=$$(grep -m 1 -E '^BENCH (ERROR|MISMATCH)' $$copy/run$$run.log | cut -c 1-120); }; \
+	  fi; \
+	done < $(FIX_RUN_LIST); \
+	rm -rf $$copy/obj; \
+	if [ $* = none ]; then \
+	  if [ -z "$$catchers" ]; then echo "fix mutants: the patched sources pass all $$run runs" > $@; \
+	  else echo "fix mutants: the patched sources fail in runs$$catchers, see $$copy" > $@; fi; \
+	elif [ -n "$$catchers" ]; then \
+	  printf 'fix mutant %s: caught by run%s (of %s), first by %s\n  %s\n' $* "$$catchers" $$run "$$first" "$$mismatch" > $@; \
+	else \
+	  echo "fix mutant $*: survived all $$run runs" > $@; \
+	fi
+
+# Listed misses, which no run of the bench catches (tests/mutants/fix_open).
+# This target fails while they survive.
+fix-mutants-open:
+	$(MAKE) --no-print-directory fix-mutants FIX_MUTANT_DIR=tests/mutants/fix_open FIX_MUTANT_WORK=$(FIX_BUILD)/mutants_open
+
+# A mutant that no run catches must fail the target
+fix-mutants-fault:
+	@mkdir -p $(FIX_BUILD)/fault
+	@if $(MAKE) --no-print-directory fix-mutants FIX_MUTANT_DIR=tests/cases/fix_mutant_fault \
+	    FIX_MUTANT_WORK=$(FIX_BUILD)/mutants_fault > $(FIX_BUILD)/fault/fix_mutants.log 2>&1; then \
+	  cat $(FIX_BUILD)/fault/fix_mutants.log; echo "fix-mutants-fault: the check passed a surviving mutant"; exit 1; fi
+	@grep -E '^fix mutant [a-z_]+: survived' $(FIX_BUILD)/fault/fix_mutants.log
+	@echo "fix-mutants-fault: the check failed as it must"
+
+# The testbench patch adds lines alone, and the hand mutants of the flow
+# control are caught
+fix-function-checks: $(FIX_SRC)/applied
+	@status=0; \
+	$(MAKE) --no-print-directory check-tb-patch TB_PATCH=$(FIX_TB_PATCH) || status=1; \
+	$(MAKE) --no-print-directory fix-mutants || status=1; \
+	$(MAKE) --no-print-directory fix-mutants-fault || status=1; \
+	exit $$status
+
+.PHONY: fix-mutants fix-mutants-open fix-mutants-fault fix-function-checks
+
+# The hand-off set of release 2.1, built as that of release 2.0, its LEF
+# holding the size, pins and pin shapes of the release 2.0 set
+fix-handoff: $(FIX_SRC)/applied
+	@test -f $(COMPACT_BUILD)/handoff/$(TOP).lef || { echo "fix-handoff: no release 2.0 hand-off LEF, run make compact-handoff"; exit 1; }
+	$(MAKE) --no-print-directory compact-handoff $(FIX_LAYOUT) COMPACT_SIGNOFF_REPORT=build/signoff/$(FIX)/report.json \
+	  COMPACT_LEF_NOTE="release 2.1: the outline, pins and pin order of release 2.0, obstructions of the new layout; cover abstract as in release 2.0"
+	$(PYTHON) scripts/lef_pins.py $(COMPACT_BUILD)/handoff/$(TOP).lef $(FIX_BUILD)/handoff/$(TOP).lef
+
+.PHONY: fix-handoff
+
+# Release 2.0 must rebuild to the final DEF of its release run R10.
+COMPACT_DEF        ?= $(COMPACT_BUILD)/final.def
+COMPACT_DEF_SHA256 := 29f3de9fed2c0a0f0281f89a1fe90cbf5939760e7ea59db2967d32904361ae08
+
+check-compact-def:
+	@test -f $(COMPACT_DEF) || { echo "check compact_def FAIL  no layout $(COMPACT_DEF), run make compact-final"; exit 1; }
+	@sum=$$(sha256sum $(COMPACT_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(COMPACT_DEF_SHA256)" ]; then \
+	  echo "check compact_def PASS  $(COMPACT_DEF) is the layout of release 2.0 (sha256 $$sum)"; \
+	else \
+	  echo "check compact_def FAIL  $(COMPACT_DEF) has sha256 $$sum, release 2.0 has $(COMPACT_DEF_SHA256)"; exit 1; \
+	fi
+
+# The check must fail on the layout of release 1.4.
+check-compact-def-fault:
+	@if $(MAKE) --no-print-directory check-compact-def COMPACT_DEF=$(POWER_BUILD)/final.def; then \
+	  echo "check-compact-def-fault: the check passed another layout"; exit 1; fi
+	@echo "check-compact-def-fault: the check failed as it must"
+
+.PHONY: check-compact-def check-compact-def-fault
+
 # =============================================================================
 # Chip-level pin-access trial
 # =============================================================================

@@ -1,0 +1,8 @@
+# -----------------------------------------------------------------------------
+# shift_aged.sdc : scan shift mode, end of life, release 2.1
+# -----------------------------------------------------------------------------
+
+set kasane_mode  shift
+set kasane_grade aged
+source constraints/kasane_rpu.sdc
+source constraints/release_2_1/fix_credit.sdc

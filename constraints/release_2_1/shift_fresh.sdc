@@ -1,0 +1,8 @@
+# -----------------------------------------------------------------------------
+# shift_fresh.sdc : scan shift mode, fresh, release 2.1
+# -----------------------------------------------------------------------------
+
+set kasane_mode  shift
+set kasane_grade fresh
+source constraints/kasane_rpu.sdc
+source constraints/release_2_1/fix_credit.sdc
