@@ -775,3 +775,113 @@ from the first layouts.
      - Runs D5 to D7 (runs/compact.rst), the floorplan check's macro
        places with the gap, and the router's count of 0 violations in
        the release runs
+
+9 Review of Release 2.1
+=======================
+
+Release 2.1 holds the last beat of a FIX packet at the sensor-link port
+until the pose fusion can take that FIX (Kasane-RPU Design Specification,
+section 20). The plan was reviewed against the specification and the
+interface specification alone, before the testbench additions. The
+cases below are F1, the fault that the release repairs, and F2 to F8
+from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - Three good FIX packets back to back, each interpolated between the
+       two oldest history entries. The first is in work for 62 cycles or
+       more, the second waits, and the third ends its alignment with both
+       places taken and is discarded. No port shows it, and the pose
+       stays at the second correction. Releases 1.0 to 2.0.
+     - high
+     - The sensor side marks the end beat of a FIX packet and accepts it
+       only while the FIX before it has left the waiting place, by a
+       credit of one FIX kept with two toggles across the domains. The
+       parser never waits, so IMU packets already accepted are not
+       delayed.
+     - The bursts of the fusion run and the run fix_burst (seven and more
+       back-to-back FIX packets, at K = 0 and K > 0), which fail on the
+       release 2.0 RTL; hand mutants of the flow control (make
+       fix-mutants)
+   * - F2
+     - An IMU packet offered right behind a held FIX is accepted up to 29
+       sns_clk cycles later and can miss the next line's pose, where the
+       statement of work speaks of a sample that arrives before blanking.
+     - high
+     - The link is in order, so what follows a held beat must wait, and
+       a second waiting place would only move the hold to bursts of
+       three. The interface counts the IMU rule from acceptance, as it
+       has since release 1.0, and now states the hold, its bound of 32
+       sns_clk cycles and that FIX packets 1 us apart are never held. A
+       tracker at 240 Hz sends them 4.2 ms apart.
+     - Interface specification, sections 4.2 and 9; the held-beat checks
+       of fix_burst, which measure the longest hold; the imu_latency run
+   * - F3
+     - A sensor reset right after a FIX end beat is taken: if that FIX
+       never reached the fusion, the owed flag set at the sensor clear
+       would never be cleared, and every later end beat would be held
+       for ever.
+     - high
+     - The parser releases a FIX from a register loaded at the take,
+       which the sensor clear does not block, so a FIX taken before the
+       clear always reaches the fusion and leaves the waiting place. The
+       reset table of the specification (section 6.1) now says that a
+       packet taken before the clear still acts.
+     - The sensor reset in the middle of a burst in fix_burst, followed
+       by a burst that loses no FIX; hand mutants clear_ignored and
+       clear_sets_zero
+   * - F4
+     - Figures of the plan: the window of the active K began at 32
+       cycles where 24 can occur, the port's reopening and the hold were
+       counted without the crossing's 8.0 ns, the release 2.0 bound for
+       a FIX behind another was 148 cycles where 158 can occur, and the
+       IMU path left out the lead terms and the pose register (1 cycle
+       spare, not 7).
+     - medium
+     - Recomputed from the RTL's schedule: window 24 to 136 cycles,
+       reopening 5.6 to 11.2 cycles, hold at most 29 sns_clk cycles
+       against the 32 stated, 158 and 143 cycles against 160, and the
+       IMU table with its lead terms.
+     - Specification sections 12.3 and 20.2; the longest hold that
+       fix_burst measures; the 160-cycle cases of fix_burst. The K window
+       is derived, not simulated.
+   * - F5
+     - A FIX header sent as the first packet after a reset, or inside a
+       discard, is not a header to the parser, but the interface's rule
+       for the held beat did not say so.
+     - medium
+     - The interface defines a header as the first beat after a beat
+       with sns_tlast, outside the discard after a reset. The marker bit
+       travels with the beat, so a beat that the sensor side marks and
+       the parser does not read as a FIX end returns its credit at once.
+     - The packets run; hand mutant tracker_starts_at_header
+   * - F6
+     - The credit toggle is a new crossing into sns_clk, and the marker a
+       new bit of every FIFO word; the exception table and the crossing
+       count did not name them.
+     - medium
+     - The toggle gets the 8.0 ns bound and the hold false path in the
+       release's own constraint file, and the marker falls under the
+       FIFO-word group (specification sections 5 and 20.3).
+     - The sign-off's crossings, exceptions and constrained checks on the
+       release 2.1 layout
+   * - F7
+     - The reset tables did not give the new state of either side.
+     - medium
+     - Rows added to section 6.1 of the specification.
+     - The sns_reset, pix_reset and reset_min runs, and the sensor reset
+       of fix_burst
+   * - F8
+     - The interface said that no good FIX is lost at any spacing, which
+       the alignment drop and the reset rules contradict.
+     - low
+     - Reworded: no FIX is lost for want of room in the fusion.
+     - Interface specification, section 4.2

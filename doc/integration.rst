@@ -1179,3 +1179,44 @@ net at a 200 um pitch, VDD from y = 61.34 um and VSS from y = 161.34 um,
 with a via array at each of the 188 VDD and 165 VSS crossings. Another
 offset of the chip's straps moves the feed points along the block's straps,
 and that drop has not been computed.
+
+14 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with every good tracker fix kept (Kasane-RPU
+Design Specification, section 20). Releases 1.0 to 2.0 discard a FIX
+packet that ends its alignment while two earlier ones are still being
+worked, which three FIX packets within about 63 pix_clk cycles can cause,
+and no port shows it. A system on those releases keeps its FIX packets at
+least 1 us apart, which a tracker at 240 Hz does by far. Release 2.1 takes
+the slot of release 2.0 with the same die, keep-out, pins and power
+connection. Section 13 holds for it except where this section says
+otherwise.
+
+14.1 What changes
+-----------------
+
+The sensor link holds the last beat of a FIX packet with sns_tready low
+until the FIX before it has started its correction, for at most 32
+sns_clk cycles (Kasane-RPU Interface Specification, section 4.2). The
+host's sensor-link master must keep sns_tdata and sns_tlast stable while
+sns_tvalid is high and sns_tready low, as AXI4-Stream requires, and the
+beats behind a held beat wait with it. The rules for IMU packets and for
+a COMMIT count from acceptance, so an IMU packet offered right behind a
+held FIX can miss the next line's pose. FIX packets whose last beats are
+accepted at least 1 us apart are never held.
+
+The netlist, the layout, the LEF obstructions, the timing models, the
+parasitics and the mode SDC are new. The mode SDC of the hand-off set add
+the delay bound of the new crossing inside the block (fix_freed into its
+sns_clk synchronizer), which the chip's own timing of the block needs
+only where it reads the block's netlist.
+
+14.2 What does not change
+-------------------------
+
+The die, the keep-out, the pins with their edges, layers, places and
+order, the supply straps and the port budgets are those of release 2.0.
+The sign-off's frozen check holds the ports, pins, pin order and outline
+of the release 2.1 layout to the release 2.0 layout, and the hand-off LEF
+is compared pin by pin with that of release 2.0 (make fix-handoff).

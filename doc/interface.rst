@@ -327,7 +327,17 @@ sns_tlast beat is written too.
 
 The parser accepts one beat per pix_clk cycle and never holds the FIFO for
 long, so sns_tready is high whenever the FIFO has room, except during a
-reset and its release (section 2).
+reset and its release (section 2) and on a held FIX beat. The pose fusion
+works on one FIX and keeps one more waiting (section 7.1). A header is
+the first beat after a beat with sns_tlast, outside the discard after a
+reset. The fifth beat of a packet whose header is 0xA502_0004, with or
+without sns_tlast, is therefore held with sns_tready low until the FIX
+before it has started its correction or has been dropped, for at most 32
+sns_clk cycles. The beats behind it wait with it, so an IMU or CONFIG
+packet behind a held beat is accepted later, and the rules of sections
+5.3 and 9 count from its acceptance. No FIX is lost for want of room in
+the fusion, and FIX packets whose last beats are accepted at least 1 us
+apart are never held.
 
 4.3 Time stamps
 ---------------
@@ -486,6 +496,14 @@ the point just before a, and
 where trunc divides with the quotient rounded toward zero. The error is
 e = signed24(F - Ic - C). The first FIX after reset sets C = F - Ic and
 seeded = 1. Every later one sets C = C + (e >>> K).
+
+A FIX reads the active K at the update of each axis, in the order yaw,
+pitch and roll, between 24 and 136 pix_clk cycles after its last beat is
+accepted. A FIX whose last beat is accepted at least 160 pix_clk cycles
+before a frame start that copies a new FUSION value uses the old K on
+every axis, and one accepted after that frame start uses the new K on
+every axis. In between, each axis can use either value, and the axes can
+differ.
 
 The pose taken for a line (section 3.2) is
 
