@@ -370,7 +370,7 @@ ci: function
 	$(MAKE) compact-place
 	$(COMPACT_MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) check-regions check-regions-fault
-	$(MAKE) fix-function fix-synth CI_CHECKS=$(METAL_CI_CHECKS)
+	$(MAKE) fix-function CI_CHECKS=$(METAL_CI_CHECKS)
 	$(MAKE) check-tb-patch TB_PATCH=$(FIX_TB_PATCH)
 
 .PHONY: function ci
