@@ -29,6 +29,21 @@ kasane_rpu_compact,setup_slack_ns,0.63066
 kasane_rpu_compact,synth_cells,28086
 kasane_rpu_compact,timed_endpoints,61068
 kasane_rpu_compact,wire_length_um,2.48465e+06
+kasane_rpu_fix,bench_cycles,173131
+kasane_rpu_fix,bench_pixel_throughput_pct,100
+kasane_rpu_fix,cell_area_um2,718479
+kasane_rpu_fix,core_area_um2,2.76874e+06
+kasane_rpu_fix,die_area_um2,2.84345e+06
+kasane_rpu_fix,excepted_endpoints,4852
+kasane_rpu_fix,exceptions,21
+kasane_rpu_fix,hold_slack_ns,0.065178
+kasane_rpu_fix,max_delays_ns,8
+kasane_rpu_fix,period_ns,8.6088
+kasane_rpu_fix,power_mw,21.3625
+kasane_rpu_fix,setup_slack_ns,0.431097
+kasane_rpu_fix,synth_cells,28345
+kasane_rpu_fix,timed_endpoints,61240
+kasane_rpu_fix,wire_length_um,2.61379e+06
 kasane_rpu_metal,bench_cycles,173131
 kasane_rpu_metal,bench_pixel_throughput_pct,100
 kasane_rpu_metal,cell_area_um2,697746
