@@ -30,10 +30,29 @@ def nets(lines):
 
 
 def end_segment(lines, first, last):
-    """A plain segment of a net with several paths, the first one found."""
+    """A plain segment of a net with several paths that ends where nothing
+    else of the net does, so that cutting it leaves one piece short of a pin."""
     if sum(1 for line in lines[first:last + 1] if line.split()[:1] == ["NEW"]) < 2:
         return None
-    return next((index for index in range(first, last + 1) if SEGMENT.match(lines[index])), None)
+    ends = {}
+    points = []
+    for index in range(first, last + 1):
+        segment = SEGMENT.match(lines[index])
+        via = VIA.match(lines[index])
+        if segment:
+            x1, y1, x2, y2 = segment.group(2, 3, 4, 5)
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            points.append((index, (x1, y1), (x2, y2)))
+            for point in ((x1, y1), (x2, y2)):
+                ends[point] = ends.get(point, 0) + 1
+        elif via:
+            point = (via.group(1), via.group(2))
+            ends[point] = ends.get(point, 0) + 1
+    for index, start, stop in points:
+        if (ends[start] == 1) != (ends[stop] == 1):
+            return index
+    return None
 
 
 def middle_segment(lines, first, last):
