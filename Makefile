@@ -2844,14 +2844,17 @@ $(FIX_MUTANT_WORK)/%.result: FORCE
 	fi
 
 # Listed misses, which no run of the bench catches (tests/mutants/fix_open).
-# This target fails while they survive.
+# The framing state reset to a header changes only a packet that the
+# parser discards after a reset; it shows only as the hold of that packet's
+# fifth beat while a FIX taken before the reset is still owed, which no run
+# sets up. This target fails while it survives.
 fix-mutants-open:
 	$(MAKE) --no-print-directory fix-mutants FIX_MUTANT_DIR=tests/mutants/fix_open FIX_MUTANT_WORK=$(FIX_BUILD)/mutants_open
 
 # A mutant that no run catches must fail the target
 fix-mutants-fault:
 	@mkdir -p $(FIX_BUILD)/fault
-	@if $(MAKE) --no-print-directory fix-mutants FIX_MUTANT_DIR=tests/cases/fix_mutant_fault \
+	@if $(MAKE) --no-print-directory fix-mutants FIX_MUTANT_DIR=tests/mutants/fix_open \
 	    FIX_MUTANT_WORK=$(FIX_BUILD)/mutants_fault > $(FIX_BUILD)/fault/fix_mutants.log 2>&1; then \
 	  cat $(FIX_BUILD)/fault/fix_mutants.log; echo "fix-mutants-fault: the check passed a surviving mutant"; exit 1; fi
 	@grep -E '^fix mutant [a-z_]+: survived' $(FIX_BUILD)/fault/fix_mutants.log
