@@ -91,6 +91,12 @@ R9      5a2c2cd   4      gatesim     40,169     +0.631    0.000     +0.071    n/
 R9B     2d4b833   4      released    40,169     +0.631    0.000     +0.071    n/a    0             707,572
 R10     2d4b833   4      released    40,169     +0.631    0.000     +0.071    n/a    0             707,572
 R9A     2d4b833   4      released    40,169     +0.631    0.000     +0.071    n/a    0             707,572
+Q1      none      4      routed      n/a        n/a       n/a       n/a       3,682  0 (router)    n/a
+Q2      none      4      routed      40,694     n/a       n/a       n/a       3,593  0 (router)    718,479
+S23     none      4      signed      40,694     +0.431    0.000     +0.065    n/a    0             718,479
+S24     e3aafb9   4      signed      40,694     +0.431    0.000     +0.065    n/a    0             718,479
+R11     a915b41   4      signed      40,694     +0.431    0.000     +0.065    n/a    0             718,479
+S25     52467da   4      function    n/a        n/a       n/a       n/a       n/a    not run       n/a
 ======  ========  =====  ==========  =========  ========  ========  ========  =====  ============  ===========
 
 A1 and A4 are the chip-level pin-access trials of the release 1.4 and
@@ -111,6 +117,20 @@ fresh clone. R9A is make signoff-all of all six releases in a fresh clone
 of 5a2c2cd brought to 2d4b833 before its release 2.0 steps. R9, R9B, R10
 and R9A ran beside the lock, and their release 2.0 layout is that of S22
 bit for bit.
+
+Q1 and Q2 are the layouts of release 2.1 (runs/fix_change.rst) from the
+working build, Q1 with the placer's pins, which failed the frozen pins
+check, and Q2 with the pins at their release 2.0 places. S23 is the whole
+sign-off of Q2 before the release 2.1 testbench additions, which failed
+its mutants and record checks, and S24 the whole sign-off of Q2 with them
+at the content of commit e3aafb9, which recorded the figures of release
+2.1. R11 is the release run of release 2.1 (make signoff in a fresh clone
+beside the lock), whose release 2.1 layout is that of Q2 bit for bit; its
+sign-off passed with the release bars, and make signoff failed only on
+the hand mutants of the flow control, which commit 52467da answers. S25
+is the sign-off's function checks (design, bench, coverage, mutants and
+gate-level runs) at 52467da on the same layout, and U3 the hand mutants
+at that commit (runs/fix_change.rst, section 5).
 
 The records below give the cause and effect of each decision.
 
@@ -161,6 +181,10 @@ The records below give the cause and effect of each decision.
   release 2.0 abstract (A4).
 - compact.rst: the floorplan trials of release 2.0 (D1 to D7), its final
   layout T2, its sign-offs S21 and S22, and the release runs.
+- fix_change.rst: the held FIX beat of release 2.1, the runs that fail on
+  release 2.0, its constraints, its layouts Q1 and Q2, the sign-offs S23
+  and S24, the hand mutants of the flow control (U3), the release run
+  R11 and the function checks S25.
 
 Runs C1 and G1 are timed by the flow at its own estimates, with hold at
 the fast corner, aged, and overflow as the global router's count of edges

@@ -16,7 +16,8 @@ that of release 1.2 is runs/routed_release_1_2.png, and its spare-cell
 groups are shown in runs/spare_groups.png. The spare cells and wires of
 the release 1.3 change are shown in runs/metal_change.png, the routed
 layout of release 1.4 in runs/routed_release_1_4.png, and that of the
-compact derivative, release 2.0, in runs/routed_release_2_0.png.
+compact derivative, release 2.0, in runs/routed_release_2_0.png, and that
+of release 2.1 in runs/routed_release_2_1.png.
 
 ## Targets and results
 
@@ -38,41 +39,44 @@ release 1.3 function) is run R8, its release run from a clean checkout.
 Release 2.0 (the release 1.4 block in a compact outline, a derivative that
 departs from the outline row alone) is run R10, its release run from a
 clean checkout beside the lock, whose layout and figures equal those of
-the record run S22. Timing is at the slow corner (1.08 V, 125 C) with end-of-life derates
+the record run S22. Release 2.1 (release 2.0 with every good tracker fix
+kept) is run R11, its release run from a clean checkout beside the lock,
+whose layout and figures equal those of the record run S24. Timing is at the slow corner (1.08 V, 125 C) with end-of-life derates
 unless the row says otherwise.
 
-| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Release 1.2 (run R6) | Release 1.3 (run R7) | Release 1.4 (run R8) | Release 2.0 (run R10) | Met |
-|---|---|---|---|---|---|---|---|---|
-| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.479 ns worst slack (func_aged) | +0.631 ns worst slack (func_aged) | yes |
-| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.048 ns fresh, +0.045 ns aged | +0.076 ns fresh, +0.071 ns aged | yes |
-| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | 0.732 ns worst, 0 pins over | 0.748 ns worst (spare_g53_mux0/S, a branch of the change), 0 pins over | 0.675 ns worst, 0 pins over | 0.720 ns worst (u_pose_fusion.g_history[1].u_gate.u_cell/SCE), 0 pins over | yes |
-| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | 0.249 ns worst (own check) | 0.249 ns worst (own check) | 0.313 ns worst (own check) | 0.299 ns worst (own check) | yes |
-| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check, run R8A) | 0.407 ns pix_clk, 0.226 ns sns_clk (own check) | 0.315 ns pix_clk, 0.113 ns sns_clk; from the earliest early arrival 0.500 and 0.255 ns, judged at 0.6 ns too (own check) | yes |
-| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.885 ns pix_clk, 1.396 ns sns_clk (own check) | 1.628 ns pix_clk, 1.055 ns sns_clk (own check) | yes |
-| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | all 447 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 447 trunk nets, held by the change (trunk check, frozen clock tree) | all 478 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 478 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | yes |
-| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | as specified | as release 1.2 | as specified | pix_clk climbs from its south pin over rows C and B on TopMetal1 (650.6 um at x = 1707.08 um) to the channel 1 tap, and runs west along both channels (specification section 19.6) | yes |
-| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.849 mV (0.079 %) VDD, at 21.67 mW | 1.38 mV (0.127 %) VSS, 0.777 mV VDD, at 21.13 mW, from 188 and 165 feed points of the new outline | yes |
-| Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
-| Pixel throughput, sustained workload | 100 % | 100 % | 100 % | 100 % | 100 %, and 100 % with layer 0 blanked (conformal_sustained run) | 100 % | 100 % | yes |
-| Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles (no register added) | 10 cycles (the release 1.4 netlist) | yes |
-| IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | imu_latency run passes | imu_latency run passes | imu_latency run passes | imu_latency run passes | yes |
-| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | unchanged (frozen check against release 1.1) | unchanged (frozen check against release 1.2) | unchanged (frozen check against release 1.3) | not the statement of work's 52 %: the derivative's own outline, 348 rows of 4385 sites, 2104.80 x 1315.44 um core, 68.08 % planned (67.84 % with its 47 spare groups); the base block keeps 52 % | yes for releases 1.0 to 1.4; release 2.0 departs, as a derivative |
-| Die area (goal of the limits) | <= 3,670,300 um2; release 2.0 <= 2,850,000 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 2,843,451 um2, against the derivative's goal of at most 2,850,000 um2 (22.5 % under the base block) | yes |
-| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout | floorplan check passes on the routed layout, and the cover check on its LEF (make check-cover) | floorplan check passes on the routed layout; the cover check finds nothing in it on any layer, NWell included (no well margin, a planted NWell shape 0.1 um inside fails) | yes |
-| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | n/a: release 1.2 has a new LEF with the size, pins, pin order and shapes of the release 1.1 LEF (make spare-handoff) | n/a | n/a | n/a | yes |
-| Release 1.2 pins and pin order (the release's own target) | those of release 1.1 | n/a | n/a | pin order file the same as release 1.1's by checksum; LEF with the size, pins, order and shapes of the release 1.1 LEF, new obstructions and antenna values (make spare-handoff); frozen pins and pin_order check passes | those of release 1.2: frozen pins and pin_order check passes, pin order file the same by checksum | those of release 1.3: frozen pins and pin_order check passes, pin order file the same by checksum | those of release 1.4 on the same edges, layers and in the same order at new places: frozen ports and pin_order check passes against the release 1.4 layout (make check-pin-order) | yes |
-| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2; the change on Metal2 to Metal4 | nothing on TopMetal2 | nothing on TopMetal2 | yes |
-| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | 0 markers on the release deck, and on all 862 rules (run S13); LVS passes | 0 markers on all 862 rules (run S16); LVS passes | 0 markers on the release deck of 590 rules, and on all 862 rules on layout L4 (run S20); LVS passes | 0 markers on all 862 rules (run S22); LVS passes | yes |
-| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | 27,862 synthesized (26,920 in the size check's count), as release 1.1, and 1,330 spare and tie cells; 39,525 in the final layout (run S13) | 39,525, as release 1.2: the change adds no cell (frozen goals) | 28,086 synthesized (27,187 in the size check's count), the 80 registers of the gating among them, and 1,330 spare and tie cells; 39,888 in the final layout | 28,086 synthesized (27,187 in the size check's count), the release 1.4 netlist by checksum, and 893 spare and tie cells; 40,169 in the final layout | estimate |
-| Spare cells, apart from the logic (release 1.2's own target) | groups within 200 um of every functional cell and of each domain's registers (plan of release 1.2) | n/a | n/a | 70 groups of 15 spare cells and 4 ties: 1,050 spare cells (140 flip-flops) and 280 ties, 20,321 um2, 0.57 % of the core; worst reach 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop of the domain (make check-spare) | 15 used from 9 groups; reach over the unused spares 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop, as release 1.2 (make check-metal-spare) | 70 groups as release 1.2, none used; worst reach 193.2 um to a group, 191.8 um (pix_clk) and 186.4 um (sns_clk) to a spare flip-flop (make check-spare) | 47 groups by the rule of release 1.2: 705 spare cells (94 flip-flops) and 188 ties, 13,644 um2; worst reach 193.3 um to a group, 194.3 um (pix_clk) and 141.6 um (sns_clk) to a spare flip-flop (make check-spare) | yes |
-| Release 1.3 metal-only rule (the change's own target) | no cell added, removed, moved or resized; base layers, clock tree and the layers from Metal5 up kept; at most 40 nets rerouted | n/a | n/a | n/a | frozen check against release 1.2 passes for ports, pins, pin order, outline, base layers, clock tree, Metal5, TopMetal1, Via4 and TopVia1; cells added, removed, moved and resized 0, nets rerouted 33; every shape of a touched net kept but the stubs of its cut pins (make check-metal-keep) | n/a: a new layout | n/a | yes |
-| Release 1.3 masks (the change's own target) | Metal1 to Metal4 and Via1 to Via3 alone | n/a | n/a | n/a | Metal2, Metal3, Metal4, Via1, Via2 and Via3 changed; every base layer, Metal1, Metal5, TopMetal1, Via4, TopVia1 and every cell instance the same (make check-masks) | n/a: a new layout | n/a | yes |
-| Release 1.3 hand-off LEF, pin order, chain order and SDC (the change's own target) | those of release 1.2, or each that changes named with its reason | n/a | n/a | n/a | pin order and chain order files the same by checksum; LEF with the size, pins, order and pin shapes of release 1.2 and new obstructions (1,794, 1,102 and 1,028 um2 more on Metal2, Metal3 and Metal4), and the 12 mode SDC with the reference pin of the port budgets moved, each named in the manifest with its reason (make metal-handoff) | n/a: pin order file the same as release 1.3's by checksum; chain order, SDC and models new | n/a: a new outline with its own LEF and pin places | changed, named |
-| Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the release 1.4 RTL | yes |
-| Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | 86.7 % and 100 % on the patched RTL | 86.7 % and 100 % on the patched RTL; 7 of 7 hand mutants of the new logic caught (make metal-mutants) | 86.7 % and 100 % on the patched RTL, the drawn mutant of the gating caught by the testbench additions; 6 of 6 hand mutants of the gating caught (make power-mutants), 3 listed misses | 86.7 % and 100 % on the release 1.4 RTL | yes |
-| Power on the workload run, slow corner (release 1.4's own target: at most 27.0 mW) | release 1.4 at most 27.0 mW | 37.96 mW (run R3) | 37.97 mW (run R5) | 39.20 mW (run R6) | 39.20 mW (run R7) | 21.67 mW (run R8): band macros 2.60 mW against 20.39 mW in release 1.3 (scripts/power_groups.py); 39.02 mW with the gate forced open (run O1) | 21.13 mW (run S22): band macros 2.60 mW, clock tree 5.12 mW (scripts/power_groups.py) | yes |
-| Band reads, workload run (release 1.4's own target) | a bank read only when its word is not held | n/a | n/a | n/a | 515,739 reads in 173,131 cycles, every requested read issued | 33,071 reads, 6.4 % of the requested, 93.6 % saved (make read-rate); a gate forced open gives 39.02 mW (run O1) | as release 1.4 (the same RTL) | yes |
-| Release 1.4 hand-off LEF (the release's own target) | a cover abstract: Metal1 to TopMetal1 obstructed outside the pins and the keep-out, the keep-out free on every layer | n/a | n/a | n/a | n/a | Metal1 to TopMetal1 and Via1 to TopVia1 obstructed outside the pins and the keep-out; every layout shape inside an obstruction or pin, no free area, nothing in the keep-out, pins, order and shapes as release 1.3 (make check-cover, with its planted hole and shape in the keep-out failing) | a cover abstract of the new outline: the same rule, with nothing in the keep-out on any layer, NWell included (make check-cover) | yes |
+| Target | Required | Release 1.0 (run R3) | Release 1.1 (run R5) | Release 1.2 (run R6) | Release 1.3 (run R7) | Release 1.4 (run R8) | Release 2.0 (run R10) | Release 2.1 (run R11) | Met |
+|---|---|---|---|---|---|---|---|---|---|
+| pix_clk setup, every mode, slow corner aged | 8.6088 ns, slack >= 0 | +0.803 ns worst slack (func_aged) | +0.792 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.838 ns worst slack (func_aged) | +0.479 ns worst slack (func_aged) | +0.631 ns worst slack (func_aged) | +0.431 ns worst slack (func_aged) | yes |
+| Hold at the fast corner, fresh and aged | slack >= 0 | +0.025 ns fresh, +0.019 ns aged | +0.025 ns fresh, +0.019 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.091 ns fresh, +0.087 ns aged | +0.048 ns fresh, +0.045 ns aged | +0.076 ns fresh, +0.071 ns aged | +0.078 ns fresh, +0.065 ns aged | yes |
+| Data transition | <= 0.8 ns | 0.717 ns worst, 0 pins over | 0.717 ns worst, 0 pins over | 0.732 ns worst, 0 pins over | 0.748 ns worst (spare_g53_mux0/S, a branch of the change), 0 pins over | 0.675 ns worst, 0 pins over | 0.720 ns worst (u_pose_fusion.g_history[1].u_gate.u_cell/SCE), 0 pins over | 0.744 ns worst (u_config.u_lead_gate.u_cell/SCE), 0 pins over | yes |
+| Clock transition, every clock pin | <= 0.45 ns | 0.195 ns worst (own check) | 0.195 ns worst (own check) | 0.249 ns worst (own check) | 0.249 ns worst (own check) | 0.313 ns worst (own check) | 0.299 ns worst (own check) | 0.234 ns worst (own check) | yes |
+| Clock skew, macro clock pins included | <= 0.6 ns | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.426 ns pix_clk, 0.074 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check) | 0.443 ns pix_clk, 0.207 ns sns_clk (own check, run R8A) | 0.407 ns pix_clk, 0.226 ns sns_clk (own check) | 0.315 ns pix_clk, 0.113 ns sns_clk; from the earliest early arrival 0.500 and 0.255 ns, judged at 0.6 ns too (own check) | 0.296 ns pix_clk, 0.111 ns sns_clk; from the earliest early arrival 0.470 and 0.243 ns, judged at 0.6 ns too (own check) | yes |
+| Clock insertion delay | <= 3.0 ns | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.649 ns pix_clk, 1.240 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.826 ns pix_clk, 1.274 ns sns_clk (own check) | 1.885 ns pix_clk, 1.396 ns sns_clk (own check) | 1.628 ns pix_clk, 1.055 ns sns_clk (own check) | 1.543 ns pix_clk, 1.037 ns sns_clk (own check) | yes |
+| Clock trunks on Metal5 and TopMetal1 at double width | every trunk net, root to the last buffer level | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, none rerouted by the ECO (trunk check) | all 447 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 447 trunk nets, held by the change (trunk check, frozen clock tree) | all 478 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 478 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | all 445 trunk nets, no stretch over 10 um off the layers or the rule, no transition over 0.45 ns (trunk check) | yes |
+| Trunk routes | pix_clk up the spine and west along both channels; sns_clk to the placed sensor-link input stage (specification section 10) | as specified | as specified | as specified | as release 1.2 | as specified | pix_clk climbs from its south pin over rows C and B on TopMetal1 (650.6 um at x = 1707.08 um) to the channel 1 tap, and runs west along both channels (specification section 19.6) | as release 2.0 | yes |
+| Static IR drop per rail | <= 2 % (21.6 mV) | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.96 mW | 0.808 mV (0.075 %) VDD, 0.688 mV VSS, at 37.97 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.915 mV (0.085 %) VDD, at 39.20 mW | 0.849 mV (0.079 %) VDD, at 21.67 mW | 1.38 mV (0.127 %) VSS, 0.777 mV VDD, at 21.13 mW, from 188 and 165 feed points of the new outline | 1.02 mV (0.094 %) VSS, 0.98 mV VDD, at 21.36 mW, from the feed points of release 2.0 | yes |
+| Port budgets and port skew | per interface | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | sdc, constrained and clocks checks pass | yes |
+| Pixel throughput, sustained workload | 100 % | 100 % | 100 % | 100 % | 100 %, and 100 % with layer 0 blanked (conformal_sustained run) | 100 % | 100 % | 100 % | yes |
+| Pixel path, accumulators to px_data | <= 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles (no register added) | 10 cycles (the release 1.4 netlist) | 10 cycles (no register added) | yes |
+| IMU sample before blanking shows in that line | always | imu_latency run passes (path 12 of 16 cycles) | imu_latency run passes | imu_latency run passes | imu_latency run passes | imu_latency run passes | imu_latency run passes | imu_latency run passes; an IMU packet behind a held FIX counts from its acceptance (interface specification, section 9) | yes |
+| Outline | 1.6:1 at 52 % starting utilization, frozen at RTL freeze | 2395.20 x 1496.88 um core, 51.83 % | unchanged (frozen check) | unchanged (frozen check against release 1.1) | unchanged (frozen check against release 1.2) | unchanged (frozen check against release 1.3) | not the statement of work's 52 %: the derivative's own outline, 348 rows of 4385 sites, 2104.80 x 1315.44 um core, 68.08 % planned (67.84 % with its 47 spare groups); the base block keeps 52 % | that of release 2.0 (frozen outline check) | yes for releases 1.0 to 1.4; releases 2.0 and 2.1 depart, as a derivative |
+| Die area (goal of the limits) | <= 3,670,300 um2; releases 2.0 and 2.1 <= 2,850,000 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 3,670,284 um2 | 2,843,451 um2, against the derivative's goal of at most 2,850,000 um2 (22.5 % under the base block) | 2,843,451 um2, as release 2.0 | yes |
+| North-east keep-out, height / 5 | no cell, pin or wire | floorplan check passes on the routed layout, and the views check on the LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout, and the views check on its LEF | floorplan check passes on the routed layout | floorplan check passes on the routed layout, and the cover check on its LEF (make check-cover) | floorplan check passes on the routed layout; the cover check finds nothing in it on any layer, NWell included (no well margin, a planted NWell shape 0.1 um inside fails) | floorplan check passes on the routed layout; the cover check finds nothing in it on any layer, NWell included | yes |
+| Release 1.1 hand-off LEF and pin order (the change's own target) | identical to release 1.0 | n/a | both files are those of release 1.0 by checksum (make eco-handoff); every shape of the release 1.1 layout, signal vias included, lies inside the obstructions and pins of that LEF, and its size and pins with their antenna values are those of the new layout (make check-abstract). The abstract written from the new layout alone would obstruct 108 um2 less on Metal2 and Metal3, and nothing more | n/a: release 1.2 has a new LEF with the size, pins, pin order and shapes of the release 1.1 LEF (make spare-handoff) | n/a | n/a | n/a | n/a | yes |
+| Release 1.2 pins and pin order (the release's own target) | those of release 1.1 | n/a | n/a | pin order file the same as release 1.1's by checksum; LEF with the size, pins, order and shapes of the release 1.1 LEF, new obstructions and antenna values (make spare-handoff); frozen pins and pin_order check passes | those of release 1.2: frozen pins and pin_order check passes, pin order file the same by checksum | those of release 1.3: frozen pins and pin_order check passes, pin order file the same by checksum | those of release 1.4 on the same edges, layers and in the same order at new places: frozen ports and pin_order check passes against the release 1.4 layout (make check-pin-order) | those of release 2.0 at the same places: frozen ports, pins and pin order check passes against the release 2.0 layout, and the hand-off LEF has the size, pins, order and pin shapes of release 2.0 (make fix-handoff) | yes |
+| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2; the change on Metal2 to Metal4 | nothing on TopMetal2 | nothing on TopMetal2 | nothing on TopMetal2 | yes |
+| DRC and LVS | clean | 0 markers on the release deck of 590 rules, and on all 862 rules in a drc check without the release bars on the same layout; LVS passes | 0 markers on the release deck, and on all 862 rules (run S12); LVS passes | 0 markers on the release deck, and on all 862 rules (run S13); LVS passes | 0 markers on all 862 rules (run S16); LVS passes | 0 markers on the release deck of 590 rules, and on all 862 rules on layout L4 (run S20); LVS passes | 0 markers on all 862 rules (run S22); LVS passes | 0 markers on all 862 rules (run S24); LVS passes | yes |
+| Instances | about 31,000 (the statement of work's estimate) | 27,816 synthesized; 34,615 placed before the tree (run P2); 38,013 in the final layout (run R3), at DEPTH = 4, the lowest allowed. Placement splits the ten tie cells of synthesis into one per tied SRAM pin (1,880) and adds buffers, and the tree and repairs add the rest. Nothing is padded or cut (specification section 12.7). The sign-off's size check reads logic_cells, the synthesized cells without the 900 buffers and 10 tie cells: 26,906 in its note, against 62,000. The record's 27,816 (synth_cells) counts those too, and leaves out only the ten SRAM macros. | 27,862 synthesized (26,920 in the size check's count), 38,023 in the final layout: the ECO adds 10 cells | 27,862 synthesized (26,920 in the size check's count), as release 1.1, and 1,330 spare and tie cells; 39,525 in the final layout (run S13) | 39,525, as release 1.2: the change adds no cell (frozen goals) | 28,086 synthesized (27,187 in the size check's count), the 80 registers of the gating among them, and 1,330 spare and tie cells; 39,888 in the final layout | 28,086 synthesized (27,187 in the size check's count), the release 1.4 netlist by checksum, and 893 spare and tie cells; 40,169 in the final layout | 28,345 synthesized (27,355 in the size check's count), 259 more than release 1.4, and 893 spare and tie cells; 40,694 in the final layout | estimate |
+| Spare cells, apart from the logic (release 1.2's own target) | groups within 200 um of every functional cell and of each domain's registers (plan of release 1.2) | n/a | n/a | 70 groups of 15 spare cells and 4 ties: 1,050 spare cells (140 flip-flops) and 280 ties, 20,321 um2, 0.57 % of the core; worst reach 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop of the domain (make check-spare) | 15 used from 9 groups; reach over the unused spares 193.2 um to a group, 192.4 um (pix_clk) and 188.5 um (sns_clk) to a spare flip-flop, as release 1.2 (make check-metal-spare) | 70 groups as release 1.2, none used; worst reach 193.2 um to a group, 191.8 um (pix_clk) and 186.4 um (sns_clk) to a spare flip-flop (make check-spare) | 47 groups by the rule of release 1.2: 705 spare cells (94 flip-flops) and 188 ties, 13,644 um2; worst reach 193.3 um to a group, 194.3 um (pix_clk) and 141.6 um (sns_clk) to a spare flip-flop (make check-spare) | 47 groups as release 2.0; worst reach 194.1 um to a group, 194.4 um (pix_clk) and 160.7 um (sns_clk) to a spare flip-flop (make check-spare) | yes |
+| Release 1.3 metal-only rule (the change's own target) | no cell added, removed, moved or resized; base layers, clock tree and the layers from Metal5 up kept; at most 40 nets rerouted | n/a | n/a | n/a | frozen check against release 1.2 passes for ports, pins, pin order, outline, base layers, clock tree, Metal5, TopMetal1, Via4 and TopVia1; cells added, removed, moved and resized 0, nets rerouted 33; every shape of a touched net kept but the stubs of its cut pins (make check-metal-keep) | n/a: a new layout | n/a | n/a | yes |
+| Release 1.3 masks (the change's own target) | Metal1 to Metal4 and Via1 to Via3 alone | n/a | n/a | n/a | Metal2, Metal3, Metal4, Via1, Via2 and Via3 changed; every base layer, Metal1, Metal5, TopMetal1, Via4, TopVia1 and every cell instance the same (make check-masks) | n/a: a new layout | n/a | n/a | yes |
+| Release 1.3 hand-off LEF, pin order, chain order and SDC (the change's own target) | those of release 1.2, or each that changes named with its reason | n/a | n/a | n/a | pin order and chain order files the same by checksum; LEF with the size, pins, order and pin shapes of release 1.2 and new obstructions (1,794, 1,102 and 1,028 um2 more on Metal2, Metal3 and Metal4), and the 12 mode SDC with the reference pin of the port budgets moved, each named in the manifest with its reason (make metal-handoff) | n/a: pin order file the same as release 1.3's by checksum; chain order, SDC and models new | n/a: a new outline with its own LEF and pin places | n/a | changed, named |
+| Every good FIX acts at any spacing (release 2.1's own target) | no FIX lost for want of room in the fusion; a held FIX beat at most 32 sns_clk cycles | no: a third FIX within about 63 pix_clk cycles is discarded | no, as release 1.0 | no, as release 1.0 | no, as release 1.0 | no, as release 1.0 | no: the fusion and fix_burst runs of release 2.1 fail on this RTL (11,499 to 12,446 and 21,248 mismatching pixels) | fusion and fix_burst runs pass (seeds 1 to 3); longest hold 22 sns_clk cycles; 9 of 10 hand mutants of the flow control caught, 1 listed miss | release 2.1 only |
+| Coverage, lines and branches | >= 90 % | 99.8 % and 98.6 % | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the patched RTL | 99.8 % and 98.6 % on the release 1.4 RTL | 99.8 % and 98.7 % on the release 2.1 RTL | yes |
+| Mutants, full and control draws | >= 85 % and >= 70 % | 86.7 % and 100 % | 86.7 % and 100 % on the patched RTL; 13 of 13 hand mutants of the new logic caught | 86.7 % and 100 % on the patched RTL | 86.7 % and 100 % on the patched RTL; 7 of 7 hand mutants of the new logic caught (make metal-mutants) | 86.7 % and 100 % on the patched RTL, the drawn mutant of the gating caught by the testbench additions; 6 of 6 hand mutants of the gating caught (make power-mutants), 3 listed misses | 86.7 % and 100 % on the release 1.4 RTL | 86.7 % and 100 % on the release 2.1 RTL; hand mutants of the flow control: see the Release 2.1 section | yes |
+| Power on the workload run, slow corner (release 1.4's own target: at most 27.0 mW) | release 1.4 at most 27.0 mW | 37.96 mW (run R3) | 37.97 mW (run R5) | 39.20 mW (run R6) | 39.20 mW (run R7) | 21.67 mW (run R8): band macros 2.60 mW against 20.39 mW in release 1.3 (scripts/power_groups.py); 39.02 mW with the gate forced open (run O1) | 21.13 mW (run S22): band macros 2.60 mW, clock tree 5.12 mW (scripts/power_groups.py) | 21.36 mW (run S24): band macros and mesh 2.82 mW, clock tree 5.22 mW | yes |
+| Band reads, workload run (release 1.4's own target) | a bank read only when its word is not held | n/a | n/a | n/a | 515,739 reads in 173,131 cycles, every requested read issued | 33,071 reads, 6.4 % of the requested, 93.6 % saved (make read-rate); a gate forced open gives 39.02 mW (run O1) | as release 1.4 (the same RTL) | as release 1.4 (the same band banks) | yes |
+| Release 1.4 hand-off LEF (the release's own target) | a cover abstract: Metal1 to TopMetal1 obstructed outside the pins and the keep-out, the keep-out free on every layer | n/a | n/a | n/a | n/a | Metal1 to TopMetal1 and Via1 to TopVia1 obstructed outside the pins and the keep-out; every layout shape inside an obstruction or pin, no free area, nothing in the keep-out, pins, order and shapes as release 1.3 (make check-cover, with its planted hole and shape in the keep-out failing) | a cover abstract of the new outline: the same rule, with nothing in the keep-out on any layer, NWell included (make check-cover) | a cover abstract of the release 2.0 outline with the same rule (make check-cover in make fix-handoff) | yes |
 
 
 ## Release 1.0
@@ -612,6 +616,100 @@ The weaknesses of release 1.4 that concern the function hold for release
 - The IR figure assumes the chip's TopMetal2 straps of the integration
   notes, section 13.3, on the new die; another offset was not analysed.
 
+## Release 2.1
+
+Release 2.1 keeps every good tracker fix (specification section 20).
+Releases 1.0 to 2.0 carry a fault: the pose fusion works on one FIX and
+keeps one more waiting, and it discards a third FIX that ends its
+alignment while both places are taken, so three FIX packets within about
+63 pix_clk cycles lose the third without a sign (design review, case F1).
+A system on those releases keeps its FIX packets at least 1 us apart,
+which a tracker at 240 Hz does by far (integration notes, section 14).
+Release 2.1 holds the last beat of a FIX packet at the sensor-link port,
+with sns_tready low, until the FIX before it has left the waiting place,
+for at most 32 sns_clk cycles; FIX packets 1 us apart are never held
+(interface specification, section 4.2). The beats behind a held beat wait
+with it, so an IMU packet right behind a held FIX is accepted later, and
+the IMU rule of the interface specification counts from acceptance
+(design review, case F2). The credit of one FIX is kept by a toggle on
+each side of the crossing, the end beat is marked by a 34th FIFO bit, and
+the parser never waits. A FIX is part of the pose no later than 143
+cycles after its acceptance, within the 160 cycles of section 9.
+
+The RTL patch is `eco_fix/rtl.patch`, applied after those of releases 1.1
+to 1.4 to a copy of the frozen sources; the locked testbench and model run
+on it with `eco_fix/tb.patch`, which only adds lines. Its additions are
+three bursts of three back-to-back FIX packets in the fusion run and the
+run fix_burst, which both fail on the release 2.0 RTL. The release keeps
+the outline, floorplan, pin places and layout stages of release 2.0 with
+the new synthesis (make fix-final); its four mode files in
+`constraints/release_2_1` add the delay bound of the new crossing. Its
+sign-off configuration, `signoff/kasane_rpu_fix.toml`, includes both
+locked limit files and keeps ports, pins, pin order and outline frozen
+against the release 2.0 layout.
+
+Release 2.1 is commit a915b41 for its layout and sign-off, and 52467da for
+its testbench additions (537251b rewords one note of the bench). Its figures come from run R11, `make signoff
+FIX_SIGNOFF_FLAGS=--release` in a fresh clone of a915b41 beside the lock
+with an empty build folder: releases 1.0 to 2.0 rebuilt and held to the
+final DEFs of runs R3, R5, R6, R7, R8 and R10 (make check-release-def to
+check-compact-def), then release 2.1 built, its layout bit-identical to
+that of the record run S24, and signed off with SIGNOFF PASS and the
+release bars, the lock check applying, its frozen ports, pins, pin order
+and outline against release 2.0, its goals (die area 2,843,451 um2, power
+21.36 mW) and its record among 31 checks, then every own check on its
+layout (make fix-checks) and the function checks of release 1.4 (make
+power-function-checks), which passed. make signoff ended with exit 2
+after 82 minutes (4,931 s) for one item alone: its hand mutants of the
+flow control (make fix-mutants) caught 7 of 10 with the first testbench
+additions. Commit 52467da adds the tests that catch two more (9 of 10)
+and lists the tenth as a miss; `make fix-mutants` and
+`make fix-mutants-fault` pass at that commit, and the sign-off's
+function checks were run again on it (run S25, on the layout of R11):
+design, bench, coverage (99.8 % and 98.7 %), mutants (26 of 30 and 20 of
+20) and the gate-level runs all pass. CI (.ci/run with an empty HOME) passed
+on a fresh clone of 52467da in 1,082 s beside S25. In the working build, `make fix-handoff`
+built the release 2.1 set (52 files) after that of release 2.0, its model
+and SDC checks passing, its LEF with the size, pins, order and pin shapes
+of release 2.0, and the chip-level trial passing on its cover abstract.
+make signoff-all and a whole make handoff were not run for release 2.1.
+
+Closed for release 2.1: every check of the sign-off with its release bars,
+its frozen check against release 2.0, its goals and record, every own
+check of its layout with its planted faults, the runs that fail on the
+release 2.0 RTL, and its hand-off set. Open: the hand mutant
+tracker_starts_at_header (make fix-mutants-open fails on it): the framing
+state reset to a header changes only a packet that the parser discards
+after a reset, and shows only while a FIX taken before that reset is
+owed, which no run sets up.
+
+The weaknesses of release 2.0 hold for release 2.1, and these are its own:
+
+- An IMU packet or COMMIT offered right behind a held FIX is accepted up
+  to 29 sns_clk cycles later (design review, case F2); the statement of
+  work's IMU target is met as the interface counts it, from acceptance.
+- The window of 24 to 136 cycles in which a FIX reads the active K
+  (interface specification, section 7.1) is derived from the RTL's
+  schedule and not simulated; the testbench keeps FIX packets 200 cycles
+  from a frame start that copies a new FUSION value.
+- The sign-off's full draw keeps a new survivor, work_span[17] stuck at
+  0, which needs history entries 2^17 ticks apart, beyond the bench's run
+  time; the draw stands at 26 of 30.
+- At K = 0 only the last FIX of a burst decides the picture, so the K = 0
+  bursts of fix_burst show only a lost last FIX; its K = 2 steps show each
+  loss. The IMU rule is not tested with FIX bursts in front of the IMU
+  packets, and the FIX at the 160-cycle limit is placed after the FIX
+  before it has finished; the queued worst case is placed 20 to 24 cycles
+  short of the limit.
+- After a reset the bench takes the first beat for a header, as the
+  listed hand mutant does, so a hold on the first packet after a reset
+  would pass the bench.
+- The hand-off LEF differs from that of release 2.0 in the antenna values
+  of 101 pins and in its obstructions; its size, pins, order and pin
+  shapes are the same.
+- Setup slack is +0.431 ns against +0.631 ns in release 2.0, and the
+  global router counts 3,593 edges over capacity against 2,158.
+
 ## Use
 
 The tools the project needs are the machine's `signoff` command (the
@@ -621,16 +719,18 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults, and for release 1.1 the patched testbench, coverage and mutants and the synthesis of the patched RTL, and for release 1.2 the flow to detailed placement with the spare-cell check and its four planted faults on the placed layout, and for release 1.3 the patched testbench and coverage, the synthesis of the patched RTL and the change file derived from the placed release 1.2 layout (make metal-change-placed), and for release 1.4 the locked testbench with its additions and coverage on the patched RTL, the synthesis of the patched RTL, the bank check and the read rate with their planted faults, and the check that the testbench patch only adds lines with its planted patch, and for release 2.0 the flow to detailed placement with its floorplan check, the region-density check and their planted faults. CI reads the release 1.2 pin places from their kept copy (flow/settings/pin_places_1_1.tsv), because it builds no release 1.1 layout; `make check-pin-places` holds that copy to the layout. The ECO's layout stages, the release 1.2 routing, the release 1.3 and 1.4 layouts, the release 2.0 routing, the sign-offs, their own checks, the mutants of releases 1.3 and 1.4, the hand mutants and the gate-open build are left out of CI for time; `make signoff` and `make signoff-all` run them, the release 1.4 hand mutants and gate-open build among them, but the hand mutants of releases 1.1 and 1.3, which `make eco-mutants` and `make metal-mutants` run. The change file of the routed release 1.2 layout can differ from that of the placed one in which cell of a group it takes, because the placed layout has no tie wires over the spare pins. |
+| `make ci` | the landing checks (the test command): functional sign-off with bench, coverage and mutants, flow to detailed placement, equivalence of the placed netlist, early sign-off, floorplan check and its planted fault, mutant proofs, the FIFO's Gray-pointer proof and their planted faults, and for release 1.1 the patched testbench, coverage and mutants and the synthesis of the patched RTL, and for release 1.2 the flow to detailed placement with the spare-cell check and its four planted faults on the placed layout, and for release 1.3 the patched testbench and coverage, the synthesis of the patched RTL and the change file derived from the placed release 1.2 layout (make metal-change-placed), and for release 1.4 the locked testbench with its additions and coverage on the patched RTL, the synthesis of the patched RTL, the bank check and the read rate with their planted faults, and the check that the testbench patch only adds lines with its planted patch, and for release 2.0 the flow to detailed placement with its floorplan check, the region-density check and their planted faults, and for release 2.1 the locked testbench with its additions and coverage on the patched RTL and the check that its testbench patch only adds lines. CI reads the release 1.2 pin places from their kept copy (flow/settings/pin_places_1_1.tsv), because it builds no release 1.1 layout; `make check-pin-places` holds that copy to the layout. The ECO's layout stages, the release 1.2 routing, the release 1.3 and 1.4 layouts, the release 2.0 routing, the sign-offs, their own checks, the mutants of releases 1.3 and 1.4, the hand mutants and the gate-open build are left out of CI for time; `make signoff` and `make signoff-all` run them, the release 1.4 hand mutants and gate-open build among them, but the hand mutants of releases 1.1 and 1.3, which `make eco-mutants` and `make metal-mutants` run. The change file of the routed release 1.2 layout can differ from that of the placed one in which cell of a group it takes, because the placed layout has no tie wires over the spare pins. |
 | `make place` | synthesis, outline, floorplan, grid, scan, placement and placed timing |
 | `make final` | clock trees, routing, fill, slew ECO rounds, final database, GDS and picture |
 | `make eco` | the slew ECO rounds alone, from the filled layout |
 | `make views` | hand-off views (GDS, LEF, netlists, pin order, SPEF per RC corner, SDC and Liberty per mode and corner, timing reports) and their checks: every model arc against flat timing, and each SDC alone against the sign-off's slack (`SIGNOFF_REPORT`, by default `build/signoff/kasane_rpu/report.json`) |
-| `make handoff` | the six hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff`, `make spare-handoff`, `make metal-handoff`, `make power-handoff` and `make compact-handoff`; each set needs the sign-off report of its release (`build/signoff/NAME/report.json`), at least from `signoff run ... --only slack` |
-| `make signoff` | releases 1.0 to 1.4 rebuilt and held to the final DEFs of runs R3, R5, R6, R7 and R8 (`make check-release-def check-sync-def check-spare-def check-metal-def check-power-def`), then `make compact-final`, the whole `signoff run` of release 2.0 (`COMPACT_SIGNOFF_FLAGS`), `make compact-checks` and the function checks of the release 1.4 RTL that release 2.0 carries (`make power-function-checks`). Run time: see the Release 2.0 section. |
-| `make signoff-all` | all six releases signed off in full: release 1.0 with its own checks, `make eco-checks`, `make spare-checks`, `make metal-checks`, `make power-checks` and `make power-function-checks`, then release 2.0 with `make compact-checks`, each sign-off with its flags. Run time: see the Release 2.0 section. |
+| `make handoff` | the seven hand-off sets: `make views`, the clock and trunk checks and the set in `build/kasane_rpu/handoff` with its manifest for release 1.0, then `make eco-handoff`, `make spare-handoff`, `make metal-handoff`, `make power-handoff`, `make compact-handoff` and `make fix-handoff`; each set needs the sign-off report of its release (`build/signoff/NAME/report.json`), at least from `signoff run ... --only slack` |
+| `make signoff` | releases 1.0 to 2.0 rebuilt and held to the final DEFs of runs R3, R5, R6, R7, R8 and R10 (`make check-release-def check-sync-def check-spare-def check-metal-def check-power-def check-compact-def`), then `make fix-final`, the whole `signoff run` of release 2.1 (`FIX_SIGNOFF_FLAGS`), `make fix-checks`, `make fix-function-checks` and the function checks of the release 1.4 RTL that release 2.1 carries (`make power-function-checks`). Run time: see the Release 2.1 section. |
+| `make signoff-all` | all seven releases signed off in full: release 1.0 with its own checks, `make eco-checks`, `make spare-checks`, `make metal-checks`, `make power-checks` and `make power-function-checks`, then release 2.0 with `make compact-checks`, then release 2.1 with `make fix-checks` and `make fix-function-checks`, each sign-off with its flags. Run time: see the Release 2.0 section. |
 | `make chip-trial chip-trial-fault` | the chip-level pin-access trial of a hand-off abstract (`CHIP_LEF`, default the release 1.4 set): two copies of the block, R0 and MY, every signal pin routed to the die edge, no routing violation and no open pin (`scripts/check_chip_route.py`); its planted cuts and closed-pin abstracts must fail |
 | `make compact-final compact-checks compact-handoff` | release 2.0: the release 1.4 netlist laid out in the compact outline in `build/kasane_rpu_compact` (`compact-global`, `compact-place` and `compact-groute` stop earlier); its own checks (clock and trunk with both skew counts, floorplan with the planned macro places, region densities, keep-out on every layer with NWell, scan shift, four-state reset, spare cells, pin order against release 1.4, each new check with its planted fault, and `compact-density`, the densities at placement, global route and the final layout); its hand-off set with its own cover abstract and the chip-level trial of that abstract |
+| `make fix-src fix-synth fix-function fix-final fix-checks fix-handoff` | release 2.1: the sources with the patches of `eco_fix/` after those of release 1.4 in `build/kasane_rpu_fix/src`, their synthesis with the mode files of `constraints/release_2_1`, the sign-off's function checks on them, the layout with the release 2.0 stages and pin places, the own checks of release 2.0 on it with the pin order of release 2.0, and its hand-off set with its LEF compared pin by pin with release 2.0 |
+| `make fix-mutants fix-mutants-open fix-mutants-fault fix-function-checks` | the hand mutants of the flow control against every run of the bench, four side by side (`tests/mutants/fix`); the listed miss, on which the target fails; a surviving mutant failing the target; and these with the testbench-patch check |
 | `make check-regions check-pin-order compact-sources` | starting utilization and the density of each placement region of a DEF (`REGIONS_DEF`); pins on the edges and in the order of release 1.4; the feed points of the IR check for release 2.0 |
 | `make power-src power-synth power-function power-mutants` | release 1.4's sources with the patches of `eco/`, `eco_metal/` and `eco_power/` in `build/kasane_rpu_power/src`, their synthesis, the sign-off's function checks on them (`CI_CHECKS`), and the hand mutants of the gating against all 12 runs (`make power-mutants-open` runs the listed misses and fails on them) |
 | `make power-final power-checks power-function-checks power-handoff` | the release 1.4 layout with the stages of release 1.2 and the pins at their release 1.3 places; its own checks (clock and trunk, floorplan, macro places, scan shift with the new chain order, four-state reset, spare cells with their planted faults, pin places); the bank check, read rate, testbench-patch check, hand mutants and the gate-open build's power run; the hand-off set with the cover abstract |
@@ -650,7 +750,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make em-density` | peak current density of the supply nets per layer, from the last sign-off's IR output, against the kit's limits (an analysis for the integration notes) |
 | `make mutant-proofs` | proofs that two mutation survivors are equivalent to the frozen RTL: the line setup's pitch step compare (equivalence checker) and the mesh fraction bit (miter in tests/mutants/formal/ with SymbiYosys, and the mesh_start pacing that it assumes); `mutant-proofs-open` runs the proof of the video-timing constant, which ends inconclusive, and fails (runs/mutants_yosys.rst) |
 | `make check-fifo-gray` | proof by k-induction that the sensor-link FIFO's pointers cross as Gray codes and change at most one bit per edge of their own clock outside reset and clear (tests/formal/fifo_gray.sv) |
-| `make check-regions-fault check-macro-places-fault check-pin-order-fault check-power-def-fault chip-trial-fault check-bank-fault read-rate-fault check-tb-patch-fault check-cover-fault power-mutants-fault check-metal-def-fault check-spare-def-fault check-metal-spare-fault check-metal-keep-fault check-masks-fault check-sdc-reference-fault check-sync-def-fault check-spare-fault check-macros-fault views-pessimism-fault check-lef-pins-fault check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
+| `make check-compact-def-fault fix-mutants-fault check-regions-fault check-macro-places-fault check-pin-order-fault check-power-def-fault chip-trial-fault check-bank-fault read-rate-fault check-tb-patch-fault check-cover-fault power-mutants-fault check-metal-def-fault check-spare-def-fault check-metal-spare-fault check-metal-keep-fault check-masks-fault check-sdc-reference-fault check-sync-def-fault check-spare-fault check-macros-fault views-pessimism-fault check-lef-pins-fault check-release-def-fault check-handoff-same-fault check-abstract-fault check-splice-fault check-floorplan-fault check-clock-fault check-scan-fault check-scan-order-fault check-reset-x-fault views-fault views-model-fault views-sdc-fault views-limit-fault em-density-fault mutant-proofs-fault check-fifo-gray-fault` | each own check run on its planted bad input, where it must fail |
 
 The build folder is `build/`. The documents are in `doc/`: the design
 specification, the interface specification, the integration notes and the
