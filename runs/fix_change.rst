@@ -40,12 +40,10 @@ new runs were written (bench of 12 runs, 60 s).
 
 The first synthesis of the release 2.1 RTL with the base block's mode
 file timed the new toggle into its sns_clk synchronizer as a synchronous
-path::
-
-   Note: [FLOW-040] 28438 cells, 5910 of them registers, area 1867972.7;
-   the clock of 20.00 ns is missed by 1.07 ns, at sns_clk ...
-   Note: [FLOW-046] the latest path runs from u_sensor_link.fix_freed$_DFFE_PP0P_/Q
-   to u_sensor_link.u_freed_sync.stage[0]$_DFF_PP0_/D
+path: by its own estimate of the layout, the synthesis missed the 20 ns
+clock by 1.07 ns, and its latest path ran from
+u_sensor_link.fix_freed to u_sensor_link.u_freed_sync.stage[0] (the
+synthesis log excerpt is kept with the tool's notes in tools/).
 
 The crossing gets the bound of 8.0 ns and the hold false path of the other
 crossings in constraints/release_2_1/fix_credit.sdc, read by the four mode
