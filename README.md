@@ -668,7 +668,9 @@ and lists the tenth as a miss; `make fix-mutants` and
 function checks were run again on it (run S25, on the layout of R11):
 design, bench, coverage (99.8 % and 98.7 %), mutants (26 of 30 and 20 of
 20) and the gate-level runs all pass. CI (.ci/run with an empty HOME) passed
-on a fresh clone of 52467da in 1,082 s beside S25. In the working build, `make fix-handoff`
+on a fresh clone of 52467da in 1,082 s beside S25, and on one of
+3631582 (the documents and tools list of this release) in 777 s on a
+quiet machine. In the working build, `make fix-handoff`
 built the release 2.1 set (52 files) after that of release 2.0, its model
 and SDC checks passing, its LEF with the size, pins, order and pin shapes
 of release 2.0, and the chip-level trial passing on its cover abstract.
